@@ -1,0 +1,48 @@
+PROJECT_DIR := $(CURDIR)
+BUILD := build
+PYTHON ?= python3
+SHELL := /bin/bash
+
+DESIGN_JSON_join_partition := designs/join_partition.json
+DESIGN_JSON_join_engine := design.json
+
+RTL_FILES := $(wildcard rtl/*.sv)
+FLOW_FILES_join_partition := $(wildcard flow/join_partition/* flow/common/*) constraints/join_partition/flow.sdc
+FLOW_FILES_join_engine := $(wildcard flow/join_engine/* flow/common/*) constraints/join_engine/flow.sdc
+
+include tools/flow.mk
+
+.PHONY: all synth place model clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+$(BUILD)/stamps/%.synth.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL_FILES) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(BUILD)/stamps/%.flow.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(FLOW_FILES_$*) | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(eval $(call synth_rule,join_partition,join_partition,))
+$(eval $(call synth_rule,join_engine,join_engine,join_partition))
+$(eval $(call flow_rule,join_partition))
+$(eval $(call flow_rule,join_engine))
+
+synth: $(BUILD)/join_partition/synth/synth.v $(BUILD)/join_engine/synth/synth.v
+
+place: $(BUILD)/join_partition/placed.stamp $(BUILD)/join_engine/placed.stamp
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

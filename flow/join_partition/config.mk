@@ -1,0 +1,36 @@
+export DESIGN_NAME = join_partition
+export PLATFORM = asap7
+
+# LIBRARIES
+# Low threshold is the main flavour; super-low is allowed for repair within the SLVT share.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_DIR)/constraints/join_partition/flow.sdc
+
+# FLOORPLAN
+# Outline from the first synthesis: an SRAM row of eight lane pairs on the outer edge and a logic band on
+# the spine side (see the specification, Floorplan).
+export PART_WIDTH ?= 351.0
+export PART_HEIGHT ?= 146.0
+export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export CORE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_partition/macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/join_partition/pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/join_partition/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
