@@ -1,0 +1,169 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second review of
+the plan added four cases. The plan was changed for each case below, and the
+specification carries the changed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Result counts 1, 1, 0, 0, 0 repeating. An egress merge that retires two
+       order-log entries a cycle takes three cycles for five tuples (1.67
+       tuples a cycle), and the backlog reaches the inputs.
+     - high
+     - The egress merge examines four entries a cycle and retires up to four
+       tuples, still forwarding one result a cycle.
+     - Still open: the sustained workload with adjacent matching tuples.
+   * - 2
+     - R at 10, 11, 12, 16, 17, 18 and S at 13, 14, 15, 19, 20, 21. With two
+       head registers, R's head holds only R12 after R10 and R11 leave, so S13
+       cannot follow and six tuples take four cycles.
+     - high
+     - At least six tuples per stream are prefetched into flops ahead of the
+       merge.
+     - Still open: workload runs with timestamp runs of three to five.
+   * - 3
+     - Balanced load gives a partition one tuple per two cycles. A tuple with
+       three matches stalled it for a cycle, and one such tuple in ten caps the
+       engine at 1.90 tuples a cycle.
+     - high
+     - A match buffer of three compared rows sits between the lanes and the
+       result select. A row read waits only when it is full.
+     - Still open: partition run with 3 to 16 matches per key.
+   * - 4
+     - The ingress buffers are exactly 128 bits wide, so a TLAST written into a
+       backlog was lost and the merge's burst state slipped.
+     - medium
+     - TLAST is not part of the interface. The lone-stream rule (case 12 and
+       case 14) replaces the burst state.
+     - None needed for TLAST. The lone-stream rule has its own tests.
+   * - 5
+     - The kit's Verilog for the 256x128 macro merges writes, so March C-
+       fails on a good netlist, and its register-file models have single-port
+       pins that do not elaborate.
+     - medium
+     - Own models under the macro names with the Liberty pins, two ports where
+       the macro has them and plain overwrite, used in every simulation.
+     - Still open: March C- on each model in the partition bench, and RUNBIST
+       on the final netlist.
+   * - 6
+     - With ``trst_n`` synchronized and TCK stopped, the instruction register
+       keeps its power-up value. About one power-up in 16 holds INTSCAN and
+       sets ``test_mode`` in functional use.
+     - high
+     - TAP registers are cleared asynchronously by ``trst_n`` and are not
+       scanned.
+     - Still open: four-state reset simulation with TCK stopped, checking
+       that ``test_mode`` is known and 0.
+   * - 7
+     - AHB releases its reset synchronously. A synchronizer on ``hresetn``
+       held the slave in reset at the edge of the first address phase, so the
+       first write was dropped with OKAY. A counter read with the core in
+       reset could only hang or return stale data.
+     - high
+     - ``hresetn`` is the fabric domain's synchronous reset without a
+       synchronizer. Accesses that need the core while it is in reset get
+       ERROR.
+     - Still open: write and read in the first cycle after ``hresetn``, and a
+       counter read with ``rst_n`` held.
+   * - 8
+     - A seed write one cycle before S tuple n+1 sends key K to another
+       partition than R tuple n, and the pair is lost. An ``hresetn`` pulse
+       alone reset the configuration in use.
+     - medium
+     - The used configuration is in the core domain and reset by ``rst_n``. A
+       write is applied with no tuple in flight, shown by a pending bit, and a
+       seed change clears every valid bit.
+     - Still open: configuration writes in mid-traffic, and ``hresetn`` alone
+       in mid-traffic.
+   * - 9
+     - The BIST multiplexers took partition 0's SRAMs for 2,560 cycles while
+       tuples arrived. Inserts were dropped, probes compared March data and
+       March rows left as results.
+     - medium
+     - While BIST runs, the datapath and partitions are held in reset and the
+       ports refuse transfers. Leaving RUNBIST or ``trst_n`` stops the run.
+     - Still open: RUNBIST entered in mid-traffic, traffic after it, and
+       RUNBIST aborted by ``trst_n``.
+   * - 10
+     - With plain compares, R wrapping from 2^32 - 1 to 0 won every merge for
+       seconds while S stalled, and the watermark stuck near 2^32 - 1.
+     - medium
+     - Serial-number compares in the merge, the late test and the window and
+       expiry tests. The window width is limited.
+     - Still open: a run across the wrap with pairs that straddle it.
+   * - 11
+     - The die less the partitions left the top about six times the area of
+       its cells and SRAMs. No 2:1 outline with the bus and pins in the spine
+       reaches 64% over all of it.
+     - high
+     - Hard placement blockages over the passing-bus corridor and the
+       channels. The logic regions, about 10,000 um2, are sized for 64%.
+     - Still open: the floorplan check's utilization over the logic regions
+       on the placed top.
+   * - 12
+     - With an S burst open, an R tuple at cycle 0 waited for the next S
+       tuple at cycle 40, and its first result left near cycle 58.
+     - high
+     - A lone stream is merged after ``MERGE_WAIT`` cycles without a
+       handshake on the other port (as changed by case 14).
+     - Still open: latency run with the other stream idle, at most 24
+       cycles.
+   * - 13
+     - Dispatch west and the egress merge east of the middle stage put about
+       1,640 wires across one line, 133% of the derated tracks of a 48 um
+       spine.
+     - medium
+     - Dispatch and the egress merge on the centre line, each pair of
+       partitions served beside its pins, partitions of 351 x 146 um and a
+       65 um spine (1,130 wires against about 1,650 tracks).
+     - Still open: global route of the top at full size with no overflow.
+   * - 14
+     - ``MERGE_WAIT`` 4, width 50, an S entry with key K at 10. R sends 11 to 14
+       and S sends 101 onward, one a cycle each. The merge takes R13, finds no
+       R tuple for a moment and merges S101 as a lone head. R14 is then late,
+       the watermark masks the entry at 10, and the match with R14 is lost.
+     - high
+     - A lone stream is merged only when the other stream has nothing in its
+       port, buffer or prefetch registers and no handshake for
+       ``MERGE_WAIT`` cycles.
+     - Still open: both streams flowing with a short gap between them, and
+       the latency runs.
+   * - 15
+     - Width 1000. An R entry with key K at 5000 stays in a quiet bucket while
+       time advances by 2^32. An S tuple with key K at 5100 then matches it,
+       because expiry only masks entries and modulo compares repeat.
+     - medium
+     - Epoch ticks every 2^30 of watermark advance, in dispatch order. The
+       second tick after an insert clears the entry. The width is clipped to
+       2^30.
+     - Still open: partition run with ticks on a quiet bucket, and the wrap
+       run on the top.
+   * - 16
+     - Both streams at one tuple a cycle. A configuration write waits for a
+       cycle with no tuple in flight, which never comes, so the old value stays
+       in use without limit.
+     - high
+     - While a write is pending both input ready signals are held low, the
+       engine drains and the write is applied.
+     - Still open: configuration write under full-rate traffic.
+   * - 17
+     - A seed write is on its way to the core when ``hresetn`` clears the
+       fabric registers. The core loads zero, or a mix of old and cleared
+       bits, and clears every window.
+     - medium
+     - The transfer's data registers are not reset by ``hresetn`` and hold
+       until the core has finished or dropped the request. The minimum
+       ``hresetn`` length covers that handshake.
+     - Still open: ``hresetn`` in each cycle of a configuration transfer.

@@ -1,0 +1,807 @@
+====================================
+Stream-join engine: interface
+====================================
+
+This is what is seen at the ports of ``join_engine`` and ``join_partition``
+and at the registers, with the outcome wherever two requests can meet on one
+address or resource. All timing is in cycles of the port's own clock.
+
+Formats
+=======
+
+Tuple
+-----
+
+A tuple is 128 bits. Stream R arrives on ``in_r_tdata`` and stream S on
+``in_s_tdata``. Inside the engine a stream bit travels with the tuple
+(0 for R, 1 for S).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Bits
+     - Field
+     - Use
+   * - 31:0
+     - key
+     - equality join and hash
+   * - 63:32
+     - timestamp
+     - merge order, window and expiry, serial-number time
+   * - 95:64
+     - band attribute
+     - unsigned, compared without wrap-around
+   * - 127:96
+     - payload reference
+     - carried into the result only
+
+Result
+------
+
+A result is 256 bits and pairs one R tuple with one S tuple, whichever of the
+two probed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 127:0
+     - the R tuple, as received
+   * - 255:128
+     - the S tuple, as received
+
+Join rule
+=========
+
+Serial-number time
+------------------
+
+Timestamps are compared modulo 2^32. Timestamp a is before b when the 32-bit
+difference a - b, read as a signed number, is negative. The watermark is the
+latest timestamp merged so far in this order, including the tuple being
+merged, and is 0 after reset. Every tuple carries the watermark as it stood
+right after that tuple was merged.
+
+Match
+-----
+
+A stored tuple s in the opposite window matches a probing tuple t, which
+carries the watermark wm, when all of these hold (W is ``WINDOW``, B is
+``BAND``):
+
+1. the slot's valid bit is set;
+2. s.key equals t.key;
+3. the band attributes, as unsigned 32-bit numbers, differ by at most B;
+4. the signed 32-bit difference t.ts - s.ts lies in -W to W;
+5. the signed 32-bit difference s.ts - (wm - W) is not negative, so the entry
+   is not below the watermark less the width.
+
+Windows and buckets
+-------------------
+
+The bucket is bits [8:2] of the hash below, and the partition bits [1:0].
+Each partition keeps an R window and an S window of 128 buckets with
+``2 x LANES`` slots each. A tuple probes the opposite window's bucket and then
+overwrites one slot of its own window's bucket, at that bucket's replacement
+pointer, which then advances by one (modulo ``2 x LANES``). The pointer
+starts at 0 after reset, so a bucket keeps its latest ``2 x LANES`` inserts.
+Slot j of bucket b lies in lane (j mod ``LANES``), SRAM row
+2b + (j div ``LANES``).
+
+A tuple's results leave in slot order (row 2b lanes 0 upward, then row 2b+1
+lanes 0 upward), and the results of all tuples leave in sequence order. A
+tuple without a match produces no output.
+
+Hash
+----
+
+All shifts are logical on 32 bits, and the seed is ``SEED``::
+
+   h0 = key ^ seed
+   h1 = h0 ^ (h0 >> 16)
+   h2 = h1 ^ (h1 >> 7) ^ (h1 >> 13)
+   partition = h2[1:0]
+   bucket    = h2[8:2]
+
+Stream ports
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 640 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core reset, asynchronous assertion, active low
+   * - ``in_r_tdata``
+     - in
+     - 128
+     - north
+     - R tuple
+   * - ``in_r_tvalid``
+     - in
+     - 1
+     - north
+     - R tuple offered
+   * - ``in_r_tready``
+     - out
+     - 1
+     - north
+     - R tuple accepted when ``in_r_tvalid`` is also high
+   * - ``in_s_tdata``
+     - in
+     - 128
+     - north
+     - S tuple
+   * - ``in_s_tvalid``
+     - in
+     - 1
+     - north
+     - S tuple offered
+   * - ``in_s_tready``
+     - out
+     - 1
+     - north
+     - S tuple accepted
+   * - ``out_tdata``
+     - out
+     - 256
+     - south
+     - result
+   * - ``out_tvalid``
+     - out
+     - 1
+     - south
+     - result offered
+   * - ``out_tready``
+     - in
+     - 1
+     - south
+     - result taken
+   * - ``pass_w_data``
+     - in
+     - 512
+     - west
+     - passing-bus word in
+   * - ``pass_w_valid``
+     - in
+     - 1
+     - west
+     - word offered
+   * - ``pass_w_ready``
+     - out
+     - 1
+     - west
+     - word accepted
+   * - ``pass_e_data``
+     - out
+     - 512
+     - east
+     - passing-bus word out
+   * - ``pass_e_valid``
+     - out
+     - 1
+     - east
+     - word offered
+   * - ``pass_e_ready``
+     - in
+     - 1
+     - east
+     - word taken
+
+The stream ports follow AXI4-Stream with ``tdata``, ``tvalid`` and
+``tready`` only. There is no TLAST, TKEEP or TUSER. Every output leaves a
+register. Once ``out_tvalid`` is high, it and ``out_tdata`` hold until the
+handshake.
+
+``in_r_tready`` and ``in_s_tready`` are low while any of these holds:
+
+* the stream's ingress buffer is full;
+* the core or the datapath is in reset, which includes a running BIST;
+* a configuration write is pending (``STATUS.cfg_pending``).
+
+Passing bus
+-----------
+
+The passing bus carries 512-bit words from west to east through exactly
+three registers, one in each of the west, middle and east stages. Without
+backpressure a word accepted on ``pass_w`` in cycle n is offered on
+``pass_e`` in cycle n + 3, and one word a cycle passes. Backpressure from
+``pass_e_ready`` reaches ``pass_w_ready`` one stage at a time. Every stage has
+two entries, so its ready leaves a register and no word is lost or doubled.
+The bus is reset by ``rst_n`` and keeps running during BIST. The words are
+not interpreted.
+
+Ordering and collisions
+=======================
+
+Merge order and ties
+--------------------
+
+The merge takes up to two tuples a cycle, each time the earlier of the two
+stream heads in serial-number order. When both heads have the same
+timestamp, R goes first. Within a stream, tuples keep their arrival order.
+
+Lone stream
+-----------
+
+When one stream has tuples and the other has none, the merge cannot know
+whether an earlier tuple of the other stream is still coming. The lone
+stream's tuples are merged only when the other stream has no tuple anywhere
+in the engine (its port, buffer and prefetch registers) and its port has had
+no handshake for ``MERGE_WAIT`` cycles. Until then they wait. A stream that
+delivers one tuple a cycle is therefore never overtaken by the other stream's
+later timestamps, whatever ``MERGE_WAIT`` is.
+
+Late tuples
+-----------
+
+A tuple whose timestamp is before the watermark when it reaches the merge is
+late. It is merged in its arrival order, joins like any other tuple (with the
+watermark unchanged) and is counted in ``CNT_LATE``. Results for it are
+produced only with entries that still pass the expiry test.
+
+Timestamp wrap and the epoch tick
+---------------------------------
+
+Timestamps may run through 2^32 - 1 to 0. Serial-number order is exact while
+every pair of tuples that are compared lies within 2^31 of each other. To
+keep it exact in the windows, the engine ages its entries. Each time the
+watermark's bits [31:30] change, the top sends an epoch tick to all four
+partitions, in dispatch order, ahead of the tuple whose merge changed them.
+At a tick every slot whose age bit is set is made invalid, and then every age
+bit is set. An insert clears the age bit of its slot. An entry is thus
+dropped at the second tick after its insert, after between 2^30 and 2^31 of
+watermark advance. An entry can match only while the watermark is at most W
+past it, and W is at most 2^30, so no entry is dropped while it could still
+match.
+
+Results are exact when the sources keep these rules:
+
+* no tuple arrives 2^30 or more behind the watermark;
+* the watermark advances by less than 2^30 at one tuple.
+
+``WINDOW`` is clipped to 2^30 when written.
+
+Back-to-back tuples to one bucket
+---------------------------------
+
+Every tuple's probe sees the inserts of every earlier tuple of its partition,
+including the tuple in the slot just before it on the same bucket
+(insert-before-probe). Two tuples of one stream to one bucket take
+consecutive slots of the bucket. An R tuple and an S tuple that match thus
+give exactly one result, with the later-merged tuple as the probe, as long as
+the earlier one has not been overwritten by ``2 x LANES`` later inserts into
+its bucket or dropped by the epoch tick.
+
+Simultaneous read and write of one SRAM word
+--------------------------------------------
+
+The macro models return the old word when a word is read in the cycle it is
+written, as the macros do. The design never needs the new word in that cycle:
+where a probe reads a row that is being written in the same cycle, the
+written tuple is forwarded from the insert register.
+
+Configuration under traffic
+---------------------------
+
+A write to ``WINDOW``, ``BAND``, ``SEED`` or ``MERGE_WAIT`` is taken into the
+fabric shadow at once and then passed to the core, which sets
+``STATUS.cfg_pending``. While a write is pending both input ready signals are
+held low, so the engine drains. The core applies the write in the first cycle
+in which no tuple lies between the ingress and the egress, and then clears
+``cfg_pending`` and accepts tuples again. A write thus takes effect in bounded
+time whenever the output is taken. Every tuple is joined entirely under the
+old or entirely under the new configuration. A change of ``SEED`` also clears
+every valid bit of both windows in every partition in that cycle, because
+stored entries would otherwise sit in the wrong partition and bucket.
+
+Registers
+=========
+
+The registers are 32-bit words on the AHB-Lite port, at byte addresses in
+``haddr[11:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 18 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534A_0100
+     - block identification and version
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - see below
+     - pending write, core reset, BIST state
+   * - 0x010
+     - ``WINDOW``
+     - RW
+     - 0x0000_1000
+     - window width W, clipped to 0x4000_0000 when written
+   * - 0x014
+     - ``BAND``
+     - RW
+     - 0x0000_0000
+     - band limit B
+   * - 0x018
+     - ``SEED``
+     - RW
+     - 0x0000_0000
+     - hash seed
+   * - 0x01C
+     - ``MERGE_WAIT``
+     - RW
+     - 0x0000_0004
+     - lone-stream wait in ``clk`` cycles, bits [7:0]
+   * - 0x100
+     - ``CNT_IN_R``
+     - RO
+     - 0
+     - R tuples accepted
+   * - 0x104
+     - ``CNT_IN_S``
+     - RO
+     - 0
+     - S tuples accepted
+   * - 0x108
+     - ``CNT_RESULTS``
+     - RO
+     - 0
+     - results sent on ``out``
+   * - 0x10C
+     - ``CNT_LATE``
+     - RO
+     - 0
+     - late tuples
+   * - 0x110
+     - ``WATERMARK``
+     - RO
+     - 0
+     - current watermark
+   * - 0x114
+     - ``CNT_STALL``
+     - RO
+     - 0
+     - row reads held back, all partitions
+   * - 0x118
+     - ``CNT_PASS``
+     - RO
+     - 0
+     - words sent on ``pass_e``
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``cfg_pending``
+     - a configuration write has not yet been applied by the core
+   * - 1
+     - ``core_in_reset``
+     - the core is in reset (``rst_n``)
+   * - 2
+     - ``bist_running``
+     - RUNBIST owns the SRAMs and the datapath is held in reset
+   * - 31:3
+     - reserved
+     - read as 0
+
+Unused bits of ``MERGE_WAIT`` read as 0. The counters are 32 bits, count in
+the core domain, wrap modulo 2^32 and are cleared by ``rst_n`` only.
+``CNT_STALL`` adds up to four events a cycle. The configuration registers
+read back the value last written (the fabric shadow), clipped in the case of
+``WINDOW``.
+
+AHB-Lite behaviour
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 18 44
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``hclk``
+     - in
+     - 1
+     - east
+     - fabric clock, 1000 ps, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - east
+     - fabric reset, released synchronously to ``hclk``
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - east
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - east
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - east
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - east
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - east
+     - transfer size
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - east
+     - burst type, ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - east
+     - protection, ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - east
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - east
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - east
+     - this slave's ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - east
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - east
+     - 0 OKAY, 1 ERROR
+
+* A transfer is taken when ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ
+  are seen at an address phase. IDLE and BUSY get a zero-wait OKAY.
+* Reads of ``ID``, ``STATUS`` and the configuration registers, and
+  configuration writes, complete without wait states.
+* A counter read (0x100 to 0x118) takes a snapshot of the counter in the core
+  through a handshake and inserts wait states until it returns.
+* Every access is a 32-bit word access. Other sizes are treated as word
+  accesses with OKAY, and ``haddr[1:0]`` is ignored.
+* Unmapped addresses read as 0 and ignore writes, with OKAY. Writes to
+  read-only registers are ignored with OKAY.
+* A counter read or a configuration write while ``STATUS.core_in_reset`` is
+  set gets ERROR, in the usual two cycles (``hreadyout`` low with ``hresp``
+  high, then both high). Such a write changes no register.
+* During ``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` OKAY.
+  An address phase in the first ``hclk`` cycle after ``hresetn`` is released
+  is taken.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` alone
+     - Tuples, results, windows, counters, watermark and the used
+       configuration are lost or reset. ``in_*_tready``, ``pass_w_ready``,
+       ``out_tvalid`` and ``pass_e_valid`` are low from the synchronized
+       reset until it ends. The shadow registers keep their values. A
+       transfer in the first cycle after the reset ends is taken.
+   * - ``hresetn`` alone
+     - Shadow registers return to their reset values. The engine keeps its
+       used configuration, its windows and its traffic. A configuration
+       write that was being passed to the core is either applied whole or
+       dropped whole.
+   * - ``trst_n`` alone
+     - The TAP returns to Test-Logic-Reset with IDCODE current,
+       ``test_mode`` falls and a running BIST stops. Functional traffic is not
+       affected unless BIST was running, in which case the datapath restarts
+       empty.
+   * - during BIST
+     - The datapath and partitions are held in reset. The input ports and
+       ``out`` refuse transfers, while the passing bus, the counters and AHB
+       reads keep working.
+
+The minimum lengths of the resets are given in the specification, section
+Resets.
+
+TAP
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``tck``
+     - in
+     - 1
+     - east
+     - test clock, 20 ns
+   * - ``trst_n``
+     - in
+     - 1
+     - east
+     - asynchronous TAP reset
+   * - ``jtag_tms``
+     - in
+     - 1
+     - east
+     - test mode select, sampled on the rising edge of ``tck``
+   * - ``jtag_tdi``
+     - in
+     - 1
+     - east
+     - test data in, sampled on the rising edge
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - east
+     - test data out, changes on the falling edge
+   * - ``scan_in``
+     - in
+     - 72
+     - east
+     - scan chain inputs
+   * - ``scan_en``
+     - in
+     - 1
+     - east
+     - scan enable, also the test enable of every clock gate
+   * - ``scan_out``
+     - out
+     - 72
+     - east
+     - scan chain outputs
+
+The instruction register is 4 bits. Capture-IR loads 0b0001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 28 46
+
+   * - Code
+     - Instruction
+     - Data register
+     - Effect
+   * - 0x1
+     - IDCODE
+     - 32 bits, 0x1000_1001
+     - reset instruction
+   * - 0x2
+     - INTSCAN
+     - 1-bit bypass
+     - ``test_mode`` is 1 while this is the current instruction
+   * - 0x3
+     - RUNBIST
+     - 9-bit BIST result
+     - runs the memory BIST while this is the current instruction
+   * - others
+     - BYPASS
+     - 1-bit bypass
+     - none
+
+The IDCODE holds version 1 in bits [31:28], part number 0x0001 in [27:12], a
+manufacturer field of 0 in [11:1] and 1 in bit 0.
+
+.. list-table:: BIST result register
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``done``
+     - the run has finished
+   * - 1
+     - ``fail``
+     - a mismatch was seen
+   * - 8:2
+     - ``first_fail_macro``
+     - number of the first failing macro (0 to 87), valid when ``fail`` is 1
+
+The result is captured in Capture-DR and shifted out from bit 0.
+
+RUNBIST
+-------
+
+* BIST starts when RUNBIST becomes the current instruction (Update-IR) and
+  ``trst_n`` is high. The request reaches the core through a synchronizer.
+* While it runs, the datapath and the partitions are held in reset and the
+  input and output ports refuse transfers. Tuples and results that were in
+  the engine when it started are lost, and the windows restart empty.
+* Leaving RUNBIST, or ``trst_n``, stops the run and releases the SRAM
+  multiplexers, and the datapath leaves reset. ``done`` then reads 0 at the
+  next RUNBIST, which starts a new run from the beginning.
+* With ``rst_n`` held, BIST does not run and the result reads not done.
+* The macro numbers are those of the specification, section Memory BIST.
+  When several macros fail first in the same cycle, the lowest number is
+  reported.
+
+join_partition
+==============
+
+The partition is reached only from the top. Every input is registered on
+entry and every output leaves a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top, also held low while BIST runs
+   * - ``disp_valid``
+     - in
+     - 1
+     - one dispatch message this cycle
+   * - ``disp_tuple``
+     - in
+     - 128
+     - tuple
+   * - ``disp_stream``
+     - in
+     - 1
+     - 0 for R, 1 for S
+   * - ``disp_bucket``
+     - in
+     - 7
+     - bucket
+   * - ``disp_wm``
+     - in
+     - 32
+     - watermark carried by the tuple
+   * - ``disp_tick``
+     - in
+     - 1
+     - the message is an epoch tick, and its tuple fields are ignored
+   * - ``disp_credit``
+     - out
+     - 1
+     - pulse, one input-queue entry freed
+   * - ``res_valid``
+     - out
+     - 1
+     - one result this cycle
+   * - ``res_data``
+     - out
+     - 256
+     - result
+   * - ``res_credit``
+     - in
+     - 1
+     - pulse, the top freed one result-FIFO entry
+   * - ``done_valid``
+     - out
+     - 1
+     - one completion record this cycle
+   * - ``done_count``
+     - out
+     - 5
+     - number of results of the tuple, 0 to ``2 x LANES``
+   * - ``done_credit``
+     - in
+     - 1
+     - pulse, the top freed one completion-FIFO entry
+   * - ``cfg_window``
+     - in
+     - 32
+     - window width W, static while traffic flows
+   * - ``cfg_band``
+     - in
+     - 32
+     - band limit B, static while traffic flows
+   * - ``cfg_clear``
+     - in
+     - 1
+     - pulse, clear every valid bit of both windows
+   * - ``evt_stall``
+     - out
+     - 1
+     - pulse, a row read was held back because the match buffer was full
+   * - ``bist_start``
+     - in
+     - 1
+     - level, while high the partition runs March C- once on its 20 macros
+   * - ``bist_busy``
+     - out
+     - 1
+     - March running
+   * - ``bist_done``
+     - out
+     - 1
+     - March finished, held until ``bist_start`` falls
+   * - ``bist_fail``
+     - out
+     - 1
+     - a mismatch was seen, held until ``bist_start`` falls
+   * - ``bist_fail_macro``
+     - out
+     - 5
+     - local number of the first failing macro
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable and clock-gate test enable
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs, tied to 0 in the RTL and stitched in the layout
+
+Flow control uses credits, and the credit counts after reset are:
+
+* dispatch: the top holds 8 credits (the input queue's depth) and spends one
+  per message, ticks included;
+* results: the partition holds 4 credits (the top's result FIFO per
+  partition);
+* completion records: the partition holds 4 credits (the top's completion
+  FIFO per partition).
+
+A tuple's completion record always leaves before its first result. A tick has
+neither a completion record nor an order-log entry. ``cfg_clear`` is sent only
+while the partition holds no tuple, and ``cfg_window`` and ``cfg_band`` change
+only then.

@@ -1,0 +1,803 @@
+==================================
+Stream-join engine: specification
+==================================
+
+Design
+======
+
+The engine joins two tuple streams, R and S, by key, within a sliding time
+window and a band on a second attribute. Tuples arrive on two 128-bit
+AXI4-Stream inputs at up to one per stream per cycle of the 1.5625 GHz core
+clock (640 ps). The top merges both streams in timestamp order, numbers every
+tuple, hashes its key to one of four join partitions and merges the
+partitions' results back in sequence order onto one 256-bit AXI4-Stream
+output. A partition keeps one window per stream, probes the opposite window
+for each tuple and then inserts the tuple into its own window. A 512-bit bus
+of the neighbouring parser and DMA units crosses the top through three
+registers. Configuration and counters are reached over a 32-bit AHB-Lite port
+on the fabric clock, and test over a TAP. The accelerator carries two engines,
+so everything here is instantiated twice at chip level.
+
+The ports, registers, formats and ordering rules are given in the interface
+specification. This document covers the structure, sizes, timing, floorplan,
+power and test of the block, and how it is verified.
+
+Levels and instances
+--------------------
+
+The engine is hardened as one top and four copies of one partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 14 22
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - partition
+     - ``join_partition``
+     - ``u_partition_0`` (NW, R0), ``u_partition_1`` (NE, MY),
+       ``u_partition_2`` (SW, MX), ``u_partition_3`` (SE, R180)
+     - 65,000 each
+     - 16 ``fakeram_256x128``, 4 ``fakeregfile_64x64``
+   * - top
+     - ``join_engine``
+     - one
+     - 30,000 of its own
+     - 8 ``fakeregfile_128x64``
+
+Hash bits ``[1:0]`` select the partition with the same index. The module and
+instance names above are used unchanged in the RTL, the design
+configurations, the constraints, the layout scripts and the sign-off
+configurations.
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of lanes per window and the only sizing parameter
+(default 8, accepted 4 to 10). A lane holds one 256x128 SRAM per stream, and a
+window of 128 buckets keeps ``2 x LANES`` slots per bucket, so a partition
+holds 256 entries per lane per stream. Throughput does not depend on
+``LANES``, because a tuple takes one two-cycle slot whatever the lane count.
+Latency does not depend on it either.
+
+From the requirements, the engine is about a third smaller at 4 lanes than
+at 8 (about 193,000 against 290,000 cells), so one lane costs about 6,000
+cells in each partition. The rule for the first synthesis is:
+
+* ``LANES`` stays at 8 while the partition's cell count is within one lane's
+  worth (about 6,000 cells) of 65,000;
+* otherwise it moves to the value in 4 to 10 whose count comes nearest to
+  65,000, and the macro count, floorplan and BIST numbering follow it;
+* a remaining difference changes the planned size and never the function.
+
+The macro count of 88 and the BIST numbering below hold at ``LANES = 8``.
+The first cell counts and the decision are entered here from the first
+synthesis at full size.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 50
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 640 ps
+     - datapath, passing bus, partitions, counters, BIST
+   * - fabric
+     - ``hclk``
+     - 1000 ps, asynchronous to ``clk``
+     - AHB-Lite slave and configuration shadow registers
+   * - test
+     - ``tck``
+     - 20 ns, asynchronous to both
+     - TAP
+   * - scan
+     - ``clk`` and ``hclk``
+     - 5 ns in shift
+     - every scanned register
+
+The four modes each have their own constraints. Every mode is timed at SS
+(0.63 V, 100 C) and FF, with 5% on-chip variation, a setup uncertainty of 3%
+of each period and a hold uncertainty of 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - clk 640, hclk 1000, tck 20,000 ps
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST idle
+   * - ``shift``
+     - clk and hclk 5,000 ps, tck 20,000 ps
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - clk 640, hclk 1000, tck 20,000 ps
+     - ``test_mode`` = 1, ``scan_en`` = 0
+   * - ``mbist``
+     - clk 640, hclk 1000, tck 20,000 ps
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST running
+
+``test_mode`` is decoded from the TAP's instruction register, so it is an
+inner pin in the constraints. Capture is at speed.
+
+Resets
+======
+
+There are three resets, all active low. A reset of one domain leaves the
+other domains running, and no port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 38 36
+
+   * - Reset
+     - Domain
+     - Handling
+     - Minimum length
+   * - ``rst_n``
+     - core
+     - asynchronous at the pin, two-flop synchronizer in ``rst_ctrl``
+       (bypassed by ``test_mode``), then synchronous in every core register
+     - 16 ``clk`` cycles with ``clk`` running
+   * - ``hresetn``
+     - fabric
+     - released synchronously to ``hclk`` by the system, used directly as the
+       synchronous reset of the fabric registers
+     - 8 ``hclk`` cycles with ``hclk`` running
+   * - ``trst_n``
+     - TAP
+     - asynchronous clear of the TAP registers
+     - 2 ``tck`` periods (40 ns), ``tck`` may be stopped
+
+The core registers have a synchronous reset because no ASAP7 scan flop has an
+asynchronous one. Only control state is reset: valid bits, pointers, credit
+counters, state machines and counters. Wide data registers and SRAM contents
+are not.
+
+Core reset alone
+----------------
+
+``rst_n`` empties the engine. The ingress and egress buffers, the merge, the
+dispatch queues, the order log, the partitions' queues and windows (their
+valid bits), the counters, the watermark and the used configuration return to
+their reset values, and a running BIST stops. While the core is in reset,
+``in_r_tready``, ``in_s_tready`` and ``pass_w_ready`` are low and
+``out_tvalid`` and ``pass_e_valid`` are low. The fabric side keeps its shadow
+registers, so the values read back over AHB stay as written, but the engine
+uses the reset values until software writes the registers again. AHB accesses
+that need the core get ERROR while it is in reset (``STATUS.core_in_reset``
+shows it).
+
+The synchronized reset is distributed as ``core_rst_n`` to the passing bus,
+the counters, the BIST controller and the core side of ``cfg_sync``, as
+``dp_rst_n`` one register later to the top's datapath, and as
+``part_rst_n[3:0]`` two registers after that to the partitions. The minimum
+length covers the two synchronizer stages, these three distribution stages,
+one clock with every register in reset, and the fabric-to-core handshake of
+``cfg_sync`` (up to 6 ``clk`` cycles to bring a request that was in flight to
+a defined end). The sum is 12 cycles, and we specify 16.
+
+Fabric reset alone
+------------------
+
+``hresetn`` resets the AHB slave, the shadow registers and the fabric side of
+the handshakes. It changes nothing that the engine uses: the used
+configuration lives in the core domain and is reset by ``rst_n`` only. The
+data registers of a configuration transfer are not reset by ``hresetn`` and
+stay unchanged until the core has finished or dropped the request, so the
+core takes either the whole write or none of it. The minimum length is the
+longest such handshake seen from ``hclk``: two synchronizer stages into
+``clk`` and the core's acknowledge back through two ``hclk`` stages, about
+6 ``hclk`` cycles, which we round up to 8. The slave samples an address phase
+in the first ``hclk`` cycle after ``hresetn`` is released.
+
+TAP reset alone
+---------------
+
+``trst_n`` clears the TAP to Test-Logic-Reset with IDCODE as the current
+instruction, without ``tck``. ``test_mode`` is then 0 and a running BIST
+stops, because RUNBIST is no longer the current instruction. The core sees the
+stop through the BIST request's synchronizer within 3 ``clk`` cycles. The TAP
+registers take no ``tck`` edge during the reset, so the minimum length is set
+by the pulse width of the asynchronous clear and by a clean release against
+``tck``. Two ``tck`` periods cover both.
+
+BIST and the datapath reset
+---------------------------
+
+While BIST runs, ``dp_rst_n`` and ``part_rst_n`` are held low, so every core
+unit except the passing bus, the counters and the BIST logic is in reset. The
+ports then refuse transfers, and the windows and queues restart empty when
+BIST ends.
+
+Data flow and pipeline
+======================
+
+Top units
+---------
+
+The top's units, in data-flow order:
+
+* ``ingress`` (one per stream) is the AXI4-Stream slave. It has a 128-deep
+  buffer on two ``fakeregfile_128x64`` macros, bypassed while empty, and reads
+  ahead one tuple a cycle into at least six prefetch registers per stream, so
+  that runs of one stream still merge at two tuples a cycle.
+* ``ts_merge`` takes up to two tuples a cycle in serial-number timestamp
+  order, R first on a tie, numbers them and keeps the watermark. It applies
+  the lone-stream rule, marks late tuples and produces the epoch tick.
+* ``key_hash`` is two seeded hash pipelines of two stages, one for each
+  merged tuple, giving a partition (2 bits) and a bucket (7 bits).
+* ``dispatch`` writes up to two tuples a cycle into four 4-entry queues, one
+  per partition, sends each partition at most one message a cycle under
+  credits, and appends each tuple's partition number to the order log.
+* ``egress_merge`` holds a completion FIFO and a result FIFO per partition.
+  It examines four order-log entries a cycle and retires up to four tuples (a
+  run of tuples without results plus at most one with results), and forwards
+  results at one a cycle in sequence order.
+* ``egress`` is a 128-deep buffer on four ``fakeregfile_128x64`` macros,
+  bypassed while empty, and the AXI4-Stream master with its output register.
+* ``pass_stage`` (west, middle, east) carries the passing bus.
+* ``ahb_regs`` (fabric), ``cfg_sync`` (fabric to core and back),
+  ``counters``, ``rst_ctrl``, ``mbist_ctrl`` (core) and ``jtag_tap`` (TCK).
+
+Partition units
+---------------
+
+* ``part_inq`` is the input queue of 8 messages in flops. Its free entries
+  are the top's dispatch credits.
+* ``win_ctrl`` runs the two-cycle probe and insert slot, and holds the
+  replacement pointers, the slot valid bits and the slot age bits in flops.
+* ``lane`` (``LANES`` copies) holds the lane's R and S window SRAMs, the row
+  registers and the slot compare.
+* ``match_buffer`` and ``match_select`` keep up to three compared rows with
+  their match bits and turn them into results, one a cycle, lowest slot
+  first.
+* ``res_queue`` holds 64 results of 256 bits on four ``fakeregfile_64x64``
+  macros, and the completion records in flops.
+* ``part_bist`` is the March sequencer for the partition's 20 macros.
+
+A tuple of stream X with bucket b takes one two-cycle slot. Rows 2b and 2b+1
+of every lane of the opposite window are read, one row a cycle, and compared
+with the match rule. In the same slot the tuple is written to its own window
+at the bucket's replacement pointer. Probe and insert of one tuple touch
+different windows, so they share the slot. The next tuple's probe sees this
+insert even when it reads the same bucket in the next slot.
+
+Latency
+-------
+
+Latency is counted from the input handshake of a tuple to the output
+handshake of its first result, without contention. The requirement is at
+most 24 cycles, with both streams flowing and with the other stream idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage
+     - Unit
+     - Both flowing
+     - Other idle
+   * - input register and buffer bypass
+     - ``ingress``
+     - 2
+     - 2
+   * - merge, with the lone-stream wait
+     - ``ts_merge``
+     - 1
+     - 3
+   * - hash, two stages
+     - ``key_hash``
+     - 2
+     - 2
+   * - dispatch queue and boundary register
+     - ``dispatch``
+     - 2
+     - 2
+   * - partition input register and queue
+     - ``part_inq``
+     - 1
+     - 1
+   * - probe read, compare and match register
+     - ``win_ctrl``, ``lane``
+     - 3
+     - 3
+   * - match select
+     - ``match_select``
+     - 1
+     - 1
+   * - result queue
+     - ``res_queue``
+     - 1
+     - 1
+   * - partition output register
+     - ``join_partition``
+     - 1
+     - 1
+   * - top input register
+     - ``egress_merge``
+     - 1
+     - 1
+   * - egress merge
+     - ``egress_merge``
+     - 1
+     - 1
+   * - egress buffer bypass
+     - ``egress``
+     - 2
+     - 2
+   * - output register
+     - ``egress``
+     - 1
+     - 1
+   * - **total**
+     -
+     - **19**
+     - **21**
+
+The second column assumes that the other stream's last handshake was just
+before the tuple's own. The lone-stream wait then lasts until that stream has
+been silent for ``MERGE_WAIT`` cycles (reset value 4), which after the two
+ingress cycles leaves at most two more. A stream that has been silent longer
+adds nothing. Each cycle of ``MERGE_WAIT`` above 4 can add one cycle, so the
+24-cycle bound holds for ``MERGE_WAIT`` up to 7.
+
+Throughput
+----------
+
+A partition retires one tuple every two cycles, so four partitions sustain
+two tuples a cycle while the load is balanced. The egress retires up to four
+order-log entries a cycle. With two order-log entries a cycle and result
+counts of 1, 1, 0, 0, 0 repeating, five tuples would take three cycles (1.67
+tuples a cycle). With four, the same pattern takes 2.5 cycles, which keeps up
+with the input. The output carries at most one result a cycle, so the
+sustained workload keeps its match rate at or below 0.4 results a tuple.
+
+A probe with more matches than its slot can drain does not stall the
+partition while the match buffer has room. Three row entries hold a tuple's
+two rows and the next tuple's first row. A row read is held back only when
+all three are taken, and ``evt_stall`` counts those cycles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Macro
+     - Count
+     - Use
+     - Wrapper
+   * - ``fakeram_256x128``
+     - 16 per partition
+     - one per lane per window, 128 buckets of two rows, one tuple a row
+     - ``sram_sp_256x128``
+   * - ``fakeregfile_64x64``
+     - 4 per partition
+     - result queue, 64 x 256 bits
+     - ``sram_2p_64x64``
+   * - ``fakeregfile_128x64``
+     - 8 in the top
+     - R ingress (2) and S ingress (2), 128 x 128 bits each, egress (4),
+       128 x 256 bits
+     - ``sram_2p_128x64``
+
+Every wrapper holds the macro, the BIST multiplexer and a comparator. The
+macros' simulation models are our own, under the macro names and with the
+Liberty pin lists, and they are used in every simulation. A read of the word
+being written returns the old word. The kit's own Verilog for these macros
+merges writes or has single-port pins, so it is never used. The kit has only
+typical timing for these macros, so every SRAM path carries a 10% derate and
+its figures are estimates. The clock-to-output of ``fakeram_256x128`` is
+218 ps, or 240 ps derated.
+
+Clock gates and synchronizers are behind the ``clock_gate`` and ``sync_2ff``
+wrappers. Register groups with a common enable are gated, and every gate's
+test enable is ``scan_en``.
+
+Floorplan
+=========
+
+The outline is twice as wide as it is tall. The partitions sit in two rows,
+with a horizontal spine between them that holds the top's logic, its SRAMs
+and the passing bus. Tuples enter on the north edge and results leave on the
+south. The passing bus runs from west to east, and the AHB-Lite, TAP and scan
+pins sit on the east edge.
+
+::
+
+   north: in_r_*, in_s_* beside the channel, clk and rst_n at the centre
+   +---------------------------+--+---------------------------+
+   | u_partition_0 (R0)        |ch| u_partition_1 (MY)        |
+   | SRAM row, 8 lane pairs    |  | SRAM row, 8 lane pairs    |
+   | logic band         pins > |  | < pins         logic band |
+   +---------------------------+--+---------------------------+
+   | W   ingress     merge, hash, dispatch     AHB, TAP,    E |
+   |     passing-bus corridor    egress merge   egress, BIST |
+   +---------------------------+--+---------------------------+
+   | logic band         pins > |  | < pins         logic band |
+   | SRAM row, 8 lane pairs    |  | SRAM row, 8 lane pairs    |
+   | u_partition_2 (MX)        |ch| u_partition_3 (R180)      |
+   +---------------------------+--+---------------------------+
+   south: out_* at the centre
+
+Partition
+---------
+
+* The SRAM row lies along the partition's outer edge. Lane k's R and S SRAMs
+  face each other (MY and R0) across one channel, because every pin of the
+  macro is on its left edge on M4. The channel carries the write data once
+  and holds the R/S read multiplexer next to the pins.
+* The logic band between the SRAM row and the pins holds the probe
+  broadcast, the lane compare, the match buffer, the result queue and its four
+  SRAMs.
+* The pins are on the spine-facing edge, in the 100 um nearest the engine's
+  centre line, so that dispatch and result buses run vertically.
+
+The first size comes from the macros and from estimated cell areas. A
+``fakeram_256x128`` is 16.72 x 84.0 um. One lane pair with a 10 um channel is
+2 x 16.72 + 10 = 43.4 um wide, and eight pairs are 347.5 um, which with a
+halo at each end gives 351 um. The SRAM row is 84 um tall and the logic band
+62 um, so the partition is 351 x 146 um (51,246 um2).
+
+Utilization counts cells, taps and macros over the placeable area, as
+placement does. The macros take 16 x 1,404.5 + 4 x 234.1 = 23,408 um2. At 63%,
+the partition holds 32,285 um2, which leaves 8,877 um2 for cells and taps, or
+0.137 um2 a cell at 65,000 cells. The outline is recomputed from the first
+synthesis with the real cell area and ``LANES``.
+
+The partition's pins (about 550 at ``LANES = 8``) lie on M5 and M3 along
+100 um of edge, where every second M5 track alone gives 1,040 places.
+
+Die, spine and channels
+-----------------------
+
+The die is 2 x 351 + 12 = 714 um wide and 2 x 146 + 65 = 357 um tall, exactly
+twice as wide as tall.
+
+The spine's height is set by its horizontal tracks and by the pins on the
+east edge, not by its cells. Across the centre line run only the passing bus
+(514 wires), the two hashed tuples (about 358) and the merged result stream
+(258), about 1,130 wires, because dispatch and the egress merge sit on the
+centre line and each pair of partitions is fed and merged beside its own
+pins. A 65 um spine has 1,354 M4 tracks (48 nm pitch) and 1,015 M6 tracks
+(64 nm), 2,369 in all. After power straps and a routability derate of 70%
+about 1,650 remain, and the crossing uses 69% of them. The east edge holds
+759 pins (514 of the passing bus, 93 of AHB-Lite, 145 of scan, 3 of the TAP
+and 4 clocks and resets). Every second M4 and M6 track of the spine's 65 um
+gives 1,184 places, 64% used.
+
+The two vertical channels between the partitions are 12 um wide, the most
+that the requirements allow. A 12 um channel has 250 M5 and 187 M7 tracks,
+about 300 after the derate. The south channel carries the 258 output wires.
+The 262 ingress wires come down the north channel and over the north
+partitions on M7, which is free over a partition except at power vias.
+
+Top logic regions
+-----------------
+
+The die less four partitions leaves the top 254,898 - 204,984 = 49,914 um2.
+The top's content is about 4,100 um2 of cells and taps (30,000 cells at
+0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. Used
+over the whole remaining area that would be 13%. The routing-only parts of
+the spine (the passing-bus corridor between its register and repeater
+columns) and the two channels therefore carry hard placement blockages, and
+the remaining logic regions are sized so that the top's cells, taps and
+SRAMs fill them at 64%: 6,350 / 0.64 = 9,920 um2, about 10,000 um2. That is
+the top's free area, and the floorplan check measures utilization over it.
+
+* The ingress buffers stand beside the north channel and the egress buffers
+  beside the south channel, each group of four SRAMs offset east or west of
+  the centre line.
+* Dispatch and the egress merge are on the centre line.
+* The passing bus's west, middle and east registers are placed at the west
+  edge, the centre line and the east edge.
+* The AHB slave, ``cfg_sync``, the TAP and the BIST controller sit at the east
+  end of the spine, next to their pins.
+
+Partitions route up to M6 and the top up to M7. All sizes here are first
+estimates. They are recomputed from the first synthesis, and the outline that
+the utilization and the track count then give joins the limits at RTL freeze.
+
+Clocking
+========
+
+* ``clk`` enters at the north edge centre and runs down the north channel to
+  the spine's centre. From there the top's tree reaches the four partitions'
+  clock pins at the inner corners, the top's registers and the passing-bus
+  registers 357 um away at the west and east edges.
+* Each partition builds its own tree from its clock pin, with the SRAMs'
+  clock pins on the register tree. The top's tree is balanced against the
+  insertion delay that the partitions' timing views give, so that boundary
+  registers on both sides see about the same clock.
+* ``hclk`` and ``tck`` enter on the east edge and feed small trees at the east
+  end of the spine.
+* Clock gates are placed next to the registers they drive. Their test enable
+  is ``scan_en``, so every gate is open in shift.
+* The slew at every register clock pin stays within the kit's 60 ps, and the
+  tree is built to meet it at the slow corner.
+
+Power grid and IR drop
+======================
+
+* Partition: M1 and M2 rails, M5 straps over the SRAMs (whose supplies are M4
+  stripes) and M6 straps, which are the partition's supply pins.
+* Top: rails and M5 and M6 straps in the spine and the channels, and an M8 and
+  M9 mesh over the whole outline fed from bumps on a 50 um grid with VDD and
+  VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. The
+  714 x 357 um die holds about 14 x 7 bump sites, half of them VDD.
+
+Static drop adds across the levels. Of the 3% allowed at 1.25 times the
+sustained workload's power, the partition gets 1.0% and the top 2.0%, because
+the top's mesh carries the current of the whole engine while a partition's
+grid carries only its own over a short distance. Static drop scales with
+current, so the limits at the workload's own power are 0.8% (5.0 mV at
+0.63 V) in a partition and 1.6% (10.1 mV) in the top. SRAM power for the
+analysis is 5 mW per ``fakeram_256x128`` and 1.5 mW per two-port macro, as if
+every macro were accessed every cycle: 86 mW of macros per partition and
+12 mW in the top. Logic power comes from the sustained workload's activity.
+The analysis is at SS.
+
+Test
+====
+
+Scan
+----
+
+The design has full scan. ASAP7 scan flops are swapped in after the
+floorplan and the chains are stitched by placement after global placement.
+
+* 16 chains per partition and 8 in the top, each within 5% of its level's
+  mean length. Top chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and
+  partition i uses ``scan_in[8+16i +: 16]`` and ``scan_out[8+16i +: 16]``.
+* Partition chains stay in one clock tree and run pin to pin.
+* Top chains cross from the ``clk`` tree to the ``hclk`` tree. A lockup latch,
+  transparent while the launching clock is low, sits at each crossing, so
+  shift hold there is closed without delay cells.
+* The TAP's registers are not scanned, because they hold ``test_mode``. No
+  chain ends on the first stage of a synchronizer.
+* ``scan_en`` is distributed through a buffer tree.
+
+In shift, ``clk`` and ``hclk`` run at 200 MHz. ``test_mode`` comes from the
+INTSCAN instruction and bypasses the core reset synchronizer, so that scan
+controls the reset.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
+scan. It provides BYPASS, IDCODE (the reset instruction), INTSCAN and RUNBIST.
+Its instruction codes, the IDCODE value and the BIST result register are given
+in the interface specification.
+
+Memory BIST
+-----------
+
+RUNBIST runs March C- (10N) at core speed on all 88 macros: up(w0),
+up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). The partitions run one
+after another (0, 1, 2, 3), each with its 20 macros in parallel, and the top's
+8 macros run with partition 0. At a quarter of the engine's SRAMs at a time,
+the power stays below that of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Macro numbers
+     - Macros
+     - Local number
+   * - 20p + 2k
+     - partition p, lane k, R window
+     - 2k
+   * - 20p + 2k + 1
+     - partition p, lane k, S window
+     - 2k + 1
+   * - 20p + 16 to 20p + 19
+     - partition p, result queue, bits 63:0 upward
+     - 16 to 19
+   * - 80, 81
+     - ingress R, bits 63:0 and 127:64
+     -
+   * - 82, 83
+     - ingress S, bits 63:0 and 127:64
+     -
+   * - 84 to 87
+     - egress, bits 63:0 upward
+     -
+
+A partition's run is set by its 256-row SRAMs: 10 x 256 = 2,560 operations.
+Four runs in sequence take 10,240 cycles, plus a few cycles per run for the
+start handshake and the read pipeline, and the synchronizer on the request.
+That is about 10,300 cycles, under the 50,000 allowed with a factor of
+nearly five to spare.
+
+Timing budgets
+==============
+
+Probe stage
+-----------
+
+The probe stage reads one row of the opposite window and compares every slot
+of the row with the probing tuple in one 640 ps cycle. The probe fields and
+their precomputed bounds (band and time limits around the tuple's values, and
+the watermark less the width) fan out to every lane, so they are registered in
+the lane groups one cycle before the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - ps
+   * - SRAM clock to output, derated
+     - 240
+   * - channel wire and R/S read multiplexer
+     - 40
+   * - key equality, band and time compares in parallel, and the AND
+     - 150
+   * - match register setup
+     - 20
+   * - setup uncertainty (3%)
+     - 19
+   * - **used**
+     - **469**
+   * - left for on-chip variation and clock skew
+     - 171
+
+Boundaries between the levels
+-----------------------------
+
+Every signal between the top and a partition is registered on both sides, so
+a boundary path is a clock-to-output, a wire and a setup. We give each side
+half of the period: a partition's input budget is 320 ps outside it, and its
+outputs must arrive at the pin by 320 ps. Flat timing across the levels is
+checked by a project script on the final netlists and parasitics.
+
+Port budgets
+------------
+
+These come from the requirements' targets and are the external delays in the
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 20 22
+
+   * - Ports
+     - Clock
+     - Budget
+     - External delay
+     - Left inside
+   * - ``in_r_*``, ``in_s_*``
+     - clk
+     - 45%
+     - 288 ps
+     - 352 ps
+   * - ``out_*``
+     - clk
+     - 50%
+     - 320 ps
+     - 320 ps
+   * - ``pass_w_*``, ``pass_e_*``
+     - clk
+     - 40%
+     - 256 ps
+     - 384 ps
+   * - ``ahb_*``, ``hresetn``
+     - hclk
+     - 55%
+     - 550 ps
+     - 450 ps
+   * - ``jtag_*``
+     - tck
+     - 50%
+     - 10 ns
+     - 10 ns
+
+The passing bus's hops are about 340 um long. Each stage holds two entries, so
+that its ready leaves a register, and a word passes through exactly one
+register in each stage. The merge compares three timestamp pairs a cycle. The
+hash takes two stages. SLVT cells are at most 28% of the cells of each level.
+
+Drivers and loads
+-----------------
+
+External drivers and loads are modelled with ordinary ASAP7 cells and a few
+femtofarads of wire and pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Ports
+     - Driving cell
+     - Load
+   * - top data and control inputs
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``rst_n``, ``hresetn``, ``trst_n``, ``scan_en``
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - top outputs
+     -
+     - 4 fF
+   * - partition inputs
+     - ``DFFHQNx2_ASAP7_75t_L`` (the top's register)
+     -
+   * - partition outputs
+     -
+     - 3 fF
+   * - clocks
+     - ideal at the port
+     -
+
+Verification
+============
+
+The specification and a transaction-level reference model come before the
+RTL. The top bench is written from this specification by a different author
+from the RTL, and checks every output against the reference model. A run
+prints ``FIGURE name value`` lines for the figures that sign-off reads, and a
+bench ends with ``BENCH PASS``.
+
+* The top bench (``join_engine``) covers the sustained workload, uniform
+  random keys, latency in both cases, RUNBIST through the TAP, the AHB
+  registers and counters, the resets, the passing bus, late tuples and the
+  timestamp wrap.
+* The partition bench (``join_partition``) covers the probe and insert slot,
+  buckets with many matches, the match buffer, the epoch tick, the credits
+  and a March C- run on each macro model, and is used for coverage, mutants
+  and gate simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Figure
+     - Run
+     - Limit
+   * - ``tuples_per_cycle``
+     - sustained workload
+     - at least 2.0
+   * - ``first_result_cycles``
+     - latency, worse of the two cases
+     - at most 24
+   * - ``bist_cycles``
+     - RUNBIST through the TAP
+     - under 50,000
+
+The sustained workload draws keys so that every partition gets one tuple in
+each two-cycle window. Its mix holds adjacent matching tuples, tuples with 2,
+3 and up to 16 results, and timestamp runs of three to five tuples from one
+stream, with at most 0.4 results a tuple on average. A second run with uniform
+random keys reports its throughput and is not held to two.
+
+Protocol models
+===============
+
+Two Murphi models are checked before the ``win_ctrl`` and ``egress_merge``
+RTL, at the smallest size at which requests collide (``make model``):
+
+* the messages between the top and the partitions: dispatch under credits,
+  completion records, results, the order log and the retire of up to four
+  tuples a cycle, with any message that a state does not expect being an
+  error;
+* the window pipeline, cycle by cycle, with the replacement pointers, the
+  valid and age bits and the match buffer, and only the stalls and bypasses
+  stated here.
+
+They check ownership, data, order and deadlock.
