@@ -34,3 +34,11 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.66
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# SCAN
+# Flip-flops become scan flops after the floorplan and are stitched by location after the first global
+# placement, into sixteen chains between the partition's own scan pins.
+export SCAN_CLOCKS = clk
+export SCAN_CHAINS = 16
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl

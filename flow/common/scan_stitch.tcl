@@ -1,0 +1,120 @@
+# SCAN CHAIN STITCH
+# The scan flops are cut into SCAN_CHAINS chains of equal length along a serpentine through the placement,
+# so that neighbours in a chain are neighbours on the die. Chain i runs from scan_in[i] to scan_out[i].
+# Where a chain passes from one clock tree to the next (in SCAN_CLOCKS order), a lockup latch on the
+# earlier clock holds the last bit for half a cycle, so shift hold across the trees does not depend on skew.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set chains $::env(SCAN_CHAINS)
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set scanned_clocks $::env(SCAN_CLOCKS)
+set band [expr {int(20.0 * $dbu)}]
+
+source $::env(PROJECT_DIR)/flow/common/scan_procs.tcl
+
+# FLOPS BY CLOCK
+set flops_by_clock [dict create]
+foreach clock $scanned_clocks {
+  dict set flops_by_clock $clock {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  set location [$inst getLocation]
+  set x [lindex $location 0]
+  set y [lindex $location 1]
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 == 0 ? $x : -$x}]
+  dict lappend flops_by_clock $clock [list $row $key $inst]
+}
+
+# SERPENTINE ORDER
+# Flops of the first clock come first, then those of the next, so each chain crosses at most once.
+set ordered {}
+set clock_of {}
+foreach clock $scanned_clocks {
+  set sorted [lsort -integer -index 1 [dict get $flops_by_clock $clock]]
+  set sorted [lsort -integer -stable -index 0 $sorted]
+  foreach entry $sorted {
+    lappend ordered [lindex $entry 2]
+    lappend clock_of $clock
+  }
+}
+set total [llength $ordered]
+if {$total < $chains} {
+  error "only $total scan flops for $chains chains"
+}
+
+# A synchronizer's first stage must not end a chain, because scan_out would then read a metastable bit.
+proc is_first_stage {inst} {
+  return [regexp {meta} [$inst getName]]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set lockups 0
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chains}]
+  while {$end < $total && [is_first_stage [lindex $ordered [expr {$end - 1}]]]} {
+    incr end
+  }
+  set port_index [expr {$first_chain + $chain}]
+  set previous_net [port_net $block "scan_in\[$port_index\]"]
+  set previous_clock ""
+  for {set index $start} {$index < $end} {incr index} {
+    set inst [lindex $ordered $index]
+    set clock [lindex $clock_of $index]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_${chain}"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[[lindex $ordered [expr {$index - 1}]] findITerm CLK] getNet]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $latch_net
+      set location [[lindex $ordered [expr {$index - 1}]] getLocation]
+      $latch setLocation [lindex $location 0] [lindex $location 1]
+      $latch setPlacementStatus PLACED
+      set previous_net $latch_net
+      incr lockups
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_clock $clock
+  }
+
+  # The chain's last QN drives scan_out in place of the RTL's constant.
+  set out_bterm [$block findBTerm "scan_out\[$port_index\]"]
+  set old_net [$out_bterm getNet]
+  $out_bterm disconnect
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_bterm connect $previous_net
+  puts "scan chain $port_index: [expr {$end - $start}] flops"
+  set start $end
+}
+puts "scan stitch: $total flops in $chains chains, $lockups lockup latches"

@@ -1,0 +1,50 @@
+export DESIGN_NAME = join_engine
+export PLATFORM = asap7
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+PARTITION_VIEWS = $(PROJECT_DIR)/build/join_partition/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PARTITION_VIEWS)/join_partition.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/join_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/join_partition_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_DIR)/constraints/join_engine/flow.sdc
+
+# FLOORPLAN
+# Two rows of partitions around the spine, channels between the copies (see the specification, Floorplan).
+export PART_WIDTH ?= 351.0
+export PART_HEIGHT ?= 146.0
+export CHANNEL_WIDTH ?= 12.0
+export SPINE_HEIGHT ?= 65.0
+DIE_WIDTH = $(shell echo "2 * $(PART_WIDTH) + $(CHANNEL_WIDTH)" | bc)
+DIE_HEIGHT = $(shell echo "2 * $(PART_HEIGHT) + $(SPINE_HEIGHT)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_engine/macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/join_engine/pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/join_engine/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# Eight chains between the top's own scan pins; each passes from the clk tree to the hclk tree once, through
+# a lockup latch.
+export SCAN_CLOCKS = clk hclk
+export SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# PINS
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
