@@ -1,0 +1,57 @@
+// Core reset synchronizer and the pipelined reset distribution to the datapath and partitions.
+module rst_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+  input  logic       bist_running,
+
+  output logic       core_rst_n,
+  output logic       dp_rst_n,
+  output logic [3:0] part_rst_n,
+  output logic       core_in_reset
+);
+
+  logic       rst_sync_n;
+  logic       dp_rst_q;
+  logic [3:0] part_stage_q;
+  logic [3:0] part_rst_q;
+  logic       in_reset_q;
+
+  // RESET SYNCHRONIZER
+  // The flops have no asynchronous clear, so rst_n takes effect only while clk runs.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_rst_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_sync_n)
+  );
+
+  // Scan drives the reset straight from the pin.
+  assign core_rst_n = test_mode ? rst_n : rst_sync_n;
+
+  // DATAPATH RESET
+  always_ff @(posedge clk) begin
+    dp_rst_q <= core_rst_n & ~bist_running;
+  end
+
+  assign dp_rst_n = dp_rst_q;
+
+  // PARTITION RESETS
+  // One copy per partition, so that each pair can be placed by its partition's pins. Synthesis must not
+  // merge the copies.
+  always_ff @(posedge clk) begin
+    part_stage_q <= {4{dp_rst_q}};
+    part_rst_q <= part_stage_q;
+  end
+
+  assign part_rst_n = part_rst_q;
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    in_reset_q <= ~core_rst_n;
+  end
+
+  assign core_in_reset = in_reset_q;
+
+endmodule
