@@ -40,3 +40,25 @@ $(BUILD)/$(1)/placed.stamp: $(call ORFS_RESULTS,$(1))/1_2_yosys.v $(BUILD)/stamp
 	$(call ORFS_MAKE,$(1)) place
 	touch $$@
 endef
+
+# HARDENED VIEWS
+# Each corner's Liberty is written in a session of its own, from an SDC without driving cells.
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+define view_libs
+$(foreach group,AO_$(2)_$(1)_nldm_211120 INVBUF_$(2)_$(1)_nldm_220122 OA_$(2)_$(1)_nldm_211120 SIMPLE_$(2)_$(1)_nldm_211120,$(PLATFORM_LIB)/asap7sc7p5t_$(group).lib.gz) \
+$(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+endef
+PARTITION_VIEW_LIBS_SS = $(call view_libs,SS,LVT) $(call view_libs,SS,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
+PARTITION_VIEW_LIBS_FF = $(call view_libs,FF,LVT) $(call view_libs,FF,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
+PARTITION_VIEW_STAGE ?= 3_place
+
+$(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/placed.stamp flow/common/write_views.tcl
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).sdc > $(@D)/views.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(PARTITION_VIEW_LIBS_SS)"; else libs="$(PARTITION_VIEW_LIBS_FF)"; fi; \
+	  VIEW_LIBS="$$libs" VIEW_DB=$(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).odb VIEW_SDC=$(@D)/views.sdc \
+	  VIEW_SPEF=$(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).spef VIEW_DIR=$(@D) VIEW_NAME=join_partition \
+	  VIEW_CORNER=$$corner $(PNR_TOOL_EXE) -exit flow/common/write_views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
