@@ -6,7 +6,6 @@ SHELL := /bin/bash
 DESIGN_JSON_join_partition := designs/join_partition.json
 DESIGN_JSON_join_engine := design.json
 
-RTL_FILES := $(wildcard rtl/*.sv)
 FLOW_FILES_join_partition := $(wildcard flow/join_partition/* flow/common/*) constraints/join_partition/flow.sdc
 FLOW_FILES_join_engine := $(wildcard flow/join_engine/* flow/common/*) constraints/join_engine/flow.sdc
 
@@ -20,7 +19,7 @@ all: place
 # A stage is redone when the content of its inputs changes, not their dates.
 $(BUILD)/stamps/%.synth.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $(RTL_FILES) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc | sha256sum > $@.new
+	@cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -34,6 +33,9 @@ $(eval $(call synth_rule,join_partition,join_partition,))
 $(eval $(call synth_rule,join_engine,join_engine,join_partition))
 $(eval $(call flow_rule,join_partition))
 $(eval $(call flow_rule,join_engine))
+
+# The top is placed against the partition's views.
+$(BUILD)/join_engine/placed.stamp: $(BUILD)/join_partition/views/join_partition.lef
 
 synth: $(BUILD)/join_partition/synth/synth.v $(BUILD)/join_engine/synth/synth.v
 
