@@ -50,6 +50,10 @@ $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
 endef
 PARTITION_VIEW_LIBS_SS = $(call view_libs,SS,LVT) $(call view_libs,SS,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
 PARTITION_VIEW_LIBS_FF = $(call view_libs,FF,LVT) $(call view_libs,FF,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
+LIBS_SLOW_join_partition = $(PARTITION_VIEW_LIBS_SS)
+LIBS_FAST_join_partition = $(PARTITION_VIEW_LIBS_FF)
+LIBS_SLOW_join_engine = $(call view_libs,SS,LVT) $(call view_libs,SS,SLVT) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BUILD)/join_partition/views/join_partition_slow.lib
+LIBS_FAST_join_engine = $(call view_libs,FF,LVT) $(call view_libs,FF,SLVT) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BUILD)/join_partition/views/join_partition_fast.lib
 PARTITION_VIEW_STAGE ?= 3_place
 
 $(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/placed.stamp flow/common/write_views.tcl
@@ -62,3 +66,41 @@ $(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/placed
 	  VIEW_CORNER=$$corner $(PNR_TOOL_EXE) -exit flow/common/write_views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+
+# PLACED DEF AND NETLIST
+# Sign-off and the open tools read the layout as DEF, since only the router reads its own database.
+define export_rule
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.stamp
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(call ORFS_RESULTS,$(1))/3_place.odb $$@ $(BUILD)/$(1)/placed.v > $(BUILD)/$(1)/export.tcl
+	$(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/export.tcl > $(BUILD)/$(1)/export.log 2>&1 || (tail -20 $(BUILD)/$(1)/export.log; exit 1)
+endef
+
+# OWN CHECKS ON THE FLOW'S DATABASES
+CHECK_UTILIZATION_join_partition := 63
+CHECK_UTILIZATION_join_engine := 64
+CHECK_TOP_LAYER_join_partition := M6
+CHECK_TOP_LAYER_join_engine := M7
+CHECK_CHAINS_join_partition := 16
+CHECK_CHAINS_join_engine := 8
+
+define check_rule
+check-floorplan-$(1): $(BUILD)/$(1)/placed.stamp
+	printf 'read_db %s\nsource scripts/check_floorplan.tcl\n' $(call ORFS_RESULTS,$(1))/2_floorplan.odb > $(BUILD)/$(1)/check_floorplan_1.tcl
+	printf 'read_db %s\nsource scripts/check_floorplan.tcl\n' $(call ORFS_RESULTS,$(1))/3_place.odb > $(BUILD)/$(1)/check_floorplan_2.tcl
+	CHECK_LEVEL=$(1) CHECK_ITEMS=utilization CHECK_UTILIZATION=$(CHECK_UTILIZATION_$(1)) CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$(1)) \
+	  MAX_ROUTING_LAYER=$(CHECK_TOP_LAYER_$(1)) SCAN_CHAINS=$(CHECK_CHAINS_$(1)) \
+	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_floorplan_1.tcl 2>&1 | grep -E "^(PASS|FAIL|FLOORPLAN)" | tee $(BUILD)/$(1)/check_floorplan.txt
+	CHECK_LEVEL=$(1) CHECK_ITEMS="slvt pins macros keep_outs layers chains" CHECK_UTILIZATION=$(CHECK_UTILIZATION_$(1)) \
+	  CHECK_TOP_LAYER=$(CHECK_TOP_LAYER_$(1)) MAX_ROUTING_LAYER=$$$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
+	  SCAN_CHAINS=$(CHECK_CHAINS_$(1)) \
+	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_floorplan_2.tcl 2>&1 | grep -E "^(PASS|FAIL|FLOORPLAN)" | tee -a $(BUILD)/$(1)/check_floorplan.txt
+	! grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/$(1)/check_floorplan.txt
+	test $$$$(grep -c "FLOORPLAN CHECK PASS" $(BUILD)/$(1)/check_floorplan.txt) -eq 2
+
+check-flow-$(1): $(BUILD)/$(1)/placed.stamp
+	printf 'source flow/common/corners.tcl\nread_db %s\nread_sdc %s\nsource $$(FLOW_HOME)/platforms/asap7/setRC.tcl\nestimate_parasitics -placement\nsource scripts/check_flow.tcl\n' \
+	  $(call ORFS_RESULTS,$(1))/3_place.odb $(call ORFS_RESULTS,$(1))/3_place.sdc > $(BUILD)/$(1)/check_flow.tcl
+	CHECK_LEVEL=$(1) CHECK_STAGE=place PROJECT_DIR=$(PROJECT_DIR) LIBS_SLOW="$(LIBS_SLOW_$(1))" LIBS_FAST="$(LIBS_FAST_$(1))" \
+	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_flow.tcl 2>&1 | grep -E "^(PASS|FAIL|FLOW)" | tee $(BUILD)/$(1)/check_flow.txt
+	grep -q "FLOW CHECK PASS" $(BUILD)/$(1)/check_flow.txt
+endef
