@@ -11,7 +11,7 @@ FLOW_FILES_join_engine := $(wildcard flow/join_engine/* flow/common/*) constrain
 
 include tools/flow.mk
 
-.PHONY: all synth place model clean FORCE
+.PHONY: all synth place model ci clean FORCE
 
 all: place
 
@@ -33,6 +33,10 @@ $(eval $(call synth_rule,join_partition,join_partition,))
 $(eval $(call synth_rule,join_engine,join_engine,join_partition))
 $(eval $(call flow_rule,join_partition))
 $(eval $(call flow_rule,join_engine))
+$(eval $(call export_rule,join_partition))
+$(eval $(call export_rule,join_engine))
+$(eval $(call check_rule,join_partition))
+$(eval $(call check_rule,join_engine))
 
 # The top is placed against the partition's views.
 $(BUILD)/join_engine/placed.stamp: $(BUILD)/join_partition/views/join_partition.lef
@@ -40,6 +44,9 @@ $(BUILD)/join_engine/placed.stamp: $(BUILD)/join_partition/views/join_partition.
 synth: $(BUILD)/join_partition/synth/synth.v $(BUILD)/join_engine/synth/synth.v
 
 place: $(BUILD)/join_partition/placed.stamp $(BUILD)/join_engine/placed.stamp
+
+ci:
+	bash scripts/ci.sh
 
 model:
 	$(MAKE) -C model

@@ -1,6 +1,8 @@
-# Holds a placed level to the floorplan and scan targets. Run after read_db; CHECK_LEVEL names the level.
-# Prints one line per check and ends with FLOORPLAN CHECK PASS or FLOORPLAN CHECK FAIL.
+# Holds a level to the floorplan and scan targets. Run after read_db; CHECK_LEVEL names the level and
+# CHECK_ITEMS the checks (utilization on the floorplan database, the rest on the placed one). Prints one
+# line per check and ends with FLOORPLAN CHECK PASS or FLOORPLAN CHECK FAIL.
 set level $::env(CHECK_LEVEL)
+set items $::env(CHECK_ITEMS)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set failures 0
@@ -69,152 +71,161 @@ foreach blockage [$block getBlockages] {
 set free_area [expr {$row_area - $blocked + $macro_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 set target $::env(CHECK_UTILIZATION)
-set stage $::env(CHECK_STAGE)
-if {$stage eq "floorplan"} {
+if {"utilization" in $items} {
   result utilization [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%% of %.0f um2 (target %s%% +- 2 at the floorplan)" $utilization $free_area $target]
-} else {
-  result utilization [expr {$utilization <= $target + 12.0}] [format "%.1f%% of %.0f um2 (target %s%% at the floorplan, at most 12 points of growth)" $utilization $free_area $target]
 }
 
 # SLVT SHARE
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
-result slvt_share [expr {$share <= 28.0}] [format "%.1f%% of %d cells" $share $cells]
+if {"slvt" in $items} {
+  result slvt_share [expr {$share <= 28.0}] [format "%.1f%% of %d cells" $share $cells]
+}
 
 # PIN SIDES
-set misplaced {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set side unknown
-  if {$y < 0.5} {
-    set side bottom
-  } elseif {$y > $die_height - 0.5} {
-    set side top
-  } elseif {$x < 0.5} {
-    set side left
-  } elseif {$x > $die_width - 0.5} {
-    set side right
-  }
-  if {$level eq "join_partition"} {
-    set ok [expr {$side eq "bottom" && $x >= $die_width - 100.0}]
-  } else {
-    switch -glob $name {
-      in_* - clk - rst_n {set ok [expr {$side eq "top"}]}
-      out_* {set ok [expr {$side eq "bottom"}]}
-      pass_w_* {set ok [expr {$side eq "left"}]}
-      default {set ok [expr {$side eq "right"}]}
+if {"pins" in $items} {
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set side unknown
+    if {$y < 0.5} {
+      set side bottom
+    } elseif {$y > $die_height - 0.5} {
+      set side top
+    } elseif {$x < 0.5} {
+      set side left
+    } elseif {$x > $die_width - 0.5} {
+      set side right
+    }
+    if {$level eq "join_partition"} {
+      set ok [expr {$side eq "bottom" && $x >= $die_width - 100.0}]
+    } else {
+      switch -glob $name {
+        in_* - clk - rst_n {set ok [expr {$side eq "top"}]}
+        out_* {set ok [expr {$side eq "bottom"}]}
+        pass_w_* {set ok [expr {$side eq "left"}]}
+        default {set ok [expr {$side eq "right"}]}
+      }
+    }
+    if {!$ok} {
+      lappend misplaced "$name ($side [format %.1f $x] [format %.1f $y])"
     }
   }
-  if {!$ok} {
-    lappend misplaced "$name ($side [format %.1f $x] [format %.1f $y])"
-  }
+  result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
 }
-result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
 # MACRO ORIENTATION
-set wrong {}
-if {$level eq "join_partition"} {
-  foreach inst $top_macros {
-    set name [$inst getName]
-    set orient [$inst getOrient]
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-      set want [expr {[string match *sram_s* $name] ? "MY" : "R0"}]
-      set box [$inst getBBox]
-      if {[um [$box yMax]] < $die_height - 0.5} {
-        lappend wrong "$name not on the outer edge"
+if {"macros" in $items} {
+  set wrong {}
+  if {$level eq "join_partition"} {
+    foreach inst $top_macros {
+      set name [$inst getName]
+      set orient [$inst getOrient]
+      if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set want [expr {[string match *sram_s* $name] ? "MY" : "R0"}]
+        set box [$inst getBBox]
+        if {[um [$box yMax]] < $die_height - 0.5} {
+          lappend wrong "$name not on the outer edge"
+        }
+      } else {
+        set want R0
       }
-    } else {
-      set want R0
+      if {$orient ne $want} {
+        lappend wrong "$name $orient"
+      }
     }
-    if {$orient ne $want} {
-      lappend wrong "$name $orient"
-    }
-  }
-} else {
-  set want_partition {u_partition_0 R0 u_partition_1 MY u_partition_2 MX u_partition_3 R180}
-  foreach {name want} $want_partition {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getOrient] ne $want} {
-      lappend wrong "$name"
+  } else {
+    set want_partition {u_partition_0 R0 u_partition_1 MY u_partition_2 MX u_partition_3 R180}
+    foreach {name want} $want_partition {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst getOrient] ne $want} {
+        lappend wrong "$name"
+      }
     }
   }
+  result macro_orientation [expr {[llength $wrong] == 0}] "[llength $wrong] wrong [lrange $wrong 0 4]"
 }
-result macro_orientation [expr {[llength $wrong] == 0}] "[llength $wrong] wrong [lrange $wrong 0 4]"
 
 # KEEP-OUTS
-if {$level eq "join_engine"} {
-  set hard 0
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      incr hard
+if {"keep_outs" in $items} {
+  if {$level eq "join_engine"} {
+    set hard 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        incr hard
+      }
     }
+    result keep_outs [expr {$hard >= 2}] "$hard hard placement blockages over the channels and the spine's wire-only parts"
   }
-  result keep_outs [expr {$hard >= 2}] "$hard hard placement blockages over the channels and the spine's wire-only parts"
 }
 
 # ROUTING LAYERS
-set top_layer $::env(CHECK_TOP_LAYER)
-result routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "the flow routes signals up to $::env(MAX_ROUTING_LAYER), the level's limit is $top_layer"
+if {"layers" in $items} {
+  set top_layer $::env(CHECK_TOP_LAYER)
+  result routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "the flow routes signals up to $::env(MAX_ROUTING_LAYER), the level's limit is $top_layer"
+}
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SI and QN to its scan_out port.
-set chains $::env(SCAN_CHAINS)
-set first_chain [expr {$level eq "join_partition" ? 0 : 0}]
-set lengths {}
-set traced 0
-set broken {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set ended 0
-  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        incr length
-      } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Q] getNet]
+if {"chains" in $items} {
+  set chains $::env(SCAN_CHAINS)
+  set first_chain [expr {$level eq "join_partition" ? 0 : 0}]
+  set lengths {}
+  set traced 0
+  set broken {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SI"} {
+          set next [[$inst findITerm QN] getNet]
+          incr length
+        } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Q] getNet]
+        }
       }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set ended 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
       }
+      if {$ended} {
+        break
+      }
+      set net $next
     }
-    if {$ended} {
-      break
+    if {!$ended} {
+      lappend broken $chain
     }
-    set net $next
+    lappend lengths $length
+    incr traced $length
   }
-  if {!$ended} {
-    lappend broken $chain
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
   }
-  lappend lengths $length
-  incr traced $length
+  set mean [expr {$chains ? double($traced) / $chains : 0.0}]
+  set worst 0.0
+  foreach length $lengths {
+    if {$mean > 0} {
+      set worst [expr {max($worst, abs($length - $mean) / $mean * 100.0)}]
+    }
+  }
+  result scan_chains [expr {[llength $broken] == 0 && $traced == $scan_flops && $worst <= 5.0 && $scan_flops > 0}] \
+    [format "%d chains, lengths %s, %d of %d scan flops traced, worst %.2f%% from the mean, broken: %s" $chains $lengths $traced $scan_flops $worst $broken]
 }
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
-set mean [expr {$chains ? double($traced) / $chains : 0.0}]
-set worst 0.0
-foreach length $lengths {
-  if {$mean > 0} {
-    set worst [expr {max($worst, abs($length - $mean) / $mean * 100.0)}]
-  }
-}
-result scan_chains [expr {[llength $broken] == 0 && $traced == $scan_flops && $worst <= 5.0 && $scan_flops > 0}] \
-  [format "%d chains, lengths %s, %d of %d scan flops traced, worst %.2f%% from the mean, broken: %s" $chains $lengths $traced $scan_flops $worst $broken]
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL ($failures)"

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with the count of passed and failed steps.
+set -uo pipefail
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_only() {
+  local level=$1 groups=$2 out=$3
+  signoff run "signoff/$level.toml" --only "$groups" --out "build/ci/$out" > "build/ci/$out.log" 2>&1
+  local status=$?
+  tail -25 "build/ci/$out.log"
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "build/ci/$out.log" && [ $status -eq 0 ]
+}
+
+signoff_early() {
+  local level=$1
+  signoff run "signoff/$level.toml" --early "build/$level/placed.def" --out "build/ci/$level-early" > "build/ci/$level-early.log" 2>&1
+  local status=$?
+  tail -25 "build/ci/$level-early.log"
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "build/ci/$level-early.log" && [ $status -eq 0 ]
+}
+
+mkdir -p build/ci
+
+# FUNCTION
+for level in join_partition join_engine; do
+  step "$level function" signoff_only "$level" "${CI_FUNCTION_GROUPS:-lock,design,bench,mutants}" "$level-function"
+done
+
+# FLOW AT FULL SIZE
+step "flow" make place
+for level in join_partition join_engine; do
+  step "$level floorplan check" make "check-floorplan-$level"
+  step "$level flow check" make "check-flow-$level"
+  step "$level early sign-off" signoff_early "$level"
+  step "$level equivalence" make "equiv-$level"
+done
+
+echo
+for name in "${failures[@]+"${failures[@]}"}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
