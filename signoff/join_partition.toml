@@ -1,0 +1,88 @@
+include = "signoff/join_partition.limits.toml"
+design = "designs/join_partition.json"
+
+[files]
+synth = "build/join_partition/synth.v"
+def = "build/join_partition/final.def"
+gds = "build/join_partition/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/join_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/join_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/join_partition/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/join_partition/mbist.sdc"]
+
+# PORT BUDGETS
+# Every boundary signal is registered in the top and in the partition, so each side's budget is its own
+# clock-to-output or setup plus its share of the wire and of the skew between the two trees.
+[[timing.port]]
+name = "disp_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "done_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func", "capture", "mbist"]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
