@@ -1,0 +1,245 @@
+// One lane of both windows, with its slot compare and its match-buffer rows.
+module lane #(
+  parameter int ENTRIES = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // WINDOW ACCESS
+  input  logic               read_en,
+  input  logic               read_window,
+  input  logic [7:0]         read_addr,
+  input  logic               insert_en,
+  input  logic               insert_window,
+  input  logic [7:0]         insert_addr,
+  input  logic [127:0]       insert_data,
+
+  // PROBE FIELDS
+  input  logic               probe_load,
+  input  logic [31:0]        probe_key,
+  input  logic [31:0]        probe_ts_low,
+  input  logic [31:0]        probe_ts_high,
+  input  logic               probe_ts_wrap,      // the time interval crosses zero
+  input  logic [32:0]        probe_band_low,     // bit 32 is the borrow
+  input  logic [32:0]        probe_band_high,    // bit 32 is the carry
+  input  logic [31:0]        probe_expiry,
+  input  logic [1:0]         probe_slot_valid,   // row 2b, row 2b+1
+
+  // ROW RESERVATION
+  input  logic               grant,
+  input  logic [ENTRIES-1:0] grant_entry,
+
+  // MATCH SELECT
+  input  logic [ENTRIES-1:0] match_clear,
+  input  logic [ENTRIES-1:0] select_entry,
+  output logic [ENTRIES-1:0] match_bits,
+  output logic [127:0]       row_out,
+
+  // BIST
+  input  logic               bist_en,
+  input  logic               bist_ce,
+  input  logic               bist_we,
+  input  logic [7:0]         bist_addr,
+  input  logic               bist_data,
+  input  logic               bist_cmp,
+  input  logic               bist_expect,
+  output logic               bist_err_r,
+  output logic               bist_err_s
+);
+
+  logic               ram_r_ce;
+  logic               ram_r_we;
+  logic [7:0]         ram_r_addr;
+  logic [127:0]       ram_r_rdata;
+  logic               ram_s_ce;
+  logic               ram_s_we;
+  logic [7:0]         ram_s_addr;
+  logic [127:0]       ram_s_rdata;
+
+  logic               probe_gclk;
+  logic [31:0]        key_q;
+  logic [31:0]        ts_low_q;
+  logic [31:0]        ts_high_q;
+  logic               ts_wrap_q;
+  logic [32:0]        band_low_q;
+  logic [32:0]        band_high_q;
+  logic [31:0]        expiry_q;
+  logic [1:0]         slot_valid_q;
+
+  logic               cmp_valid;
+  logic [ENTRIES-1:0] cmp_entry;
+  logic               cmp_row;
+  logic               cmp_window;
+
+  logic [127:0]       slot;
+  logic [31:0]        slot_key;
+  logic [31:0]        slot_ts;
+  logic [31:0]        slot_band;
+  logic               key_equal;
+  logic               band_above_low;
+  logic               band_below_high;
+  logic               band_ok;
+  logic               ts_above_low;
+  logic               ts_below_high;
+  logic               time_ok;
+  logic               expiry_low_bits;
+  logic               expiry_ok;
+  logic               slot_match;
+
+  logic [ENTRIES-1:0] row_load;
+  logic [127:0]       row_data [ENTRIES];
+  logic [ENTRIES-1:0] match_q;
+
+  // SRAM PINS
+  assign ram_r_we = insert_en & ~insert_window;
+  assign ram_r_ce = (read_en & ~read_window) | ram_r_we;
+  assign ram_r_addr = ram_r_we ? insert_addr : read_addr;
+
+  assign ram_s_we = insert_en & insert_window;
+  assign ram_s_ce = (read_en & read_window) | ram_s_we;
+  assign ram_s_addr = ram_s_we ? insert_addr : read_addr;
+
+  sram_sp_256x128 u_ram_r (
+    .clk         (clk),
+    .ce          (ram_r_ce),
+    .we          (ram_r_we),
+    .addr        (ram_r_addr),
+    .wdata       (insert_data),
+    .rdata       (ram_r_rdata),
+    .bist_en     (bist_en),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_cmp    (bist_cmp),
+    .bist_expect (bist_expect),
+    .bist_err    (bist_err_r)
+  );
+
+  sram_sp_256x128 u_ram_s (
+    .clk         (clk),
+    .ce          (ram_s_ce),
+    .we          (ram_s_we),
+    .addr        (ram_s_addr),
+    .wdata       (insert_data),
+    .rdata       (ram_s_rdata),
+    .bist_en     (bist_en),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_cmp    (bist_cmp),
+    .bist_expect (bist_expect),
+    .bist_err    (bist_err_s)
+  );
+
+  // PROBE REGISTERS
+  clock_gate u_probe_gate (
+    .clk     (clk),
+    .en      (probe_load),
+    .test_en (scan_en),
+    .gclk    (probe_gclk)
+  );
+
+  always_ff @(posedge probe_gclk) begin
+    key_q <= probe_key;
+    ts_low_q <= probe_ts_low;
+    ts_high_q <= probe_ts_high;
+    ts_wrap_q <= probe_ts_wrap;
+    band_low_q <= probe_band_low;
+    band_high_q <= probe_band_high;
+    expiry_q <= probe_expiry;
+    slot_valid_q <= probe_slot_valid;
+  end
+
+  // COMPARE STAGE CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_valid <= 1'b0;
+    end else begin
+      cmp_valid <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmp_entry <= grant_entry;
+    cmp_row <= read_addr[0];
+    cmp_window <= read_window;
+  end
+
+  // SLOT COMPARE
+  assign slot = cmp_window ? ram_s_rdata : ram_r_rdata;
+  assign slot_key = slot[31:0];
+  assign slot_ts = slot[63:32];
+  assign slot_band = slot[95:64];
+
+  assign key_equal = slot_key == key_q;
+
+  assign band_above_low = band_low_q[32] | (slot_band >= band_low_q[31:0]);
+  assign band_below_high = band_high_q[32] | (slot_band <= band_high_q[31:0]);
+  assign band_ok = band_above_low & band_below_high;
+
+  // A wrapped interval is the union of its two ends
+  assign ts_above_low = slot_ts >= ts_low_q;
+  assign ts_below_high = slot_ts <= ts_high_q;
+  assign time_ok = ts_wrap_q ? (ts_above_low | ts_below_high) : (ts_above_low & ts_below_high);
+
+  // Sign of slot_ts - expiry from the low-bit compare, without the subtractor
+  assign expiry_low_bits = slot_ts[30:0] >= expiry_q[30:0];
+  assign expiry_ok = slot_ts[31] ^ expiry_q[31] ^ expiry_low_bits;
+
+  assign slot_match = slot_valid_q[cmp_row] & key_equal & band_ok & time_ok & expiry_ok;
+
+  // ROW REGISTERS
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_row
+    logic         row_gclk;
+    logic [127:0] data_q;
+
+    assign row_load[e] = cmp_valid & cmp_entry[e];
+
+    clock_gate u_row_gate (
+      .clk     (clk),
+      .en      (row_load[e]),
+      .test_en (scan_en),
+      .gclk    (row_gclk)
+    );
+
+    always_ff @(posedge row_gclk) begin
+      data_q <= slot;
+    end
+
+    assign row_data[e] = data_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        match_q[e] <= 1'b0;
+      end else if (row_load[e]) begin
+        match_q[e] <= slot_match;
+      end else if (match_clear[e]) begin
+        match_q[e] <= 1'b0;
+      end
+    end
+  end
+
+  assign match_bits = match_q;
+
+  // ROW OUTPUT
+  always_comb begin
+    row_out = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      row_out = row_out | (row_data[e] & {128{select_entry[e]}});
+    end
+  end
+
+  // ASSERTIONS
+  a_one_window_access: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_en & insert_en & (read_window == insert_window)));
+
+  a_no_clear_on_load: assert property (@(posedge clk) disable iff (!rst_n)
+    (row_load & match_clear) == '0);
+
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    (row_load & match_q) == '0);
+
+endmodule

@@ -1,0 +1,119 @@
+// Input register and eight-entry dispatch queue of the partition.
+module part_inq (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          port_rst_n,
+  input  logic          scan_en,
+
+  // DISPATCH PORT
+  input  logic          disp_valid,
+  input  logic [127:0]  disp_tuple,
+  input  logic          disp_stream,
+  input  logic [6:0]    disp_bucket,
+  input  logic [31:0]   disp_wm,
+  input  logic          disp_tick,
+  output logic          disp_credit,
+
+  // QUEUE HEAD
+  input  logic          pop,
+  output logic          head_valid,
+  output logic [127:0]  head_tuple,
+  output logic          head_stream,
+  output logic [6:0]    head_bucket,
+  output logic [31:0]   head_wm,
+  output logic          head_tick
+);
+
+  localparam int DEPTH = join_pkg::INQ_DEPTH;
+  localparam int WIDTH = 128 + 1 + 7 + 32 + 1;
+
+  logic              in_valid;
+  logic [WIDTH-1:0]  in_message;
+  logic              in_gclk;
+
+  logic [WIDTH-1:0]  entry [DEPTH];
+  logic [2:0]        write_ptr;
+  logic [2:0]        read_ptr;
+  logic [3:0]        fill;
+  logic [WIDTH-1:0]  head;
+
+  // INPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= disp_valid;
+    end
+  end
+
+  clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (disp_valid),
+    .test_en (scan_en),
+    .gclk    (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk) begin
+    in_message <= {disp_tick, disp_wm, disp_bucket, disp_stream, disp_tuple};
+  end
+
+  // QUEUE ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_load;
+    logic             entry_gclk;
+    logic [WIDTH-1:0] message_q;
+
+    assign entry_load = in_valid & (write_ptr == 3'(i));
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_load),
+      .test_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      message_q <= in_message;
+    end
+
+    assign entry[i] = message_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      fill <= '0;
+    end else begin
+      write_ptr <= write_ptr + 3'(in_valid);
+      read_ptr <= read_ptr + 3'(pop);
+      fill <= fill + 4'(in_valid) - 4'(pop);
+    end
+  end
+
+  // HEAD
+  assign head = entry[read_ptr];
+  assign head_valid = fill != '0;
+  assign head_tuple = head[127:0];
+  assign head_stream = head[128];
+  assign head_bucket = head[135:129];
+  assign head_wm = head[167:136];
+  assign head_tick = head[168];
+
+  // CREDIT RETURN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disp_credit <= 1'b0;
+    end else begin
+      disp_credit <= pop;
+    end
+  end
+
+  // ASSERTIONS
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> fill != 4'(DEPTH));
+
+  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> head_valid);
+
+endmodule

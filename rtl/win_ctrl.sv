@@ -1,0 +1,322 @@
+// Window control: probe and insert slot, replacement pointers, valid and age bits.
+module win_ctrl #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                port_rst_n,
+  input  logic                scan_en,
+
+  // CONFIGURATION
+  input  logic [31:0]         cfg_window,
+  input  logic [31:0]         cfg_band,
+  input  logic                cfg_clear,
+
+  // INPUT QUEUE
+  input  logic                head_valid,
+  input  logic [127:0]        head_tuple,
+  input  logic                head_stream,
+  input  logic [6:0]          head_bucket,
+  input  logic [31:0]         head_wm,
+  input  logic                head_tick,
+  output logic                pop,
+
+  // COMPLETION SPACE
+  input  logic                done_space,
+  output logic                done_reserve,
+
+  // ROW READ
+  output logic                read_request,
+  output logic                read_window,
+  output logic [7:0]          read_addr,
+  input  logic                grant,
+  output logic [127:0]        probe_tuple,
+  output logic                probe_stream,
+
+  // INSERT
+  output logic [LANES-1:0]    insert_en,
+  output logic                insert_window,
+  output logic [7:0]          insert_addr,
+  output logic [127:0]        insert_data,
+
+  // PROBE FIELDS
+  output logic                probe_load,
+  output logic [31:0]         probe_key,
+  output logic [31:0]         probe_ts_low,
+  output logic [31:0]         probe_ts_high,
+  output logic                probe_ts_wrap,
+  output logic [32:0]         probe_band_low,
+  output logic [32:0]         probe_band_high,
+  output logic [31:0]         probe_expiry,
+  output logic [LANES-1:0]    probe_valid_row0,
+  output logic [LANES-1:0]    probe_valid_row1,
+
+  // EVENTS
+  output logic                evt_stall
+);
+
+  localparam int SLOTS = 2 * LANES;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int BUCKETS = join_pkg::BUCKETS;
+
+  logic [31:0]          window_q;
+  logic [31:0]          band_q;
+  logic                 clear_q;
+
+  logic                 slot_open;
+  logic                 take;
+  logic                 load;
+  logic                 tick;
+
+  logic [32:0]          head_ts_low;
+  logic [32:0]          head_ts_high;
+  logic [32:0]          head_band_low;
+  logic [32:0]          head_band_high;
+  logic [31:0]          head_expiry;
+
+  logic                 busy;
+  logic                 second_row;
+  logic                 fresh;
+  logic                 current_gclk;
+  logic                 current_stream;
+  logic [6:0]           current_bucket;
+  logic [127:0]         current_tuple;
+  logic [31:0]          ts_low;
+  logic [31:0]          ts_high;
+  logic                 ts_wrap;
+  logic [32:0]          band_low;
+  logic [32:0]          band_high;
+  logic [31:0]          expiry;
+
+  logic                 insert;
+  logic [LANE_W-1:0]    pointer_lane;
+  logic                 pointer_half;
+  logic [LANE_W-1:0]    next_lane;
+  logic                 next_half;
+  logic [SLOTS-1:0]     insert_slot;
+  logic [LANES-1:0]     insert_lane;
+  logic                 insert_gclk;
+  logic [SLOTS-1:0]     probe_row;
+
+  logic [SLOTS-1:0]     valid_bits [2][BUCKETS];
+  logic [LANE_W-1:0]    lane_table [2][BUCKETS];
+  logic                 half_table [2][BUCKETS];
+
+  // CONFIGURATION REGISTERS
+  always_ff @(posedge clk) begin
+    window_q <= cfg_window;
+    band_q <= cfg_band;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= cfg_clear;
+    end
+  end
+
+  // SLOT SEQUENCE
+  // A new message is taken while the current tuple issues its second row
+  // read, so one tuple occupies exactly two cycles when nothing stalls.
+  assign slot_open = ~busy | (second_row & grant);
+  assign take = head_valid & slot_open & (head_tick | done_space);
+  assign load = take & ~head_tick;
+  assign tick = take & head_tick;
+  assign pop = take;
+  assign done_reserve = load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      second_row <= 1'b0;
+      fresh <= 1'b0;
+    end else begin
+      fresh <= load;
+      if (load) begin
+        busy <= 1'b1;
+        second_row <= 1'b0;
+      end else if (busy && grant) begin
+        busy <= ~second_row;
+        second_row <= 1'b1;
+      end
+    end
+  end
+
+  // PROBE PRECOMPUTE
+  // Everything that does not depend on the slot is formed here, so the lane
+  // compare after the SRAM read is only an equality and five magnitude compares.
+  assign head_ts_low = {1'b0, head_tuple[63:32]} - {1'b0, window_q};
+  assign head_ts_high = {1'b0, head_tuple[63:32]} + {1'b0, window_q};
+  assign head_band_low = {1'b0, head_tuple[95:64]} - {1'b0, band_q};
+  assign head_band_high = {1'b0, head_tuple[95:64]} + {1'b0, band_q};
+  assign head_expiry = head_wm - window_q;
+
+  // CURRENT TUPLE
+  clock_gate u_current_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (current_gclk)
+  );
+
+  always_ff @(posedge current_gclk) begin
+    current_stream <= head_stream;
+    current_bucket <= head_bucket;
+    current_tuple <= head_tuple;
+    ts_low <= head_ts_low[31:0];
+    ts_high <= head_ts_high[31:0];
+    ts_wrap <= head_ts_low[32] | head_ts_high[32];
+    band_low <= head_band_low;
+    band_high <= head_band_high;
+    expiry <= head_expiry;
+  end
+
+  // ROW READS
+  // The SRAMs are read while the request waits for a match-buffer entry;
+  // only the reservation depends on the grant, which keeps it off the SRAM pins.
+  assign read_request = busy;
+  assign read_window = ~current_stream;
+  assign read_addr = {current_bucket, second_row};
+  assign probe_tuple = current_tuple;
+  assign probe_stream = current_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_stall <= 1'b0;
+    end else begin
+      evt_stall <= busy & ~grant;
+    end
+  end
+
+  // PROBE FIELDS TO THE LANES
+  // The lanes load in the first cycle of a tuple, after the previous tuple's
+  // last compare has used their old contents.
+  assign probe_row = valid_bits[~current_stream][current_bucket];
+  assign probe_load = fresh;
+  assign probe_key = current_tuple[31:0];
+  assign probe_ts_low = ts_low;
+  assign probe_ts_high = ts_high;
+  assign probe_ts_wrap = ts_wrap;
+  assign probe_band_low = band_low;
+  assign probe_band_high = band_high;
+  assign probe_expiry = expiry;
+  assign probe_valid_row0 = probe_row[LANES-1:0];
+  assign probe_valid_row1 = probe_row[SLOTS-1:LANES];
+
+  // INSERT
+  // The tables are updated at the end of the tuple's first cycle and the SRAM
+  // is written in its second, so the next tuple's probe, which starts no
+  // earlier than the third cycle, sees pointer, valid bit and row without a bypass.
+  assign insert = fresh;
+  assign pointer_lane = lane_table[current_stream][current_bucket];
+  assign pointer_half = half_table[current_stream][current_bucket];
+
+  always_comb begin
+    if (pointer_lane == LANE_W'(LANES - 1)) begin
+      next_lane = '0;
+      next_half = ~pointer_half;
+    end else begin
+      next_lane = pointer_lane + LANE_W'(1);
+      next_half = pointer_half;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      insert_lane[k] = pointer_lane == LANE_W'(k);
+    end
+  end
+
+  assign insert_slot = {insert_lane & {LANES{pointer_half}}, insert_lane & {LANES{~pointer_half}}} & {SLOTS{insert}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_en <= '0;
+    end else begin
+      insert_en <= insert_lane & {LANES{insert}};
+    end
+  end
+
+  clock_gate u_insert_gate (
+    .clk     (clk),
+    .en      (insert),
+    .test_en (scan_en),
+    .gclk    (insert_gclk)
+  );
+
+  always_ff @(posedge insert_gclk) begin
+    insert_window <= current_stream;
+    insert_addr <= {current_bucket, pointer_half};
+    insert_data <= current_tuple;
+  end
+
+  // VALID, AGE AND POINTER TABLES
+  // One clock gate per bucket of each window. An insert clocks only its own
+  // bucket, so the shared next-pointer and slot decode are enough for its data.
+  for (genvar w = 0; w < 2; w++) begin : g_window
+    for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
+      logic              hit;
+      logic              enable;
+      logic              gclk;
+      logic [SLOTS-1:0]  valid_q;
+      logic [SLOTS-1:0]  age_q;
+      logic [LANE_W-1:0] lane_q;
+      logic              half_q;
+
+      assign hit = insert & (current_stream == 1'(w)) & (current_bucket == 7'(b));
+      assign enable = ~rst_n | clear_q | tick | hit;
+
+      clock_gate u_bucket_gate (
+        .clk     (clk),
+        .en      (enable),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          valid_q <= '0;
+          lane_q <= '0;
+          half_q <= 1'b0;
+        end else begin
+          if (clear_q) begin
+            valid_q <= '0;
+          end else if (tick) begin
+            valid_q <= valid_q & ~age_q;
+          end else begin
+            valid_q <= valid_q | insert_slot;
+          end
+          if (insert) begin
+            lane_q <= next_lane;
+            half_q <= next_half;
+          end
+        end
+      end
+
+      // Age bits need no reset, because a slot is valid only after an insert has cleared its age bit
+      always_ff @(posedge gclk) begin
+        if (tick) begin
+          age_q <= '1;
+        end else begin
+          age_q <= age_q & ~insert_slot;
+        end
+      end
+
+      assign valid_bits[w][b] = valid_q;
+      assign lane_table[w][b] = lane_q;
+      assign half_table[w][b] = half_q;
+    end
+  end
+
+  // ASSERTIONS
+  a_tick_not_with_insert: assert property (@(posedge clk) disable iff (!rst_n)
+    !(tick & insert));
+
+  a_clear_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    clear_q |-> !busy);
+
+  a_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    insert |-> pointer_lane < LANE_W'(LANES));
+
+endmodule
