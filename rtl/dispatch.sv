@@ -1,0 +1,173 @@
+// Per-partition dispatch queues, sent under credits, with the order-log append.
+module dispatch (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // HASHED LANES
+  input  logic [1:0]             hash_valid,
+  input  join_pkg::tuple_t [1:0] hash_tuple,
+  input  logic [1:0]             hash_stream,
+  input  logic [1:0][31:0]       hash_wm,
+  input  logic                   hash_tick,
+  input  logic [1:0][1:0]        hash_part,
+  input  logic [1:0][6:0]        hash_bucket,
+  output logic                   pipe_advance,
+
+  // ORDER LOG
+  output logic [1:0]             log_write,
+  output logic [1:0][1:0]        log_write_part,
+  input  logic                   log_ready,
+
+  // PARTITIONS
+  output logic [3:0]             disp_valid,
+  output logic [3:0][127:0]      disp_tuple,
+  output logic [3:0]             disp_stream,
+  output logic [3:0][6:0]        disp_bucket,
+  output logic [3:0][31:0]       disp_wm,
+  output logic [3:0]             disp_tick,
+  input  logic [3:0]             disp_credit,
+
+  output logic                   idle
+);
+
+  import join_pkg::*;
+
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic        tick;
+    logic        stream;
+    logic [6:0]  bucket;
+    logic [31:0] wm;
+    tuple_t      tuple;
+  } message_t;
+
+  // LANE MESSAGES
+  message_t [1:0]                          lane_message;
+  logic [1:0]                              lane_tuple;     // lane holds a tuple, not a tick
+  logic                                    lane_has_tick;
+
+  // QUEUES
+  message_t [PARTS-1:0][QUEUE_DEPTH-1:0]   entry;
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_clk;
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_from_lane0;
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_from_lane1;
+  logic [PARTS-1:0][1:0]                   write_ptr;
+  logic [PARTS-1:0][1:0]                   read_ptr;
+  logic [PARTS-1:0][2:0]                   count;
+  logic [PARTS-1:0]                        lane0_hit;
+  logic [PARTS-1:0]                        lane1_hit;
+  logic [PARTS-1:0][1:0]                   need;
+  logic [PARTS-1:0]                        room;
+  logic [PARTS-1:0][1:0]                   written;
+
+  // CREDITS AND OUTPUT
+  logic [PARTS-1:0][3:0]                   credit;
+  logic [PARTS-1:0]                        credit_return;
+  logic [PARTS-1:0]                        send;
+  logic [PARTS-1:0]                        output_clk;
+  message_t [PARTS-1:0]                    head;
+
+  // LANE MESSAGES
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign lane_message[lane].tick = (lane == 0) & hash_tick;
+    assign lane_message[lane].stream = hash_stream[lane];
+    assign lane_message[lane].bucket = hash_bucket[lane];
+    assign lane_message[lane].wm = hash_wm[lane];
+    assign lane_message[lane].tuple = hash_tuple[lane];
+  end
+
+  assign lane_has_tick = hash_valid[0] & hash_tick;
+  assign lane_tuple[0] = hash_valid[0] & ~hash_tick;
+  assign lane_tuple[1] = hash_valid[1];
+
+  // ROOM CHECK
+  // A tick needs an entry in every queue; a pair of tuples for one partition needs two.
+  for (genvar p = 0; p < PARTS; p++) begin : g_room
+    assign send[p] = (count[p] != 3'd0) & (credit[p] != 4'd0);
+    assign lane0_hit[p] = lane_has_tick | (lane_tuple[0] & (hash_part[0] == p));
+    assign lane1_hit[p] = lane_tuple[1] & (hash_part[1] == p);
+    assign need[p] = 2'(lane0_hit[p]) + 2'(lane1_hit[p]);
+    assign room[p] = ({1'b0, count[p]} - 4'(send[p]) + 4'(need[p])) <= 4'(QUEUE_DEPTH);
+  end
+
+  assign pipe_advance = (&room) & (log_ready | ~|lane_tuple);
+
+  // ORDER LOG APPEND
+  assign log_write = pipe_advance ? lane_tuple : 2'b00;
+  assign log_write_part = hash_part;
+
+  // QUEUE WRITE
+  for (genvar p = 0; p < PARTS; p++) begin : g_queue
+    assign written[p] = pipe_advance ? need[p] : 2'd0;
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+      assign entry_from_lane0[p][e] = pipe_advance & lane0_hit[p] & (write_ptr[p] == e);
+      assign entry_from_lane1[p][e] = pipe_advance & lane1_hit[p] & ((write_ptr[p] + 2'(lane0_hit[p])) == e);
+
+      clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (entry_from_lane0[p][e] | entry_from_lane1[p][e]),
+        .test_en (scan_en),
+        .gclk    (entry_clk[p][e])
+      );
+
+      message_t message_q;
+
+      always_ff @(posedge entry_clk[p][e]) begin
+        message_q <= entry_from_lane0[p][e] ? lane_message[0] : lane_message[1];
+      end
+
+      assign entry[p][e] = message_q;
+    end
+
+    // OUTPUT REGISTER
+    assign head[p] = entry[p][read_ptr[p]];
+
+    clock_gate u_output_gate (
+      .clk     (clk),
+      .en      (send[p]),
+      .test_en (scan_en),
+      .gclk    (output_clk[p])
+    );
+
+    message_t sent_q;
+
+    always_ff @(posedge output_clk[p]) begin
+      sent_q <= head[p];
+    end
+
+    assign disp_tuple[p] = sent_q.tuple;
+    assign disp_stream[p] = sent_q.stream;
+    assign disp_bucket[p] = sent_q.bucket;
+    assign disp_wm[p] = sent_q.wm;
+    assign disp_tick[p] = sent_q.tick;
+
+    // POINTERS AND CREDITS
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr[p] <= '0;
+        read_ptr[p] <= '0;
+        count[p] <= '0;
+        credit[p] <= 4'(INQ_DEPTH);
+        credit_return[p] <= 1'b0;
+        disp_valid[p] <= 1'b0;
+      end else begin
+        write_ptr[p] <= write_ptr[p] + written[p];
+        read_ptr[p] <= read_ptr[p] + 2'(send[p]);
+        count[p] <= count[p] + 3'(written[p]) - 3'(send[p]);
+        credit[p] <= credit[p] + 4'(credit_return[p]) - 4'(send[p]);
+        credit_return[p] <= disp_credit[p];
+        disp_valid[p] <= send[p];
+      end
+    end
+
+    // INVARIANTS
+    credit_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+      credit[p] <= 4'(INQ_DEPTH));
+  end
+
+  assign idle = (count == '0) & ~|disp_valid;
+
+endmodule

@@ -1,0 +1,198 @@
+// Result buffer and AXI4-Stream master of the result port.
+module egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         result_valid,
+  input  logic [255:0] result_data,
+  output logic         result_ready,
+
+  // AXI4-STREAM MASTER
+  output logic [255:0] out_tdata,
+  output logic         out_tvalid,
+  input  logic         out_tready,
+  output logic         evt_out,
+
+  // BIST
+  input  logic         bist_en,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [6:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_cmp,
+  input  logic         bist_expect,
+  output logic [3:0]   bist_err
+);
+
+  localparam int PREFETCH = 3;
+  localparam int BUFFER_DEPTH = 128;
+
+  // INPUT REGISTER
+  logic                       accept;
+  logic                       input_valid;
+  logic [255:0]               input_data;
+  logic                       input_clk;
+
+  // BACKLOG BUFFER
+  logic [6:0]                 write_addr;
+  logic [6:0]                 read_addr;
+  logic [7:0]                 backlog_count;
+  logic [7:0]                 backlog_count_next;
+  logic                       backlog_none;
+  logic                       read_pending;
+  logic                       buffer_write;
+  logic                       buffer_read;
+  logic [255:0]               buffer_rdata;
+
+  // PREFETCH REGISTERS
+  logic [PREFETCH-1:0][255:0] prefetch_data;
+  logic [PREFETCH-1:0]        prefetch_clk;
+  logic [PREFETCH-1:0]        prefetch_fill;   // thermometer of the occupancy
+  logic [PREFETCH-1:0]        prefetch_fill_popped;
+  logic [PREFETCH-1:0]        head_ptr;        // one-hot
+  logic [PREFETCH-1:0]        tail_ptr;        // one-hot
+  logic                       bypass;
+  logic                       push;
+  logic                       pop;
+  logic [255:0]               push_data;
+  logic [255:0]               head_data;
+
+  // OUTPUT REGISTER
+  logic                       output_clk;
+
+  // INPUT HANDSHAKE
+  assign accept = result_valid & result_ready;
+
+  clock_gate u_input_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= result_data;
+  end
+
+  // ROUTE THE INPUT REGISTER
+  assign backlog_none = (backlog_count == 8'd0) & ~read_pending;
+  assign bypass = input_valid & backlog_none & ~prefetch_fill[PREFETCH-1];
+  assign buffer_write = input_valid & ~bypass;
+
+  // READ AHEAD
+  assign buffer_read = (backlog_count != 8'd0) & (read_pending ? ~prefetch_fill[PREFETCH-2] : ~prefetch_fill[PREFETCH-1]);
+
+  assign backlog_count_next = backlog_count + 8'(buffer_write) - 8'(buffer_read);
+
+  // BUFFER MACROS
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    sram_2p_128x64 u_buffer (
+      .clk         (clk),
+      .wen         (buffer_write),
+      .waddr       (write_addr),
+      .wdata       (input_data[64*m +: 64]),
+      .ren         (buffer_read),
+      .raddr       (read_addr),
+      .rdata       (buffer_rdata[64*m +: 64]),
+      .bist_en     (bist_en),
+      .bist_wen    (bist_wen),
+      .bist_ren    (bist_ren),
+      .bist_addr   (bist_addr),
+      .bist_data   (bist_data),
+      .bist_cmp    (bist_cmp),
+      .bist_expect (bist_expect),
+      .bist_err    (bist_err[m])
+    );
+  end
+
+  // PREFETCH WRITE
+  assign push = bypass | read_pending;
+  assign push_data = read_pending ? buffer_rdata : input_data;
+
+  for (genvar i = 0; i < PREFETCH; i++) begin : g_prefetch
+    clock_gate u_prefetch_gate (
+      .clk     (clk),
+      .en      (push & tail_ptr[i]),
+      .test_en (scan_en),
+      .gclk    (prefetch_clk[i])
+    );
+
+    logic [255:0] data_q;
+
+    always_ff @(posedge prefetch_clk[i]) begin
+      data_q <= push_data;
+    end
+
+    assign prefetch_data[i] = data_q;
+  end
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < PREFETCH; i++) begin
+      head_data = head_data | (prefetch_data[i] & {256{head_ptr[i]}});
+    end
+  end
+
+  // OUTPUT REGISTER
+  assign pop = prefetch_fill[0] & (~out_tvalid | out_tready);
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (pop),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_tdata <= head_data;
+  end
+
+  // CONTROL
+  assign prefetch_fill_popped = prefetch_fill >> pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_ready <= 1'b0;
+      input_valid <= 1'b0;
+      write_addr <= '0;
+      read_addr <= '0;
+      backlog_count <= '0;
+      read_pending <= 1'b0;
+      prefetch_fill <= '0;
+      head_ptr <= PREFETCH'(1);
+      tail_ptr <= PREFETCH'(1);
+      out_tvalid <= 1'b0;
+      evt_out <= 1'b0;
+    end else begin
+      result_ready <= (backlog_count_next + 8'(accept)) < 8'(BUFFER_DEPTH);
+      input_valid <= accept;
+      write_addr <= write_addr + 7'(buffer_write);
+      read_addr <= read_addr + 7'(buffer_read);
+      backlog_count <= backlog_count_next;
+      read_pending <= buffer_read;
+
+      if (push) begin
+        prefetch_fill <= {prefetch_fill_popped[PREFETCH-2:0], 1'b1};
+        tail_ptr <= {tail_ptr[PREFETCH-2:0], tail_ptr[PREFETCH-1]};
+      end else begin
+        prefetch_fill <= prefetch_fill_popped;
+      end
+
+      if (pop) begin
+        head_ptr <= {head_ptr[PREFETCH-2:0], head_ptr[PREFETCH-1]};
+      end
+
+      out_tvalid <= pop | (out_tvalid & ~out_tready);
+      evt_out <= out_tvalid & out_tready;
+    end
+  end
+
+  // INVARIANTS
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
+
+  prefetch_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && prefetch_fill_popped[PREFETCH-1]));
+
+endmodule

@@ -1,0 +1,268 @@
+// Retire of completed tuples in sequence order and forwarding of their results to the egress.
+module egress_merge (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // PARTITIONS
+  input  logic [3:0]             res_valid,
+  input  logic [3:0][255:0]      res_data,
+  output logic [3:0]             res_credit,
+  input  logic [3:0]             done_valid,
+  input  logic [3:0][4:0]        done_count,
+  output logic [3:0]             done_credit,
+
+  // ORDER LOG
+  input  logic [3:0]             log_head_valid,
+  input  logic [3:0][1:0]        log_head_part,
+  output logic [2:0]             log_retire,
+
+  // EGRESS
+  output logic                   result_valid,
+  output logic [255:0]           result_data,
+  input  logic                   result_ready,
+
+  output logic                   idle
+);
+
+  import join_pkg::*;
+
+  localparam int HEADS = 4;
+
+  // INPUT REGISTERS
+  logic [PARTS-1:0]                               res_valid_q;
+  logic [PARTS-1:0][255:0]                        res_data_q;
+  logic [PARTS-1:0]                               res_input_clk;
+  logic [PARTS-1:0]                               done_valid_q;
+  logic [PARTS-1:0][COUNT_W-1:0]                  done_count_q;
+
+  // COMPLETION FIFOS
+  // Kept as shift registers so that all four records of a partition can be examined in one cycle.
+  logic [PARTS-1:0][DONE_FIFO_DEPTH-1:0]          done_fill;
+  logic [PARTS-1:0][DONE_FIFO_DEPTH-1:0][COUNT_W-1:0] done_record;
+  logic [PARTS-1:0][DONE_FIFO_DEPTH-1:0]          done_zero;
+  logic [PARTS-1:0][2:0]                          done_pops;
+  logic [PARTS-1:0][2:0]                          credit_owed;
+
+  // RESULT FIFOS
+  logic [PARTS-1:0][RES_FIFO_DEPTH-1:0][255:0]    res_entry;
+  logic [PARTS-1:0][RES_FIFO_DEPTH-1:0]           res_entry_clk;
+  logic [PARTS-1:0][1:0]                          res_write_ptr;
+  logic [PARTS-1:0][1:0]                          res_read_ptr;
+  logic [PARTS-1:0][2:0]                          res_count;
+  logic [PARTS-1:0]                               res_pop;
+
+  // RETIRE
+  logic [HEADS-1:0][1:0]                          head_position;
+  logic [HEADS-1:0]                               head_present;
+  logic [HEADS-1:0]                               head_zero;
+  logic [HEADS-1:0][COUNT_W-1:0]                  head_count;
+  logic [HEADS-1:0]                               head_go;
+  logic                                           start_forward;
+  logic [1:0]                                     start_part;
+  logic [COUNT_W-1:0]                             start_count;
+
+  // FORWARDING
+  logic                                           forward_active;
+  logic [1:0]                                     forward_part;
+  logic [COUNT_W-1:0]                             forward_remaining;
+  logic                                           forward_send;
+  logic                                           forward_last;
+  logic                                           forward_free;
+
+  // INPUT REGISTERS
+  for (genvar p = 0; p < PARTS; p++) begin : g_input
+    clock_gate u_res_input_gate (
+      .clk     (clk),
+      .en      (res_valid[p]),
+      .test_en (scan_en),
+      .gclk    (res_input_clk[p])
+    );
+
+    logic [255:0] data_q;
+
+    always_ff @(posedge res_input_clk[p]) begin
+      data_q <= res_data[p];
+    end
+
+    assign res_data_q[p] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid_q <= '0;
+      done_valid_q <= '0;
+    end else begin
+      res_valid_q <= res_valid;
+      done_valid_q <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_count_q <= done_count;
+  end
+
+  // RESULT FIFOS
+  for (genvar p = 0; p < PARTS; p++) begin : g_result
+    for (genvar e = 0; e < RES_FIFO_DEPTH; e++) begin : g_entry
+      clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (res_valid_q[p] & (res_write_ptr[p] == e)),
+        .test_en (scan_en),
+        .gclk    (res_entry_clk[p][e])
+      );
+
+      logic [255:0] data_q;
+
+      always_ff @(posedge res_entry_clk[p][e]) begin
+        data_q <= res_data_q[p];
+      end
+
+      assign res_entry[p][e] = data_q;
+    end
+
+    assign res_pop[p] = forward_send & (forward_part == p);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        res_write_ptr[p] <= '0;
+        res_read_ptr[p] <= '0;
+        res_count[p] <= '0;
+        res_credit[p] <= 1'b0;
+      end else begin
+        res_write_ptr[p] <= res_write_ptr[p] + 2'(res_valid_q[p]);
+        res_read_ptr[p] <= res_read_ptr[p] + 2'(res_pop[p]);
+        res_count[p] <= res_count[p] + 3'(res_valid_q[p]) - 3'(res_pop[p]);
+        res_credit[p] <= res_pop[p];
+      end
+    end
+
+    result_fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+      !(res_valid_q[p] && !res_pop[p] && res_count[p] == 3'(RES_FIFO_DEPTH)));
+  end
+
+  // RECORD OF EACH HEAD
+  // A head's record sits in its partition's FIFO behind those of the earlier heads of that partition.
+  always_comb begin
+    for (int i = 0; i < HEADS; i++) begin
+      head_position[i] = 2'd0;
+      for (int j = 0; j < i; j++) begin
+        head_position[i] = head_position[i] + 2'(log_head_part[j] == log_head_part[i]);
+      end
+      head_present[i] = log_head_valid[i] & done_fill[log_head_part[i]][head_position[i]];
+      head_zero[i] = done_zero[log_head_part[i]][head_position[i]];
+      head_count[i] = done_record[log_head_part[i]][head_position[i]];
+    end
+  end
+
+  // RETIRE RUN
+  // Zero-count tuples retire at any time; a tuple with results only when the forwarding is free.
+  always_comb begin
+    for (int i = 0; i < HEADS; i++) begin
+      head_go[i] = head_present[i] & (head_zero[i] | forward_free);
+      if (i > 0) begin
+        head_go[i] = head_go[i] & head_go[i - 1] & head_zero[i - 1];
+      end
+    end
+  end
+
+  assign log_retire = 3'(head_go[0]) + 3'(head_go[1]) + 3'(head_go[2]) + 3'(head_go[3]);
+
+  always_comb begin
+    start_forward = 1'b0;
+    start_part = log_head_part[0];
+    start_count = head_count[0];
+    for (int i = 0; i < HEADS; i++) begin
+      if (head_go[i] & ~head_zero[i]) begin
+        start_forward = 1'b1;
+        start_part = log_head_part[i];
+        start_count = head_count[i];
+      end
+    end
+  end
+
+  // COMPLETION FIFOS
+  for (genvar p = 0; p < PARTS; p++) begin : g_done
+    logic [DONE_FIFO_DEPTH-1:0]              fill_shifted;
+    logic [DONE_FIFO_DEPTH-1:0][COUNT_W-1:0] record_shifted;
+    logic [DONE_FIFO_DEPTH-1:0]              zero_shifted;
+    logic [DONE_FIFO_DEPTH-1:0]              push_here;
+
+    always_comb begin
+      done_pops[p] = 3'd0;
+      for (int i = 0; i < HEADS; i++) begin
+        done_pops[p] = done_pops[p] + 3'(head_go[i] & (log_head_part[i] == p));
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < DONE_FIFO_DEPTH; k++) begin
+        fill_shifted[k] = 1'b0;
+        record_shifted[k] = done_record[p][k];
+        zero_shifted[k] = done_zero[p][k];
+        for (int n = 0; n <= DONE_FIFO_DEPTH; n++) begin
+          if (done_pops[p] == 3'(n) && k + n < DONE_FIFO_DEPTH) begin
+            fill_shifted[k] = done_fill[p][k + n];
+            record_shifted[k] = done_record[p][k + n];
+            zero_shifted[k] = done_zero[p][k + n];
+          end
+        end
+        push_here[k] = done_valid_q[p] & ~fill_shifted[k] & ((k == 0) || fill_shifted[k - 1]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done_fill[p] <= '0;
+        credit_owed[p] <= '0;
+        done_credit[p] <= 1'b0;
+      end else begin
+        done_fill[p] <= fill_shifted | push_here;
+        credit_owed[p] <= credit_owed[p] + done_pops[p] - 3'(credit_owed[p] != 3'd0);
+        done_credit[p] <= credit_owed[p] != 3'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < DONE_FIFO_DEPTH; k++) begin
+        if (push_here[k]) begin
+          done_record[p][k] <= done_count_q[p];
+          done_zero[p][k] <= done_count_q[p] == '0;
+        end else begin
+          done_record[p][k] <= record_shifted[k];
+          done_zero[p][k] <= zero_shifted[k];
+        end
+      end
+    end
+
+    completion_fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+      !(done_valid_q[p] && fill_shifted[DONE_FIFO_DEPTH-1]));
+  end
+
+  // FORWARDING
+  assign forward_send = forward_active & (res_count[forward_part] != 3'd0) & result_ready;
+  assign forward_last = forward_send & (forward_remaining == COUNT_W'(1));
+  assign forward_free = ~forward_active | forward_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_active <= 1'b0;
+      forward_part <= '0;
+      forward_remaining <= '0;
+    end else if (start_forward) begin
+      forward_active <= 1'b1;
+      forward_part <= start_part;
+      forward_remaining <= start_count;
+    end else if (forward_last) begin
+      forward_active <= 1'b0;
+    end else if (forward_send) begin
+      forward_remaining <= forward_remaining - COUNT_W'(1);
+    end
+  end
+
+  assign result_valid = forward_send;
+  assign result_data = res_entry[forward_part][res_read_ptr[forward_part]];
+
+  assign idle = ~forward_active & ~log_head_valid[0];
+
+endmodule

@@ -1,0 +1,77 @@
+// One stage of the passing bus, two entries deep so that its ready leaves a register.
+module pass_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [511:0] in_data,
+  input  logic         in_valid,
+  output logic         in_ready,
+
+  output logic [511:0] out_data,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic         evt_pass
+);
+
+  logic [1:0]         entry_valid;
+  logic [1:0][511:0]  entry_data;
+  logic [1:0]         entry_clk;
+  logic [1:0]         entry_write;
+  logic [1:0]         entry_read;
+  logic [1:0]         entry_valid_next;
+  logic               write_ptr;
+  logic               read_ptr;
+  logic               ready_q;
+  logic               push;
+  logic               pop;
+
+  // HANDSHAKES
+  assign in_ready = ready_q & rst_n;
+  assign push = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
+
+  // ENTRIES
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    assign entry_write[i] = push & (write_ptr == i);
+    assign entry_read[i] = pop & (read_ptr == i);
+    assign entry_valid_next[i] = (entry_valid[i] & ~entry_read[i]) | entry_write[i];
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_write[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    logic [511:0] data_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      data_q <= in_data;
+    end
+
+    assign entry_data[i] = data_q;
+  end
+
+  // OUTPUT SELECT
+  assign out_valid = |entry_valid;
+  assign out_data = entry_data[read_ptr];
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      ready_q <= 1'b0;
+      evt_pass <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_ptr <= write_ptr ^ push;
+      read_ptr <= read_ptr ^ pop;
+      ready_q <= ~&entry_valid_next;
+      evt_pass <= pop;
+    end
+  end
+
+endmodule
