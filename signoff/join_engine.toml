@@ -2,7 +2,7 @@ include = "signoff/join_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/join_engine/synth.v"
+synth = "build/join_engine/synth/synth.v"
 def = "build/join_engine/final.def"
 gds = "build/join_engine/final.gds"
 

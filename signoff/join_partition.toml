@@ -2,7 +2,7 @@ include = "signoff/join_partition.limits.toml"
 design = "designs/join_partition.json"
 
 [files]
-synth = "build/join_partition/synth.v"
+synth = "build/join_partition/synth/synth.v"
 def = "build/join_partition/final.def"
 gds = "build/join_partition/final.gds"
 
