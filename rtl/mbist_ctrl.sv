@@ -189,7 +189,7 @@ module mbist_ctrl (
             drain_q <= 4'(DRAIN_CYCLES);
           end else begin
             element_q <= element_q + 3'd1;
-            march_addr_q <= (element_q == 3'd2) ? 7'd127 : 7'd0;
+            march_addr_q <= ((element_q == 3'd2) || (element_q == 3'd3)) ? 7'd127 : 7'd0;
           end
         end else if (element_down) begin
           march_addr_q <= march_addr_q - 7'd1;
