@@ -1,5 +1,8 @@
 package part_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef logic [255:0] result_t;
   typedef result_t result_queue_t[$];
 
