@@ -100,11 +100,14 @@ module dispatch (
 
   // QUEUE WRITE
   for (genvar p = 0; p < PARTS; p++) begin : g_queue
+    logic [1:0] second_ptr;
+
     assign written[p] = pipe_advance ? need[p] : 2'd0;
+    assign second_ptr = write_ptr[p] + 2'(lane0_hit[p]);
 
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
       assign entry_from_lane0[p][e] = pipe_advance & lane0_hit[p] & (write_ptr[p] == e);
-      assign entry_from_lane1[p][e] = pipe_advance & lane1_hit[p] & ((write_ptr[p] + 2'(lane0_hit[p])) == e);
+      assign entry_from_lane1[p][e] = pipe_advance & lane1_hit[p] & (second_ptr == e);
 
       clock_gate u_entry_gate (
         .clk     (clk),
