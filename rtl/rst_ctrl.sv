@@ -11,7 +11,10 @@ module rst_ctrl (
   output logic       core_in_reset
 );
 
+  localparam int DP_HOLD = 8;
+
   logic       rst_sync_n;
+  logic [2:0] hold_q;
   logic       dp_rst_q;
   logic [3:0] part_stage_q;
   logic [3:0] part_rst_q;
@@ -31,8 +34,19 @@ module rst_ctrl (
   assign core_rst_n = test_mode ? rst_n : rst_sync_n;
 
   // DATAPATH RESET
+  // The datapath stays in reset for at least DP_HOLD cycles, even after a short rst_n pulse or a BIST run
+  // cut by trst_n. The partitions enter reset three cycles later, and a credit or result that they send
+  // meanwhile must have left the boundary registers before dispatch and the egress merge restart.
   always_ff @(posedge clk) begin
-    dp_rst_q <= core_rst_n & ~bist_running;
+    if (!core_rst_n || bist_running) begin
+      hold_q <= 3'(DP_HOLD - 1);
+    end else if (hold_q != 3'd0) begin
+      hold_q <= hold_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dp_rst_q <= core_rst_n & ~bist_running & (hold_q == 3'd0);
   end
 
   assign dp_rst_n = dp_rst_q;
