@@ -45,7 +45,10 @@ module join_partition #(
   output logic [15:0]                   scan_out
 );
 
-  localparam int ENTRIES = 3;
+  // Four row entries: a tuple whose matches fill both its rows holds two of
+  // them while it drains, and the other two keep one row read a cycle going,
+  // because an entry without a match is free again two cycles after its read.
+  localparam int ENTRIES = 4;
   localparam int COUNT_W = join_pkg::COUNT_W;
 
   logic                               rst_n_q;
@@ -192,6 +195,7 @@ module join_partition #(
     ) u_lane (
       .clk              (clk),
       .rst_n            (rst_n_q),
+      .port_rst_n       (rst_n),
       .scan_en          (scan_en),
       .read_en          (read_request),
       .read_window      (read_window),
@@ -234,6 +238,7 @@ module join_partition #(
   ) u_match_buffer (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .read_request (read_request),
     .read_row     (read_addr[0]),
@@ -255,6 +260,7 @@ module join_partition #(
   ) u_match_select (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .match_bits   (match_bits),
     .entry_older  (entry_older),

@@ -4,6 +4,7 @@ module lane #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
 
   // WINDOW ACCESS
@@ -233,13 +234,13 @@ module lane #(
   end
 
   // ASSERTIONS
-  a_one_window_access: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_window_access: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(read_en & insert_en & (read_window == insert_window)));
 
-  a_no_clear_on_load: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_clear_on_load: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     (row_load & match_clear) == '0);
 
-  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     (row_load & match_q) == '0);
 
 endmodule

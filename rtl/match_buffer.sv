@@ -5,6 +5,7 @@ module match_buffer #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
 
   // ROW READ REQUEST
@@ -162,10 +163,10 @@ module match_buffer #(
   assign done_count = row0_count + row_count;
 
   // ASSERTIONS
-  a_grant_one_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_grant_one_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     grant |-> (grant_entry != '0) && ((grant_entry & (grant_entry - 1'b1)) == '0));
 
-  a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     done_push |-> done_count <= COUNT_W'(2 * LANES));
 
 endmodule

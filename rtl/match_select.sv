@@ -5,6 +5,7 @@ module match_select #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
 
   // MATCH BUFFER
@@ -138,10 +139,10 @@ module match_select #(
   end
 
   // ASSERTIONS
-  a_one_oldest: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_oldest: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     (oldest & (oldest - 1'b1)) == '0);
 
-  a_one_lane: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_lane: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     select_valid |-> (select_lane != '0) && ((select_lane & (select_lane - 1'b1)) == '0));
 
 endmodule

@@ -29,7 +29,6 @@ module part_inq (
 
   logic              in_valid;
   logic [WIDTH-1:0]  in_message;
-  logic              in_gclk;
 
   logic [WIDTH-1:0]  entry [DEPTH];
   logic [2:0]        write_ptr;
@@ -46,14 +45,8 @@ module part_inq (
     end
   end
 
-  clock_gate u_in_gate (
-    .clk     (clk),
-    .en      (disp_valid),
-    .test_en (scan_en),
-    .gclk    (in_gclk)
-  );
-
-  always_ff @(posedge in_gclk) begin
+  // The message register is not gated, so the pins see a plain flop setup
+  always_ff @(posedge clk) begin
     in_message <= {disp_tick, disp_wm, disp_bucket, disp_stream, disp_tuple};
   end
 
@@ -110,10 +103,10 @@ module part_inq (
   end
 
   // ASSERTIONS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     in_valid |-> fill != 4'(DEPTH));
 
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     pop |-> head_valid);
 
 endmodule

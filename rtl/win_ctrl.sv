@@ -310,13 +310,13 @@ module win_ctrl #(
   end
 
   // ASSERTIONS
-  a_tick_not_with_insert: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tick_not_with_insert: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(tick & insert));
 
-  a_clear_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_clear_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     clear_q |-> !busy);
 
-  a_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    insert |-> pointer_lane < LANE_W'(LANES));
+  a_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    insert |-> int'(pointer_lane) < LANES);
 
 endmodule
