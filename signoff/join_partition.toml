@@ -27,49 +27,71 @@ sdc = ["constraints/join_partition/mbist.sdc"]
 # Every boundary signal is registered in the top and in the partition, so each side's budget is its own
 # clock-to-output or setup plus its share of the wire and of the skew between the two trees.
 [[timing.port]]
-name = "disp_*"
-modes = ["func", "capture", "mbist"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-
-[[timing.port]]
-name = "res_*"
-modes = ["func", "capture", "mbist"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-
-[[timing.port]]
-name = "done_*"
-modes = ["func", "capture", "mbist"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func", "capture", "mbist"]
-input_pct = [0, 35]
-
-[[timing.port]]
-name = "evt_*"
-modes = ["func", "capture", "mbist"]
-output_pct = [0, 35]
-
-[[timing.port]]
-name = "bist_*"
-modes = ["func", "capture", "mbist"]
-input_pct = [0, 35]
-output_pct = [0, 35]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "capture", "mbist"]
 input_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
+[[timing.port]]
+name = "disp_*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "res_*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "done_*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "evt_*"
+output_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The scan ports are only shifted in shift mode and get the whole cycle in the others.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 0]
+output_pct = [0, 0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 # MACROS
 [[macro]]
