@@ -1049,9 +1049,37 @@ module join_partition_tb;
     queue_traffic(100, 50, 6, 2, 0);
   endtask
 
+  // Each block of period tuples holds one probe that meets the block's first stored tuples, at the block's end
+  // or, with a pair, right after them and followed by an adjacent matching pair.
+  task automatic queue_pattern(int count, int period, int stored, bit pair);
+    logic [31:0] key;
+    int probe_position;
+
+    probe_position = pair ? stored : period - 1;
+    for (int i = 0; i < count; i++) begin
+      traffic_ts = traffic_ts + 32'd1;
+      if (i % period == 0) begin
+        group_key++;
+      end
+      key = 32'h2000_0000 + 32'(group_key);
+      if (i % period < stored) begin
+        queue_timed(key, traffic_ts, 32'd100, 1'b0, bucket_of(key));
+      end else if (i % period == probe_position) begin
+        queue_timed(key, traffic_ts, 32'd100, 1'b1, bucket_of(key));
+      end else if (pair && (i % period == stored + 1 || i % period == stored + 2)) begin
+        key = 32'h3000_0000 + 32'(group_key);
+        queue_timed(key, traffic_ts, 32'd100, 1'(i % period == stored + 1), bucket_of(key));
+      end else begin
+        fresh_key++;
+        key = 32'h1000_0000 + 32'(fresh_key);
+        queue_timed(key, traffic_ts, 32'd100, 1'(i / 3), bucket_of(key));
+      end
+    end
+  endtask
+
   // SUSTAINED WORKLOAD
-  task automatic measure_rate(int count, int hot_percent, int hot_keys, int group_percent, string label,
-                              output real rate, output real results_per_tuple);
+  task automatic measure_rate(int count, int hot_percent, int hot_keys, int group_percent, int period,
+                              int stored, bit pair, string label, output real rate, output real results_per_tuple);
     int first_done;
     int first_results;
     int skip;
@@ -1060,7 +1088,11 @@ module join_partition_tb;
     wait_drained();
     first_done = done_edges.size();
     first_results = results_seen;
-    queue_traffic(count, hot_percent, hot_keys, 1, 0, group_percent);
+    if (period > 0) begin
+      queue_pattern(count, period, stored, pair);
+    end else begin
+      queue_traffic(count, hot_percent, hot_keys, 1, 0, group_percent);
+    end
     wait_drained();
     count = done_edges.size() - first_done;
 
@@ -1096,9 +1128,21 @@ module join_partition_tb;
     $display("FIGURE part_first_result_cycles %0d", result_latency_max);
 
     // sustained traffic with results flowing
-    measure_rate(600, 0, 1, 0, "no matches", rate, results_per_tuple);
+    measure_rate(600, 0, 1, 0, 0, 0, 0, "no matches", rate, results_per_tuple);
     worst_rate = rate;
-    measure_rate(1200, 10, 4, 3, "mixed matches", rate, results_per_tuple);
+    measure_rate(400, 0, 1, 0, 10, 3, 0, "three matches every tenth tuple", rate, results_per_tuple);
+    if (rate < worst_rate) begin
+      worst_rate = rate;
+    end
+    measure_rate(400, 0, 1, 0, 40, SLOTS, 0, "sixteen matches every fortieth tuple", rate, results_per_tuple);
+    if (rate < worst_rate) begin
+      worst_rate = rate;
+    end
+    measure_rate(480, 0, 1, 0, 48, SLOTS, 1, "sixteen matches and an adjacent pair", rate, results_per_tuple);
+    if (rate < worst_rate) begin
+      worst_rate = rate;
+    end
+    measure_rate(1200, 10, 4, 3, 0, 0, 0, "mixed matches", rate, results_per_tuple);
     if (results_per_tuple < 0.2 || results_per_tuple > 0.5) begin
       report_error($sformatf("workload gives %0.3f results a tuple, outside 0.2 to 0.5", results_per_tuple));
     end
