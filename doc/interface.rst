@@ -251,10 +251,13 @@ later timestamps, whatever ``MERGE_WAIT`` is.
 Late tuples
 -----------
 
-A tuple whose timestamp is before the watermark when it reaches the merge is
-late. It is merged in its arrival order, joins like any other tuple (with the
-watermark unchanged) and is counted in ``CNT_LATE``. Results for it are
-produced only with entries that still pass the expiry test.
+A tuple whose timestamp is before the watermark when it reaches the head of
+its stream is late. No order can be kept for it, so it is merged at once,
+ahead of the other stream's head (R first if both heads are late), and its
+stream keeps its arrival order. It leaves the watermark unchanged, carries the
+current watermark, joins like any other tuple and is counted in
+``CNT_LATE``. Its results come only from entries that still pass the expiry
+test.
 
 Timestamp wrap and the epoch tick
 ---------------------------------
@@ -263,7 +266,9 @@ Timestamps may run through 2^32 - 1 to 0. Serial-number order is exact while
 every pair of tuples that are compared lies within 2^31 of each other. To
 keep it exact in the windows, the engine ages its entries. Each time the
 watermark's bits [31:30] change, the top sends an epoch tick to all four
-partitions, in dispatch order, ahead of the tuple whose merge changed them.
+partitions, in dispatch order, immediately ahead of the tuple whose merge
+changed them. A watermark step that crosses two of these boundaries gives one
+tick.
 At a tick every slot whose age bit is set is made invalid, and then every age
 bit is set. An insert clears the age bit of its slot. An entry is thus
 dropped at the second tick after its insert, after between 2^30 and 2^31 of
@@ -293,23 +298,41 @@ Simultaneous read and write of one SRAM word
 --------------------------------------------
 
 The macro models return the old word when a word is read in the cycle it is
-written, as the macros do. The design never needs the new word in that cycle:
-where a probe reads a row that is being written in the same cycle, the
-written tuple is forwarded from the insert register.
+written. The design never reads a word in the cycle in which it writes it, so
+it does not depend on that outcome:
+
+* a tuple's probe and insert use different windows, and the insert is written
+  in the tuple's second cycle, so the next tuple's probe, which starts no
+  earlier than the third, reads the written row without a bypass;
+* the ingress, egress and result-queue buffers read only entries that were
+  written in an earlier cycle, and a tuple or result that arrives at an empty
+  buffer passes it by.
 
 Configuration under traffic
 ---------------------------
 
 A write to ``WINDOW``, ``BAND``, ``SEED`` or ``MERGE_WAIT`` is taken into the
-fabric shadow at once and then passed to the core, which sets
-``STATUS.cfg_pending``. While a write is pending both input ready signals are
-held low, so the engine drains. The core applies the write in the first cycle
-in which no tuple lies between the ingress and the egress, and then clears
-``cfg_pending`` and accepts tuples again. A write thus takes effect in bounded
-time whenever the output is taken. Every tuple is joined entirely under the
-old or entirely under the new configuration. A change of ``SEED`` also clears
-every valid bit of both windows in every partition in that cycle, because
-stored entries would otherwise sit in the wrong partition and bucket.
+fabric shadow without wait states and sets ``STATUS.cfg_pending``. The
+changed registers are then passed to the core as one transfer. Writes that
+arrive while a transfer is open are collected and go in the next transfer,
+with the latest value of each register.
+
+When the transfer reaches the core, both input ready signals are held low, so
+the engine drains. After 4 cycles, which lets a tuple taken while the hold
+travelled to the ports reach the pipeline, the core applies the transfer in
+the first cycle in which no tuple lies between the ingress and the egress.
+It then releases the ports, and ``cfg_pending`` clears once the acknowledge
+has returned. A write thus takes effect in bounded time whenever the output
+is taken, and every tuple is joined entirely under the old or entirely under
+the new configuration.
+
+A write that changes the value of ``SEED`` also clears every valid bit of both
+windows in every partition in that cycle, because stored entries would
+otherwise sit in the wrong partition and bucket. A write of the same seed
+clears nothing.
+
+A configuration write taken just before the fabric sees a core reset is
+applied after the core reset ends, on top of the reset values.
 
 Registers
 =========
@@ -504,19 +527,26 @@ AHB-Lite behaviour
 * A transfer is taken when ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ
   are seen at an address phase. IDLE and BUSY get a zero-wait OKAY.
 * Reads of ``ID``, ``STATUS`` and the configuration registers, and
-  configuration writes, complete without wait states.
+  configuration writes, complete without wait states. A read in the data
+  phase of a write to the same register returns the new value.
 * A counter read (0x100 to 0x118) takes a snapshot of the counter in the core
-  through a handshake and inserts wait states until it returns.
+  through a handshake and inserts wait states until it returns, six or seven
+  ``hclk`` cycles. Every counter is read at its own snapshot, so two counters
+  read one after the other may be some cycles apart.
 * Every access is a 32-bit word access. Other sizes are treated as word
   accesses with OKAY, and ``haddr[1:0]`` is ignored.
 * Unmapped addresses read as 0 and ignore writes, with OKAY. Writes to
   read-only registers are ignored with OKAY.
 * A counter read or a configuration write while ``STATUS.core_in_reset`` is
   set gets ERROR, in the usual two cycles (``hreadyout`` low with ``hresp``
-  high, then both high). Such a write changes no register.
-* During ``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` OKAY.
-  An address phase in the first ``hclk`` cycle after ``hresetn`` is released
-  is taken.
+  high, then both high). Such a write changes no register. A counter read
+  that is waiting when the core enters reset also ends with ERROR.
+  ``STATUS.core_in_reset`` follows the core reset through synchronizers, so
+  an access within about four ``hclk`` cycles of the start of a core reset
+  may still be taken.
+* During ``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` OKAY,
+  and the shadow registers return to their reset values. An address phase in
+  the first ``hclk`` cycle after ``hresetn`` is released is taken.
 
 Resets at the ports
 ===================
@@ -529,15 +559,18 @@ Resets at the ports
      - Outcome
    * - ``rst_n`` alone
      - Tuples, results, windows, counters, watermark and the used
-       configuration are lost or reset. ``in_*_tready``, ``pass_w_ready``,
-       ``out_tvalid`` and ``pass_e_valid`` are low from the synchronized
-       reset until it ends. The shadow registers keep their values. A
-       transfer in the first cycle after the reset ends is taken.
+       configuration are lost or reset. ``pass_w_ready`` and
+       ``pass_e_valid`` are low while the synchronized reset lasts, and
+       ``in_*_tready`` and ``out_tvalid`` until the datapath hold ends at
+       least 8 cycles later. The shadow registers keep their values, so they
+       may read back other values than the engine uses until they are
+       written again. A transfer in the first cycle in which a ready signal
+       rises again is taken.
    * - ``hresetn`` alone
-     - Shadow registers return to their reset values. The engine keeps its
-       used configuration, its windows and its traffic. A configuration
-       write that was being passed to the core is either applied whole or
-       dropped whole.
+     - Shadow registers return to their reset values, so they may read back
+       other values than the engine uses. The engine keeps its used
+       configuration, its windows and its traffic. A configuration write that
+       was being passed to the core is either applied whole or dropped whole.
    * - ``trst_n`` alone
      - The TAP returns to Test-Logic-Reset with IDCODE current,
        ``test_mode`` falls and a running BIST stops. Functional traffic is not
@@ -604,7 +637,10 @@ TAP
      - east
      - scan chain outputs
 
-The instruction register is 4 bits. Capture-IR loads 0b0001.
+The instruction register is 4 bits. Capture-IR loads 0b0001. The current
+instruction and its decodes (``test_mode`` and the BIST request) change on
+the falling edge of ``tck`` in Update-IR. ``jtag_tdo`` is driven low outside
+Shift-IR and Shift-DR, because the block has no output enable.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +687,8 @@ manufacturer field of 0 in [11:1] and 1 in bit 0.
      - ``first_fail_macro``
      - number of the first failing macro (0 to 87), valid when ``fail`` is 1
 
-The result is captured in Capture-DR and shifted out from bit 0.
+The result is captured in Capture-DR and shifted out from bit 0. Until
+``done`` has crossed into the ``tck`` domain the whole register captures as 0.
 
 RUNBIST
 -------

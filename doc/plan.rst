@@ -73,9 +73,50 @@ cells in each partition. The rule for the first synthesis is:
   65,000, and the macro count, floorplan and BIST numbering follow it;
 * a remaining difference changes the planned size and never the function.
 
-The macro count of 88 and the BIST numbering below hold at ``LANES = 8``.
-The first cell counts and the decision are entered here from the first
-synthesis at full size.
+The first synthesis at full size, at the slow corner with low-threshold
+cells and every register kept, gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 14 28
+
+   * - Level
+     - ``LANES``
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - ``join_partition``
+     - 8
+     - 52,153
+     - 17,119
+     - 8,550
+   * - ``join_partition``
+     - 6
+     - 42,759
+     - 13,875
+     -
+   * - ``join_partition``
+     - 10
+     - 62,639
+     - 20,619
+     -
+   * - ``join_engine``, own cells
+     -
+     - 42,176
+     - 17,418
+     - 7,654
+
+One lane costs about 5,200 synthesized cells. The requirements' 65,000 per
+partition counts placed cells, which add about 8,600 taps and the repair and
+clock buffers to the synthesized count. That brings the partition at 8 lanes
+to about 61,000 before repair, within one lane of 65,000, so ``LANES`` stays
+at 8, and the 88 macros and the BIST numbering below hold. The placed count
+will be entered here from the first placement.
+
+The top has about 12,000 more cells than planned. Most of them are registers
+of the egress merge (5,316, for its four result FIFOs and the partitions'
+input registers) and of dispatch (3,432). The top's logic regions are sized
+from this count below.
 
 Clocks and modes
 ================
@@ -184,11 +225,19 @@ shows it).
 The synchronized reset is distributed as ``core_rst_n`` to the passing bus,
 the counters, the BIST controller and the core side of ``cfg_sync``, as
 ``dp_rst_n`` one register later to the top's datapath, and as
-``part_rst_n[3:0]`` two registers after that to the partitions. The minimum
-length covers the two synchronizer stages, these three distribution stages,
-one clock with every register in reset, and the fabric-to-core handshake of
-``cfg_sync`` (up to 6 ``clk`` cycles to bring a request that was in flight to
-a defined end). The sum is 12 cycles, and we specify 16.
+``part_rst_n[3:0]`` two registers after that to the partitions, one copy per
+partition. ``dp_rst_n`` is held low for at least 8 cycles after
+``core_rst_n`` rises or BIST stops. The partitions enter reset two cycles
+after the top's datapath, and a credit or result that they send in between
+must have left the boundary registers before dispatch and the egress merge
+restart. Without the hold, a one-cycle reset left the top one credit over.
+
+The minimum length covers the two synchronizer stages, the three
+distribution stages, one clock with every register in reset, and the
+fabric-to-core handshake of ``cfg_sync`` (up to 6 ``clk`` cycles to bring a
+request that was in flight to a defined end). The sum is 12 cycles, and we
+specify 16. The input ports stay closed while the datapath holds, for at
+least 8 cycles after the synchronized reset ends.
 
 Fabric reset alone
 ------------------
@@ -243,6 +292,9 @@ The top's units, in data-flow order:
 * ``dispatch`` writes up to two tuples a cycle into four 4-entry queues, one
   per partition, sends each partition at most one message a cycle under
   credits, and appends each tuple's partition number to the order log.
+* ``order_log`` holds the partition number of every tuple in flight, in
+  sequence order. Dispatch writes up to two entries a cycle and the egress
+  merge retires up to four.
 * ``egress_merge`` holds a completion FIFO and a result FIFO per partition.
   It examines four order-log entries a cycle and retires up to four tuples (a
   run of tuples without results plus at most one with results), and forwards
@@ -262,7 +314,7 @@ Partition units
   replacement pointers, the slot valid bits and the slot age bits in flops.
 * ``lane`` (``LANES`` copies) holds the lane's R and S window SRAMs, the row
   registers and the slot compare.
-* ``match_buffer`` and ``match_select`` keep up to three compared rows with
+* ``match_buffer`` and ``match_select`` keep up to four compared rows with
   their match bits and turn them into results, one a cycle, lowest slot
   first.
 * ``res_queue`` holds 64 results of 256 bits on four ``fakeregfile_64x64``
@@ -367,9 +419,13 @@ with the input. The output carries at most one result a cycle, so the
 sustained workload keeps its match rate at or below 0.4 results a tuple.
 
 A probe with more matches than its slot can drain does not stall the
-partition while the match buffer has room. Three row entries hold a tuple's
-two rows and the next tuple's first row. A row read is held back only when
-all three are taken, and ``evt_stall`` counts those cycles.
+partition while the match buffer has room. A row entry is reserved when its
+read is issued and freed at the compare if the row has no match, or after its
+last result. A tuple whose matches fill both its rows holds two entries while
+its 16 results drain. Four entries leave two for the following rows, so that
+one entry can be reserved while the other is being compared. A row read is
+held back only when all four are taken, and ``evt_stall`` counts those
+cycles.
 
 Memories
 ========
@@ -438,9 +494,9 @@ pins sit on the east edge.
 Partition
 ---------
 
-* The SRAM row lies along the partition's outer edge. Lane k's R and S SRAMs
-  face each other (MY and R0) across one channel, because every pin of the
-  macro is on its left edge on M4. The channel carries the write data once
+* The SRAM row lies along the partition's outer edge. Lane k's S SRAM (MY,
+  west) and R SRAM (R0, east) face each other across one channel, because
+  every pin of the macro is on its left edge on M4. The channel carries the write data once
   and holds the R/S read multiplexer next to the pins.
 * The logic band between the SRAM row and the pins holds the probe
   broadcast, the lane compare, the match buffer, the result queue and its four
@@ -457,8 +513,13 @@ halo at each end gives 351 um. The SRAM row is 84 um tall and the logic band
 Utilization counts cells, taps and macros over the placeable area, as
 placement does. The macros take 16 x 1,404.5 + 4 x 234.1 = 23,408 um2. At 63%,
 the partition holds 32,285 um2, which leaves 8,877 um2 for cells and taps, or
-0.137 um2 a cell at 65,000 cells. The outline is recomputed from the first
-synthesis with the real cell area and ``LANES``.
+0.137 um2 a cell at 65,000 cells.
+
+The first synthesis gave 8,550 um2 of cells. With about 8,600 taps of
+0.029 um2 (250 um2), the partition holds 32,209 um2, 62.9% of 351 x 146 um
+before repair and clock buffers. The width is fixed by the SRAM row, and the
+height stays at 146 um. It is checked again from the first placement, where
+the buffers added by repair are counted.
 
 The partition's pins (about 550 at ``LANES = 8``) lie on M5 and M3 along
 100 um of edge, where every second M5 track alone gives 1,040 places.
@@ -491,14 +552,16 @@ Top logic regions
 -----------------
 
 The die less four partitions leaves the top 254,898 - 204,984 = 49,914 um2.
-The top's content is about 4,100 um2 of cells and taps (30,000 cells at
-0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. Used
-over the whole remaining area that would be 13%. The routing-only parts of
-the spine (the passing-bus corridor between its register and repeater
-columns) and the two channels therefore carry hard placement blockages, and
-the remaining logic regions are sized so that the top's cells, taps and
-SRAMs fill them at 64%: 6,350 / 0.64 = 9,920 um2, about 10,000 um2. That is
-the top's free area, and the floorplan check measures utilization over it.
+The plan counted about 4,100 um2 of cells and taps (30,000 cells at
+0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. The
+first synthesis gave 7,654 um2 of cells, which with the macros and about
+100 um2 of taps makes 10,000 um2. Used over the whole remaining area that
+would be 20%. The routing-only parts of the spine (the passing-bus corridor
+between its register and repeater columns) and the two channels therefore
+carry hard placement blockages, and the remaining logic regions are sized so
+that the top's cells, taps and SRAMs fill them at 64%:
+10,000 / 0.64 = 15,600 um2. That is the top's free area, and the floorplan
+check measures utilization over it.
 
 * The ingress buffers stand beside the north channel and the egress buffers
   beside the south channel, each group of four SRAMs offset east or west of
@@ -619,11 +682,13 @@ the power stays below that of the sustained workload.
      - egress, bits 63:0 upward
      -
 
-A partition's run is set by its 256-row SRAMs: 10 x 256 = 2,560 operations.
-Four runs in sequence take 10,240 cycles, plus a few cycles per run for the
-start handshake and the read pipeline, and the synchronizer on the request.
-That is about 10,300 cycles, under the 50,000 allowed with a factor of
-nearly five to spare.
+A partition's run is set by its 256-row SRAMs: 10 x 256 = 2,560 operations,
+and 2,565 cycles with the read pipeline, as the partition bench measures. The
+64-row result-queue SRAMs run within the same elements, and the top's 128-row
+SRAMs finish within partition 0's run. Four runs in sequence take 10,260
+cycles, plus a few cycles per run for the start and done handshake across the
+boundary registers and the synchronizer on the request. That is about 10,300
+cycles, under the 50,000 allowed with a factor of nearly five to spare.
 
 Timing budgets
 ==============
@@ -662,10 +727,61 @@ Boundaries between the levels
 -----------------------------
 
 Every signal between the top and a partition is registered on both sides, so
-a boundary path is a clock-to-output, a wire and a setup. We give each side
-half of the period: a partition's input budget is 320 ps outside it, and its
-outputs must arrive at the pin by 320 ps. Flat timing across the levels is
+a boundary path is a clock-to-output, a wire and a setup. The partition's
+constraints leave 35% of the period (224 ps) outside on every functional input
+and output:
+
+* input: the top register's clock-to-output (about 45 ps at SS), up to
+  150 um of repeated wire from the centre-line dispatch registers (about
+  80 ps) and about 60 ps of skew between the top's tree and the partition's,
+  185 ps in all;
+* output: the wire (about 80 ps), the top register's setup (about 10 ps) and
+  the same skew, 150 ps in all.
+
+The partition keeps 640 - 224 - 20 = 396 ps between its pin and its own
+register. In shift mode its scan ports have half the 5 ns period outside. Flat timing across the levels is
 checked by a project script on the final netlists and parasitics.
+
+Clock crossings
+---------------
+
+Every crossing passes one control bit through a two-flop synchronizer, and
+the data that goes with it is held steady until the other side has taken it.
+The constraints bound each crossing by one period of the receiving clock and
+drop hold on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - From, to
+     - Synchronized
+     - Held steady
+     - Bound
+   * - hclk, clk
+     - configuration request, counter snapshot request, in ``cfg_sync``
+     - transfer registers, snapshot index
+     - 640 ps
+   * - clk, hclk
+     - acknowledges, ``core_in_reset``, ``bist_running``
+     - counter snapshot
+     - 1000 ps
+   * - tck, clk
+     - BIST request, in ``mbist_ctrl``
+     -
+     - 640 ps
+   * - clk, tck
+     - BIST ``done``, in ``jtag_tap``
+     - the rest of the BIST result
+     - 20 ns
+   * - ``rst_n`` pin
+     - core reset synchronizer
+     -
+     - 640 ps
+   * - ``trst_n`` pin
+     - none (asynchronous clear)
+     -
+     - 10 ns
 
 Port budgets
 ------------
@@ -717,7 +833,8 @@ Drivers and loads
 -----------------
 
 External drivers and loads are modelled with ordinary ASAP7 cells and a few
-femtofarads of wire and pin.
+femtofarads of wire and pin. The 4 fF of a partition output stands for a
+repeater input of the top and about 20 um of wire.
 
 .. list-table::
    :header-rows: 1
@@ -726,24 +843,24 @@ femtofarads of wire and pin.
    * - Ports
      - Driving cell
      - Load
-   * - top data and control inputs
+   * - partition ``clk``
+     - ``BUFx8_ASAP7_75t_L``
+     -
+   * - partition inputs
      - ``BUFx4_ASAP7_75t_L``
      -
-   * - ``rst_n``, ``hresetn``, ``trst_n``, ``scan_en``
+   * - partition outputs
+     -
+     - 4 fF
+   * - top clocks
+     - ``BUFx8_ASAP7_75t_L``
+     -
+   * - top inputs
      - ``BUFx4_ASAP7_75t_L``
      -
    * - top outputs
      -
      - 4 fF
-   * - partition inputs
-     - ``DFFHQNx2_ASAP7_75t_L`` (the top's register)
-     -
-   * - partition outputs
-     -
-     - 3 fF
-   * - clocks
-     - ideal at the port
-     -
 
 Verification
 ============
