@@ -33,6 +33,7 @@ module ingress (
   import join_pkg::*;
 
   localparam int PREFETCH = 6;
+  localparam int BODY = PREFETCH - 2;
   localparam int BUFFER_DEPTH = 128;
 
   // INPUT REGISTER
@@ -54,14 +55,28 @@ module ingress (
   logic [127:0]                buffer_rdata;
 
   // PREFETCH REGISTERS
-  tuple_t [PREFETCH-1:0]       prefetch_tuple;
-  logic [PREFETCH-1:0]         prefetch_clk;
-  logic [PREFETCH-1:0]         prefetch_write;
-  logic [PREFETCH-1:0]         prefetch_fill;   // thermometer of the occupancy
-  logic [PREFETCH-1:0]         prefetch_fill_popped;
-  logic [PREFETCH-1:0]         head_ptr;        // one-hot
-  logic [PREFETCH-1:0]         next_ptr;        // one-hot, entry after the head
-  logic [PREFETCH-1:0]         tail_ptr;        // one-hot
+  // The two oldest tuples sit in fixed head registers that the merge compares directly, and the
+  // rest wait in a small circular store, so that only the heads sit behind the late pop count.
+  tuple_t [1:0]                head_q;
+  logic [1:0]                  head_fill;       // thermometer
+  logic [1:0]                  head_left;       // thermometer of the heads kept after the pops
+  tuple_t [1:0]                head_next;
+  logic [1:0]                  head_fill_next;
+  logic                        head_clk;
+  tuple_t [BODY-1:0]           body_tuple;
+  logic [BODY-1:0]             body_clk;
+  logic [BODY-1:0]             body_fill;       // thermometer
+  logic [BODY-1:0]             body_fill_taken;
+  logic [BODY-1:0]             body_read_ptr;   // one-hot
+  logic [BODY-1:0]             body_second_ptr; // one-hot, entry after the read pointer
+  logic [BODY-1:0]             body_write_ptr;  // one-hot
+  tuple_t                      body_first;
+  tuple_t                      body_second;
+  logic [1:0]                  body_taken;
+  logic                        push_to_head;
+  logic                        push_to_body;
+  logic                        prefetch_room;   // fewer than six tuples held
+  logic                        prefetch_room_two;
   logic                        bypass;
   logic                        push;
   tuple_t                      push_tuple;
@@ -86,12 +101,12 @@ module ingress (
 
   // ROUTE THE INPUT REGISTER
   assign backlog_none = (backlog_count == 8'd0) & ~read_pending;
-  assign bypass = input_valid & backlog_none & ~prefetch_fill[PREFETCH-1];
+  assign bypass = input_valid & backlog_none & prefetch_room;
   assign buffer_write = input_valid & ~bypass;
 
   // READ AHEAD
   // Room is judged before this cycle's pops, because the pops are decided late in the merge.
-  assign buffer_read = (backlog_count != 8'd0) & (read_pending ? ~prefetch_fill[PREFETCH-2] : ~prefetch_fill[PREFETCH-1]);
+  assign buffer_read = (backlog_count != 8'd0) & (read_pending ? prefetch_room_two : prefetch_room);
 
   assign backlog_count_next = backlog_count + 8'(buffer_write) - 8'(buffer_read);
 
@@ -132,47 +147,91 @@ module ingress (
     .bist_err    (bist_err[1])
   );
 
-  // PREFETCH WRITE
+  // PREFETCH OCCUPANCY
+  // The body holds tuples only while both heads are full.
+  assign prefetch_room = ~(head_fill[1] & body_fill[BODY-1]);
+  assign prefetch_room_two = ~(head_fill[1] & body_fill[BODY-2]);
+
   assign push = bypass | read_pending;
   assign push_tuple = read_pending ? tuple_t'(buffer_rdata) : input_tuple;
 
-  for (genvar i = 0; i < PREFETCH; i++) begin : g_prefetch
-    assign prefetch_write[i] = push & tail_ptr[i];
-
-    clock_gate u_prefetch_gate (
+  // BODY STORE
+  // An incoming tuple is written at the body's write pointer whether or not it stays there, since
+  // where it goes depends on the late pop count and that slot is free in either case.
+  for (genvar i = 0; i < BODY; i++) begin : g_body
+    clock_gate u_body_gate (
       .clk     (clk),
-      .en      (prefetch_write[i]),
+      .en      (push & body_write_ptr[i]),
       .test_en (scan_en),
-      .gclk    (prefetch_clk[i])
+      .gclk    (body_clk[i])
     );
 
     tuple_t tuple_q;
 
-    always_ff @(posedge prefetch_clk[i]) begin
+    always_ff @(posedge body_clk[i]) begin
       tuple_q <= push_tuple;
     end
 
-    assign prefetch_tuple[i] = tuple_q;
+    assign body_tuple[i] = tuple_q;
   end
 
-  // HEADS
-  assign next_ptr = {head_ptr[PREFETCH-2:0], head_ptr[PREFETCH-1]};
+  assign body_second_ptr = {body_read_ptr[BODY-2:0], body_read_ptr[BODY-1]};
 
   always_comb begin
-    head_tuple = '0;
-    for (int i = 0; i < PREFETCH; i++) begin
-      head_tuple[0] = head_tuple[0] | (prefetch_tuple[i] & {TUPLE_W{head_ptr[i]}});
-      head_tuple[1] = head_tuple[1] | (prefetch_tuple[i] & {TUPLE_W{next_ptr[i]}});
+    body_first = '0;
+    body_second = '0;
+    for (int i = 0; i < BODY; i++) begin
+      body_first = body_first | (body_tuple[i] & {TUPLE_W{body_read_ptr[i]}});
+      body_second = body_second | (body_tuple[i] & {TUPLE_W{body_second_ptr[i]}});
     end
   end
 
-  assign head_valid = prefetch_fill[1:0];
+  // HEAD REFILL
+  assign head_left = head_fill >> pop_count;
+
+  always_comb begin
+    if (head_left[1]) begin
+      head_next[0] = head_q[0];
+      head_next[1] = head_q[1];
+      body_taken = 2'd0;
+      push_to_head = 1'b0;
+      head_fill_next = 2'b11;
+    end else if (head_left[0]) begin
+      head_next[0] = (pop_count == 2'd0) ? head_q[0] : head_q[1];
+      head_next[1] = body_fill[0] ? body_first : push_tuple;
+      body_taken = 2'(body_fill[0]);
+      push_to_head = push & ~body_fill[0];
+      head_fill_next = {body_fill[0] | push, 1'b1};
+    end else begin
+      head_next[0] = body_fill[0] ? body_first : push_tuple;
+      head_next[1] = body_fill[1] ? body_second : push_tuple;
+      body_taken = 2'(body_fill[0]) + 2'(body_fill[1]);
+      push_to_head = push & ~body_fill[1];
+      head_fill_next = {body_fill[1] | (body_fill[0] & push), body_fill[0] | push};
+    end
+  end
+
+  assign push_to_body = push & ~push_to_head;
+  assign body_fill_taken = body_fill >> body_taken;
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_fill[0] | push),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= head_next;
+  end
+
+  // HEADS
+  assign head_tuple = head_q;
+  assign head_valid = head_fill;
   assign backlog_empty = ~input_valid & backlog_none;
-  assign idle = backlog_empty & ~prefetch_fill[0];
+  assign idle = backlog_empty & ~head_fill[0];
 
-  // OCCUPANCY
-  assign prefetch_fill_popped = prefetch_fill >> pop_count;
-
+  // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -181,9 +240,10 @@ module ingress (
       read_addr <= '0;
       backlog_count <= '0;
       read_pending <= 1'b0;
-      prefetch_fill <= '0;
-      head_ptr <= PREFETCH'(1);
-      tail_ptr <= PREFETCH'(1);
+      head_fill <= '0;
+      body_fill <= '0;
+      body_read_ptr <= BODY'(1);
+      body_write_ptr <= BODY'(1);
     end else begin
       ready_q <= (backlog_count_next + 8'(accept)) < 8'(BUFFER_DEPTH);
       input_valid <= accept;
@@ -192,29 +252,34 @@ module ingress (
       backlog_count <= backlog_count_next;
       read_pending <= buffer_read;
 
-      if (push) begin
-        prefetch_fill <= {prefetch_fill_popped[PREFETCH-2:0], 1'b1};
-        tail_ptr <= {tail_ptr[PREFETCH-2:0], tail_ptr[PREFETCH-1]};
+      head_fill <= head_fill_next;
+
+      if (push_to_body) begin
+        body_fill <= {body_fill_taken[BODY-2:0], 1'b1};
+        body_write_ptr <= {body_write_ptr[BODY-2:0], body_write_ptr[BODY-1]};
       end else begin
-        prefetch_fill <= prefetch_fill_popped;
+        body_fill <= body_fill_taken;
       end
 
-      case (pop_count)
-        2'd1: head_ptr <= next_ptr;
-        2'd2: head_ptr <= {next_ptr[PREFETCH-2:0], next_ptr[PREFETCH-1]};
-        default: head_ptr <= head_ptr;
+      case (body_taken)
+        2'd1: body_read_ptr <= body_second_ptr;
+        2'd2: body_read_ptr <= {body_second_ptr[BODY-2:0], body_second_ptr[BODY-1]};
+        default: body_read_ptr <= body_read_ptr;
       endcase
     end
   end
 
   // INVARIANTS
-  pop_within_fill: assert property (@(posedge clk) disable iff (!rst_n)
-    (pop_count <= 2'd2) && ((pop_count == 2'd0) || prefetch_fill[3'(pop_count) - 3'd1]));
+  pop_within_heads: assert property (@(posedge clk) disable iff (!rst_n)
+    (pop_count <= 2'd2) && ((pop_count == 2'd0) || head_fill[1'(pop_count - 2'd1)]));
+
+  body_only_behind_full_heads: assert property (@(posedge clk) disable iff (!rst_n)
+    body_fill[0] |-> head_fill[1]);
 
   buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
     !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
 
-  prefetch_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && prefetch_fill_popped[PREFETCH-1]));
+  body_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push_to_body && body_fill_taken[BODY-1]));
 
 endmodule

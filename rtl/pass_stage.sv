@@ -14,6 +14,9 @@ module pass_stage (
   output logic         evt_pass
 );
 
+  localparam int SELECT_COPIES = 16;
+  localparam int SLICE = 512 / SELECT_COPIES;
+
   logic [1:0]         entry_valid;
   logic [1:0][511:0]  entry_data;
   logic [1:0]         entry_clk;
@@ -22,6 +25,7 @@ module pass_stage (
   logic [1:0]         entry_valid_next;
   logic               write_ptr;
   logic               read_ptr;
+  logic [SELECT_COPIES-1:0] read_select;   // copies of read_ptr
   logic               ready_q;
   logic               push;
   logic               pop;
@@ -55,7 +59,10 @@ module pass_stage (
 
   // OUTPUT SELECT
   assign out_valid = |entry_valid;
-  assign out_data = entry_data[read_ptr];
+  // The read pointer is kept in 16 copies, each steering 32 bits, so that the output is one gate after a flop.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    assign out_data[c*SLICE +: SLICE] = read_select[c] ? entry_data[1][c*SLICE +: SLICE] : entry_data[0][c*SLICE +: SLICE];
+  end
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -63,12 +70,14 @@ module pass_stage (
       entry_valid <= '0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
+      read_select <= '0;
       ready_q <= 1'b0;
       evt_pass <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
       write_ptr <= write_ptr ^ push;
       read_ptr <= read_ptr ^ pop;
+      read_select <= {SELECT_COPIES{read_ptr ^ pop}};
       ready_q <= ~&entry_valid_next;
       evt_pass <= pop;
     end

@@ -50,6 +50,15 @@ module ts_merge (
   logic         r1_before_r0;
   logic         s1_before_s0;
 
+  // EPOCH CHANGES, BITS 31:30
+  logic         r0_epoch;        // against the watermark
+  logic         r1_epoch;
+  logic         s0_epoch;
+  logic         s1_epoch;
+  logic         r1_epoch_r0;     // against the other head
+  logic         s0_epoch_r0;
+  logic         s1_epoch_s0;
+
   // LONE-STREAM RULE
   logic [7:0]   r_quiet_count;
   logic [7:0]   s_quiet_count;
@@ -65,26 +74,30 @@ module ts_merge (
   logic         first_s;
   logic         first_valid;
   logic         first_late;
-  logic [31:0]  first_ts;
-  logic [31:0]  first_wm;
   logic         first_epoch;
+  logic [31:0]  first_wm;
 
-  // SECOND PICK
-  logic         cand_r_valid;
-  logic         cand_s_valid;
-  logic         cand_r_late;
-  logic         cand_s_late;
-  logic         cand_s_before_r;
-  logic         cand_r_alone;
-  logic         cand_s_alone;
-  logic         second_r;
-  logic         second_s;
-  logic         second_late;
-  logic [31:0]  second_ts;
-  logic [31:0]  second_wm;
-  logic         second_epoch;
+  // SECOND PICK AFTER R0
+  logic         after_r_r_late;
+  logic         after_r_s_late;
+  logic         after_r_take_r;
+  logic         after_r_take_s;
+  logic         after_r_epoch;
+
+  // SECOND PICK AFTER S0
+  logic         after_s_s_late;
+  logic         after_s_take_r;
+  logic         after_s_take_s;
+  logic         after_s_epoch;
 
   // TAKEN THIS CYCLE
+  logic         second_r;
+  logic         second_s;
+  logic         second_valid;
+  logic         second_late;
+  logic         second_epoch;
+  logic [31:0]  second_ts;
+  logic [31:0]  second_wm;
   logic         take_first;
   logic         take_second;
   logic         tick_now;
@@ -92,14 +105,14 @@ module ts_merge (
   tuple_t       lane1_tuple;
   logic         lane1_stream;
   logic [31:0]  lane1_wm;
-  logic [1:0]   lane_load;
+  logic         lane_load;
+  logic         lane_clk;
   tuple_t       lane0_tuple_q;
   tuple_t       lane1_tuple_q;
   logic         lane0_stream_q;
   logic         lane1_stream_q;
   logic [31:0]  lane0_wm_q;
   logic [31:0]  lane1_wm_q;
-  logic [1:0]   lane_clk;
 
   assign r0_ts = r_head_tuple[0].ts;
   assign r1_ts = r_head_tuple[1].ts;
@@ -115,6 +128,14 @@ module ts_merge (
   assign s1_before_r0 = ts_before(s1_ts, r0_ts);
   assign r1_before_r0 = ts_before(r1_ts, r0_ts);
   assign s1_before_s0 = ts_before(s1_ts, s0_ts);
+
+  assign r0_epoch = r0_ts[31:30] != watermark[31:30];
+  assign r1_epoch = r1_ts[31:30] != watermark[31:30];
+  assign s0_epoch = s0_ts[31:30] != watermark[31:30];
+  assign s1_epoch = s1_ts[31:30] != watermark[31:30];
+  assign r1_epoch_r0 = r1_ts[31:30] != r0_ts[31:30];
+  assign s0_epoch_r0 = s0_ts[31:30] != r0_ts[31:30];
+  assign s1_epoch_s0 = s1_ts[31:30] != s0_ts[31:30];
 
   // QUIET PORTS
   always_ff @(posedge clk) begin
@@ -150,37 +171,43 @@ module ts_merge (
   assign first_s = s_head_valid[0] & ~first_r & (s0_late | (r_head_valid[0] ? s0_before_r0 : s_alone_first));
   assign first_valid = first_r | first_s;
   assign first_late = first_r ? r0_late : s0_late;
-  assign first_ts = first_r ? r0_ts : s0_ts;
-  assign first_wm = (first_valid & ~first_late) ? first_ts : watermark;
-  assign first_epoch = first_valid & (first_wm[31:30] != watermark[31:30]);
+  assign first_epoch = first_r ? (~r0_late & r0_epoch) : (~s0_late & s0_epoch);
 
-  // SECOND PICK CANDIDATES
-  // After S0 the R candidate is R0, which is never late here: a late R0 would have gone first.
-  always_comb begin
-    if (first_r) begin
-      cand_r_valid = r_head_valid[1];
-      cand_s_valid = s_head_valid[0];
-      cand_r_late = first_late ? r1_late : r1_before_r0;
-      cand_s_late = first_late ? s0_late : s0_before_r0;
-      cand_s_before_r = s0_before_r1;
-      cand_r_alone = r_alone_first;
-      cand_s_alone = s_alone_second;
-    end else begin
-      cand_r_valid = r_head_valid[0];
-      cand_s_valid = s_head_valid[1];
-      cand_r_late = 1'b0;
-      cand_s_late = first_late ? s1_late : s1_before_s0;
-      cand_s_before_r = s1_before_r0;
-      cand_r_alone = r_alone_second;
-      cand_s_alone = s_alone_first;
-    end
-  end
+  // SECOND PICK AFTER R0
+  // Both branches are worked out in parallel from the head compares, so that the pop count is a
+  // few gates after them. The watermark after R0 is R0 itself unless R0 was late.
+  assign after_r_r_late = r0_late ? r1_late : r1_before_r0;
+  assign after_r_s_late = r0_late ? s0_late : s0_before_r0;
+  assign after_r_take_r = r_head_valid[1] & (after_r_r_late | (s_head_valid[0] ? (~after_r_s_late & ~s0_before_r1) : r_alone_first));
+  assign after_r_take_s = s_head_valid[0] & ~after_r_take_r & (after_r_s_late | (r_head_valid[1] ? s0_before_r1 : s_alone_second));
+  assign after_r_epoch = after_r_take_r ? (~after_r_r_late & (r0_late ? r1_epoch : r1_epoch_r0))
+                                        : (~after_r_s_late & (r0_late ? s0_epoch : s0_epoch_r0));
 
-  // SECOND PICK
-  assign second_r = cand_r_valid & (cand_r_late | (cand_s_valid ? (~cand_s_late & ~cand_s_before_r) : cand_r_alone));
-  assign second_s = cand_s_valid & ~second_r & (cand_s_late | (cand_r_valid ? cand_s_before_r : cand_s_alone));
-  assign second_late = second_r ? cand_r_late : cand_s_late;
+  // SECOND PICK AFTER S0
+  // R0 is never late here, or it would have gone first.
+  assign after_s_s_late = s0_late ? s1_late : s1_before_s0;
+  assign after_s_take_r = r_head_valid[0] & (s_head_valid[1] ? (~after_s_s_late & ~s1_before_r0) : r_alone_second);
+  assign after_s_take_s = s_head_valid[1] & ~after_s_take_r & (after_s_s_late | (r_head_valid[0] ? s1_before_r0 : s_alone_first));
+  assign after_s_epoch = after_s_take_r ? (s0_late ? r0_epoch : s0_epoch_r0)
+                                        : (~after_s_s_late & (s0_late ? s1_epoch : s1_epoch_s0));
 
+  // TAKE
+  // The tick goes ahead of the tuple whose merge changed the watermark epoch. That tuple then
+  // rides in lane 1, and a second pick that would change the epoch waits for the next cycle.
+  assign second_r = first_r ? after_r_take_r : after_s_take_r;
+  assign second_s = first_r ? after_r_take_s : after_s_take_s;
+  assign second_valid = second_r | second_s;
+  assign second_epoch = first_r ? after_r_epoch : after_s_epoch;
+  assign second_late = first_r ? (after_r_take_r ? after_r_r_late : after_r_s_late) : (~after_s_take_r & after_s_s_late);
+
+  assign take_first = pipe_advance & first_valid;
+  assign tick_now = take_first & first_epoch;
+  assign take_second = take_first & ~first_epoch & second_valid & ~second_epoch;
+
+  assign r_pop_count = 2'(take_first & first_r) + 2'(take_second & second_r);
+  assign s_pop_count = 2'(take_first & first_s) + 2'(take_second & second_s);
+
+  // WATERMARKS
   always_comb begin
     case ({first_r, second_r})
       2'b11: second_ts = r1_ts;
@@ -190,24 +217,14 @@ module ts_merge (
     endcase
   end
 
+  assign first_wm = first_late ? watermark : (first_r ? r0_ts : s0_ts);
   assign second_wm = second_late ? first_wm : second_ts;
-  assign second_epoch = second_wm[31:30] != first_wm[31:30];
-
-  // TAKE
-  // The tick goes ahead of the tuple whose merge changed the watermark epoch. That tuple then
-  // rides in lane 1, and a second pick that would change the epoch waits for the next cycle.
-  assign take_first = pipe_advance & first_valid;
-  assign tick_now = take_first & first_epoch;
-  assign take_second = take_first & ~first_epoch & (second_r | second_s) & ~second_epoch;
-
-  assign r_pop_count = 2'(take_first & first_r) + 2'(take_second & second_r);
-  assign s_pop_count = 2'(take_first & first_s) + 2'(take_second & second_s);
 
   // LANE DATA
   assign lane0_tuple = first_r ? r_head_tuple[0] : s_head_tuple[0];
 
   always_comb begin
-    if (tick_now) begin
+    if (first_epoch) begin
       lane1_tuple = lane0_tuple;
       lane1_stream = first_s;
       lane1_wm = first_wm;
@@ -223,25 +240,20 @@ module ts_merge (
     end
   end
 
-  assign lane_load[0] = take_first & ~first_epoch;
-  assign lane_load[1] = tick_now | take_second;
+  // The lane registers load whenever a head is present, so that their clock enable does not wait for the picks.
+  assign lane_load = pipe_advance & (r_head_valid[0] | s_head_valid[0]);
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_gate
-    clock_gate u_lane_gate (
-      .clk     (clk),
-      .en      (lane_load[lane]),
-      .test_en (scan_en),
-      .gclk    (lane_clk[lane])
-    );
-  end
+  clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (lane_load),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
 
-  always_ff @(posedge lane_clk[0]) begin
+  always_ff @(posedge lane_clk) begin
     lane0_tuple_q <= lane0_tuple;
     lane0_stream_q <= first_s;
     lane0_wm_q <= first_wm;
-  end
-
-  always_ff @(posedge lane_clk[1]) begin
     lane1_tuple_q <= lane1_tuple;
     lane1_stream_q <= lane1_stream;
     lane1_wm_q <= lane1_wm;
@@ -261,7 +273,7 @@ module ts_merge (
     end else begin
       evt_late <= 2'(take_first & first_late) + 2'(take_second & second_late);
       if (pipe_advance) begin
-        merge_valid <= {lane_load[1], take_first};
+        merge_valid <= {tick_now | take_second, take_first};
         merge_tick <= tick_now;
         if (take_second) begin
           watermark <= second_wm;
