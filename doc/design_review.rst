@@ -24,7 +24,7 @@ specification carries the changed design.
      - high
      - The egress merge examines four entries a cycle and retires up to four
        tuples, still forwarding one result a cycle.
-     - Still open: the sustained workload with adjacent matching tuples.
+     - Top bench ``+test=workload`` (``tuples_per_cycle``).
    * - 2
      - R at 10, 11, 12, 16, 17, 18 and S at 13, 14, 15, 19, 20, 21. With two
        head registers, R's head holds only R12 after R10 and R11 leave, so S13
@@ -32,22 +32,27 @@ specification carries the changed design.
      - high
      - At least six tuples per stream are prefetched into flops ahead of the
        merge.
-     - Still open: workload runs with timestamp runs of three to five.
+     - Top bench ``+test=workload``, whose streams come in runs of three to
+       five.
    * - 3
      - Balanced load gives a partition one tuple per two cycles. A tuple with
        three matches stalled it for a cycle, and one such tuple in ten caps the
        engine at 1.90 tuples a cycle.
      - high
-     - A match buffer of three compared rows sits between the lanes and the
-       result select. A row read waits only when it is full.
-     - Still open: partition run with 3 to 16 matches per key.
+     - A match buffer of four compared rows sits between the lanes and the
+       result select. A row read waits only when it is full. Three rows
+       proved too few when a 16-match tuple was followed by a matching pair.
+     - Partition bench ``+test=workload`` (three matches every tenth tuple,
+       sixteen every fortieth) and ``+test=matches`` (back-to-back
+       16-match probes).
    * - 4
      - The ingress buffers are exactly 128 bits wide, so a TLAST written into a
        backlog was lost and the merge's burst state slipped.
      - medium
      - TLAST is not part of the interface. The lone-stream rule (case 12 and
        case 14) replaces the burst state.
-     - None needed for TLAST. The lone-stream rule has its own tests.
+     - None needed for TLAST. The lone-stream rule has its own tests (cases 12
+       and 14).
    * - 5
      - The kit's Verilog for the 256x128 macro merges writes, so March C-
        fails on a good netlist, and its register-file models have single-port
@@ -55,8 +60,9 @@ specification carries the changed design.
      - medium
      - Own models under the macro names with the Liberty pins, two ports where
        the macro has them and plain overwrite, used in every simulation.
-     - Still open: March C- on each model in the partition bench, and RUNBIST
-       on the final netlist.
+     - Partition bench ``+test=bist`` (March C- on all 20 models) and top
+       bench ``+test=bist`` (RUNBIST through the TAP). RUNBIST on the
+       final netlist is still open.
    * - 6
      - With ``trst_n`` synchronized and TCK stopped, the instruction register
        keeps its power-up value. About one power-up in 16 holds INTSCAN and
@@ -64,8 +70,9 @@ specification carries the changed design.
      - high
      - TAP registers are cleared asynchronously by ``trst_n`` and are not
        scanned.
-     - Still open: four-state reset simulation with TCK stopped, checking
-       that ``test_mode`` is known and 0.
+     - Still open: four-state reset simulation with TCK stopped, checking that
+       ``test_mode`` is known and 0. The top bench ``+test=resets``
+       checks IDCODE in the first cycle after ``trst_n``.
    * - 7
      - AHB releases its reset synchronously. A synchronizer on ``hresetn``
        held the slave in reset at the edge of the first address phase, so the
@@ -75,8 +82,9 @@ specification carries the changed design.
      - ``hresetn`` is the fabric domain's synchronous reset without a
        synchronizer. Accesses that need the core while it is in reset get
        ERROR.
-     - Still open: write and read in the first cycle after ``hresetn``, and a
-       counter read with ``rst_n`` held.
+     - Top bench ``+test=ahb`` (write and read in the first cycle after
+       ``hresetn``, counter read and configuration write with ``rst_n``
+       held).
    * - 8
      - A seed write one cycle before S tuple n+1 sends key K to another
        partition than R tuple n, and the pair is lost. An ``hresetn`` pulse
@@ -85,8 +93,8 @@ specification carries the changed design.
      - The used configuration is in the core domain and reset by ``rst_n``. A
        write is applied with no tuple in flight, shown by a pending bit, and a
        seed change clears every valid bit.
-     - Still open: configuration writes in mid-traffic, and ``hresetn`` alone
-       in mid-traffic.
+     - Top bench ``+test=ahb`` (writes under traffic, ``hresetn`` alone in
+       mid-traffic) and ``+test=review`` (case 16).
    * - 9
      - The BIST multiplexers took partition 0's SRAMs for 2,560 cycles while
        tuples arrived. Inserts were dropped, probes compared March data and
@@ -94,15 +102,16 @@ specification carries the changed design.
      - medium
      - While BIST runs, the datapath and partitions are held in reset and the
        ports refuse transfers. Leaving RUNBIST or ``trst_n`` stops the run.
-     - Still open: RUNBIST entered in mid-traffic, traffic after it, and
-       RUNBIST aborted by ``trst_n``.
+     - Top bench ``+test=bist_traffic`` (RUNBIST in mid-traffic, traffic after
+       it, RUNBIST stopped by ``trst_n``, RUNBIST with ``rst_n`` held).
    * - 10
      - With plain compares, R wrapping from 2^32 - 1 to 0 won every merge for
        seconds while S stalled, and the watermark stuck near 2^32 - 1.
      - medium
      - Serial-number compares in the merge, the late test and the window and
        expiry tests. The window width is limited.
-     - Still open: a run across the wrap with pairs that straddle it.
+     - Top bench ``+test=late_wrap`` (workload across the wrap with pairs on
+       both sides) and partition bench ``+test=limits``.
    * - 11
      - The die less the partitions left the top about six times the area of
        its cells and SRAMs. No 2:1 outline with the bus and pins in the spine
@@ -110,16 +119,16 @@ specification carries the changed design.
      - high
      - Hard placement blockages over the passing-bus corridor and the
        channels. The logic regions, about 10,000 um2, are sized for 64%.
-     - Still open: the floorplan check's utilization over the logic regions
-       on the placed top.
+     - Still open: the floorplan check's utilization over the logic regions of
+       the placed top.
    * - 12
      - With an S burst open, an R tuple at cycle 0 waited for the next S
        tuple at cycle 40, and its first result left near cycle 58.
      - high
      - A lone stream is merged after ``MERGE_WAIT`` cycles without a
        handshake on the other port (as changed by case 14).
-     - Still open: latency run with the other stream idle, at most 24
-       cycles.
+     - Top bench ``+test=latency`` (other stream long silent, and just after
+       its last handshake).
    * - 13
      - Dispatch west and the egress merge east of the middle stage put about
        1,640 wires across one line, 133% of the derated tracks of a 48 um
@@ -138,8 +147,7 @@ specification carries the changed design.
      - A lone stream is merged only when the other stream has nothing in its
        port, buffer or prefetch registers and no handshake for
        ``MERGE_WAIT`` cycles.
-     - Still open: both streams flowing with a short gap between them, and
-       the latency runs.
+     - Top bench ``+test=review`` (this case) and ``+test=latency``.
    * - 15
      - Width 1000. An R entry with key K at 5000 stays in a quiet bucket while
        time advances by 2^32. An S tuple with key K at 5100 then matches it,
@@ -148,8 +156,8 @@ specification carries the changed design.
      - Epoch ticks every 2^30 of watermark advance, in dispatch order. The
        second tick after an insert clears the entry. The width is clipped to
        2^30.
-     - Still open: partition run with ticks on a quiet bucket, and the wrap
-       run on the top.
+     - Partition bench ``+test=tick`` (an entry across a whole 2^32 lap gives
+       no result) and top bench ``+test=review`` (this case).
    * - 16
      - Both streams at one tuple a cycle. A configuration write waits for a
        cycle with no tuple in flight, which never comes, so the old value stays
@@ -157,7 +165,8 @@ specification carries the changed design.
      - high
      - While a write is pending both input ready signals are held low, the
        engine drains and the write is applied.
-     - Still open: configuration write under full-rate traffic.
+     - Top bench ``+test=review`` (writes of the seed and the width under
+       full-rate traffic).
    * - 17
      - A seed write is on its way to the core when ``hresetn`` clears the
        fabric registers. The core loads zero, or a mix of old and cleared
@@ -166,4 +175,6 @@ specification carries the changed design.
      - The transfer's data registers are not reset by ``hresetn`` and hold
        until the core has finished or dropped the request. The minimum
        ``hresetn`` length covers that handshake.
-     - Still open: ``hresetn`` in each cycle of a configuration transfer.
+     - Top bench ``+test=review`` (``hresetn`` in each ``hclk`` cycle of a
+       transfer) and ``+test=resets`` (``rst_n`` in each core cycle of
+       a transfer).
