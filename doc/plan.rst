@@ -19,8 +19,7 @@ on the fabric clock, and test over a TAP. The accelerator carries two engines,
 so everything here is instantiated twice at chip level.
 
 The ports, registers, formats and ordering rules are given in the interface
-specification. This document covers the structure, sizes, timing, floorplan,
-power and test of the block, and how it is verified.
+specification.
 
 Levels and instances
 --------------------
@@ -867,18 +866,99 @@ Verification
 
 The specification and a transaction-level reference model come before the
 RTL. The top bench is written from this specification by a different author
-from the RTL, and checks every output against the reference model. A run
-prints ``FIGURE name value`` lines for the figures that sign-off reads, and a
-bench ends with ``BENCH PASS``.
+from the RTL, and checks every output against the reference model. The
+partition model computes a probe's results in slot order and then inserts the
+tuple at the bucket's pointer. The engine model adds the timed merge with the
+lone-stream and late rules, the watermark and epoch tick, the seeded hash and
+the configuration apply. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``
+and prints ``FIGURE name value`` lines for the figures that sign-off reads.
+The benches run in the simulator and in Verilator, each run under a
+watchdog.
 
-* The top bench (``join_engine``) covers the sustained workload, uniform
-  random keys, latency in both cases, RUNBIST through the TAP, the AHB
-  registers and counters, the resets, the passing bus, late tuples and the
-  timestamp wrap.
-* The partition bench (``join_partition``) covers the probe and insert slot,
-  buckets with many matches, the match buffer, the epoch tick, the credits
-  and a March C- run on each macro model, and is used for coverage, mutants
-  and gate simulation.
+Partition bench
+---------------
+
+The partition bench plays the top. It keeps the three credit counts, sends
+tuples, ticks and clear pulses under credits, runs the model as each message
+is sent, and checks every credit, result and completion record in order. A
+result must never leave before its tuple's completion record, and no control
+output may be unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - latency without contention, and throughput of at least one tuple every
+       two cycles on fixed match patterns (three matches every tenth tuple,
+       sixteen every fortieth, sixteen followed by an adjacent pair) and on a
+       mixed workload
+   * - ``random``
+     - random width and band, clear pulses, send gaps, credit withholding,
+       late tuples and large timestamp steps with ticks
+   * - ``matches``
+     - full buckets with 3 to 16 matching slots in both directions, buckets
+       overwritten past their 16 slots, back-to-back 16-match probes with
+       ``evt_stall``
+   * - ``hazard``
+     - insert-before-probe: alternating R and S to one bucket, adjacent
+       pairs, stream runs, pointer wrap while probing
+   * - ``limits``
+     - band and time at and beyond their limits, expiry at the watermark
+       less the width, timestamps across 2^32, width 0 and 2^30
+   * - ``tick``
+     - entries kept after one tick and dropped at the second, an entry across
+       a whole 2^32 lap, ticks between back-to-back tuples
+   * - ``credits``
+     - results and records withheld until the input queue stays full
+   * - ``reset``
+     - resets in mid-traffic, a matching pair sent in the first cycle after
+       each
+   * - ``bist``
+     - March C- on all 20 macro models (``part_bist_cycles``), result held
+       and cleared, abort and rerun, windows empty afterwards
+
+Top bench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained workload with balanced keys (``tuples_per_cycle``)
+   * - ``uniform``
+     - uniform random keys, throughput reported and not held to two
+   * - ``latency``
+     - first result without contention with both streams flowing and with
+       the other stream idle (``first_result_cycles``, the worse of the two)
+   * - ``pass``
+     - passing bus with random valid and ready, three cycles, nothing lost
+       or doubled
+   * - ``bist``
+     - IDCODE and BYPASS, RUNBIST through the TAP (``bist_cycles``), result
+       held while RUNBIST stays current
+   * - ``bist_traffic``
+     - RUNBIST in mid-traffic, traffic after it, RUNBIST stopped by
+       ``trst_n``, RUNBIST with ``rst_n`` held
+   * - ``ahb``
+     - reset values and read-back, other sizes, counters under traffic,
+       writes under traffic, an access in the first cycle after ``hresetn``,
+       ERROR with ``rst_n`` held
+   * - ``resets``
+     - a random start state, each reset alone in mid-traffic at its minimum
+       length with a transfer in the first cycle after it, all together,
+       ``rst_n`` and ``hresetn`` in each cycle of a configuration transfer
+       and of a counter snapshot
+   * - ``late_wrap``
+     - late tuples, the watermark up to the wrap, a workload across the wrap
+       with pairs on both sides
+   * - ``review``
+     - the four cases of the second review of the plan
 
 .. list-table::
    :header-rows: 1
@@ -888,20 +968,29 @@ bench ends with ``BENCH PASS``.
      - Run
      - Limit
    * - ``tuples_per_cycle``
-     - sustained workload
+     - top ``workload``
      - at least 2.0
    * - ``first_result_cycles``
-     - latency, worse of the two cases
+     - top ``latency``
      - at most 24
    * - ``bist_cycles``
-     - RUNBIST through the TAP
+     - top ``bist``
      - under 50,000
+   * - ``part_tuples_per_cycle``
+     - partition ``workload``
+     - at least 0.5
+   * - ``part_bist_cycles``
+     - partition ``bist``
+     - at most 12,500
 
 The sustained workload draws keys so that every partition gets one tuple in
 each two-cycle window. Its mix holds adjacent matching tuples, tuples with 2,
 3 and up to 16 results, and timestamp runs of three to five tuples from one
-stream, with at most 0.4 results a tuple on average. A second run with uniform
-random keys reports its throughput and is not held to two.
+stream, with at most 0.4 results a tuple on average. The partition bench is
+also used for coverage, mutants and simulation of the partition's netlist.
+The scan shift simulation through every chain, the four-state reset
+simulation of the final netlists and RUNBIST on the final netlist are project
+scripts outside the benches.
 
 Protocol models
 ===============
