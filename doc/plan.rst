@@ -562,9 +562,14 @@ that the top's cells, taps and SRAMs fill them at 64%:
 10,000 / 0.64 = 15,600 um2. That is the top's free area, and the floorplan
 check measures utilization over it.
 
-* The ingress buffers stand beside the north channel and the egress buffers
-  beside the south channel, each group of four SRAMs offset east or west of
-  the centre line.
+* Each group of four spine SRAMs is two facing pairs with a 6 um channel,
+  47.4 x 33.6 um. The ingress group hangs from the spine's north edge just
+  west of the north-west partition's pins, and the egress group stands on its
+  south edge just east of the south-east partition's pins, next to the south
+  channel where the results leave.
+* ``in_r_*`` enter within 80 um west of the centre line and ``in_s_*``
+  within 80 um east of it, ``out_*`` leave within 60 um of it, and
+  ``pass_w_*`` and the east-edge pins lie within the spine's height.
 * Dispatch and the egress merge are on the centre line.
 * The passing bus's west, middle and east registers are placed at the west
   edge, the centre line and the east edge.
