@@ -23,6 +23,86 @@ sdc = ["constraints/join_engine/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/join_engine/mbist.sdc"]
 
+# PORT DRIVERS, LOADS AND SHIFT BUDGETS
+# The specification's budgets bind in the functional modes. In shift the functional ports keep the same shares
+# of the 5 ns period, and the scan ports get four tenths of it for the tester.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "in_*"
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "out_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "pass_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ahb_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "hresetn"
+input_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "jtag_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# rst_n and trst_n are asynchronous and bounded by their maximum delays.
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "trst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Outside shift the scan ports are bounded by maximum delays of one shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

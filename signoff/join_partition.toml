@@ -76,7 +76,6 @@ output_pct = [0, 35]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# The scan ports are only shifted in shift mode and get the whole cycle in the others.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -85,11 +84,10 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Outside shift the scan ports are bounded by maximum delays of one shift period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "mbist"]
-input_pct = [0, 0]
-output_pct = [0, 0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

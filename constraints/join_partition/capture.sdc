@@ -19,6 +19,9 @@ set core [at_mean_arrival clk]
 source [file join [file dirname [info script]] ports.sdc]
 
 # SCAN PORTS
-# The chains are only shifted in shift mode, so the scan ports get the whole cycle here.
-set_input_delay {*}$core 0 [get_ports {scan_in scan_en}]
-set_output_delay {*}$core 0 [get_ports scan_out]
+# The scan ports carry data only while the chains shift, so here they are bounded by the 5 ns shift period
+# alone and have no hold check.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in]
+set_false_path -hold -from [get_ports scan_in]
+set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out]
+set_false_path -hold -to [get_ports scan_out]
