@@ -122,6 +122,64 @@ lef = "build/join_partition/views/join_partition.lef"
 gds = "build/join_partition/views/join_partition.gds"
 lib = { slow = "build/join_partition/views/join_partition_slow.lib", typical = "build/join_partition/views/join_partition_typical.lib", fast = "build/join_partition/views/join_partition_fast.lib" }
 
+# CROSSINGS
+# Under test_mode the core reset bypasses its synchronizer, so that entry comes first in shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "under test_mode the tester drives the core reset straight from the pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous at the pin, into the two-flop reset synchronizer of rst_ctrl"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous clear of the TAP flops, as IEEE 1149.1 requires, with its release bounded against tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.cfg_req_q*", "u_cfg_sync.snap_req_q*"]
+reason = "configuration and snapshot requests from the fabric into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.cfg_ack_q*", "u_cfg_sync.snap_ack_q*", "u_mbist_ctrl.running_q*", "u_rst_ctrl.in_reset_q*"]
+reason = "acknowledges and status from the core into the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.transfer_*", "u_cfg_sync.snap_index_q*"]
+reason = "held from before the request rises until the core acknowledges, and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.snapshot_q*"]
+reason = "loaded a core cycle before the acknowledge and held until the request falls, and read only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.bist_req_q*"]
+reason = "RUNBIST request from the TAP into mbist_ctrl"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.done_q*"]
+reason = "BIST done from the core into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail_q*", "u_mbist_ctrl.fail_macro_q*"]
+reason = "steady while done is set, and captured by the TAP only behind its synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_jtag_tap.test_mode_q*"]
+reason = "changes only at Update-IR on entering or leaving INTSCAN, while the tester holds the core"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
