@@ -89,6 +89,7 @@ module lane #(
   logic               slot_match;
 
   logic [ENTRIES-1:0] row_load;
+  logic [ENTRIES-1:0] match_next;
   logic [127:0]       row_data [ENTRIES];
   logic [ENTRIES-1:0] match_q;
 
@@ -212,14 +213,13 @@ module lane #(
 
     assign row_data[e] = data_q;
 
+    // The compare result passes one multiplexer and the reset sits on the hold
+    // side, because this is the slowest path of the partition. A load in the
+    // first reset cycle is cleared in the next one, since cmp_valid is then low.
+    assign match_next[e] = row_load[e] ? slot_match : (match_q[e] & ~match_clear[e] & rst_n);
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        match_q[e] <= 1'b0;
-      end else if (row_load[e]) begin
-        match_q[e] <= slot_match;
-      end else if (match_clear[e]) begin
-        match_q[e] <= 1'b0;
-      end
+      match_q[e] <= match_next[e];
     end
   end
 

@@ -31,6 +31,10 @@ module part_bist #(
   localparam int MACROS = 2 * LANES + 4;
 
   logic               start_q;
+  logic               busy;
+  logic               finished;
+  logic               failed;
+  logic [4:0]         failed_macro;
   logic               draining;
   logic [1:0]         drain_count;
   logic [2:0]         element;
@@ -60,7 +64,7 @@ module part_bist #(
 
   // MARCH ELEMENTS
   // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
-  assign running = bist_busy & ~draining;
+  assign running = busy & ~draining;
   assign two_ops = (element != 3'd0) & (element != 3'd5);
   assign is_write = (element == 3'd0) | second_op;
   assign write_value = (element == 3'd1) | (element == 3'd3);
@@ -77,15 +81,15 @@ module part_bist #(
   // SEQUENCER
   always_ff @(posedge clk) begin
     if (!start_q) begin
-      bist_busy <= 1'b0;
-      bist_done <= 1'b0;
+      busy <= 1'b0;
+      finished <= 1'b0;
       draining <= 1'b0;
       drain_count <= '0;
       element <= '0;
       address <= '0;
       second_op <= 1'b0;
-    end else if (!bist_busy && !bist_done) begin
-      bist_busy <= 1'b1;
+    end else if (!busy && !finished) begin
+      busy <= 1'b1;
     end else if (running) begin
       if (!last_op) begin
         second_op <= 1'b1;
@@ -105,8 +109,8 @@ module part_bist #(
       drain_count <= drain_count + 2'd1;
       if (drain_count == 2'd2) begin
         draining <= 1'b0;
-        bist_busy <= 1'b0;
-        bist_done <= 1'b1;
+        busy <= 1'b0;
+        finished <= 1'b1;
       end
     end
   end
@@ -150,12 +154,20 @@ module part_bist #(
 
   always_ff @(posedge clk) begin
     if (!start_q) begin
-      bist_fail <= 1'b0;
-      bist_fail_macro <= '0;
-    end else if (bist_busy && !bist_fail && error != '0) begin
-      bist_fail <= 1'b1;
-      bist_fail_macro <= first_error;
+      failed <= 1'b0;
+      failed_macro <= '0;
+    end else if (busy && !failed && error != '0) begin
+      failed <= 1'b1;
+      failed_macro <= first_error;
     end
+  end
+
+  // PORT REGISTERS
+  always_ff @(posedge clk) begin
+    bist_busy <= busy;
+    bist_done <= finished;
+    bist_fail <= failed;
+    bist_fail_macro <= failed_macro;
   end
 
 endmodule

@@ -88,14 +88,17 @@ module win_ctrl #(
   logic [32:0]          band_high;
   logic [31:0]          expiry;
 
-  logic                 insert;
   logic [LANE_W-1:0]    pointer_lane;
   logic                 pointer_half;
   logic [LANE_W-1:0]    next_lane;
   logic                 next_half;
-  logic [SLOTS-1:0]     insert_slot;
   logic [LANES-1:0]     insert_lane;
   logic                 insert_gclk;
+  logic                 table_update;
+  logic [SLOTS-1:0]     update_slot_q;
+  logic [LANE_W-1:0]    update_lane_q;
+  logic                 update_half_q;
+  logic [SLOTS-1:0]     update_slot;
   logic [SLOTS-1:0]     probe_row;
 
   logic [SLOTS-1:0]     valid_bits [2][BUCKETS];
@@ -205,10 +208,10 @@ module win_ctrl #(
   assign probe_valid_row1 = probe_row[SLOTS-1:LANES];
 
   // INSERT
-  // The tables are updated at the end of the tuple's first cycle and the SRAM
-  // is written in its second, so the next tuple's probe, which starts no
-  // earlier than the third cycle, sees pointer, valid bit and row without a bypass.
-  assign insert = fresh;
+  // The pointer is looked up in the tuple's first cycle, and the tables and
+  // the SRAM are written at the end of its second. The next tuple looks up no
+  // earlier than the third cycle, so it sees pointer, valid bit and row
+  // without a bypass.
   assign pointer_lane = lane_table[current_stream][current_bucket];
   assign pointer_half = half_table[current_stream][current_bucket];
 
@@ -228,19 +231,19 @@ module win_ctrl #(
     end
   end
 
-  assign insert_slot = {insert_lane & {LANES{pointer_half}}, insert_lane & {LANES{~pointer_half}}} & {SLOTS{insert}};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insert_en <= '0;
+      table_update <= 1'b0;
     end else begin
-      insert_en <= insert_lane & {LANES{insert}};
+      insert_en <= insert_lane & {LANES{fresh}};
+      table_update <= fresh;
     end
   end
 
   clock_gate u_insert_gate (
     .clk     (clk),
-    .en      (insert),
+    .en      (fresh),
     .test_en (scan_en),
     .gclk    (insert_gclk)
   );
@@ -249,14 +252,20 @@ module win_ctrl #(
     insert_window <= current_stream;
     insert_addr <= {current_bucket, pointer_half};
     insert_data <= current_tuple;
+    update_slot_q <= {insert_lane & {LANES{pointer_half}}, insert_lane & {LANES{~pointer_half}}};
+    update_lane_q <= next_lane;
+    update_half_q <= next_half;
   end
 
+  assign update_slot = update_slot_q & {SLOTS{table_update}};
+
   // VALID, AGE AND POINTER TABLES
-  // One clock gate per bucket of each window. An insert clocks only its own
-  // bucket, so the shared next-pointer and slot decode are enough for its data.
+  // One clock gate per bucket of each window. A tick clocks every bucket in
+  // the cycle of an update, so the shared slot decode is gated by the hit.
   for (genvar w = 0; w < 2; w++) begin : g_window
     for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
       logic              hit;
+      logic [SLOTS-1:0]  slot;
       logic              enable;
       logic              gclk;
       logic [SLOTS-1:0]  valid_q;
@@ -264,7 +273,8 @@ module win_ctrl #(
       logic [LANE_W-1:0] lane_q;
       logic              half_q;
 
-      assign hit = insert & (current_stream == 1'(w)) & (current_bucket == 7'(b));
+      assign hit = table_update & (insert_window == 1'(w)) & (insert_addr[7:1] == 7'(b));
+      assign slot = update_slot & {SLOTS{hit}};
       assign enable = ~rst_n | clear_q | tick | hit;
 
       clock_gate u_bucket_gate (
@@ -280,16 +290,17 @@ module win_ctrl #(
           lane_q <= '0;
           half_q <= 1'b0;
         end else begin
+          // An update and a tick in one cycle act in that order, so the new entry stays valid and is aged
           if (clear_q) begin
             valid_q <= '0;
           end else if (tick) begin
-            valid_q <= valid_q & ~age_q;
+            valid_q <= (valid_q & ~age_q) | slot;
           end else begin
-            valid_q <= valid_q | insert_slot;
+            valid_q <= valid_q | slot;
           end
-          if (insert) begin
-            lane_q <= next_lane;
-            half_q <= next_half;
+          if (hit) begin
+            lane_q <= update_lane_q;
+            half_q <= update_half_q;
           end
         end
       end
@@ -299,7 +310,7 @@ module win_ctrl #(
         if (tick) begin
           age_q <= '1;
         end else begin
-          age_q <= age_q & ~insert_slot;
+          age_q <= age_q & ~slot;
         end
       end
 
@@ -310,13 +321,13 @@ module win_ctrl #(
   end
 
   // ASSERTIONS
-  a_tick_not_with_insert: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
-    !(tick & insert));
+  a_tick_not_in_first_cycle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    !(tick & fresh));
 
   a_clear_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     clear_q |-> !busy);
 
   a_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
-    insert |-> int'(pointer_lane) < LANES);
+    fresh |-> int'(pointer_lane) < LANES);
 
 endmodule
