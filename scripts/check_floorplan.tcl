@@ -54,21 +54,21 @@ foreach inst [$block getInsts] {
 }
 
 # PLACEABLE AREA
-# Rows count where no hard blockage lies, as placement sees them.
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
-}
-set blocked 0.0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
+# The core less the partitions and the hard blockages, as placement counts it.
+set core [$block getCoreArea]
+set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "join_partition"} {
+    set box [$inst getBBox]
+    set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}]
   }
-  set box [$blockage getBBox]
-  set blocked [expr {$blocked + [um [$box dx]] * [um [$box dy]]}]
 }
-set free_area [expr {$row_area - $blocked + $macro_area}]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}]
+  }
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 set target $::env(CHECK_UTILIZATION)
 if {"utilization" in $items} {
@@ -127,7 +127,7 @@ if {"macros" in $items} {
       set name [$inst getName]
       set orient [$inst getOrient]
       if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        set want [expr {[string match *sram_s* $name] ? "MY" : "R0"}]
+        set want [expr {[string match *u_ram_s* $name] ? "MY" : "R0"}]
         set box [$inst getBBox]
         if {[um [$box yMax]] < $die_height - 0.5} {
           lappend wrong "$name not on the outer edge"
@@ -179,28 +179,37 @@ if {"chains" in $items} {
   set traced 0
   set broken {}
   for {set chain 0} {$chain < $chains} {incr chain} {
+    set out_name "scan_out\[$chain\]"
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set ended 0
-    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    for {set step 0} {$step < 100000 && $net ne "NULL" && !$ended} {incr step} {
+      # Repair may have put buffers or inverter pairs on a chain net, so search through them.
+      set frontier [list $net]
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        if {$pin eq "SI"} {
-          set next [[$inst findITerm QN] getNet]
-          incr length
-        } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm Q] getNet]
+      for {set depth 0} {$depth < 32 && [llength $frontier] && $next eq "NULL" && !$ended} {incr depth} {
+        set deeper {}
+        foreach candidate $frontier {
+          foreach bterm [$candidate getBTerms] {
+            if {[$bterm getName] eq $out_name} {
+              set ended 1
+            }
+          }
+          foreach iterm [$candidate getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SI"} {
+              set next [[$inst findITerm QN] getNet]
+              incr length
+            } elseif {$pin eq "D" && [string match DLL* $master]} {
+              set next [[$inst findITerm Q] getNet]
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+              lappend deeper [[$inst findITerm Y] getNet]
+            }
+          }
         }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set ended 1
-        }
-      }
-      if {$ended} {
-        break
+        set frontier $deeper
       }
       set net $next
     }

@@ -37,7 +37,7 @@ set block [ord::get_db_block]
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSupply] && [$iterm getNet] eq "NULL"} {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
       incr floating
     }
   }
@@ -45,14 +45,15 @@ foreach inst [$block getInsts] {
 result supplies [expr {$floating == 0}] "$floating supply pins without a net"
 
 # CONSTRAINED ENDPOINTS
-set unconstrained [llength [sta::find_unconstrained_endpoints]]
-result constrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+set report [file join $::env(CHECK_DIR) check_setup.txt]
+check_setup -verbose -unconstrained_endpoints -no_clock > $report
+set lines [llength [lsearch -all -inline -not [split [read [open $report]] "\n"] {}]]
+result constrained [expr {$lines == 0}] "check_setup: [expr {$lines ? "see $report" : "clean"}]"
 
 # SLACK
 foreach corner {slow fast} {
   foreach {kind flag} {setup -max hold -min} {
-    set slack [sta::worst_slack_corner [sta::find_corner $corner] [string trimleft $flag -]]
-    set slack_ps [expr {$slack * 1e12}]
+    set slack_ps [worst_slack $flag -corner $corner]
     set key "flow_${stage}_${kind}_${corner}_$level"
     set ok [expr {$slack_ps >= 0.0 || [pending $key]}]
     result $key $ok [format "%.1f ps%s" $slack_ps [expr {$slack_ps < 0.0 ? " (listed: [pending $key])" : ""}]]

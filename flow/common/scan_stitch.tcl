@@ -32,12 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 # SERPENTINE ORDER
-# Flops of the first clock come first, then those of the next, so each chain crosses at most once.
+# Flops of the first clock come first, then those of the next, so each chain crosses at most once. Tcl's
+# sort is stable, so the second sort keeps the serpentine order inside each band.
 set ordered {}
 set clock_of {}
 foreach clock $scanned_clocks {
   set sorted [lsort -integer -index 1 [dict get $flops_by_clock $clock]]
-  set sorted [lsort -integer -stable -index 0 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
   foreach entry $sorted {
     lappend ordered [lindex $entry 2]
     lappend clock_of $clock

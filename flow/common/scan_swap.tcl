@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$iterm isSupply]} {
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }

@@ -3,6 +3,7 @@ set part_width $::env(PART_WIDTH)
 set part_height $::env(PART_HEIGHT)
 set channel $::env(CHANNEL_WIDTH)
 set spine $::env(SPINE_HEIGHT)
+set die_height [expr {2 * $part_height + $spine}]
 set centre [expr {$part_width + $channel / 2.0}]
 set spine_bottom [expr {$part_height + 1.0}]
 set spine_top [expr {$part_height + $spine - 1.0}]
@@ -14,17 +15,35 @@ proc ports {block pattern} {
       lappend names [$bterm getName]
     }
   }
-  return $names
+  return [lsort -dictionary $names]
+}
+
+# The edge over the partitions offers pin slots on M7 only, and the automatic pin placer finds few of
+# them there, so these rows are placed here: one pin every four M7 tracks, stepping over the M7 supply
+# straps of the grid (pitch 10.8 um from 2.0 um, two straps of 0.544 um with 0.608 um between them).
+proc place_row {names y x_start step} {
+  set x $x_start
+  foreach name $names {
+    while {1} {
+      set phase [expr {fmod($x - 1.8 + 1000.0 * 10.8, 10.8)}]
+      if {$phase > 2.1} {
+        break
+      }
+      set x [expr {$x + $step}]
+    }
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
 }
 
 # NORTH
 # Tuples enter beside the centre line and run down over the north partitions on M7 to the ingress buffers.
-set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre - 2.0}]-[expr {$centre + 2.0}]
-set_io_pin_constraint -pin_names [ports $block in_r_*] -region top:[expr {$centre - 80.0}]-[expr {$centre - 3.0}]
-set_io_pin_constraint -pin_names [ports $block in_s_*] -region top:[expr {$centre + 3.0}]-[expr {$centre + 80.0}]
+place_row {clk rst_n} $die_height [expr {$centre - 0.256}] 0.256
+place_row [ports $block in_r_*] $die_height [expr {$centre - 1.0}] -0.256
+place_row [ports $block in_s_*] $die_height [expr {$centre + 1.0}] 0.256
 
 # SOUTH
-set_io_pin_constraint -pin_names [ports $block out_*] -region bottom:[expr {$centre - 60.0}]-[expr {$centre + 60.0}]
+place_row [ports $block out_*] 0.0 [expr {$centre - 40.0}] 0.256
 
 # WEST AND EAST
 # The passing bus enters and leaves within the spine; the fabric, test and scan pins share the east edge.
