@@ -1,0 +1,1696 @@
+module join_engine_tb;
+
+  import join_pkg::*;
+  import part_model_pkg::*;
+  import join_model_pkg::*;
+  import join_stim_pkg::*;
+
+  // RESET LENGTHS AND BOUNDS
+  localparam int RST_N_CYCLES = 16;
+  localparam int HRESETN_CYCLES = 8;
+  localparam real TRST_N_NS = 40.0;
+  localparam int QUIET_AFTER_ASSERT = 5;    // rst_n samples low before the ports must be shut
+  localparam int QUIET_AFTER_RELEASE = 2;   // synchronizer stages after rst_n rises
+  localparam int HOLD_AFTER_RELEASE = 10;   // the datapath hold keeps the stream ports shut 8 cycles more
+  localparam int APPLY_GAP = 8;             // handshake gap that marks an applied write
+  localparam int APPLY_BOUND = 400;         // core cycles from a write to cfg_pending low
+  localparam int AHB_WAIT_BOUND = 64;
+  localparam int BIST_BOUND = 50000;
+  localparam int PASS_LATENCY = 3;
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_INTSCAN = 4'h2;
+  localparam logic [3:0] IR_RUNBIST = 4'h3;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1000_1001;
+
+  // CLOCKS AND RESETS
+  real clk_period;
+  logic clk;
+  logic hclk;
+  logic tck;
+  logic rst_n;
+  logic hresetn;
+  logic trst_n;
+
+  initial begin
+    clk_period = 0.64;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 0;
+    #0.13;
+    forever #0.5 hclk = ~hclk;
+  end
+
+  initial begin
+    tck = 0;
+    #3.7;
+    forever #10.0 tck = ~tck;
+  end
+
+  // DUT PORTS
+  logic [127:0] in_r_tdata;
+  logic         in_r_tvalid;
+  logic         in_r_tready;
+  logic [127:0] in_s_tdata;
+  logic         in_s_tvalid;
+  logic         in_s_tready;
+  logic [255:0] out_tdata;
+  logic         out_tvalid;
+  logic         out_tready;
+  logic [511:0] pass_w_data;
+  logic         pass_w_valid;
+  logic         pass_w_ready;
+  logic [511:0] pass_e_data;
+  logic         pass_e_valid;
+  logic         pass_e_ready;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  logic         jtag_tdo;
+  logic [71:0]  scan_in;
+  logic         scan_en;
+  logic [71:0]  scan_out;
+
+  join_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .in_r_tdata    (in_r_tdata),
+    .in_r_tvalid   (in_r_tvalid),
+    .in_r_tready   (in_r_tready),
+    .in_s_tdata    (in_s_tdata),
+    .in_s_tvalid   (in_s_tvalid),
+    .in_s_tready   (in_s_tready),
+    .out_tdata     (out_tdata),
+    .out_tvalid    (out_tvalid),
+    .out_tready    (out_tready),
+    .pass_w_data   (pass_w_data),
+    .pass_w_valid  (pass_w_valid),
+    .pass_w_ready  (pass_w_ready),
+    .pass_e_data   (pass_e_data),
+    .pass_e_valid  (pass_e_valid),
+    .pass_e_ready  (pass_e_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .jtag_tms      (jtag_tms),
+    .jtag_tdi      (jtag_tdi),
+    .jtag_tdo      (jtag_tdo),
+    .scan_in       (scan_in),
+    .scan_en       (scan_en),
+    .scan_out      (scan_out)
+  );
+
+  // Single slave on the bus, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  // BENCH STATE
+  typedef struct {
+    logic [127:0] tuple;
+    longint       not_before;
+  } offer_t;
+
+  typedef struct {
+    result_t      data;
+    longint       cycle;
+  } observed_t;
+
+  typedef struct {
+    logic [11:0]  addr;
+    logic [31:0]  value;
+    longint       cycle;
+  } write_t;
+
+  typedef struct {
+    logic [511:0] data;
+    longint       cycle;
+  } pass_word_t;
+
+  string        test_name;
+  int           errors;
+  int           printed;
+  bit           verbose;
+  longint       cycle;
+  join_model    model;
+  join_model    alternative;
+
+  offer_t       offers_r [$];
+  offer_t       offers_s [$];
+  arrival_t     batch_r [$];
+  arrival_t     batch_s [$];
+  int           accepted [2];
+  longint       accepted_total [2];      // since the last rst_n, for the counters
+  longint       last_handshake;
+  longint       handshake_cycles [$];
+  observed_t    observed [$];
+  int           checked;
+  longint       results_total;
+  int           lost_results;
+  write_t       pending_writes [$];
+
+  int           ready_percent;
+  bit           out_excused;             // a datapath reset may drop out_tvalid
+  bit           prev_out_stall;
+  result_t      prev_out_data;
+  bit           quiet_now;
+  bit           held_now;
+  int           rst_low_samples;
+  int           rst_high_samples;
+  bit           started;
+  bit           bench_drives;            // off while random inputs stand in
+
+  // Passing bus
+  int           pass_valid_percent;
+  int           pass_ready_percent;
+  longint       pass_sent;
+  longint       pass_received;
+  longint       pass_total;               // since the last rst_n
+  pass_word_t   pass_expected [$];
+  bit           pass_exact;
+  bit           pass_prev_stall;
+  logic [511:0] pass_prev_data;
+  logic [511:0] pass_next_word;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (printed < 40) begin
+      $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
+      printed++;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  // SCOREBOARD
+  function automatic void score();
+    if (alternative != null) return;
+    while (checked < observed.size() && checked < model.expected.size()) begin
+      if (observed[checked].data !== model.expected[checked].data) begin
+        fail($sformatf("result %0d differs: got R %h S %h, expected R %h S %h (probe %s %0d)",
+                       checked, observed[checked].data[127:0], observed[checked].data[255:128],
+                       model.expected[checked].data[127:0], model.expected[checked].data[255:128],
+                       model.expected[checked].stream ? "S" : "R", model.expected[checked].index));
+      end
+      checked++;
+    end
+    if (observed.size() > model.expected.size() && batch_r.size() == 0 && batch_s.size() == 0) begin
+      fail($sformatf("result %0d not expected: R %h S %h", observed.size() - 1,
+                     observed[observed.size() - 1].data[127:0], observed[observed.size() - 1].data[255:128]));
+      observed.pop_back();
+    end
+  endfunction
+
+  function automatic void dump_results();
+    for (int i = 0; i < observed.size() || i < model.expected.size(); i++) begin
+      if (i < observed.size()) $display("DUMP seen %0d cycle %0d R %h S %h", i, observed[i].cycle,
+                                        observed[i].data[127:0], observed[i].data[255:128]);
+      if (i < model.expected.size()) $display("DUMP want %0d probe %s %0d cycle %0d R %h S %h", i,
+                                              model.expected[i].stream ? "S" : "R", model.expected[i].index,
+                                              model.expected[i].cycle, model.expected[i].data[127:0],
+                                              model.expected[i].data[255:128]);
+    end
+    foreach (model.merged[i]) begin
+      $display("DUMP merged %0d %s %0d cycle %0d ts %h wm %h late %0d part %0d bucket %0d results %0d", i,
+               model.merged[i].arrival.stream ? "S" : "R", model.merged[i].arrival.index,
+               model.merged[i].arrival.cycle, model.merged[i].arrival.tuple[63:32], model.merged[i].watermark,
+               model.merged[i].late, model.merged[i].partition, model.merged[i].bucket, model.merged[i].results);
+    end
+  endfunction
+
+  // With two outcomes open, wait for the shorter list; the drain's tail covers the longer one
+  function automatic int expected_total();
+    if (alternative != null && alternative.expected.size() < model.expected.size()) return alternative.expected.size();
+    return model.expected.size();
+  endfunction
+
+  function automatic void settle();
+    model.merge_batch(batch_r, batch_s);
+    if (alternative != null) begin
+      alternative.merge_batch(batch_r, batch_s);
+    end
+    batch_r.delete();
+    batch_s.delete();
+    score();
+  endfunction
+
+  // A reset ends the segment: what left before it must be a prefix of the expected results.
+  function automatic void end_segment(bit core);
+    settle();
+    if (model.expected.size() > checked) begin
+      lost_results += model.expected.size() - checked;
+    end
+    model.expected.delete();
+    model.merged.delete();
+    observed.delete();
+    checked = 0;
+    alternative = null;
+    if (core) begin
+      model.reset_core();
+      pending_writes.delete();
+      accepted_total[0] = 0;
+      accepted_total[1] = 0;
+      results_total = 0;
+      pass_total = 0;
+    end else begin
+      model.reset_datapath();
+    end
+    accepted[0] = 0;
+    accepted[1] = 0;
+  endfunction
+
+  function automatic void apply_writes();
+    settle();
+    while (pending_writes.size() > 0) begin
+      model.write_config(pending_writes[0].addr, pending_writes[0].value);
+      if (alternative != null) begin
+        alternative.write_config(pending_writes[0].addr, pending_writes[0].value);
+      end
+      pending_writes.pop_front();
+    end
+  endfunction
+
+  function automatic void accept(bit stream, logic [127:0] tuple);
+    arrival_t arrival;
+    arrival.tuple = tuple;
+    arrival.stream = stream;
+    arrival.index = accepted[stream];
+    arrival.cycle = cycle;
+    accepted[stream]++;
+    accepted_total[stream]++;
+    if (stream) batch_s.push_back(arrival);
+    else batch_r.push_back(arrival);
+    handshake_cycles.push_back(cycle);
+  endfunction
+
+  // CORE-CLOCK MONITOR AND DRIVERS
+  always @(posedge clk) begin
+    bit r_take;
+    bit s_take;
+    bit out_take;
+    bit pass_in_take;
+    bit pass_out_take;
+
+    cycle++;
+    if (rst_n === 1'b0) begin
+      rst_low_samples++;
+      rst_high_samples = 0;
+    end else begin
+      if (rst_low_samples > 0) rst_high_samples = 0;
+      rst_low_samples = 0;
+      rst_high_samples++;
+    end
+    quiet_now = started && (rst_low_samples >= QUIET_AFTER_ASSERT ||
+                            (rst_high_samples > 0 && rst_high_samples <= QUIET_AFTER_RELEASE));
+    held_now = started && (rst_low_samples >= QUIET_AFTER_ASSERT ||
+                           (rst_high_samples > 0 && rst_high_samples <= HOLD_AFTER_RELEASE));
+
+    r_take = in_r_tvalid && in_r_tready === 1'b1;
+    s_take = in_s_tvalid && in_s_tready === 1'b1;
+    out_take = out_tvalid === 1'b1 && out_tready;
+    pass_in_take = pass_w_valid && pass_w_ready === 1'b1;
+    pass_out_take = pass_e_valid === 1'b1 && pass_e_ready;
+
+    // Ports shut in reset
+    if (held_now) begin
+      if (in_r_tready !== 1'b0 || in_s_tready !== 1'b0) fail($sformatf("input tready not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+      if (out_tvalid !== 1'b0) fail($sformatf("out_tvalid not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    end
+    if (quiet_now) begin
+      if (pass_w_ready !== 1'b0) fail($sformatf("pass_w_ready not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+      if (pass_e_valid !== 1'b0) fail($sformatf("pass_e_valid not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    end else if (started && rst_n === 1'b1) begin
+      if ($isunknown({in_r_tready, in_s_tready, out_tvalid, pass_w_ready, pass_e_valid})) begin
+        fail("unknown handshake signal out of reset");
+      end
+    end
+
+    // Segment end once the synchronized reset has surely acted
+    if (started && rst_low_samples == QUIET_AFTER_ASSERT) begin
+      end_segment(1);
+      pass_expected.delete();
+    end
+
+    // Applied configuration
+    if ((r_take || s_take) && pending_writes.size() > 0 && cycle - last_handshake - 1 >= APPLY_GAP) begin
+      apply_writes();
+    end
+
+    // Refused offers
+    if (started && in_r_tvalid && in_r_tready !== 1'b1) begin
+      model.refuse(0, cycle);
+      if (alternative != null) alternative.refuse(0, cycle);
+    end
+    if (started && in_s_tvalid && in_s_tready !== 1'b1) begin
+      model.refuse(1, cycle);
+      if (alternative != null) alternative.refuse(1, cycle);
+    end
+
+    // Input handshakes
+    if (r_take) begin
+      accept(0, in_r_tdata);
+      void'(offers_r.pop_front());
+    end
+    if (s_take) begin
+      accept(1, in_s_tdata);
+      void'(offers_s.pop_front());
+    end
+    if (r_take || s_take) last_handshake = cycle;
+
+    // Output handshakes and stability
+    if (out_take) begin
+      observed.push_back('{data: out_tdata, cycle: cycle});
+      results_total++;
+      score();
+    end
+    if (prev_out_stall && !out_excused && !quiet_now && rst_n === 1'b1) begin
+      if (out_tvalid !== 1'b1) fail("out_tvalid fell before the handshake");
+      else if (out_tdata !== prev_out_data) fail("out_tdata changed before the handshake");
+    end
+    prev_out_stall = out_tvalid === 1'b1 && !out_tready;
+    prev_out_data = out_tdata;
+
+    // Passing bus
+    if (!started) begin
+      pass_in_take = 0;
+      pass_out_take = 0;
+    end
+    if (pass_in_take) begin
+      pass_expected.push_back('{data: pass_w_data, cycle: cycle});
+      pass_sent++;
+    end
+    if (pass_out_take) begin
+      pass_received++;
+      pass_total++;
+      if (pass_expected.size() == 0) begin
+        fail("passing bus word out of nothing");
+      end else begin
+        if (pass_e_data !== pass_expected[0].data) fail("passing bus word differs or out of order");
+        if (pass_exact && cycle - pass_expected[0].cycle != PASS_LATENCY) begin
+          fail($sformatf("passing bus latency %0d cycles", cycle - pass_expected[0].cycle));
+        end
+        void'(pass_expected.pop_front());
+      end
+    end
+    if (pass_exact && pass_w_valid && pass_w_ready !== 1'b1 && !quiet_now) begin
+      fail("pass_w_ready low without backpressure");
+    end
+    if (pass_prev_stall && !quiet_now && rst_n === 1'b1) begin
+      if (pass_e_valid !== 1'b1 || pass_e_data !== pass_prev_data) fail("pass_e word changed before the handshake");
+    end
+    pass_prev_stall = pass_e_valid === 1'b1 && !pass_e_ready;
+    pass_prev_data = pass_e_data;
+
+    // NEXT INPUTS
+    if (bench_drives) begin
+      if (offers_r.size() > 0 && offers_r[0].not_before <= cycle + 1) begin
+        in_r_tvalid <= 1'b1;
+        in_r_tdata <= offers_r[0].tuple;
+      end else begin
+        in_r_tvalid <= 1'b0;
+      end
+      if (offers_s.size() > 0 && offers_s[0].not_before <= cycle + 1) begin
+        in_s_tvalid <= 1'b1;
+        in_s_tdata <= offers_s[0].tuple;
+      end else begin
+        in_s_tvalid <= 1'b0;
+      end
+      out_tready <= ($urandom_range(0, 99) < ready_percent);
+
+      if (pass_in_take || !pass_w_valid) begin
+        if ($urandom_range(0, 99) < pass_valid_percent) begin
+          pass_next_word = {$urandom, $urandom, $urandom, $urandom, 384'(pass_sent + 1) ^ {12{$urandom}}};
+          pass_w_valid <= 1'b1;
+          pass_w_data <= pass_next_word;
+        end else begin
+          pass_w_valid <= 1'b0;
+        end
+      end
+      pass_e_ready <= ($urandom_range(0, 99) < pass_ready_percent);
+    end
+  end
+
+  function automatic void start_checking();
+    started = 1;
+    end_segment(1);
+    pass_expected.delete();
+    pass_sent = 0;
+    pass_received = 0;
+    pass_total = 0;
+    handshake_cycles.delete();
+  endfunction
+
+  // WAITING
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  function automatic void offer(bit stream, logic [127:0] tuple, longint not_before = 0);
+    if (stream) offers_s.push_back('{tuple: tuple, not_before: not_before});
+    else offers_r.push_back('{tuple: tuple, not_before: not_before});
+  endfunction
+
+  function automatic void offer_all(tuple_queue_t r_tuples, tuple_queue_t s_tuples, longint not_before = 0);
+    foreach (r_tuples[i]) offer(0, r_tuples[i], not_before);
+    foreach (s_tuples[i]) offer(1, s_tuples[i], not_before);
+  endfunction
+
+  task automatic wait_offers(int bound = 200000);
+    int waited;
+    waited = 0;
+    while ((offers_r.size() > 0 || offers_s.size() > 0) && waited < bound) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= bound) fail($sformatf("inputs not taken: %0d R and %0d S left", offers_r.size(), offers_s.size()));
+  endtask
+
+  // Every offer taken, the batch merged, and every expected result seen with nothing extra.
+  task automatic drain(int bound = 4000, bit check_watermark = 1);
+    int idle;
+    longint seen;
+    logic [31:0] watermark;
+    bit error;
+    wait_offers();
+    core_cycles(4);
+    settle();
+    idle = 0;
+    seen = observed.size();
+    while (idle < bound && observed.size() < expected_total()) begin
+      @(posedge clk);
+      if (observed.size() != seen) begin
+        idle = 0;
+        seen = observed.size();
+      end else begin
+        idle++;
+      end
+    end
+    core_cycles(60);
+    score();
+    if (verbose) dump_results();
+    if (check_watermark) begin
+      ahb_read(ADDR_WATERMARK, watermark, error);
+      if (!error && watermark !== model.watermark) begin
+        fail($sformatf("watermark %h after the drain, model %h: tuples left inside", watermark, model.watermark));
+      end
+    end
+    if (alternative == null && observed.size() < model.expected.size()) begin
+      fail($sformatf("%0d of %0d results missing", model.expected.size() - observed.size(), model.expected.size()));
+    end
+  endtask
+
+  // AHB-LITE MASTER
+  typedef struct {
+    bit           write;
+    logic [11:0]  addr;
+    logic [31:0]  wdata;
+    logic [31:0]  rdata;
+    bit           error;
+    longint       done_cycle;
+  } ahb_op_t;
+
+  task automatic ahb_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr <= '0;
+  endtask
+
+  // Transfers go back to back: the next address phase overlaps the current data phase.
+  task automatic ahb_run(ref ahb_op_t ops [$], input bit at_edge = 0);
+    int address;
+    int data;
+    int waited;
+    bit address_valid;
+
+    if (!at_edge) @(posedge hclk);
+    address = 0;
+    data = -1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= ops[0].write;
+    ahb_haddr <= ops[0].addr;
+    address_valid = 1;
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        waited = 0;
+        if (data >= 0) begin
+          ops[data].rdata = ahb_hrdata;
+          ops[data].error = ahb_hresp;
+          ops[data].done_cycle = cycle;
+        end
+        data = address_valid ? address : -1;
+        if (data >= 0) begin
+          ahb_hwdata <= ops[data].wdata;
+          address++;
+        end
+        if (address < ops.size()) begin
+          ahb_hsel <= 1'b1;
+          ahb_htrans <= 2'b10;
+          ahb_hwrite <= ops[address].write;
+          ahb_haddr <= ops[address].addr;
+          address_valid = 1;
+        end else begin
+          ahb_idle();
+          address_valid = 0;
+        end
+        if (data < 0) break;
+      end else begin
+        waited++;
+        if (waited > AHB_WAIT_BOUND) begin
+          fail("AHB transfer hangs");
+          ahb_idle();
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] value, output bit error);
+    ahb_op_t ops [$];
+    ops.push_back('{write: 1, addr: addr, wdata: value, rdata: 0, error: 0, done_cycle: 0});
+    ahb_run(ops);
+    error = ops[0].error;
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] value, output bit error);
+    ahb_op_t ops [$];
+    ops.push_back('{write: 0, addr: addr, wdata: 0, rdata: 0, error: 0, done_cycle: 0});
+    ahb_run(ops);
+    value = ops[0].rdata;
+    error = ops[0].error;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] data;
+    bit error;
+    ahb_read(addr, data, error);
+    if (error) fail($sformatf("%s: read of 0x%03h got ERROR", what, addr));
+    else if (data !== value) fail($sformatf("%s: read of 0x%03h gave %h, expected %h", what, addr, data, value));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    bit error;
+    ahb_read(ADDR_STATUS, status, error);
+    if (error) fail("STATUS read got ERROR");
+  endtask
+
+  // A configuration write that the core applies at its next drained cycle.
+  task automatic config_write(logic [11:0] addr, logic [31:0] value, bit wait_applied = 1);
+    bit error;
+    logic [31:0] status;
+    longint start;
+    ahb_write(addr, value, error);
+    if (error) begin
+      fail($sformatf("configuration write of 0x%03h got ERROR", addr));
+      return;
+    end
+    pending_writes.push_back('{addr: addr, value: value, cycle: cycle});
+    if (verbose) note($sformatf("configuration write 0x%03h = %h", addr, value));
+    if (!wait_applied) return;
+    start = cycle;
+    do begin
+      read_status(status);
+    end while (status[0] && cycle - start < APPLY_BOUND);
+    if (status[0]) fail($sformatf("configuration write of 0x%03h still pending after %0d cycles", addr, cycle - start));
+  endtask
+
+  // Writes while the inputs are idle are applied before the next tuple, so the model takes them now.
+  task automatic config_idle(logic [11:0] addr, logic [31:0] value);
+    config_write(addr, value, 1);
+    apply_writes();
+  endtask
+
+  // The passing bus is stopped first, since every counter is read at its own snapshot
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    bit error;
+    int pass_percent;
+    pass_percent = pass_valid_percent;
+    pass_valid_percent = 0;
+    core_cycles(12);
+    expect_read(ADDR_CNT_IN_R, 32'(accepted_total[0]), {what, " CNT_IN_R"});
+    expect_read(ADDR_CNT_IN_S, 32'(accepted_total[1]), {what, " CNT_IN_S"});
+    expect_read(ADDR_CNT_RESULTS, 32'(results_total), {what, " CNT_RESULTS"});
+    expect_read(ADDR_CNT_LATE, 32'(model.late_count), {what, " CNT_LATE"});
+    expect_read(ADDR_WATERMARK, model.watermark, {what, " WATERMARK"});
+    expect_read(ADDR_CNT_PASS, 32'(pass_total), {what, " CNT_PASS"});
+    ahb_read(ADDR_CNT_STALL, value, error);
+    if (error) fail({what, " CNT_STALL read got ERROR"});
+    pass_valid_percent = pass_percent;
+  endtask
+
+  // JTAG
+  real update_ir_time;
+  real capture_dr_time;
+  bit tap_idle;                           // Run-Test/Idle, else Test-Logic-Reset
+
+  task automatic tap_leave_reset();
+    bit tdo;
+    if (!tap_idle) begin
+      @(negedge tck);
+      jtag_tms <= 1'b0;
+      @(posedge tck);
+      tap_idle = 1;
+    end
+  endtask
+
+  task automatic tap_step(bit tms, bit tdi, output bit tdo);
+    @(negedge tck);
+    jtag_tms <= tms;
+    jtag_tdi <= tdi;
+    @(posedge tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit tdo;
+    repeat (5) tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_idle = 1;
+  endtask
+
+  // From Run-Test/Idle to Run-Test/Idle
+  task automatic tap_ir(logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1, 0, tdo);
+    update_ir_time = $realtime + 10.0;
+    tap_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    tap_leave_reset();
+    data_out = '0;
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    capture_dr_time = $realtime;
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b", captured));
+  endtask
+
+  task automatic check_idcode(string what);
+    logic [63:0] value;
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE %h", what, value[31:0]));
+  endtask
+
+  task automatic check_bypass(string what);
+    logic [63:0] value;
+    tap_dr(9, 64'h1B5, value);
+    if (value[8:0] !== 9'h16A) fail($sformatf("%s: BYPASS gave %h", what, value[8:0]));
+  endtask
+
+  // Polls the done bit, which is shifted out first, and times it from Update-IR.
+  task automatic bist_wait(output logic [8:0] result, output longint cycles_taken);
+    bit tdo;
+    logic [63:0] value;
+    real started_at;
+    bit done;
+    tap_leave_reset();
+    started_at = update_ir_time;
+    cycles_taken = -1;
+    forever begin
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      capture_dr_time = $realtime;
+      tap_step(1, 0, tdo);
+      done = tdo;
+      tap_step(1, 0, tdo);
+      if (done) break;
+      if (($realtime - started_at) / clk_period > BIST_BOUND) begin
+        fail("BIST not done within its bound");
+        break;
+      end
+    end
+    tap_step(0, 0, tdo);
+    cycles_taken = longint'(((capture_dr_time - started_at) / clk_period) + 0.999);
+    tap_dr(9, 64'h0, value);
+    result = value[8:0];
+  endtask
+
+  // RESET SEQUENCES
+  task automatic core_reset(int length = RST_N_CYCLES);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_cycles(length);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic fabric_reset(int length = HRESETN_CYCLES);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    hclk_cycles(length);
+    hresetn <= 1'b1;
+  endtask
+
+  task automatic tap_trst();
+    trst_n = 1'b0;
+    jtag_tms <= 1'b1;
+    tap_idle = 0;
+    #(TRST_N_NS);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic reset_all();
+    fork
+      core_reset();
+      fabric_reset();
+      tap_trst();
+    join
+    core_cycles(4);
+  endtask
+
+  task automatic traffic_idle();
+    pass_valid_percent = 0;
+  endtask
+
+  // SUSTAINED WORKLOAD
+  // Rate over the run without its first and last 32 cycles, the ingress fill and the tail
+  function automatic real throughput(longint from_cycle);
+    longint first;
+    longint last;
+    int count;
+    first = -1;
+    last = -1;
+    count = 0;
+    foreach (handshake_cycles[i]) begin
+      if (handshake_cycles[i] >= from_cycle) begin
+        if (first < 0) first = handshake_cycles[i];
+        last = handshake_cycles[i];
+      end
+    end
+    first += 32;
+    last -= 32;
+    if (last <= first) return 0.0;
+    foreach (handshake_cycles[i]) begin
+      if (handshake_cycles[i] >= first && handshake_cycles[i] <= last) count++;
+    end
+    return real'(count) / real'(last - first + 1);
+  endfunction
+
+  function automatic void result_mix(string what, int from_merged = 0);
+    int histogram [int];
+    int results;
+    int tuples;
+    results = 0;
+    tuples = 0;
+    for (int i = from_merged; i < model.merged.size(); i++) begin
+      histogram[model.merged[i].results]++;
+      results += model.merged[i].results;
+      tuples++;
+    end
+    $display("NOTE %s: %0d tuples, %0d results, %0.3f results a tuple", what, tuples, results,
+             tuples ? real'(results) / real'(tuples) : 0.0);
+    foreach (histogram[count]) begin
+      if (count > 1) $display("NOTE %s: %0d tuples with %0d results", what, histogram[count], count);
+    end
+  endfunction
+
+  task automatic test_workload();
+    workload load;
+    longint from_cycle;
+    real rate;
+    load = new();
+    load.build(8000, 32'h0000_2000, 32'h0, 32'h1000_0000);
+    from_cycle = cycle;
+    offer_all(load.r_tuples, load.s_tuples);
+    drain();
+    rate = throughput(from_cycle);
+    result_mix("workload");
+    if (load.adjacent_pairs == 0) fail("workload has no adjacent matching tuples");
+    $display("FIGURE tuples_per_cycle %0.3f", rate);
+    if (rate < 2.0) fail($sformatf("sustained workload took %0.3f tuples a cycle", rate));
+    check_counters("after the workload");
+  endtask
+
+  // UNIFORM KEYS
+  task automatic test_uniform();
+    tuple_queue_t r_tuples;
+    tuple_queue_t s_tuples;
+    longint from_cycle;
+    real rate;
+    uniform_streams(4000, 32'h0000_3000, 16384, 32'h2000_0000, r_tuples, s_tuples);
+    from_cycle = cycle;
+    offer_all(r_tuples, s_tuples);
+    drain();
+    rate = throughput(from_cycle);
+    result_mix("uniform");
+    $display("FIGURE uniform_tuples_per_cycle %0.3f", rate);
+
+    // Backpressure on the output
+    ready_percent = 60;
+    uniform_streams(2000, 32'h0000_5000, 2048, 32'h2100_0000, r_tuples, s_tuples);
+    offer_all(r_tuples, s_tuples);
+    drain(8000);
+    ready_percent = 100;
+    check_counters("after uniform keys");
+  endtask
+
+  // LATENCY
+  function automatic longint first_latency(bit stream, int index);
+    for (int i = 0; i < model.expected.size() && i < observed.size(); i++) begin
+      if (model.expected[i].stream == stream && model.expected[i].index == index) begin
+        return observed[i].cycle - model.expected[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_latency();
+    key_source keys;
+    logic [31:0] ts;
+    logic [31:0] key [4];
+    int probes [$];
+    longint worst_both;
+    longint worst_half;
+    longint worst_idle;
+    longint start;
+    longint latency;
+    int base;
+
+    keys = new(32'h0, 500);
+    ts = 32'h0000_0100;
+
+    // Stored S entries, one per partition
+    foreach (key[p]) begin
+      key[p] = keys.fresh(2'(p));
+      offer(1, make_tuple(key[p], ts, 0, 32'hA000_0000 + p));
+      ts++;
+    end
+    drain();
+
+    // Both streams flowing, one probe every 48 cycles
+    base = accepted[0];
+    for (int i = 0; i < 400; i++) begin
+      bit probe;
+      probe = (i % 48 == 20);
+      offer(0, make_tuple(probe ? key[(i / 48) % 4] : keys.any(), ts, 0, 32'hA100_0000 + i));
+      if (probe) probes.push_back(base + i);
+      offer(1, make_tuple(keys.any(), ts + 1, 0, 32'hA200_0000 + i));
+      ts += 2;
+    end
+    drain();
+    worst_both = 0;
+    foreach (probes[i]) begin
+      latency = first_latency(0, probes[i]);
+      if (latency < 0) fail($sformatf("latency probe R %0d has no result", probes[i]));
+      else if (latency > worst_both) worst_both = latency;
+    end
+    note($sformatf("latency with both streams flowing: %0d cycles", worst_both));
+
+    // Both streams at half rate, which leaves the partitions idle half the time
+    probes.delete();
+    base = accepted[0];
+    start = cycle + 4;
+    for (int i = 0; i < 200; i++) begin
+      bit probe;
+      probe = (i % 24 == 10);
+      offer(0, make_tuple(probe ? key[(i / 24) % 4] : keys.any(), ts, 0, 32'hA500_0000 + i), start + 2 * i);
+      if (probe) probes.push_back(base + i);
+      offer(1, make_tuple(keys.any(), ts + 1, 0, 32'hA600_0000 + i), start + 2 * i);
+      ts += 2;
+    end
+    drain();
+    worst_half = 0;
+    foreach (probes[i]) begin
+      latency = first_latency(0, probes[i]);
+      if (latency < 0) fail($sformatf("latency probe R %0d has no result", probes[i]));
+      else if (latency > worst_half) worst_half = latency;
+    end
+    note($sformatf("latency with both streams at half rate: %0d cycles", worst_half));
+    if (worst_half > worst_both) worst_both = worst_half;
+
+    // Other stream idle, once long silent and once just after its last handshake
+    probes.delete();
+    worst_idle = 0;
+    for (int i = 0; i < 8; i++) begin
+      longint at;
+      core_cycles(40);
+      at = cycle + 2;
+      if (i % 2) begin
+        offer(1, make_tuple(keys.any(), ts, 0, 32'hA300_0000 + i), at);
+        ts++;
+        at++;
+      end
+      probes.push_back(accepted[0] + offers_r.size());
+      offer(0, make_tuple(key[i % 4], ts, 0, 32'hA400_0000 + i), at);
+      ts++;
+      drain();
+    end
+    foreach (probes[i]) begin
+      latency = first_latency(0, probes[i]);
+      if (latency < 0) fail($sformatf("latency probe R %0d has no result", probes[i]));
+      else if (latency > worst_idle) worst_idle = latency;
+    end
+    note($sformatf("latency with the other stream idle: %0d cycles", worst_idle));
+
+    latency = (worst_both > worst_idle) ? worst_both : worst_idle;
+    $display("FIGURE first_result_cycles %0d", latency);
+    if (latency > 24) fail($sformatf("first result after %0d cycles", latency));
+  endtask
+
+  // PASSING BUS
+  task automatic test_pass();
+    pass_exact = 1;
+    pass_ready_percent = 100;
+    pass_valid_percent = 100;
+    core_cycles(400);
+    pass_valid_percent = 70;
+    core_cycles(400);
+    pass_valid_percent = 0;
+    core_cycles(10);
+    pass_exact = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      pass_valid_percent = 50 + 15 * round;
+      pass_ready_percent = 90 - 20 * round;
+      core_cycles(600);
+    end
+    pass_ready_percent = 0;
+    pass_valid_percent = 100;
+    core_cycles(40);
+    if (pass_w_ready !== 1'b0) fail("pass_w_ready high with the east end stalled for 40 cycles");
+    pass_valid_percent = 0;
+    pass_ready_percent = 100;
+    core_cycles(20);
+    if (pass_expected.size() != 0) fail($sformatf("%0d passing-bus words lost", pass_expected.size()));
+    if (pass_sent != pass_received) fail("passing bus sent and received counts differ");
+    note($sformatf("passing bus: %0d words", pass_received));
+    check_counters("after the passing bus");
+  endtask
+
+  // RUNBIST
+  task automatic run_bist(output logic [8:0] result, output longint cycles_taken);
+    tap_instruction(IR_RUNBIST);
+    bist_wait(result, cycles_taken);
+  endtask
+
+  task automatic check_bist_result(logic [8:0] result, string what);
+    if (result[0] !== 1'b1) fail($sformatf("%s: BIST not done (%b)", what, result));
+    else if (result[1] !== 1'b0) fail($sformatf("%s: BIST failed at macro %0d", what, result[8:2]));
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured;
+    logic [8:0] result;
+    logic [31:0] status;
+    longint cycles_taken;
+    logic [63:0] value;
+
+    // IDCODE from Test-Logic-Reset, then by instruction
+    tap_reset();
+    check_idcode("after trst_n");
+    tap_instruction(IR_IDCODE);
+    check_idcode("IDCODE instruction");
+    tap_instruction(IR_BYPASS);
+    check_bypass("BYPASS");
+    tap_instruction(4'h5);
+    check_bypass("unused code");
+    tap_instruction(IR_IDCODE);
+
+    // Full run with the passing bus busy
+    pass_valid_percent = 60;
+    pass_ready_percent = 80;
+    tap_instruction(IR_RUNBIST);
+    fork
+      bist_wait(result, cycles_taken);
+      begin
+        core_cycles(200);
+        read_status(status);
+        if (status[2] !== 1'b1) fail("STATUS.bist_running low while BIST runs");
+        if (in_r_tready !== 1'b0 || in_s_tready !== 1'b0) fail("input tready high while BIST runs");
+        expect_read(ADDR_CNT_IN_R, 32'(accepted_total[0]), "counter read during BIST");
+      end
+    join
+    check_bist_result(result, "RUNBIST");
+    $display("FIGURE bist_cycles %0d", cycles_taken);
+    if (cycles_taken >= 50000) fail($sformatf("BIST took %0d cycles", cycles_taken));
+
+    // The result holds while RUNBIST stays current
+    tap_dr(9, 64'h0, value);
+    if (value[8:0] !== result) fail("BIST result changed after done");
+    tap_instruction(IR_IDCODE);
+    check_idcode("after RUNBIST");
+    pass_valid_percent = 0;
+    core_cycles(40);
+    end_segment(0);
+
+    // Traffic after BIST
+    traffic_burst(600, 32'h0000_4000, 32'h3000_0000);
+    check_counters("after BIST");
+  endtask
+
+  task automatic traffic_burst(int count, logic [31:0] ts_base, int payload_base, longint not_before = 0);
+    workload load;
+    load = new();
+    load.build(count, ts_base, model.seed, payload_base);
+    offer_all(load.r_tuples, load.s_tuples, not_before);
+    drain();
+  endtask
+
+  task automatic test_bist_traffic();
+    workload load;
+    logic [8:0] result;
+    longint cycles_taken;
+    logic [63:0] value;
+
+    // RUNBIST entered in mid-traffic
+    load = new();
+    load.build(3000, 32'h0000_4000, 32'h0, 32'h3100_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(300);
+    out_excused = 1;
+    tap_instruction(IR_RUNBIST);
+    core_cycles(60);
+    end_segment(0);
+    offers_r.delete();
+    offers_s.delete();
+    bist_wait(result, cycles_taken);
+    check_bist_result(result, "RUNBIST in mid-traffic");
+    if (observed.size() != 0) fail("results left while BIST ran");
+    tap_instruction(IR_IDCODE);
+    core_cycles(20);
+    out_excused = 0;
+    note($sformatf("%0d results lost to BIST", lost_results));
+    traffic_burst(800, 32'h0000_9000, 32'h3200_0000);
+
+    // RUNBIST stopped by trst_n, then a whole run
+    load.build(3000, 32'h0001_0000, 32'h0, 32'h3300_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(200);
+    out_excused = 1;
+    tap_instruction(IR_RUNBIST);
+    core_cycles(60);
+    end_segment(0);
+    offers_r.delete();
+    offers_s.delete();
+    core_cycles(1500);
+    tap_trst();
+    core_cycles(20);
+    out_excused = 0;
+    tap_reset();
+    check_idcode("after trst_n stopped BIST");
+    traffic_burst(800, 32'h0002_0000, 32'h3400_0000);
+
+    tap_instruction(IR_RUNBIST);
+    tap_dr(9, 64'h0, value);
+    if (value[0] !== 1'b0) fail("BIST result reads done at the start of a new run");
+    bist_wait(result, cycles_taken);
+    check_bist_result(result, "RUNBIST after the stop");
+    tap_instruction(IR_IDCODE);
+    core_cycles(20);
+    end_segment(0);
+    traffic_burst(400, 32'h0003_0000, 32'h3500_0000);
+
+    // RUNBIST with rst_n held
+    rst_n <= 1'b0;
+    core_cycles(20);
+    tap_instruction(IR_RUNBIST);
+    repeat (30) tap_dr(9, 64'h0, value);
+    if (value[0] !== 1'b0) fail("BIST reads done with rst_n held");
+    tap_instruction(IR_IDCODE);
+    rst_n <= 1'b1;
+    core_cycles(20);
+    traffic_burst(400, 32'h0004_0000, 32'h3600_0000);
+    check_counters("after BIST in traffic");
+  endtask
+
+  // AHB REGISTERS AND COUNTERS
+  task automatic test_ahb();
+    ahb_op_t ops [$];
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    workload load;
+
+    // Write and read in the first cycle after hresetn
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    hclk_cycles(HRESETN_CYCLES);
+    hresetn <= 1'b1;
+    ops.push_back('{write: 1, addr: ADDR_BAND, wdata: 32'h0000_0003, rdata: 0, error: 0, done_cycle: 0});
+    ops.push_back('{write: 0, addr: ADDR_BAND, wdata: 0, rdata: 0, error: 0, done_cycle: 0});
+    ops.push_back('{write: 0, addr: ADDR_ID, wdata: 0, rdata: 0, error: 0, done_cycle: 0});
+    ahb_run(ops, 1);
+    if (ops[0].error || ops[1].error || ops[2].error) fail("ERROR response right after hresetn");
+    if (ops[1].rdata !== 32'h3) fail($sformatf("BAND read right after hresetn gave %h", ops[1].rdata));
+    if (ops[2].rdata !== ID_VALUE) fail($sformatf("ID read right after hresetn gave %h", ops[2].rdata));
+    pending_writes.push_back('{addr: ADDR_BAND, value: 32'h3, cycle: cycle});
+    do read_status(status); while (status[0]);
+    apply_writes();
+
+    // Reset values and read-back
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_WINDOW, WINDOW_RESET, "WINDOW reset value");
+    expect_read(ADDR_SEED, 32'h0, "SEED reset value");
+    expect_read(ADDR_MERGE_WAIT, 32'h4, "MERGE_WAIT reset value");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS idle");
+    expect_read(12'h020, 32'h0, "unmapped address");
+    expect_read(12'h7FC, 32'h0, "unmapped address");
+    ahb_write(12'h020, 32'hDEAD_BEEF, error);
+    if (error) fail("write to an unmapped address got ERROR");
+    expect_read(12'h020, 32'h0, "unmapped address after a write");
+    ahb_write(ADDR_ID, 32'h1234_5678, error);
+    if (error) fail("write to ID got ERROR");
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    ahb_write(ADDR_CNT_IN_R, 32'h1234_5678, error);
+    expect_read(ADDR_CNT_IN_R, 32'h0, "CNT_IN_R after a write");
+    config_idle(ADDR_WINDOW, 32'hFFFF_FFFF);
+    expect_read(ADDR_WINDOW, WINDOW_LIMIT, "WINDOW clipped");
+    config_idle(ADDR_MERGE_WAIT, 32'h0000_1206);
+    expect_read(ADDR_MERGE_WAIT, 32'h6, "MERGE_WAIT bits");
+    config_idle(ADDR_WINDOW, 32'h0000_0800);
+    config_idle(ADDR_MERGE_WAIT, 32'h4);
+    check_counters("idle after reset");
+
+    // Other sizes are word accesses
+    ops.delete();
+    ops.push_back('{write: 0, addr: ADDR_WINDOW | 12'h2, wdata: 0, rdata: 0, error: 0, done_cycle: 0});
+    ahb_hsize <= 3'b000;
+    ahb_run(ops);
+    ahb_hsize <= 3'b010;
+    if (ops[0].error || ops[0].rdata !== 32'h800) fail($sformatf("byte read of WINDOW gave %h", ops[0].rdata));
+
+    // Traffic with a counter read and configuration writes under it
+    traffic_burst(1200, 32'h0000_1000, 32'h4000_0000);
+    check_counters("after traffic");
+    load = new();
+    load.build(6000, 32'h0000_2000, 32'h0, 32'h4100_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(300);
+    config_write(ADDR_BAND, 32'h0000_0002);
+    core_cycles(200);
+    config_write(ADDR_WINDOW, 32'h0000_0400);
+    core_cycles(200);
+    config_write(ADDR_MERGE_WAIT, 32'h0000_0006);
+    core_cycles(200);
+    config_write(ADDR_SEED, 32'h5A5A_0001);
+    ahb_read(ADDR_CNT_IN_S, data, error);
+    if (error) fail("counter read under traffic got ERROR");
+    drain();
+    check_counters("after writes under traffic");
+
+    // hresetn alone in mid-traffic leaves the engine alone
+    load.build(4000, 32'h0001_0000, 32'h5A5A_0001, 32'h4200_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(500);
+    fabric_reset();
+    expect_read(ADDR_WINDOW, WINDOW_RESET, "WINDOW after hresetn");
+    expect_read(ADDR_SEED, 32'h0, "SEED after hresetn");
+    core_cycles(300);
+    drain();
+
+    // Counter read and configuration write with rst_n held
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_cycles(RST_N_CYCLES);
+    ahb_read(ADDR_CNT_IN_R, data, error);
+    if (!error) fail("counter read with rst_n held did not get ERROR");
+    ahb_write(ADDR_BAND, 32'h0000_0007, error);
+    if (!error) fail("configuration write with rst_n held did not get ERROR");
+    expect_read(ADDR_BAND, 32'h0000_0000, "BAND after a refused write");
+    read_status(status);
+    if (status[1] !== 1'b1) fail("STATUS.core_in_reset low with rst_n held");
+    rst_n <= 1'b1;
+    core_cycles(10);
+    check_counters("after rst_n");
+    traffic_burst(600, 32'h0000_1000, 32'h4300_0000);
+  endtask
+
+  // RESETS
+  task automatic random_inputs(int count);
+    repeat (count) begin
+      @(posedge clk);
+      in_r_tdata <= {4{$urandom}};
+      in_s_tdata <= {4{$urandom}};
+      in_r_tvalid <= $urandom_range(0, 1);
+      in_s_tvalid <= $urandom_range(0, 1);
+      out_tready <= $urandom_range(0, 1);
+      pass_w_valid <= $urandom_range(0, 1);
+      pass_e_ready <= $urandom_range(0, 1);
+      ahb_hsel <= $urandom_range(0, 1);
+      ahb_htrans <= 2'($urandom_range(0, 3));
+      ahb_haddr <= 12'($urandom);
+      ahb_hwrite <= $urandom_range(0, 1);
+      ahb_hwdata <= $urandom;
+      jtag_tms <= $urandom_range(0, 1);
+      jtag_tdi <= $urandom_range(0, 1);
+    end
+  endtask
+
+  // Two outcomes of one configuration transfer are kept until a probe batch tells them apart.
+  task automatic window_probe(logic [31:0] ts_base, int payload_base, logic [31:0] width_a, logic [31:0] width_b,
+                              output int outcome);
+    key_source keys;
+    logic [31:0] distances [4];
+    int first;
+    bit model_good;
+    bit alternative_good;
+    keys = new(model.seed, payload_base);
+    distances = '{width_a, width_a + 1, width_b, width_b + 1};
+    first = checked;
+    foreach (distances[i]) begin
+      logic [31:0] key;
+      key = keys.any();
+      offer(0, make_tuple(key, ts_base + 32'h2000 * i, 0, payload_base + 2 * i));
+      drain();
+      offer(1, make_tuple(key, ts_base + 32'h2000 * i + distances[i], 0, payload_base + 2 * i + 1));
+      drain();
+    end
+
+    model_good = observed.size() == model.expected.size();
+    alternative_good = observed.size() == alternative.expected.size();
+    for (int i = first; i < observed.size(); i++) begin
+      if (i >= model.expected.size() || observed[i].data !== model.expected[i].data) model_good = 0;
+      if (i >= alternative.expected.size() || observed[i].data !== alternative.expected[i].data) alternative_good = 0;
+    end
+    outcome = alternative_good ? 1 : 0;
+    if (model_good && alternative_good) fail("window probe does not tell the two outcomes apart");
+    if (!model_good && !alternative_good) begin
+      fail($sformatf("results after an interrupted write match neither outcome (%0d seen)", observed.size() - first));
+      for (int i = first; i < observed.size(); i++) begin
+        $display("NOTE seen R %h S %h", observed[i].data[127:0], observed[i].data[255:128]);
+      end
+    end
+    if (alternative_good) model = alternative;
+    alternative = null;
+    checked = observed.size();
+  endtask
+
+  task automatic test_resets();
+    workload load;
+    ahb_op_t ops [$];
+    logic [63:0] value;
+    logic [31:0] data;
+    bit error;
+    int outcome;
+
+    // Random start state, then all resets together
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    bench_drives = 0;
+    random_inputs(60);
+    bench_drives = 1;
+    in_r_tvalid <= 1'b0;
+    in_s_tvalid <= 1'b0;
+    ahb_idle();
+    pass_w_valid <= 1'b0;
+    reset_all();
+    start_checking();
+    traffic_burst(800, 32'h0000_1000, 32'h5000_0000);
+    check_counters("after a random start");
+
+    // rst_n alone in mid-traffic, with tuples offered in the first cycle after it
+    load = new();
+    load.build(4000, 32'h0000_2000, 32'h0, 32'h5100_0000);
+    pass_valid_percent = 70;
+    pass_ready_percent = 80;
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(500);
+    core_reset();
+    drain();
+    note($sformatf("%0d results lost to rst_n", lost_results));
+    check_counters("after rst_n in traffic");
+
+    // hresetn alone in mid-traffic, with a write and a read in its first cycle after
+    load.build(3000, 32'h0001_0000, 32'h0, 32'h5200_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(400);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    hclk_cycles(HRESETN_CYCLES);
+    hresetn <= 1'b1;
+    ops.delete();
+    ops.push_back('{write: 1, addr: ADDR_BAND, wdata: 32'h1, rdata: 0, error: 0, done_cycle: 0});
+    ops.push_back('{write: 0, addr: ADDR_BAND, wdata: 0, rdata: 0, error: 0, done_cycle: 0});
+    ahb_run(ops, 1);
+    if (ops[0].error || ops[1].rdata !== 32'h1) fail("BAND write and read right after hresetn");
+    pending_writes.push_back('{addr: ADDR_BAND, value: 32'h1, cycle: cycle});
+    drain();
+
+    // trst_n alone in mid-traffic, with an IDCODE read in its first cycle after
+    load.build(3000, 32'h0002_0000, 32'h0, 32'h5300_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(400);
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    tap_trst();
+    check_idcode("right after trst_n");
+    tap_instruction(IR_IDCODE);
+    check_idcode("IDCODE after trst_n");
+    drain();
+
+    // All three together in mid-traffic
+    load.build(3000, 32'h0003_0000, 32'h0, 32'h5400_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(400);
+    reset_all();
+    ops.delete();
+    ops.push_back('{write: 0, addr: ADDR_ID, wdata: 0, rdata: 0, error: 0, done_cycle: 0});
+    ahb_run(ops);
+    if (ops[0].rdata !== ID_VALUE) fail("ID read after all resets");
+    tap_reset();
+    check_idcode("after all resets");
+    drain();
+    check_counters("after all resets");
+
+    // rst_n in each core cycle of a configuration transfer
+    for (int k = 0; k < 10; k++) begin
+      config_idle(ADDR_WINDOW, 32'h0000_0200);
+      ahb_write(ADDR_WINDOW, 32'h0000_0100, error);
+      core_cycles(k);
+      core_reset();
+      core_cycles(4);
+      // The core side is reset either way, the write is then either taken after it or dropped
+      alternative = model.copy();
+      alternative.write_config(ADDR_WINDOW, 32'h0000_0100);
+      window_probe(32'h0000_8000 + 32'h10000 * k, 32'h5500_0000 + 32'h1000 * k, 32'h100, 32'h1000, outcome);
+      note($sformatf("rst_n %0d cycles into a WINDOW transfer: write %s", k, outcome ? "taken" : "dropped"));
+    end
+
+    // rst_n in each core cycle of a counter snapshot
+    for (int k = 0; k < 10; k++) begin
+      fork
+        ahb_read(ADDR_CNT_RESULTS, data, error);
+        begin
+          core_cycles(k);
+          core_reset();
+        end
+      join
+      core_cycles(20);
+      expect_read(ADDR_CNT_RESULTS, 32'h0, "CNT_RESULTS after rst_n during its read");
+    end
+
+    // hresetn in each hclk cycle of a counter snapshot
+    traffic_burst(400, 32'h0001_0000, 32'h5600_0000);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          ahb_read(ADDR_CNT_RESULTS, data, error);
+        end
+        begin
+          hclk_cycles(k + 1);
+          hresetn <= 1'b0;
+          hclk_cycles(HRESETN_CYCLES);
+          hresetn <= 1'b1;
+        end
+      join
+      hclk_cycles(2);
+      check_counters($sformatf("after hresetn %0d cycles into a counter read", k));
+    end
+    traffic_burst(400, 32'h0002_0000, 32'h5700_0000);
+  endtask
+
+  // LATE TUPLES AND TIMESTAMP WRAP
+  task automatic test_late_wrap();
+    key_source keys;
+    logic [31:0] key [8];
+    logic [31:0] ramp;
+    workload load;
+    int first_merged;
+    int straddling;
+    int late_before;
+
+    keys = new(32'h0, 900);
+
+    // S runs ahead, then R arrives behind the watermark
+    foreach (key[i]) key[i] = keys.any();
+    for (int i = 0; i < 8; i++) begin
+      offer(1, make_tuple(key[i], 32'h0000_3000 + 32'h100 * i, 0, 32'h6000_0000 + i));
+    end
+    drain();
+    late_before = model.late_count;
+    for (int i = 0; i < 8; i++) begin
+      // Half are close enough to the stored S tuple, half are below the watermark less the width
+      offer(0, make_tuple(key[i], (i % 2) ? 32'h0000_3000 + 32'h100 * i - 32'h80 : 32'h0000_0100 + i, 0,
+                          32'h6100_0000 + i));
+    end
+    drain();
+    if (model.late_count - late_before != 8) fail("late tuples not all late in the model");
+    check_counters("after late tuples");
+
+    // Late tuples with S stalled behind them
+    for (int i = 0; i < 4; i++) begin
+      offer(0, make_tuple(keys.any(), 32'h0000_3900 + i, 0, 32'h6200_0000 + i));
+    end
+    drain();
+
+    // Watermark up to the wrap in steps below a quarter
+    ramp = 32'h0000_4000;
+    for (int i = 0; i < 5; i++) begin
+      ramp += 32'h3000_0000;
+      offer(0, make_tuple(keys.any(), ramp, 0, 32'h6300_0000 + i));
+      offer(1, make_tuple(keys.any(), ramp, 0, 32'h6400_0000 + i));
+    end
+    drain();
+
+    // Pairs across the wrap: R before it and S after it, both streams flowing
+    first_merged = model.expected.size();
+    foreach (key[i]) key[i] = keys.any();
+    for (int j = 0; j < 32; j += 2) begin
+      offer(0, make_tuple((j < 16) ? key[j / 2] : keys.any(), 32'hFFFF_FFF0 + j, 0, 32'h6600_0000 + j));
+      offer(1, make_tuple((j >= 16) ? key[(j - 16) / 2] : keys.any(), 32'hFFFF_FFF0 + j + 1, 0, 32'h6600_0000 + j + 1));
+    end
+    drain();
+    straddling = 0;
+    for (int i = first_merged; i < model.expected.size(); i++) begin
+      if (model.expected[i].data[63] != model.expected[i].data[191]) straddling++;
+    end
+    if (straddling != 8) fail($sformatf("model gives %0d of 8 pairs across the wrap", straddling));
+
+    // Once more round the circle, then a workload across the wrap
+    ramp = 32'h0000_0010;
+    for (int i = 0; i < 5; i++) begin
+      ramp += 32'h3000_0000;
+      offer(0, make_tuple(keys.any(), ramp, 0, 32'h6700_0000 + i));
+      offer(1, make_tuple(keys.any(), ramp, 0, 32'h6800_0000 + i));
+    end
+    drain();
+
+    // Workload across the wrap, with pairs planned on both sides of it
+    first_merged = model.merged.size();
+    load = new();
+    load.build(4000, 32'hFFFF_F900, 32'h0, 32'h6500_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    drain();
+    straddling = 0;
+    for (int i = 0; i < model.expected.size(); i++) begin
+      if (model.expected[i].data[63] != model.expected[i].data[191]) straddling++;
+    end
+    note($sformatf("%0d results pair tuples on both sides of the wrap, %0d ticks", straddling, model.tick_count));
+    result_mix("wrap", first_merged);
+    check_counters("after the wrap");
+  endtask
+
+  // REVIEW CASES
+  task automatic test_review();
+    key_source keys;
+    logic [31:0] key;
+    logic [31:0] ts;
+    workload load;
+    int results_before;
+    int outcome;
+    bit error;
+
+    keys = new(32'h0, 1300);
+
+    // Case 1: merge order while both streams are active
+    config_idle(ADDR_WINDOW, 32'd50);
+    key = keys.any();
+    offer(1, make_tuple(key, 32'd10, 0, 32'h7000_0000));
+    drain();
+    results_before = model.expected.size();
+    for (int i = 0; i < 4; i++) offer(0, make_tuple(key, 32'd11 + i, 0, 32'h7000_0010 + i));
+    for (int i = 0; i < 20; i++) offer(1, make_tuple(keys.any(), 32'd101 + i, 0, 32'h7000_0020 + i));
+    drain();
+    if (model.expected.size() - results_before != 4) fail("model does not give R 11 to 14 their matches");
+    if (model.late_count != 0) fail("model marks a tuple late in case 1");
+    expect_read(ADDR_CNT_LATE, 32'h0, "case 1 late count");
+
+    // Case 2: an entry aged past two epochs must not match
+    config_idle(ADDR_WINDOW, 32'd1000);
+    key = keys.any();
+    offer(0, make_tuple(key, 32'd5000, 0, 32'h7100_0000));
+    offer(1, make_tuple(keys.any(), 32'd5000, 0, 32'h7100_0001));
+    ts = 32'd5000;
+    for (int i = 0; i < 6; i++) begin
+      ts += (i < 5) ? 32'h3000_0000 : 32'h1000_0064;
+      offer(0, make_tuple(keys.any(), ts, 0, 32'h7100_0010 + i));
+      offer(1, make_tuple((i == 5) ? key : keys.any(), ts, 0, 32'h7100_0020 + i));
+    end
+    results_before = model.expected.size();
+    drain();
+    if (ts != 32'd5100) fail("case 2 watermark does not come back to 5100");
+    if (model.expected.size() != results_before) fail("model matches an entry aged past two epochs");
+
+    // Case 3: configuration write under continuous traffic
+    config_idle(ADDR_WINDOW, 32'h0000_1000);
+    load = new();
+    load.build(4000, 32'h0000_8000, 32'h0, 32'h7200_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(400);
+    config_write(ADDR_SEED, 32'h0000_00A5);
+    core_cycles(300);
+    config_write(ADDR_WINDOW, 32'h0000_0600);
+    drain();
+    if (pending_writes.size() != 0) fail("case 3 write never applied");
+
+    // Case 4: hresetn in each hclk cycle of a configuration transfer
+    for (int k = 0; k < 10; k++) begin
+      config_idle(ADDR_WINDOW, 32'h0000_0300);
+      fork
+        ahb_write(ADDR_WINDOW, 32'h0000_0040, error);
+        begin
+          hclk_cycles(1 + k);
+          hresetn <= 1'b0;
+          hclk_cycles(HRESETN_CYCLES);
+          hresetn <= 1'b1;
+        end
+      join
+      hclk_cycles(8);
+      alternative = model.copy();
+      alternative.write_config(ADDR_WINDOW, 32'h0000_0040);
+      window_probe(32'h0010_0000 + 32'h10000 * k, 32'h7300_0000 + 32'h1000 * k, 32'h40, 32'h300, outcome);
+      note($sformatf("hresetn %0d cycles into a WINDOW transfer: write %s", k, outcome ? "taken" : "dropped"));
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(150_000.0);
+    $display("ERROR watchdog expired in %s", test_name);
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // MAIN
+  initial begin
+    model = new();
+    errors = 0;
+    printed = 0;
+    cycle = 0;
+    started = 0;
+    bench_drives = 1;
+    tap_idle = 0;
+    ready_percent = 100;
+    out_excused = 0;
+    pass_valid_percent = 0;
+    pass_ready_percent = 100;
+    pass_exact = 0;
+    lost_results = 0;
+    last_handshake = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    in_r_tvalid = 1'b0;
+    in_s_tvalid = 1'b0;
+    in_r_tdata = '0;
+    in_s_tdata = '0;
+    out_tready = 1'b1;
+    pass_w_valid = 1'b0;
+    pass_w_data = '0;
+    pass_e_ready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+
+    if (test_name != "resets") begin
+      reset_all();
+      start_checking();
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "uniform": test_uniform();
+      "latency": test_latency();
+      "pass": test_pass();
+      "bist": test_bist();
+      "bist_traffic": test_bist_traffic();
+      "ahb": test_ahb();
+      "resets": test_resets();
+      "late_wrap": test_late_wrap();
+      "review": test_review();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (lost_results > 0) note($sformatf("%0d results dropped by resets, as allowed", lost_results));
+    if (errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("bench failed");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
