@@ -100,6 +100,7 @@ package join_model_pkg;
     bit          seen_handshake [2];
     int          late_count;
     int          tick_count;
+    longint      refusals [2][$];       // cycles in which an offered tuple was refused
 
     part_model   part [PARTS];
     expected_t   expected [$];
@@ -149,6 +150,11 @@ package join_model_pkg;
       foreach (part[p]) begin
         part[p].set_cfg(window, band);
       end
+    endfunction
+
+    // A refused offer means the stream's buffer may still hold tuples, so it blocks the lone rule.
+    function void refuse(bit stream, longint cycle);
+      refusals[stream].push_back(cycle);
     endfunction
 
     function bit is_late(logic [31:0] ts);
@@ -202,14 +208,28 @@ package join_model_pkg;
       bit present [2];
       bit late [2];
       int pick;
+      int refused_from [2];
+      bit quiet [2];
 
       next[0] = 0;
       next[1] = 0;
-      if (r.size() == 0 && s.size() == 0) return;
+      refused_from[0] = 0;
+      refused_from[1] = 0;
+      if (r.size() == 0 && s.size() == 0) begin
+        refusals[0].delete();
+        refusals[1].delete();
+        return;
+      end
       now = (r.size() == 0) ? s[0].cycle : (s.size() == 0) ? r[0].cycle
           : (r[0].cycle < s[0].cycle ? r[0].cycle : s[0].cycle);
 
       while (next[0] < r.size() || next[1] < s.size()) begin
+        for (int x = 0; x < 2; x++) begin
+          while (refused_from[x] < refusals[x].size() && refusals[x][refused_from[x]] <= now - merge_wait) begin
+            refused_from[x]++;
+          end
+          quiet[x] = !(refused_from[x] < refusals[x].size() && refusals[x][refused_from[x]] <= now);
+        end
         for (int lane = 0; lane < 2; lane++) begin
           for (int x = 0; x < 2; x++) begin
             int size;
@@ -226,15 +246,14 @@ package join_model_pkg;
 
           pick = -1;
           if (ready[0] && ready[1]) begin
-            if (late[0] && late[1]) pick = (head[1].cycle < head[0].cycle) ? 1 : 0;
-            else if (late[0]) pick = 0;
+            if (late[0]) pick = 0;
             else if (late[1]) pick = 1;
             else pick = ts_before(head[1].tuple[63:32], head[0].tuple[63:32]) ? 1 : 0;
           end else begin
             for (int x = 0; x < 2; x++) begin
               if (ready[x] && !ready[1 - x]) begin
                 if (late[x]) pick = x;
-                else if (!present[1 - x] && (!seen_handshake[1 - x] ||
+                else if (!present[1 - x] && quiet[1 - x] && (!seen_handshake[1 - x] ||
                          now - last_handshake[1 - x] >= merge_wait)) pick = x;
               end
             end
@@ -248,6 +267,8 @@ package join_model_pkg;
         end
         now++;
       end
+      refusals[0].delete();
+      refusals[1].delete();
     endfunction
 
     // Deep copy, so that two outcomes of one uncertain write can be followed side by side
@@ -264,6 +285,7 @@ package join_model_pkg;
       other.late_count = late_count;
       other.tick_count = tick_count;
       other.expected = expected;
+      other.refusals = refusals;
       other.merged = merged;
       foreach (part[p]) begin
         other.part[p].set_cfg(part[p].window, part[p].band);
