@@ -49,6 +49,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=uniform",
