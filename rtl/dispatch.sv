@@ -60,6 +60,10 @@ module dispatch (
   logic [PARTS-1:0]                        lane1_hit;
   logic [PARTS-1:0][1:0]                   need;
   logic [PARTS-1:0]                        room;
+  logic [PARTS-1:0][2:0]                   free;           // entries free in this cycle, counting this cycle's send
+  logic [PARTS-1:0][2:0]                   count_next;
+  logic [PARTS-1:0][3:0]                   credit_next;
+  logic [PARTS-1:0]                        send_next;
   logic [PARTS-1:0][1:0]                   written;
 
   // CREDITS AND OUTPUT
@@ -83,13 +87,14 @@ module dispatch (
   assign lane_tuple[1] = hash_valid[1];
 
   // ROOM CHECK
-  // A tick needs an entry in every queue; a pair of tuples for one partition needs two.
+  // A tick needs an entry in every queue; a pair of tuples for one partition needs two. The send
+  // and the free count are registered from the next state, so that pipe_advance is a few gates
+  // after flops.
   for (genvar p = 0; p < PARTS; p++) begin : g_room
-    assign send[p] = (count[p] != 3'd0) & (credit[p] != 4'd0);
     assign lane0_hit[p] = lane_has_tick | (lane_tuple[0] & (hash_part[0] == p));
     assign lane1_hit[p] = lane_tuple[1] & (hash_part[1] == p);
     assign need[p] = 2'(lane0_hit[p]) + 2'(lane1_hit[p]);
-    assign room[p] = ({1'b0, count[p]} - 4'(send[p]) + 4'(need[p])) <= 4'(QUEUE_DEPTH);
+    assign room[p] = free[p] >= 3'(need[p]);
   end
 
   assign pipe_advance = (&room) & (log_ready | ~|lane_tuple);
@@ -106,12 +111,13 @@ module dispatch (
     assign second_ptr = write_ptr[p] + 2'(lane0_hit[p]);
 
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-      assign entry_from_lane0[p][e] = pipe_advance & lane0_hit[p] & (write_ptr[p] == e);
-      assign entry_from_lane1[p][e] = pipe_advance & lane1_hit[p] & (second_ptr == e);
+      // The data select leaves out pipe_advance, which only the clock enable needs.
+      assign entry_from_lane0[p][e] = lane0_hit[p] & (write_ptr[p] == e);
+      assign entry_from_lane1[p][e] = lane1_hit[p] & (second_ptr == e);
 
       clock_gate u_entry_gate (
         .clk     (clk),
-        .en      (entry_from_lane0[p][e] | entry_from_lane1[p][e]),
+        .en      (pipe_advance & (entry_from_lane0[p][e] | entry_from_lane1[p][e])),
         .test_en (scan_en),
         .gclk    (entry_clk[p][e])
       );
@@ -148,6 +154,10 @@ module dispatch (
     assign disp_tick[p] = sent_q.tick;
 
     // POINTERS AND CREDITS
+    assign count_next[p] = count[p] + 3'(written[p]) - 3'(send[p]);
+    assign credit_next[p] = credit[p] + 4'(credit_return[p]) - 4'(send[p]);
+    assign send_next[p] = (count_next[p] != 3'd0) & (credit_next[p] != 4'd0);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_ptr[p] <= '0;
@@ -155,13 +165,17 @@ module dispatch (
         count[p] <= '0;
         credit[p] <= 4'(INQ_DEPTH);
         credit_return[p] <= 1'b0;
+        send[p] <= 1'b0;
+        free[p] <= 3'(QUEUE_DEPTH);
         disp_valid[p] <= 1'b0;
       end else begin
         write_ptr[p] <= write_ptr[p] + written[p];
         read_ptr[p] <= read_ptr[p] + 2'(send[p]);
-        count[p] <= count[p] + 3'(written[p]) - 3'(send[p]);
-        credit[p] <= credit[p] + 4'(credit_return[p]) - 4'(send[p]);
+        count[p] <= count_next[p];
+        credit[p] <= credit_next[p];
         credit_return[p] <= disp_credit[p];
+        send[p] <= send_next[p];
+        free[p] <= 3'(QUEUE_DEPTH) - count_next[p] + 3'(send_next[p]);
         disp_valid[p] <= send[p];
       end
     end
@@ -169,6 +183,9 @@ module dispatch (
     // INVARIANTS
     credit_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
       credit[p] <= 4'(INQ_DEPTH));
+
+    send_matches_state: assert property (@(posedge clk) disable iff (!rst_n)
+      send[p] == ((count[p] != 3'd0) && (credit[p] != 4'd0)));
   end
 
   assign idle = (count == '0) & ~|disp_valid;

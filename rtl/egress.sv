@@ -39,6 +39,8 @@ module egress (
   logic [6:0]                 read_addr;
   logic [7:0]                 backlog_count;
   logic [7:0]                 backlog_count_next;
+  logic [1:0]                 count_step;      // two's complement, -1 .. 2
+  logic                       ready_next;
   logic                       backlog_none;
   logic                       read_pending;
   logic                       buffer_write;
@@ -84,6 +86,19 @@ module egress (
   assign buffer_read = (backlog_count != 8'd0) & (read_pending ? ~prefetch_fill[PREFETCH-2] : ~prefetch_fill[PREFETCH-1]);
 
   assign backlog_count_next = backlog_count + 8'(buffer_write) - 8'(buffer_read);
+
+  // READY
+  // The count moves by at most two a cycle, so the limit is checked against constants of the current count.
+  assign count_step = 2'(buffer_write) + 2'(accept) - 2'(buffer_read);
+
+  always_comb begin
+    case (count_step)
+      2'd3: ready_next = backlog_count <= 8'(BUFFER_DEPTH);
+      2'd1: ready_next = backlog_count <= 8'(BUFFER_DEPTH - 2);
+      2'd2: ready_next = backlog_count <= 8'(BUFFER_DEPTH - 3);
+      default: ready_next = backlog_count <= 8'(BUFFER_DEPTH - 1);
+    endcase
+  end
 
   // BUFFER MACROS
   for (genvar m = 0; m < 4; m++) begin : g_macro
@@ -165,7 +180,7 @@ module egress (
       out_tvalid <= 1'b0;
       evt_out <= 1'b0;
     end else begin
-      result_ready <= (backlog_count_next + 8'(accept)) < 8'(BUFFER_DEPTH);
+      result_ready <= ready_next;
       input_valid <= accept;
       write_addr <= write_addr + 7'(buffer_write);
       read_addr <= read_addr + 7'(buffer_read);

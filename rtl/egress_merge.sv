@@ -58,14 +58,19 @@ module egress_merge (
   logic [HEADS-1:0]                               head_zero;
   logic [HEADS-1:0][COUNT_W-1:0]                  head_count;
   logic [HEADS-1:0]                               head_go;
+  logic [HEADS-1:0]                               start_head;      // one-hot, first head with results
   logic                                           start_forward;
   logic [1:0]                                     start_part;
   logic [COUNT_W-1:0]                             start_count;
 
   // FORWARDING
+  // A second slot holds the next tuple with results, so that a retire never waits on this cycle's send.
   logic                                           forward_active;
   logic [1:0]                                     forward_part;
   logic [COUNT_W-1:0]                             forward_remaining;
+  logic                                           pending_valid;
+  logic [1:0]                                     pending_part;
+  logic [COUNT_W-1:0]                             pending_count;
   logic                                           forward_send;
   logic                                           forward_last;
   logic                                           forward_free;
@@ -156,7 +161,7 @@ module egress_merge (
   end
 
   // RETIRE RUN
-  // Zero-count tuples retire at any time; a tuple with results only when the forwarding is free.
+  // Zero-count tuples retire at any time; a tuple with results only while the next slot is free.
   always_comb begin
     for (int i = 0; i < HEADS; i++) begin
       head_go[i] = head_present[i] & (head_zero[i] | forward_free);
@@ -168,24 +173,33 @@ module egress_merge (
 
   assign log_retire = 3'(head_go[0]) + 3'(head_go[1]) + 3'(head_go[2]) + 3'(head_go[3]);
 
+  // The first head with results is found from the records alone, in parallel with the run.
   always_comb begin
-    start_forward = 1'b0;
-    start_part = log_head_part[0];
-    start_count = head_count[0];
     for (int i = 0; i < HEADS; i++) begin
-      if (head_go[i] & ~head_zero[i]) begin
-        start_forward = 1'b1;
-        start_part = log_head_part[i];
-        start_count = head_count[i];
+      start_head[i] = ~head_zero[i];
+      for (int j = 0; j < i; j++) begin
+        start_head[i] = start_head[i] & head_zero[j];
       end
     end
   end
+
+  always_comb begin
+    start_part = '0;
+    start_count = '0;
+    for (int i = 0; i < HEADS; i++) begin
+      start_part = start_part | (log_head_part[i] & {2{start_head[i]}});
+      start_count = start_count | (head_count[i] & {COUNT_W{start_head[i]}});
+    end
+  end
+
+  assign start_forward = |(start_head & head_go);
 
   // COMPLETION FIFOS
   for (genvar p = 0; p < PARTS; p++) begin : g_done
     logic [DONE_FIFO_DEPTH-1:0]              fill_shifted;
     logic [DONE_FIFO_DEPTH-1:0][COUNT_W-1:0] record_shifted;
     logic [DONE_FIFO_DEPTH-1:0]              zero_shifted;
+    logic [DONE_FIFO_DEPTH:0]                first_free;
     logic [DONE_FIFO_DEPTH-1:0]              push_here;
 
     always_comb begin
@@ -195,9 +209,13 @@ module egress_merge (
       end
     end
 
+    // The push position is found before the pops and then moved with them, to keep it off the retire path.
+    assign first_free = {1'b1, ~done_fill[p]} & {done_fill[p], 1'b1};
+
     always_comb begin
       for (int k = 0; k < DONE_FIFO_DEPTH; k++) begin
         fill_shifted[k] = 1'b0;
+        push_here[k] = 1'b0;
         record_shifted[k] = done_record[p][k];
         zero_shifted[k] = done_zero[p][k];
         for (int n = 0; n <= DONE_FIFO_DEPTH; n++) begin
@@ -206,8 +224,10 @@ module egress_merge (
             record_shifted[k] = done_record[p][k + n];
             zero_shifted[k] = done_zero[p][k + n];
           end
+          if (done_pops[p] == 3'(n) && k + n <= DONE_FIFO_DEPTH) begin
+            push_here[k] = done_valid_q[p] & first_free[k + n];
+          end
         end
-        push_here[k] = done_valid_q[p] & ~fill_shifted[k] & ((k == 0) || fill_shifted[k - 1]);
       end
     end
 
@@ -242,21 +262,39 @@ module egress_merge (
   // FORWARDING
   assign forward_send = forward_active & (res_count[forward_part] != 3'd0) & result_ready;
   assign forward_last = forward_send & (forward_remaining == COUNT_W'(1));
-  assign forward_free = ~forward_active | forward_last;
+  assign forward_free = ~pending_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_active <= 1'b0;
       forward_part <= '0;
       forward_remaining <= '0;
-    end else if (start_forward) begin
+      pending_valid <= 1'b0;
+      pending_part <= '0;
+      pending_count <= '0;
+    end else if (pending_valid) begin
+      if (forward_last) begin
+        forward_part <= pending_part;
+        forward_remaining <= pending_count;
+        pending_valid <= 1'b0;
+      end else if (forward_send) begin
+        forward_remaining <= forward_remaining - COUNT_W'(1);
+      end
+    end else if (start_forward && (!forward_active || forward_last)) begin
       forward_active <= 1'b1;
       forward_part <= start_part;
       forward_remaining <= start_count;
-    end else if (forward_last) begin
-      forward_active <= 1'b0;
-    end else if (forward_send) begin
-      forward_remaining <= forward_remaining - COUNT_W'(1);
+    end else begin
+      if (start_forward) begin
+        pending_valid <= 1'b1;
+        pending_part <= start_part;
+        pending_count <= start_count;
+      end
+      if (forward_last) begin
+        forward_active <= 1'b0;
+      end else if (forward_send) begin
+        forward_remaining <= forward_remaining - COUNT_W'(1);
+      end
     end
   end
 
@@ -264,5 +302,9 @@ module egress_merge (
   assign result_data = res_entry[forward_part][res_read_ptr[forward_part]];
 
   assign idle = ~forward_active & ~log_head_valid[0];
+
+  // INVARIANTS
+  pending_only_behind_active: assert property (@(posedge clk) disable iff (!rst_n)
+    pending_valid |-> forward_active);
 
 endmodule

@@ -48,6 +48,8 @@ module ingress (
   logic [6:0]                  read_addr;
   logic [7:0]                  backlog_count;
   logic [7:0]                  backlog_count_next;
+  logic [1:0]                  count_step;      // two's complement, -1 .. 2
+  logic                        ready_next;
   logic                        backlog_none;
   logic                        read_pending;
   logic                        buffer_write;
@@ -59,22 +61,28 @@ module ingress (
   // rest wait in a small circular store, so that only the heads sit behind the late pop count.
   tuple_t [1:0]                head_q;
   logic [1:0]                  head_fill;       // thermometer
-  logic [1:0]                  head_left;       // thermometer of the heads kept after the pops
   tuple_t [1:0]                head_next;
   logic [1:0]                  head_fill_next;
   logic                        head_clk;
   tuple_t [BODY-1:0]           body_tuple;
   logic [BODY-1:0]             body_clk;
   logic [BODY-1:0]             body_fill;       // thermometer
-  logic [BODY-1:0]             body_fill_taken;
   logic [BODY-1:0]             body_read_ptr;   // one-hot
   logic [BODY-1:0]             body_second_ptr; // one-hot, entry after the read pointer
   logic [BODY-1:0]             body_write_ptr;  // one-hot
   tuple_t                      body_first;
   tuple_t                      body_second;
-  logic [1:0]                  body_taken;
-  logic                        push_to_head;
-  logic                        push_to_body;
+  tuple_t                      kept_head;
+  tuple_t [2:0][1:0]           outcome_head;    // per number of heads kept
+  logic [2:0][1:0]             outcome_fill;
+  logic [2:0][1:0]             outcome_taken;
+  logic [2:0]                  outcome_to_body;
+  logic [2:0][BODY-1:0]        outcome_body_fill;
+  logic [2:0][BODY-1:0]        outcome_read_ptr;
+  logic [2:0][BODY-1:0]        outcome_write_ptr;
+  logic                        keep_two;
+  logic                        keep_one;
+  logic [1:0]                  kept;
   logic                        prefetch_room;   // fewer than six tuples held
   logic                        prefetch_room_two;
   logic                        bypass;
@@ -109,6 +117,19 @@ module ingress (
   assign buffer_read = (backlog_count != 8'd0) & (read_pending ? prefetch_room_two : prefetch_room);
 
   assign backlog_count_next = backlog_count + 8'(buffer_write) - 8'(buffer_read);
+
+  // READY
+  // The count moves by at most two a cycle, so the limit is checked against constants of the current count.
+  assign count_step = 2'(buffer_write) + 2'(accept) - 2'(buffer_read);
+
+  always_comb begin
+    case (count_step)
+      2'd3: ready_next = backlog_count <= 8'(BUFFER_DEPTH);
+      2'd1: ready_next = backlog_count <= 8'(BUFFER_DEPTH - 2);
+      2'd2: ready_next = backlog_count <= 8'(BUFFER_DEPTH - 3);
+      default: ready_next = backlog_count <= 8'(BUFFER_DEPTH - 1);
+    endcase
+  end
 
   // BUFFER MACROS
   sram_2p_128x64 u_buffer_low (
@@ -187,32 +208,48 @@ module ingress (
   end
 
   // HEAD REFILL
-  assign head_left = head_fill >> pop_count;
-
+  // Every outcome is prepared for each number of heads kept (0, 1 or 2), so that the late pop
+  // count only selects one. With one head kept it is the second head when both were full.
   always_comb begin
-    if (head_left[1]) begin
-      head_next[0] = head_q[0];
-      head_next[1] = head_q[1];
-      body_taken = 2'd0;
-      push_to_head = 1'b0;
-      head_fill_next = 2'b11;
-    end else if (head_left[0]) begin
-      head_next[0] = (pop_count == 2'd0) ? head_q[0] : head_q[1];
-      head_next[1] = body_fill[0] ? body_first : push_tuple;
-      body_taken = 2'(body_fill[0]);
-      push_to_head = push & ~body_fill[0];
-      head_fill_next = {body_fill[0] | push, 1'b1};
-    end else begin
-      head_next[0] = body_fill[0] ? body_first : push_tuple;
-      head_next[1] = body_fill[1] ? body_second : push_tuple;
-      body_taken = 2'(body_fill[0]) + 2'(body_fill[1]);
-      push_to_head = push & ~body_fill[1];
-      head_fill_next = {body_fill[1] | (body_fill[0] & push), body_fill[0] | push};
+    kept_head = head_fill[1] ? head_q[1] : head_q[0];
+
+    outcome_head[2] = head_q;
+    outcome_fill[2] = 2'b11;
+    outcome_taken[2] = 2'd0;
+    outcome_to_body[2] = push;
+
+    outcome_head[1][0] = kept_head;
+    outcome_head[1][1] = body_fill[0] ? body_first : push_tuple;
+    outcome_fill[1] = {body_fill[0] | push, 1'b1};
+    outcome_taken[1] = 2'(body_fill[0]);
+    outcome_to_body[1] = push & body_fill[0];
+
+    outcome_head[0][0] = body_fill[0] ? body_first : push_tuple;
+    outcome_head[0][1] = body_fill[1] ? body_second : push_tuple;
+    outcome_fill[0] = {body_fill[1] | (body_fill[0] & push), body_fill[0] | push};
+    outcome_taken[0] = 2'(body_fill[0]) + 2'(body_fill[1]);
+    outcome_to_body[0] = push & body_fill[1];
+
+    for (int r = 0; r < 3; r++) begin
+      outcome_body_fill[r] = body_fill >> outcome_taken[r];
+      if (outcome_to_body[r]) begin
+        outcome_body_fill[r] = {outcome_body_fill[r][BODY-2:0], 1'b1};
+      end
+      case (outcome_taken[r])
+        2'd1: outcome_read_ptr[r] = body_second_ptr;
+        2'd2: outcome_read_ptr[r] = {body_second_ptr[BODY-2:0], body_second_ptr[BODY-1]};
+        default: outcome_read_ptr[r] = body_read_ptr;
+      endcase
+      outcome_write_ptr[r] = outcome_to_body[r] ? {body_write_ptr[BODY-2:0], body_write_ptr[BODY-1]} : body_write_ptr;
     end
   end
 
-  assign push_to_body = push & ~push_to_head;
-  assign body_fill_taken = body_fill >> body_taken;
+  assign keep_two = head_fill[1] & (pop_count == 2'd0);
+  assign keep_one = (head_fill[1] & (pop_count == 2'd1)) | (head_fill[0] & ~head_fill[1] & (pop_count == 2'd0));
+  assign kept = keep_two ? 2'd2 : (keep_one ? 2'd1 : 2'd0);
+
+  assign head_next = outcome_head[kept];
+  assign head_fill_next = outcome_fill[kept];
 
   clock_gate u_head_gate (
     .clk     (clk),
@@ -245,7 +282,7 @@ module ingress (
       body_read_ptr <= BODY'(1);
       body_write_ptr <= BODY'(1);
     end else begin
-      ready_q <= (backlog_count_next + 8'(accept)) < 8'(BUFFER_DEPTH);
+      ready_q <= ready_next;
       input_valid <= accept;
       write_addr <= write_addr + 7'(buffer_write);
       read_addr <= read_addr + 7'(buffer_read);
@@ -253,19 +290,9 @@ module ingress (
       read_pending <= buffer_read;
 
       head_fill <= head_fill_next;
-
-      if (push_to_body) begin
-        body_fill <= {body_fill_taken[BODY-2:0], 1'b1};
-        body_write_ptr <= {body_write_ptr[BODY-2:0], body_write_ptr[BODY-1]};
-      end else begin
-        body_fill <= body_fill_taken;
-      end
-
-      case (body_taken)
-        2'd1: body_read_ptr <= body_second_ptr;
-        2'd2: body_read_ptr <= {body_second_ptr[BODY-2:0], body_second_ptr[BODY-1]};
-        default: body_read_ptr <= body_read_ptr;
-      endcase
+      body_fill <= outcome_body_fill[kept];
+      body_read_ptr <= outcome_read_ptr[kept];
+      body_write_ptr <= outcome_write_ptr[kept];
     end
   end
 
@@ -280,6 +307,6 @@ module ingress (
     !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
 
   body_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push_to_body && body_fill_taken[BODY-1]));
+    !(outcome_to_body[kept] && body_fill[BODY-1] && outcome_taken[kept] == 2'd0));
 
 endmodule

@@ -12,81 +12,162 @@ module order_log (
   input  logic [2:0]      log_retire
 );
 
-  localparam int DEPTH = 64;
+  localparam int HEADS = 4;
+  localparam int STORE = 64;
 
-  // The log shifts toward entry 0 so that the four heads come straight from flops.
-  logic [DEPTH-1:0]       entry_valid;
-  logic [DEPTH-1:0][1:0]  entry_part;
-  logic [DEPTH-1:0]       shifted_valid;
-  logic [DEPTH-1:0][1:0]  shifted_part;
-  logic [DEPTH-1:0]       first_free;
-  logic [DEPTH-1:0]       second_free;
-  logic [1:0]             first_part;
-  logic [1:0]             second_part;
-  logic                   write_one;
-  logic                   write_two;
+  // HEAD REGISTERS
+  // The four oldest entries sit in fixed registers, so that the late retire count steers only them
+  // and the store behind them moves by pointers.
+  logic [HEADS-1:0][1:0]    head_part;
+  logic [HEADS-1:0]         head_fill;       // thermometer
+  logic [2:0]               head_count;
+  logic [HEADS-1:0][1:0]    head_next;
+  logic [HEADS-1:0]         head_fill_next;
+
+  // STORE
+  // The read pointer is one-hot, so that the four oldest entries are a single AND-OR level away.
+  logic [STORE-1:0][1:0]    store_part;
+  logic [STORE-1:0]         store_read;      // one-hot
+  logic [5:0]               store_write;
+  logic [6:0]               store_count;
+  logic [HEADS-1:0][1:0]    store_oldest;
+
+  // WRITES
+  logic [1:0]               write_count;
+  logic [1:0]               first_part;
+  logic [1:0]               second_part;
+
+  // REFILL
+  logic [HEADS-1:0][1:0]    upcoming;        // entries after the heads: store first, then this cycle's writes
+  logic [2*HEADS-1:0][1:0]  candidate;       // heads followed by the upcoming entries
+  logic [3:0]               available;       // heads, store and writes, saturated at 8
+  logic [HEADS:0][3:0]      remaining;       // per retire count
+  logic [HEADS:0][2:0]      refill;          // entries moved into the heads, per retire count
+  logic [HEADS:0][HEADS-1:0] fill_after;
+  logic [HEADS:0][STORE-1:0] read_after;
+  logic [STORE-1:0]         store_read_next;
+  logic [2:0]               refill_taken;
 
   // WRITE ORDER
-  assign write_one = |log_write;
-  assign write_two = &log_write;
+  assign write_count = 2'(log_write[0]) + 2'(log_write[1]);
   assign first_part = log_write[0] ? log_write_part[0] : log_write_part[1];
   assign second_part = log_write_part[1];
 
-  // RETIRE SHIFT
+  // STORE WRITE
+  // Writes always enter the store; a write that goes straight to a head is skipped by the read pointer.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE; i++) begin
+      if (write_count != 2'd0 && store_write == 6'(i)) begin
+        store_part[i] <= first_part;
+      end else if (write_count == 2'd2 && store_write + 6'd1 == 6'(i)) begin
+        store_part[i] <= second_part;
+      end
+    end
+  end
+
+  // UPCOMING ENTRIES
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      shifted_valid[i] = 1'b0;
-      shifted_part[i] = 2'b00;
-      for (int k = 0; k <= 4; k++) begin
-        if (log_retire == 3'(k) && i + k < DEPTH) begin
-          shifted_valid[i] = entry_valid[i + k];
-          shifted_part[i] = entry_part[i + k];
+    for (int j = 0; j < HEADS; j++) begin
+      store_oldest[j] = '0;
+      for (int i = 0; i < STORE; i++) begin
+        store_oldest[j] = store_oldest[j] | (store_part[(i + j) % STORE] & {2{store_read[i]}});
+      end
+      if (store_count > 7'(j)) begin
+        upcoming[j] = store_oldest[j];
+      end else if (store_count == 7'(j)) begin
+        upcoming[j] = first_part;
+      end else begin
+        upcoming[j] = second_part;
+      end
+    end
+  end
+
+  assign head_count = 3'(head_fill[0]) + 3'(head_fill[1]) + 3'(head_fill[2]) + 3'(head_fill[3]);
+
+  always_comb begin
+    for (int c = 0; c < 2 * HEADS; c++) begin
+      candidate[c] = upcoming[0];
+      for (int h = 0; h <= HEADS; h++) begin
+        if (head_count == 3'(h)) begin
+          if (c < h) begin
+            candidate[c] = head_part[c];
+          end else if (c - h < HEADS) begin
+            candidate[c] = upcoming[c - h];
+          end
         end
       end
     end
   end
 
-  // APPEND POSITIONS
-  assign first_free[0] = ~shifted_valid[0];
-  assign second_free[0] = 1'b0;
+  // HEAD REFILL
+  // Every outcome is worked out for each retire count before the count arrives, which then only selects.
+  assign available = (store_count > 7'd4) ? 4'd8 : 4'(head_count) + 4'(store_count) + 4'(write_count);
 
-  for (genvar i = 1; i < DEPTH; i++) begin : g_free
-    assign first_free[i] = shifted_valid[i - 1] & ~shifted_valid[i];
-    assign second_free[i] = first_free[i - 1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= shifted_valid | (first_free & {DEPTH{write_one}}) | (second_free & {DEPTH{write_two}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (shifted_valid[i]) begin
-        entry_part[i] <= shifted_part[i];
-      end else if (first_free[i]) begin
-        entry_part[i] <= first_part;
-      end else begin
-        entry_part[i] <= second_part;
+  always_comb begin
+    for (int k = 0; k <= HEADS; k++) begin
+      remaining[k] = available - 4'(k);
+      refill[k] = ((remaining[k] >= 4'd4) ? 3'd4 : 3'(remaining[k])) - head_count + 3'(k);
+      read_after[k] = store_read;
+      for (int n = 1; n <= HEADS; n++) begin
+        if (refill[k] == 3'(n)) begin
+          read_after[k] = (store_read << n) | (store_read >> (STORE - n));
+        end
+      end
+      for (int i = 0; i < HEADS; i++) begin
+        fill_after[k][i] = remaining[k] > 4'(i);
       end
     end
   end
 
-  assign log_ready = ~entry_valid[DEPTH - 2];
-  assign log_head_valid = entry_valid[3:0];
-
-  for (genvar i = 0; i < 4; i++) begin : g_head
-    assign log_head_part[i] = entry_part[i];
+  always_comb begin
+    head_fill_next = fill_after[0];
+    store_read_next = read_after[0];
+    refill_taken = refill[0];
+    for (int i = 0; i < HEADS; i++) begin
+      head_next[i] = candidate[i];
+    end
+    for (int k = 1; k <= HEADS; k++) begin
+      if (log_retire == 3'(k)) begin
+        head_fill_next = fill_after[k];
+        store_read_next = read_after[k];
+        refill_taken = refill[k];
+        for (int i = 0; i < HEADS; i++) begin
+          head_next[i] = candidate[i + k];
+        end
+      end
+    end
   end
 
+  always_ff @(posedge clk) begin
+    head_part <= head_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_fill <= '0;
+      store_read <= STORE'(1);
+      store_write <= '0;
+      store_count <= '0;
+    end else begin
+      head_fill <= head_fill_next;
+      store_read <= store_read_next;
+      store_write <= store_write + 6'(write_count);
+      store_count <= store_count + 7'(write_count) - 7'(refill_taken);
+    end
+  end
+
+  assign log_ready = (7'(head_count) + store_count) <= 7'(HEADS + STORE - 2);
+  assign log_head_valid = head_fill;
+  assign log_head_part = head_part;
+
   // INVARIANTS
-  retire_within_valid: assert property (@(posedge clk) disable iff (!rst_n)
-    (log_retire <= 3'd4) && ((log_retire == 3'd0) || entry_valid[6'(log_retire) - 6'd1]));
+  retire_within_heads: assert property (@(posedge clk) disable iff (!rst_n)
+    (log_retire <= 3'd4) && ((log_retire == 3'd0) || head_fill[2'(log_retire - 3'd1)]));
 
   no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-    !(write_one && !log_ready));
+    !(log_write != 2'b00 && !log_ready));
+
+  store_only_behind_full_heads: assert property (@(posedge clk) disable iff (!rst_n)
+    (store_count != '0) |-> head_fill[HEADS-1]);
 
 endmodule

@@ -103,6 +103,8 @@ module ts_merge (
   logic         tick_now;
   tuple_t       lane0_tuple;
   tuple_t       lane1_tuple;
+  tuple_t       after_r_tuple;
+  tuple_t       after_s_tuple;
   logic         lane1_stream;
   logic [31:0]  lane1_wm;
   logic         lane_load;
@@ -221,24 +223,13 @@ module ts_merge (
   assign second_wm = second_late ? first_wm : second_ts;
 
   // LANE DATA
+  // Lane 1 is chosen within each branch first and between the branches last, since first_r settles last.
   assign lane0_tuple = first_r ? r_head_tuple[0] : s_head_tuple[0];
-
-  always_comb begin
-    if (first_epoch) begin
-      lane1_tuple = lane0_tuple;
-      lane1_stream = first_s;
-      lane1_wm = first_wm;
-    end else begin
-      case ({first_r, second_r})
-        2'b11: lane1_tuple = r_head_tuple[1];
-        2'b10: lane1_tuple = s_head_tuple[0];
-        2'b01: lane1_tuple = r_head_tuple[0];
-        default: lane1_tuple = s_head_tuple[1];
-      endcase
-      lane1_stream = second_s;
-      lane1_wm = second_wm;
-    end
-  end
+  assign after_r_tuple = first_epoch ? r_head_tuple[0] : (after_r_take_r ? r_head_tuple[1] : s_head_tuple[0]);
+  assign after_s_tuple = first_epoch ? s_head_tuple[0] : (after_s_take_r ? r_head_tuple[0] : s_head_tuple[1]);
+  assign lane1_tuple = first_r ? after_r_tuple : after_s_tuple;
+  assign lane1_stream = first_epoch ? first_s : second_s;
+  assign lane1_wm = first_epoch ? first_wm : second_wm;
 
   // The lane registers load whenever a head is present, so that their clock enable does not wait for the picks.
   assign lane_load = pipe_advance & (r_head_valid[0] | s_head_valid[0]);
