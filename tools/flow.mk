@@ -100,7 +100,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/placed.stamp
 check-flow-$(1): $(BUILD)/$(1)/placed.stamp
 	printf 'source flow/common/corners.tcl\nread_db %s\nread_sdc %s\nsource $$(FLOW_HOME)/platforms/asap7/setRC.tcl\nestimate_parasitics -placement\nsource scripts/check_flow.tcl\n' \
 	  $(call ORFS_RESULTS,$(1))/3_place.odb $(call ORFS_RESULTS,$(1))/3_place.sdc > $(BUILD)/$(1)/check_flow.tcl
-	CHECK_LEVEL=$(1) CHECK_STAGE=place PROJECT_DIR=$(PROJECT_DIR) LIBS_SLOW="$(LIBS_SLOW_$(1))" LIBS_FAST="$(LIBS_FAST_$(1))" \
+	CHECK_DIR=$(BUILD)/$(1) CHECK_LEVEL=$(1) CHECK_STAGE=place PROJECT_DIR=$(PROJECT_DIR) LIBS_SLOW="$(LIBS_SLOW_$(1))" LIBS_FAST="$(LIBS_FAST_$(1))" \
 	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_flow.tcl 2>&1 | grep -E "^(PASS|FAIL|FLOW)" | tee $(BUILD)/$(1)/check_flow.txt
 	grep -q "FLOW CHECK PASS" $(BUILD)/$(1)/check_flow.txt
 endef
