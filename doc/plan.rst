@@ -213,9 +213,7 @@ Core reset alone
 ``rst_n`` empties the engine. The ingress and egress buffers, the merge, the
 dispatch queues, the order log, the partitions' queues and windows (their
 valid bits), the counters, the watermark and the used configuration return to
-their reset values, and a running BIST stops. While the core is in reset,
-``in_r_tready``, ``in_s_tready`` and ``pass_w_ready`` are low and
-``out_tvalid`` and ``pass_e_valid`` are low. The fabric side keeps its shadow
+their reset values, and a running BIST stops. The fabric side keeps its shadow
 registers, so the values read back over AHB stay as written, but the engine
 uses the reset values until software writes the registers again. AHB accesses
 that need the core get ERROR while it is in reset (``STATUS.core_in_reset``
@@ -231,12 +229,33 @@ after the top's datapath, and a credit or result that they send in between
 must have left the boundary registers before dispatch and the egress merge
 restart. Without the hold, a one-cycle reset left the top one credit over.
 
-The minimum length covers the two synchronizer stages, the three
-distribution stages, one clock with every register in reset, and the
-fabric-to-core handshake of ``cfg_sync`` (up to 6 ``clk`` cycles to bring a
-request that was in flight to a defined end). The sum is 12 cycles, and we
-specify 16. The input ports stay closed while the datapath holds, for at
-least 8 cycles after the synchronized reset ends.
+The ports close as the reset reaches them. ``pass_w_ready`` and
+``pass_e_valid`` are low while ``core_rst_n`` is low. ``in_r_tready``,
+``in_s_tready`` and ``out_tvalid`` are low while ``dp_rst_n`` is low, that is
+from the third cycle of the reset until 10 cycles after ``rst_n`` rises at the
+pin (two synchronizer stages and the 8-cycle hold). Every ready signal is
+the AND of a register and the registered reset, so no transfer is taken in
+the first cycle of a reset.
+
+The length of ``rst_n`` does not matter to the pipelines, because the
+datapath hold clears them whatever it is. Its minimum is set by the two
+crossings that must see it:
+
+* the synchronizer must take it at two edges, 2 cycles;
+* ``STATUS.core_in_reset`` is registered once and crosses into ``hclk``
+  through two stages. It must be seen there for at least one ``hclk`` cycle,
+  so that an AHB access during the reset gets ERROR instead of racing it.
+  That is 1 + 3 ``hclk`` periods, 7 ``clk`` cycles.
+
+That makes 9 cycles, and we specify 16 ``clk`` cycles (10.24 ns) for margin
+on the asynchronous release. A configuration transfer or counter snapshot that
+is open when the reset comes is finished after it, because the core side of
+both handshakes restarts from idle and the fabric side still holds its
+request.
+
+A partition alone needs its ``rst_n`` low for 2 cycles, because it registers
+the reset once and resets its boundary registers from the pin. The top holds
+it low for at least 8.
 
 Fabric reset alone
 ------------------
@@ -246,22 +265,27 @@ the handshakes. It changes nothing that the engine uses: the used
 configuration lives in the core domain and is reset by ``rst_n`` only. The
 data registers of a configuration transfer are not reset by ``hresetn`` and
 stay unchanged until the core has finished or dropped the request, so the
-core takes either the whole write or none of it. The minimum length is the
-longest such handshake seen from ``hclk``: two synchronizer stages into
-``clk`` and the core's acknowledge back through two ``hclk`` stages, about
-6 ``hclk`` cycles, which we round up to 8. The slave samples an address phase
-in the first ``hclk`` cycle after ``hresetn`` is released.
+core takes either the whole write or none of it.
+
+The minimum length covers that handshake. The request falls at the first
+``hclk`` edge of the reset. The core sees the fall within 3 ``clk`` cycles
+(1.92 ns) and drops the request or its acknowledge, and the acknowledge's
+fall reaches the fabric two ``hclk`` edges later, about 4 ``hclk`` cycles in
+all. We specify 8 ``hclk`` cycles, so that the fabric leaves reset with both
+handshakes idle. A new transfer is in any case launched only after the
+previous acknowledge has fallen. The slave samples an address phase in the
+first ``hclk`` cycle after ``hresetn`` is released.
 
 TAP reset alone
 ---------------
 
 ``trst_n`` clears the TAP to Test-Logic-Reset with IDCODE as the current
-instruction, without ``tck``. ``test_mode`` is then 0 and a running BIST
-stops, because RUNBIST is no longer the current instruction. The core sees the
-stop through the BIST request's synchronizer within 3 ``clk`` cycles. The TAP
-registers take no ``tck`` edge during the reset, so the minimum length is set
-by the pulse width of the asynchronous clear and by a clean release against
-``tck``. Two ``tck`` periods cover both.
+instruction, without ``tck``. ``test_mode`` and the BIST request fall at
+once, and the core stops a running BIST within 3 ``clk`` cycles, after which
+the datapath restarts empty. The TAP registers take no ``tck`` edge during
+the reset, so the minimum length is set by the pulse width of the
+asynchronous clear and by a release at least half a ``tck`` period away from
+the next edge. We specify two ``tck`` periods (40 ns).
 
 BIST and the datapath reset
 ---------------------------
@@ -330,81 +354,79 @@ insert even when it reads the same bucket in the next slot.
 Latency
 -------
 
-Latency is counted from the input handshake of a tuple to the output
-handshake of its first result, without contention. The requirement is at
-most 24 cycles, with both streams flowing and with the other stream idle.
+Latency is counted from the edge that takes a tuple at its input port to the
+edge that takes its first result at the output, without contention. The
+requirement is at most 24 cycles, with both streams flowing and with the
+other stream idle. Each row below is one register stage of the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 58 24 18
 
    * - Stage
      - Unit
-     - Both flowing
-     - Other idle
-   * - input register and buffer bypass
+     - Cycles
+   * - ingress input register and head register (buffer bypassed)
      - ``ingress``
      - 2
-     - 2
-   * - merge, with the lone-stream wait
+   * - merge lane register
      - ``ts_merge``
      - 1
-     - 3
    * - hash, two stages
      - ``key_hash``
      - 2
-     - 2
-   * - dispatch queue and boundary register
+   * - dispatch queue entry and output register
      - ``dispatch``
      - 2
-     - 2
-   * - partition input register and queue
+   * - partition input register and input queue
      - ``part_inq``
+     - 2
+   * - current-tuple register
+     - ``win_ctrl``
      - 1
+   * - read of row 2b
+     - ``lane``
      - 1
-   * - probe read, compare and match register
-     - ``win_ctrl``, ``lane``
-     - 3
-     - 3
-   * - match select
+   * - compare and match register
+     - ``lane``
+     - 1
+   * - match select, decision and data
      - ``match_select``
-     - 1
-     - 1
-   * - result queue
+     - 2
+   * - result output register (queue bypassed)
      - ``res_queue``
      - 1
-     - 1
-   * - partition output register
-     - ``join_partition``
-     - 1
-     - 1
-   * - top input register
+   * - top input register and result FIFO
      - ``egress_merge``
-     - 1
-     - 1
-   * - egress merge
-     - ``egress_merge``
-     - 1
-     - 1
-   * - egress buffer bypass
-     - ``egress``
      - 2
+   * - egress input and prefetch registers (buffer bypassed)
+     - ``egress``
      - 2
    * - output register
      - ``egress``
      - 1
+   * - output handshake
+     - 
      - 1
    * - **total**
      -
-     - **19**
      - **21**
 
-The second column assumes that the other stream's last handshake was just
-before the tuple's own. The lone-stream wait then lasts until that stream has
-been silent for ``MERGE_WAIT`` cycles (reset value 4), which after the two
-ingress cycles leaves at most two more. A stream that has been silent longer
-adds nothing. Each cycle of ``MERGE_WAIT`` above 4 can add one cycle, so the
-24-cycle bound holds for ``MERGE_WAIT`` up to 7.
+The table holds when the first match is in row 2b. A first match in row 2b+1
+adds one cycle (22). A tuple that finds its ingress buffer in use, because
+the input has outrun the merge, adds two cycles for the buffer's write and
+read.
+
+With the other stream idle, the lone-stream rule lets the tuple be merged
+once the other port has had no handshake for ``MERGE_WAIT`` cycles, at most
+``MERGE_WAIT`` + 2 cycles after its last handshake. A tuple that arrives one
+cycle after the other stream's last handshake waits 2 cycles at the reset
+value of 4, giving 23 cycles, or 24 with its first match in row 2b+1. A
+stream that has been silent longer adds nothing. Each cycle of
+``MERGE_WAIT`` above 4 can add one cycle.
+
+The top bench measures 22 cycles with both streams at half rate and 23 with
+the other stream idle.
 
 Throughput
 ----------
