@@ -245,10 +245,11 @@ crossings that must see it:
 * ``STATUS.core_in_reset`` is registered once and crosses into ``hclk``
   through two stages. It must be seen there for at least one ``hclk`` cycle,
   so that an AHB access during the reset gets ERROR instead of racing it.
-  That is 1 + 3 ``hclk`` periods, 7 ``clk`` cycles.
+  That is one ``clk`` cycle and three ``hclk`` periods (3,640 ps), 6 ``clk``
+  cycles.
 
-That makes 9 cycles, and we specify 16 ``clk`` cycles (10.24 ns) for margin
-on the asynchronous release. A configuration transfer or counter snapshot that
+That makes 8 cycles, and we specify 16 ``clk`` cycles (10.24 ns), twice as
+many, for margin on the asynchronous assertion and release. A configuration transfer or counter snapshot that
 is open when the reset comes is finished after it, because the core side of
 both handshakes restarts from idle and the fabric side still holds its
 request.
@@ -305,8 +306,9 @@ The top's units, in data-flow order:
 
 * ``ingress`` (one per stream) is the AXI4-Stream slave. It has a 128-deep
   buffer on two ``fakeregfile_128x64`` macros, bypassed while empty, and reads
-  ahead one tuple a cycle into at least six prefetch registers per stream, so
-  that runs of one stream still merge at two tuples a cycle.
+  ahead one tuple a cycle into six prefetch registers per stream (two head
+  registers that the merge compares and four behind them), so that runs of one
+  stream still merge at two tuples a cycle.
 * ``ts_merge`` takes up to two tuples a cycle in serial-number timestamp
   order, R first on a tie, numbers them and keeps the watermark. It applies
   the lone-stream rule, marks late tuples and produces the epoch tick.
@@ -316,14 +318,17 @@ The top's units, in data-flow order:
   per partition, sends each partition at most one message a cycle under
   credits, and appends each tuple's partition number to the order log.
 * ``order_log`` holds the partition number of every tuple in flight, in
-  sequence order. Dispatch writes up to two entries a cycle and the egress
-  merge retires up to four.
+  sequence order, in four head registers and a 64-entry store. Dispatch
+  writes up to two entries a cycle and the egress merge retires up to four.
 * ``egress_merge`` holds a completion FIFO and a result FIFO per partition.
   It examines four order-log entries a cycle and retires up to four tuples (a
   run of tuples without results plus at most one with results), and forwards
   results at one a cycle in sequence order.
 * ``egress`` is a 128-deep buffer on four ``fakeregfile_128x64`` macros,
-  bypassed while empty, and the AXI4-Stream master with its output register.
+  bypassed while empty, three prefetch registers and the AXI4-Stream master
+  with its output register. With fewer than three prefetch registers the
+  buffer could not deliver one result a cycle, because ``out_tready`` arrives
+  late in the cycle and the read-ahead must judge room before it.
 * ``pass_stage`` (west, middle, east) carries the passing bus.
 * ``ahb_regs`` (fabric), ``cfg_sync`` (fabric to core and back),
   ``counters``, ``rst_ctrl``, ``mbist_ctrl`` (core) and ``jtag_tap`` (TCK).
@@ -339,7 +344,7 @@ Partition units
   registers and the slot compare.
 * ``match_buffer`` and ``match_select`` keep up to four compared rows with
   their match bits and turn them into results, one a cycle, lowest slot
-  first.
+  first. The select takes two stages, a decision and then the data.
 * ``res_queue`` holds 64 results of 256 bits on four ``fakeregfile_64x64``
   macros, and the completion records in flops.
 * ``part_bist`` is the March sequencer for the partition's 20 macros.
@@ -446,7 +451,18 @@ last result. A tuple whose matches fill both its rows holds two entries while
 its 16 results drain. Four entries leave two for the following rows, so that
 one entry can be reserved while the other is being compared. A row read is
 held back only when all four are taken, and ``evt_stall`` counts those
-cycles.
+cycles. On a mix of one tuple per two cycles at 0.39 results a tuple, with
+groups of 3 to 16 matches, three entries lost 88 cycles per 1,000 tuples
+(about 1.91 tuples a cycle for the engine) and four entries lost none.
+
+The order log is sized for a tuple with 16 results. A tuple stays in the log
+from dispatch to retire, about 14 cycles without contention, which is 28
+entries at two tuples a cycle. While one tuple forwards its 16 results, the
+tuples without results behind it keep retiring, but the next tuple with
+results waits, and the log fills behind it at up to two entries a cycle, 32
+more. The 60 entries needed fit in the 64-entry store and its four heads. A
+full log stalls dispatch only, and the oldest tuple never needs an entry, so
+it cannot deadlock.
 
 Memories
 ========
@@ -582,7 +598,16 @@ between its register and repeater columns) and the two channels therefore
 carry hard placement blockages, and the remaining logic regions are sized so
 that the top's cells, taps and SRAMs fill them at 64%:
 10,000 / 0.64 = 15,600 um2. That is the top's free area, and the floorplan
-check measures utilization over it.
+check measures utilization over it. It is split into three regions of the
+spine:
+
+* a central region around the centre line for the merge, hash, dispatch, the
+  egress merge and both SRAM groups;
+* a column at the west edge for the first stage of the passing bus;
+* a band at the east edge for its last stage and the AHB, TAP and BIST
+  logic.
+
+The rest of the spine is the passing-bus corridor.
 
 * Each group of four spine SRAMs is two facing pairs with a 6 um channel,
   47.4 x 33.6 um. The ingress group hangs from the spine's north edge just
@@ -627,8 +652,10 @@ Power grid and IR drop
   stripes) and M6 straps, which are the partition's supply pins.
 * Top: rails and M5 and M6 straps in the spine and the channels, and an M8 and
   M9 mesh over the whole outline fed from bumps on a 50 um grid with VDD and
-  VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. The
-  714 x 357 um die holds about 14 x 7 bump sites, half of them VDD.
+  VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. VDD
+  bumps stand in the columns x = 25 + 100k um and VSS bumps in
+  x = 75 + 100k um, in rows y = 25 + 50j um, which on the 714 x 357 um die is
+  49 of each.
 
 Static drop adds across the levels. Of the 3% allowed at 1.25 times the
 sustained workload's power, the partition gets 1.0% and the top 2.0%, because
@@ -709,12 +736,15 @@ the power stays below that of the sustained workload.
      -
 
 A partition's run is set by its 256-row SRAMs: 10 x 256 = 2,560 operations,
-and 2,565 cycles with the read pipeline, as the partition bench measures. The
-64-row result-queue SRAMs run within the same elements, and the top's 128-row
-SRAMs finish within partition 0's run. Four runs in sequence take 10,260
-cycles, plus a few cycles per run for the start and done handshake across the
-boundary registers and the synchronizer on the request. That is about 10,300
-cycles, under the 50,000 allowed with a factor of nearly five to spare.
+and 2,565 cycles from ``bist_start`` to ``bist_done`` at its pins. The 64-row
+result-queue SRAMs run at addresses 0 to 63 of each element, which keeps
+their own march order, and the top's
+128-row SRAMs finish within partition 0's run. Four runs in sequence take
+10,260 cycles, plus a few cycles per run for the start and done handshake
+across the boundary registers and the synchronizer on the request, about
+10,300 in all. The top bench measures 10,423 cycles, with a resolution of
+about 156 cycles because it polls the result every five ``tck`` periods. That
+is under the 50,000 allowed with a factor of nearly five to spare.
 
 Timing budgets
 ==============
