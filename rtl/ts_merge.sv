@@ -40,6 +40,10 @@ module ts_merge (
   logic [31:0]  s1_ts;
 
   // LATE AND ORDER COMPARES
+  // The watermark is kept in two more copies, one for each stream's compares, to halve its fan-out.
+  logic [31:0]  r_watermark;
+  logic [31:0]  s_watermark;
+  logic [31:0]  watermark_next;
   logic         r0_late;
   logic         r1_late;
   logic         s0_late;
@@ -121,20 +125,20 @@ module ts_merge (
   assign s0_ts = s_head_tuple[0].ts;
   assign s1_ts = s_head_tuple[1].ts;
 
-  assign r0_late = ts_before(r0_ts, watermark);
-  assign r1_late = ts_before(r1_ts, watermark);
-  assign s0_late = ts_before(s0_ts, watermark);
-  assign s1_late = ts_before(s1_ts, watermark);
+  assign r0_late = ts_before(r0_ts, r_watermark);
+  assign r1_late = ts_before(r1_ts, r_watermark);
+  assign s0_late = ts_before(s0_ts, s_watermark);
+  assign s1_late = ts_before(s1_ts, s_watermark);
   assign s0_before_r0 = ts_before(s0_ts, r0_ts);
   assign s0_before_r1 = ts_before(s0_ts, r1_ts);
   assign s1_before_r0 = ts_before(s1_ts, r0_ts);
   assign r1_before_r0 = ts_before(r1_ts, r0_ts);
   assign s1_before_s0 = ts_before(s1_ts, s0_ts);
 
-  assign r0_epoch = r0_ts[31:30] != watermark[31:30];
-  assign r1_epoch = r1_ts[31:30] != watermark[31:30];
-  assign s0_epoch = s0_ts[31:30] != watermark[31:30];
-  assign s1_epoch = s1_ts[31:30] != watermark[31:30];
+  assign r0_epoch = r0_ts[31:30] != r_watermark[31:30];
+  assign r1_epoch = r1_ts[31:30] != r_watermark[31:30];
+  assign s0_epoch = s0_ts[31:30] != s_watermark[31:30];
+  assign s1_epoch = s1_ts[31:30] != s_watermark[31:30];
   assign r1_epoch_r0 = r1_ts[31:30] != r0_ts[31:30];
   assign s0_epoch_r0 = s0_ts[31:30] != r0_ts[31:30];
   assign s1_epoch_s0 = s1_ts[31:30] != s0_ts[31:30];
@@ -255,22 +259,24 @@ module ts_merge (
   assign merge_wm = {lane1_wm_q, lane0_wm_q};
 
   // LANE CONTROL AND WATERMARK
+  assign watermark_next = take_second ? second_wm : (take_first ? first_wm : watermark);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= '0;
       merge_tick <= 1'b0;
       watermark <= '0;
+      r_watermark <= '0;
+      s_watermark <= '0;
       evt_late <= '0;
     end else begin
       evt_late <= 2'(take_first & first_late) + 2'(take_second & second_late);
       if (pipe_advance) begin
         merge_valid <= {tick_now | take_second, take_first};
         merge_tick <= tick_now;
-        if (take_second) begin
-          watermark <= second_wm;
-        end else if (take_first) begin
-          watermark <= first_wm;
-        end
+        watermark <= watermark_next;
+        r_watermark <= watermark_next;
+        s_watermark <= watermark_next;
       end
     end
   end
