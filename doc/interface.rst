@@ -236,6 +236,9 @@ Merge order and ties
 The merge takes up to two tuples a cycle, each time the earlier of the two
 stream heads in serial-number order. When both heads have the same
 timestamp, R goes first. Within a stream, tuples keep their arrival order.
+A lone-stream merge can put an S tuple ahead of a later-arriving R tuple with
+the same timestamp. That R tuple is not late, because equal is not before, and
+is merged after it.
 
 Lone stream
 -----------
@@ -248,11 +251,16 @@ no handshake for ``MERGE_WAIT`` cycles. Until then they wait. A stream that
 delivers one tuple a cycle is therefore never overtaken by the other stream's
 later timestamps, whatever ``MERGE_WAIT`` is.
 
+The quiet time is counted from the cycle after the other port's last
+handshake, and a stream counts as quiet since reset. The lone tuple is merged
+at most ``MERGE_WAIT`` + 2 cycles after that handshake. With ``MERGE_WAIT``
+at 0 only the emptiness of the other stream counts.
+
 Late tuples
 -----------
 
-A tuple whose timestamp is before the watermark when it reaches the head of
-its stream is late. No order can be kept for it, so it is merged at once,
+A tuple whose timestamp is strictly before the watermark when it reaches the
+head of its stream is late. No order can be kept for it, so it is merged at once,
 ahead of the other stream's head (R first if both heads are late), and its
 stream keeps its arrival order. It leaves the watermark unchanged, carries the
 current watermark, joins like any other tuple and is counted in
@@ -276,10 +284,15 @@ watermark advance. An entry can match only while the watermark is at most W
 past it, and W is at most 2^30, so no entry is dropped while it could still
 match.
 
+A tick that reaches a partition right behind a tuple is applied after that
+tuple's insert, so the new entry stays valid and has its age bit set.
+
 Results are exact when the sources keep these rules:
 
 * no tuple arrives 2^30 or more behind the watermark;
-* the watermark advances by less than 2^30 at one tuple.
+* the watermark advances by less than 2^30 at one tuple;
+* after a core reset the watermark is 0, so the first timestamps lie below
+  2^30 (a first timestamp 2^31 or more after 0 would be late).
 
 ``WINDOW`` is clipped to 2^30 when written.
 
@@ -841,4 +854,17 @@ Flow control uses credits, and the credit counts after reset are:
 A tuple's completion record always leaves before its first result. A tick has
 neither a completion record nor an order-log entry. ``cfg_clear`` is sent only
 while the partition holds no tuple, and ``cfg_window`` and ``cfg_band`` change
-only then.
+only then. ``cfg_clear`` clears valid bits only, and keeps the replacement
+pointers and age bits.
+
+Without contention, ``done_valid`` is high 7 cycles after ``disp_valid`` was
+high at the pins, and the first ``res_valid`` 8 cycles after it, or 9 when the
+first match is in row 2b+1. The partition takes one tuple every two cycles,
+and a tick takes one cycle. It takes a new tuple only while fewer than 8
+tuples lie between their load and the departure of their completion record.
+
+After reset the partition accepts a message in the first cycle after
+``rst_n`` rises, and it needs ``rst_n`` low for 2 cycles. ``bist_done``
+rises when the March run ends (the specification, Memory BIST). After
+``bist_start`` falls, ``bist_busy``, ``bist_done`` and ``bist_fail`` are low
+within 3 cycles.

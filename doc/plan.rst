@@ -422,13 +422,12 @@ adds one cycle (22). A tuple that finds its ingress buffer in use, because
 the input has outrun the merge, adds two cycles for the buffer's write and
 read.
 
-With the other stream idle, the lone-stream rule lets the tuple be merged
-once the other port has had no handshake for ``MERGE_WAIT`` cycles, at most
-``MERGE_WAIT`` + 2 cycles after its last handshake. A tuple that arrives one
-cycle after the other stream's last handshake waits 2 cycles at the reset
-value of 4, giving 23 cycles, or 24 with its first match in row 2b+1. A
-stream that has been silent longer adds nothing. Each cycle of
-``MERGE_WAIT`` above 4 can add one cycle.
+With the other stream idle, the tuple waits for the lone-stream rule of the
+interface specification. A tuple that arrives one cycle after the other
+stream's last handshake waits 2 cycles at the reset value of ``MERGE_WAIT``,
+giving 23 cycles, or 24 with its first match in row 2b+1. A stream that has
+been silent longer adds nothing. Each cycle of ``MERGE_WAIT`` above 4 can add
+one cycle.
 
 The top bench measures 22 cycles with both streams at half rate and 23 with
 the other stream idle.
