@@ -15,7 +15,6 @@ module egress_merge (
   // ORDER LOG
   input  logic [3:0]             log_head_valid,
   input  logic [3:0][1:0]        log_head_part,
-  input  logic [3:0][1:0]        log_head_position,
   output logic [2:0]             log_retire,
 
   // EGRESS
@@ -54,6 +53,7 @@ module egress_merge (
   logic [PARTS-1:0]                               res_pop;
 
   // RETIRE
+  logic [HEADS-1:0][1:0]                          head_position;
   logic [HEADS-1:0]                               head_present;
   logic [HEADS-1:0]                               head_zero;
   logic [HEADS-1:0][COUNT_W-1:0]                  head_count;
@@ -150,9 +150,13 @@ module egress_merge (
   // A head's record sits in its partition's FIFO behind those of the earlier heads of that partition.
   always_comb begin
     for (int i = 0; i < HEADS; i++) begin
-      head_present[i] = log_head_valid[i] & done_fill[log_head_part[i]][log_head_position[i]];
-      head_zero[i] = done_zero[log_head_part[i]][log_head_position[i]];
-      head_count[i] = done_record[log_head_part[i]][log_head_position[i]];
+      head_position[i] = 2'd0;
+      for (int j = 0; j < i; j++) begin
+        head_position[i] = head_position[i] + 2'(log_head_part[j] == log_head_part[i]);
+      end
+      head_present[i] = log_head_valid[i] & done_fill[log_head_part[i]][head_position[i]];
+      head_zero[i] = done_zero[log_head_part[i]][head_position[i]];
+      head_count[i] = done_record[log_head_part[i]][head_position[i]];
     end
   end
 

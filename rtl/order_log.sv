@@ -9,7 +9,6 @@ module order_log (
 
   output logic [3:0]      log_head_valid,
   output logic [3:0][1:0] log_head_part,
-  output logic [3:0][1:0] log_head_position,
   input  logic [2:0]      log_retire
 );
 
@@ -23,9 +22,6 @@ module order_log (
   logic [HEADS-1:0]         head_fill;       // thermometer
   logic [2:0]               head_count;
   logic [HEADS-1:0][1:0]    head_next;
-  logic [HEADS-1:0][1:0]    head_position;   // earlier heads of the same partition
-  logic [HEADS-1:0][1:0]    head_position_next;
-  logic [HEADS:0][HEADS-1:0][1:0] position_after;  // per retire count
   logic [HEADS-1:0]         head_fill_next;
 
   // STORE
@@ -123,22 +119,8 @@ module order_log (
     end
   end
 
-  // The position of each new head among the heads of its partition is worked out here, a cycle
-  // ahead, so that the egress merge finds each head's completion record from flops.
-  always_comb begin
-    for (int k = 0; k <= HEADS; k++) begin
-      for (int i = 0; i < HEADS; i++) begin
-        position_after[k][i] = 2'd0;
-        for (int j = 0; j < i; j++) begin
-          position_after[k][i] = position_after[k][i] + 2'(candidate[k + j] == candidate[k + i]);
-        end
-      end
-    end
-  end
-
   always_comb begin
     head_fill_next = fill_after[0];
-    head_position_next = position_after[0];
     store_read_next = read_after[0];
     refill_taken = refill[0];
     for (int i = 0; i < HEADS; i++) begin
@@ -149,7 +131,6 @@ module order_log (
         head_fill_next = fill_after[k];
         store_read_next = read_after[k];
         refill_taken = refill[k];
-        head_position_next = position_after[k];
         for (int i = 0; i < HEADS; i++) begin
           head_next[i] = candidate[i + k];
         end
@@ -159,7 +140,6 @@ module order_log (
 
   always_ff @(posedge clk) begin
     head_part <= head_next;
-    head_position <= head_position_next;
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +159,6 @@ module order_log (
   assign log_ready = (7'(head_count) + store_count) <= 7'(HEADS + STORE - 2);
   assign log_head_valid = head_fill;
   assign log_head_part = head_part;
-  assign log_head_position = head_position;
 
   // INVARIANTS
   retire_within_heads: assert property (@(posedge clk) disable iff (!rst_n)
