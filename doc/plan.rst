@@ -310,8 +310,10 @@ The top's units, in data-flow order:
   registers that the merge compares and four behind them), so that runs of one
   stream still merge at two tuples a cycle.
 * ``ts_merge`` takes up to two tuples a cycle in serial-number timestamp
-  order, R first on a tie, numbers them and keeps the watermark. It applies
-  the lone-stream rule, marks late tuples and produces the epoch tick.
+  order, R first on a tie, and keeps the watermark. It applies the
+  lone-stream rule, marks late tuples and produces the epoch tick. The order
+  in which it merges the tuples is their sequence number, which the order
+  log keeps from then on, so no number travels with a tuple.
 * ``key_hash`` is two seeded hash pipelines of two stages, one for each
   merged tuple, giving a partition (2 bits) and a bucket (7 bits).
 * ``dispatch`` writes up to two tuples a cycle into four 4-entry queues, one
