@@ -167,6 +167,7 @@ module join_engine_tb;
   arrival_t     batch_r [$];
   arrival_t     batch_s [$];
   int           accepted [2];
+  longint       refused_total [2];
   longint       accepted_total [2];      // since the last rst_n, for the counters
   longint       last_handshake;
   longint       handshake_cycles [$];
@@ -368,10 +369,12 @@ module join_engine_tb;
 
     // Refused offers
     if (started && in_r_tvalid && in_r_tready !== 1'b1) begin
+      refused_total[0]++;
       model.refuse(0, cycle);
       if (alternative != null) alternative.refuse(0, cycle);
     end
     if (started && in_s_tvalid && in_s_tready !== 1'b1) begin
+      refused_total[1]++;
       model.refuse(1, cycle);
       if (alternative != null) alternative.refuse(1, cycle);
     end
@@ -875,6 +878,7 @@ module join_engine_tb;
     drain();
     rate = throughput(from_cycle);
     result_mix("workload");
+    note($sformatf("workload: R refused in %0d cycles, S in %0d", refused_total[0], refused_total[1]));
     if (load.adjacent_pairs == 0) fail("workload has no adjacent matching tuples");
     $display("FIGURE tuples_per_cycle %0.3f", rate);
     if (rate < 2.0) fail($sformatf("sustained workload took %0.3f tuples a cycle", rate));
@@ -893,6 +897,7 @@ module join_engine_tb;
     drain();
     rate = throughput(from_cycle);
     result_mix("uniform");
+    note($sformatf("uniform: R refused in %0d cycles, S in %0d", refused_total[0], refused_total[1]));
     $display("FIGURE uniform_tuples_per_cycle %0.3f", rate);
 
     // Backpressure on the output
@@ -1458,6 +1463,25 @@ module join_engine_tb;
       check_counters($sformatf("after hresetn %0d cycles into a counter read", k));
     end
     traffic_burst(400, 32'h0002_0000, 32'h5700_0000);
+
+    // trst_n in each core cycle of the RUNBIST request crossing into the core
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] status;
+      update_ir_time = 0.0;
+      fork
+        tap_instruction(IR_RUNBIST);
+        begin
+          wait (update_ir_time > 0.0);
+          #(update_ir_time - $realtime + k * clk_period);
+          tap_trst();
+        end
+      join
+      core_cycles(30);
+      end_segment(0);
+      read_status(status);
+      if (status[2] !== 1'b0) fail($sformatf("BIST still running after trst_n %0d cycles into its request", k));
+      traffic_burst(200, 32'h0003_0000 + 32'h1000 * k, 32'h5800_0000 + 32'h1000 * k);
+    end
   endtask
 
   // LATE TUPLES AND TIMESTAMP WRAP
