@@ -206,14 +206,15 @@ Stream ports
 
 The stream ports follow AXI4-Stream with ``tdata``, ``tvalid`` and
 ``tready`` only. There is no TLAST, TKEEP or TUSER. Every output leaves a
-register. Once ``out_tvalid`` is high, it and ``out_tdata`` hold until the
+register, or for the ready signals an AND of registers. Once ``out_tvalid`` is high, it and ``out_tdata`` hold until the
 handshake.
 
 ``in_r_tready`` and ``in_s_tready`` are low while any of these holds:
 
 * the stream's ingress buffer is full;
 * the core or the datapath is in reset, which includes a running BIST;
-* a configuration write is pending (``STATUS.cfg_pending``).
+* a configuration transfer has reached the core and is not yet applied (a
+  part of the time in which ``STATUS.cfg_pending`` is set).
 
 Passing bus
 -----------
@@ -252,8 +253,8 @@ delivers one tuple a cycle is therefore never overtaken by the other stream's
 later timestamps, whatever ``MERGE_WAIT`` is.
 
 The quiet time is counted from the cycle after the other port's last
-handshake, and a stream counts as quiet since reset. The lone tuple is merged
-at most ``MERGE_WAIT`` + 2 cycles after that handshake. With ``MERGE_WAIT``
+handshake, and a stream counts as quiet since reset. A lone tuple that is
+waiting is merged at most ``MERGE_WAIT`` + 2 cycles after that handshake. With ``MERGE_WAIT``
 at 0 only the emptiness of the other stream counts.
 
 Late tuples
@@ -277,6 +278,7 @@ watermark's bits [31:30] change, the top sends an epoch tick to all four
 partitions, in dispatch order, immediately ahead of the tuple whose merge
 changed them. A watermark step that crosses two of these boundaries gives one
 tick.
+
 At a tick every slot whose age bit is set is made invalid, and then every age
 bit is set. An insert clears the age bit of its slot. An entry is thus
 dropped at the second tick after its insert, after between 2^30 and 2^31 of
