@@ -9,6 +9,40 @@ set centre [expr {$die_width / 2.0}]
 set spine_bottom $part_height
 set spine_top [expr {$part_height + $spine}]
 
+# Rows under a wire-only area are cut away before the taps go in, so that no tap or cell lands there.
+proc block_area {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set left [expr {round($x1 * $dbu)}]
+  set bottom [expr {round($y1 * $dbu)}]
+  set right [expr {round($x2 * $dbu)}]
+  set top [expr {round($y2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $right || [$box xMax] <= $left} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set sites [expr {($left - $row_left) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_a $site $row_left $y $orient HORIZONTAL $sites $site_width
+    }
+    set start [expr {$row_left + (($right - $row_left + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($row_right - $start) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_b $site $start $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+}
+
 # PARTITIONS
 # One layout in four orientations, so that every copy's pin corner faces the spine and the centre line.
 place_macro -macro_name u_partition_0 -location [list 0 $spine_top] -orientation R0
@@ -61,8 +95,8 @@ place_group [lsort -dictionary $egress] $egress_x [expr {$spine_bottom + 1.0}]
 
 # CHANNELS
 # The channels between the copies carry wires only.
-create_blockage -region [list $part_width 0 [expr {$part_width + $channel}] $part_height]
-create_blockage -region [list $part_width $spine_top [expr {$part_width + $channel}] $die_height]
+block_area $part_width 0 [expr {$part_width + $channel}] $part_height
+block_area $part_width $spine_top [expr {$part_width + $channel}] $die_height
 
 # SPINE LOGIC REGIONS
 # The top's cells fill three regions of the spine: a central one around the centre line (merge, hash,
@@ -73,5 +107,5 @@ create_blockage -region [list $part_width $spine_top [expr {$part_width + $chann
 set centre_half $::env(LOGIC_CENTRE_HALF_WIDTH)
 set west_width $::env(LOGIC_WEST_WIDTH)
 set east_width $::env(LOGIC_EAST_WIDTH)
-create_blockage -region [list $west_width $spine_bottom [expr {$centre - $centre_half}] $spine_top]
-create_blockage -region [list [expr {$centre + $centre_half}] $spine_bottom [expr {$die_width - $east_width}] $spine_top]
+block_area $west_width $spine_bottom [expr {$centre - $centre_half}] $spine_top
+block_area [expr {$centre + $centre_half}] $spine_bottom [expr {$die_width - $east_width}] $spine_top
