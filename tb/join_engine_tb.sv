@@ -559,6 +559,9 @@ module join_engine_tb;
     int data;
     int waited;
     bit address_valid;
+    logic ready;
+    logic [31:0] rdata;
+    logic resp;
 
     if (!at_edge) @(posedge hclk);
     address = 0;
@@ -570,12 +573,17 @@ module join_engine_tb;
     address_valid = 1;
     waited = 0;
     forever begin
+      // Slave outputs are taken at the falling edge, so the sample never races the rising edge
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      rdata = ahb_hrdata;
+      resp = ahb_hresp;
       @(posedge hclk);
-      if (ahb_hreadyout === 1'b1) begin
+      if (ready === 1'b1) begin
         waited = 0;
         if (data >= 0) begin
-          ops[data].rdata = ahb_hrdata;
-          ops[data].error = ahb_hresp;
+          ops[data].rdata = rdata;
+          ops[data].error = resp;
           ops[data].done_cycle = cycle;
         end
         data = address_valid ? address : -1;
@@ -942,14 +950,14 @@ module join_engine_tb;
     end
     drain();
 
-    // Both streams flowing, one probe every 48 cycles
+    // Both streams flowing with balanced keys, one probe every 48 cycles
     base = accepted[0];
     for (int i = 0; i < 400; i++) begin
       bit probe;
       probe = (i % 48 == 20);
-      offer(0, make_tuple(probe ? key[(i / 48) % 4] : keys.any(), ts, 0, 32'hA100_0000 + i));
+      offer(0, make_tuple(probe ? key[i % 4] : keys.fresh(2'(i)), ts, 0, 32'hA100_0000 + i));
       if (probe) probes.push_back(base + i);
-      offer(1, make_tuple(keys.any(), ts + 1, 0, 32'hA200_0000 + i));
+      offer(1, make_tuple(keys.fresh(2'(i + 2)), ts + 1, 0, 32'hA200_0000 + i));
       ts += 2;
     end
     drain();
@@ -968,9 +976,9 @@ module join_engine_tb;
     for (int i = 0; i < 200; i++) begin
       bit probe;
       probe = (i % 24 == 10);
-      offer(0, make_tuple(probe ? key[(i / 24) % 4] : keys.any(), ts, 0, 32'hA500_0000 + i), start + 2 * i);
+      offer(0, make_tuple(probe ? key[i % 4] : keys.fresh(2'(i)), ts, 0, 32'hA500_0000 + i), start + 2 * i);
       if (probe) probes.push_back(base + i);
-      offer(1, make_tuple(keys.any(), ts + 1, 0, 32'hA600_0000 + i), start + 2 * i);
+      offer(1, make_tuple(keys.fresh(2'(i + 2)), ts + 1, 0, 32'hA600_0000 + i), start + 2 * i);
       ts += 2;
     end
     drain();
