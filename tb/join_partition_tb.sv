@@ -903,6 +903,7 @@ module join_partition_tb;
 
   task automatic test_credits();
     int results_before;
+    int records_before;
 
     set_cfg(32'd1000, 32'd0);
 
@@ -917,18 +918,24 @@ module join_partition_tb;
       queue_tuple(make_tuple(32'hE000, 32'(1020 + i), 32'd1), 1'b1, 7'd5, 32'(1020 + i));
     end
     wait_queue_full("results withheld");
-    if (results_seen - results_before > RES_CREDITS) begin
-      report_error("more results than credits while results were withheld");
+    if (results_seen - results_before != RES_CREDITS) begin
+      report_error($sformatf("%0d results while results were withheld, not the %0d credits",
+                             results_seen - results_before, RES_CREDITS));
     end
     res_hold = 1'b0;
     wait_drained();
 
     // records withheld
     done_hold = 1'b1;
+    records_before = done_seen;
     for (int i = 0; i < 150; i++) begin
       queue_tuple(make_tuple(32'hE100 + 32'(i), 32'(2000 + i), 32'd1), i[0], 7'(i), 32'(2000 + i));
     end
     wait_queue_full("records withheld");
+    if (done_seen - records_before != DONE_CREDITS) begin
+      report_error($sformatf("%0d records while records were withheld, not the %0d credits",
+                             done_seen - records_before, DONE_CREDITS));
+    end
     done_hold = 1'b0;
     wait_drained();
 
@@ -1128,8 +1135,12 @@ module join_partition_tb;
     $display("FIGURE part_first_result_cycles %0d", result_latency_max);
 
     // sustained traffic with results flowing
+    stall_events = 0;
     measure_rate(600, 0, 1, 0, 0, 0, 0, "no matches", rate, results_per_tuple);
     worst_rate = rate;
+    if (stall_events != 0) begin
+      report_error($sformatf("%0d row reads held back with no match anywhere", stall_events));
+    end
     measure_rate(400, 0, 1, 0, 10, 3, 0, "three matches every tenth tuple", rate, results_per_tuple);
     if (rate < worst_rate) begin
       worst_rate = rate;
