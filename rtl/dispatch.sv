@@ -181,10 +181,10 @@ module dispatch (
     end
 
     // INVARIANTS
-    credit_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit[p] <= 4'(INQ_DEPTH));
 
-    send_matches_state: assert property (@(posedge clk) disable iff (!rst_n)
+    send_matches_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       send[p] == ((count[p] != 3'd0) && (credit[p] != 4'd0)));
   end
 

@@ -204,10 +204,10 @@ module egress (
   end
 
   // INVARIANTS
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
 
-  prefetch_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  prefetch_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && prefetch_fill_popped[PREFETCH-1]));
 
 endmodule

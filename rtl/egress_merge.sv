@@ -28,6 +28,8 @@ module egress_merge (
   import join_pkg::*;
 
   localparam int HEADS = 4;
+  localparam int WAITING = 16;
+  localparam int WAITING_W = $clog2(WAITING);
 
   // INPUT REGISTERS
   logic [PARTS-1:0]                               res_valid_q;
@@ -64,13 +66,20 @@ module egress_merge (
   logic [COUNT_W-1:0]                             start_count;
 
   // FORWARDING
-  // A second slot holds the next tuple with results, so that a retire never waits on this cycle's send.
+  // Retired tuples with results queue here, so that their completion records and credits go back
+  // while an earlier tuple's results are still leaving. Their results wait in the partitions.
   logic                                           forward_active;
   logic [1:0]                                     forward_part;
   logic [COUNT_W-1:0]                             forward_remaining;
-  logic                                           pending_valid;
-  logic [1:0]                                     pending_part;
-  logic [COUNT_W-1:0]                             pending_count;
+  logic [WAITING-1:0][1:0]                        waiting_part;
+  logic [WAITING-1:0][COUNT_W-1:0]                waiting_count;
+  logic [WAITING_W-1:0]                           waiting_read;
+  logic [WAITING_W-1:0]                           waiting_write;
+  logic [WAITING_W:0]                             waiting_fill;
+  logic                                           waiting_full;
+  logic                                           take_waiting;
+  logic                                           start_now;
+  logic                                           to_waiting;
   logic                                           forward_send;
   logic                                           forward_last;
   logic                                           forward_free;
@@ -142,7 +151,7 @@ module egress_merge (
       end
     end
 
-    result_fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    result_fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(res_valid_q[p] && !res_pop[p] && res_count[p] == 3'(RES_FIFO_DEPTH)));
   end
 
@@ -161,7 +170,7 @@ module egress_merge (
   end
 
   // RETIRE RUN
-  // Zero-count tuples retire at any time; a tuple with results only while the next slot is free.
+  // Zero-count tuples retire at any time; a tuple with results only while the waiting queue has room.
   always_comb begin
     for (int i = 0; i < HEADS; i++) begin
       head_go[i] = head_present[i] & (head_zero[i] | forward_free);
@@ -255,46 +264,55 @@ module egress_merge (
       end
     end
 
-    completion_fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    completion_fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(done_valid_q[p] && fill_shifted[DONE_FIFO_DEPTH-1]));
   end
 
   // FORWARDING
   assign forward_send = forward_active & (res_count[forward_part] != 3'd0) & result_ready;
   assign forward_last = forward_send & (forward_remaining == COUNT_W'(1));
-  assign forward_free = ~pending_valid;
+  assign forward_free = ~waiting_full;
+
+  // A retired tuple goes straight to the forward slot when the slot frees and nothing waits.
+  assign take_waiting = (waiting_fill != '0) & (~forward_active | forward_last);
+  assign start_now = start_forward & (waiting_fill == '0) & (~forward_active | forward_last);
+  assign to_waiting = start_forward & ~start_now;
+
+  always_ff @(posedge clk) begin
+    if (to_waiting) begin
+      waiting_part[waiting_write] <= start_part;
+      waiting_count[waiting_write] <= start_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_active <= 1'b0;
       forward_part <= '0;
       forward_remaining <= '0;
-      pending_valid <= 1'b0;
-      pending_part <= '0;
-      pending_count <= '0;
-    end else if (pending_valid) begin
-      if (forward_last) begin
-        forward_part <= pending_part;
-        forward_remaining <= pending_count;
-        pending_valid <= 1'b0;
-      end else if (forward_send) begin
-        forward_remaining <= forward_remaining - COUNT_W'(1);
-      end
-    end else if (start_forward && (!forward_active || forward_last)) begin
-      forward_active <= 1'b1;
-      forward_part <= start_part;
-      forward_remaining <= start_count;
+      waiting_read <= '0;
+      waiting_write <= '0;
+      waiting_fill <= '0;
+      waiting_full <= 1'b0;
     end else begin
-      if (start_forward) begin
-        pending_valid <= 1'b1;
-        pending_part <= start_part;
-        pending_count <= start_count;
-      end
-      if (forward_last) begin
+      if (take_waiting) begin
+        forward_active <= 1'b1;
+        forward_part <= waiting_part[waiting_read];
+        forward_remaining <= waiting_count[waiting_read];
+      end else if (start_now) begin
+        forward_active <= 1'b1;
+        forward_part <= start_part;
+        forward_remaining <= start_count;
+      end else if (forward_last) begin
         forward_active <= 1'b0;
       end else if (forward_send) begin
         forward_remaining <= forward_remaining - COUNT_W'(1);
       end
+
+      waiting_read <= waiting_read + WAITING_W'(take_waiting);
+      waiting_write <= waiting_write + WAITING_W'(to_waiting);
+      waiting_fill <= waiting_fill + (WAITING_W+1)'(to_waiting) - (WAITING_W+1)'(take_waiting);
+      waiting_full <= (waiting_fill + (WAITING_W+1)'(to_waiting) - (WAITING_W+1)'(take_waiting)) == (WAITING_W+1)'(WAITING);
     end
   end
 
@@ -304,7 +322,7 @@ module egress_merge (
   assign idle = ~forward_active & ~log_head_valid[0];
 
   // INVARIANTS
-  pending_only_behind_active: assert property (@(posedge clk) disable iff (!rst_n)
-    pending_valid |-> forward_active);
+  waiting_only_behind_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (waiting_fill != '0) |-> forward_active);
 
 endmodule

@@ -32,7 +32,7 @@ module ingress (
 
   import join_pkg::*;
 
-  localparam int PREFETCH = 6;
+  localparam int PREFETCH = 8;      // six would lose refills when one stream runs ahead for a few cycles
   localparam int BODY = PREFETCH - 2;
   localparam int BUFFER_DEPTH = 128;
 
@@ -83,7 +83,7 @@ module ingress (
   logic                        keep_two;
   logic                        keep_one;
   logic [1:0]                  kept;
-  logic                        prefetch_room;   // fewer than six tuples held
+  logic                        prefetch_room;   // room for one more tuple
   logic                        prefetch_room_two;
   logic                        bypass;
   logic                        push;
@@ -297,16 +297,16 @@ module ingress (
   end
 
   // INVARIANTS
-  pop_within_heads: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_within_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (pop_count <= 2'd2) && ((pop_count == 2'd0) || head_fill[1'(pop_count - 2'd1)]));
 
-  body_only_behind_full_heads: assert property (@(posedge clk) disable iff (!rst_n)
+  body_only_behind_full_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     body_fill[0] |-> head_fill[1]);
 
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
 
-  body_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  body_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(outcome_to_body[kept] && body_fill[BODY-1] && outcome_taken[kept] == 2'd0));
 
 endmodule

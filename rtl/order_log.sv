@@ -161,13 +161,13 @@ module order_log (
   assign log_head_part = head_part;
 
   // INVARIANTS
-  retire_within_heads: assert property (@(posedge clk) disable iff (!rst_n)
+  retire_within_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (log_retire <= 3'd4) && ((log_retire == 3'd0) || head_fill[2'(log_retire - 3'd1)]));
 
-  no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+  no_write_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(log_write != 2'b00 && !log_ready));
 
-  store_only_behind_full_heads: assert property (@(posedge clk) disable iff (!rst_n)
+  store_only_behind_full_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (store_count != '0) |-> head_fill[HEADS-1]);
 
 endmodule

@@ -284,7 +284,7 @@ module ts_merge (
   assign idle = ~|merge_valid;
 
   // INVARIANTS
-  tick_has_lane1_tuple: assert property (@(posedge clk) disable iff (!rst_n)
+  tick_has_lane1_tuple: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     merge_tick |-> (merge_valid == 2'b11));
 
 endmodule
