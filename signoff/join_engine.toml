@@ -1,6 +1,9 @@
 include = "signoff/join_engine.limits.toml"
 design = "design.json"
 
+[vars]
+partition_views = "build/join_partition/views"
+
 [files]
 synth = "build/join_engine/synth/synth.v"
 def = "build/join_engine/final.def"
@@ -118,9 +121,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "join_partition"
-lef = "build/join_partition/views/join_partition.lef"
-gds = "build/join_partition/views/join_partition.gds"
-lib = { slow = "build/join_partition/views/join_partition_slow.lib", typical = "build/join_partition/views/join_partition_typical.lib", fast = "build/join_partition/views/join_partition_fast.lib" }
+lef = "$partition_views/join_partition.lef"
+gds = "$partition_views/join_partition.gds"
+lib = { slow = "$partition_views/join_partition_slow.lib", typical = "$partition_views/join_partition_typical.lib", fast = "$partition_views/join_partition_fast.lib" }
 
 # CROSSINGS
 # Under test_mode the core reset bypasses its synchronizer, so that entry comes first in shift and capture.
