@@ -1051,6 +1051,20 @@ module join_partition_tb;
       wait_drained();
     end
 
+    // reset in each cycle of one tuple's way through the partition
+    for (int offset = 0; offset < 12; offset++) begin
+      key = 32'hF100_0000 + 32'(offset);
+      bucket = bucket_of(key);
+      queue_tuple(make_tuple(key, traffic_ts, 32'd100), 1'b0, bucket, traffic_ts);
+      queue_tuple(make_tuple(key, traffic_ts, 32'd100), 1'b1, bucket, traffic_ts);
+      wait_sent();
+      wait_cycles(offset);
+      reset_left = RESET_CYCLES;
+      queue_tuple(make_tuple(key, traffic_ts, 32'd100), 1'b1, bucket, traffic_ts);
+      queue_tuple(make_tuple(key, traffic_ts, 32'd100), 1'b0, bucket, traffic_ts);
+      wait_drained();
+    end
+
     // a reset with nothing in flight, then traffic at once
     reset_left = RESET_CYCLES;
     queue_traffic(100, 50, 6, 2, 0);
