@@ -30,8 +30,9 @@ specification carries the changed design.
        head registers, R's head holds only R12 after R10 and R11 leave, so S13
        cannot follow and six tuples take four cycles.
      - high
-     - At least six tuples per stream are prefetched into flops ahead of the
-       merge.
+     - Eight tuples per stream are prefetched into flops ahead of the merge.
+       Six proved too few when one stream waited while the other ran
+       ahead.
      - Top bench ``+test=workload``, whose streams come in runs of three to
        five.
    * - 3

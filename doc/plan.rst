@@ -306,9 +306,12 @@ The top's units, in data-flow order:
 
 * ``ingress`` (one per stream) is the AXI4-Stream slave. It has a 128-deep
   buffer on two ``fakeregfile_128x64`` macros, bypassed while empty, and reads
-  ahead one tuple a cycle into six prefetch registers per stream (two head
-  registers that the merge compares and four behind them), so that runs of one
-  stream still merge at two tuples a cycle.
+  ahead one tuple a cycle into eight prefetch registers per stream (two head
+  registers that the merge compares and six behind them), so that runs of one
+  stream still merge at two tuples a cycle. With six, a stream that waited
+  while the other ran ahead lost refill slots and later had a single head for
+  its own run, and the merge took two tuples in only 93% of the workload's
+  cycles.
 * ``ts_merge`` takes up to two tuples a cycle in serial-number timestamp
   order, R first on a tie, and keeps the watermark. It applies the
   lone-stream rule, marks late tuples and produces the epoch tick. The order
@@ -324,8 +327,10 @@ The top's units, in data-flow order:
   writes up to two entries a cycle and the egress merge retires up to four.
 * ``egress_merge`` holds a completion FIFO and a result FIFO per partition.
   It examines four order-log entries a cycle and retires up to four tuples (a
-  run of tuples without results plus at most one with results), and forwards
-  results at one a cycle in sequence order.
+  run of tuples without results plus at most one with results). Retired
+  tuples with results wait in a queue of 16 while their results are forwarded
+  at one a cycle in sequence order, so completion records and their credits
+  keep flowing during a long result run.
 * ``egress`` is a 128-deep buffer on four ``fakeregfile_128x64`` macros,
   bypassed while empty, three prefetch registers and the AXI4-Stream master
   with its output register. With fewer than three prefetch registers the
@@ -458,12 +463,12 @@ groups of 3 to 16 matches, three entries lost 88 cycles per 1,000 tuples
 
 The order log is sized for a tuple with 16 results. A tuple stays in the log
 from dispatch to retire, about 14 cycles without contention, which is 28
-entries at two tuples a cycle. While one tuple forwards its 16 results, the
-tuples without results behind it keep retiring, but the next tuple with
-results waits, and the log fills behind it at up to two entries a cycle, 32
-more. The 60 entries needed fit in the 64-entry store and its four heads. A
-full log stalls dispatch only, and the oldest tuple never needs an entry, so
-it cannot deadlock.
+entries at two tuples a cycle. If the next tuple with results had to wait in
+the log while one tuple forwards its 16 results, the log would fill behind it
+at up to two entries a cycle, 32 more, and 60 entries fit in the 64-entry
+store and its four heads. The egress merge's queue of 16 retired tuples takes
+that wait out of the log in normal operation. A full log stalls dispatch
+only, and the oldest tuple never needs an entry, so it cannot deadlock.
 
 Memories
 ========
@@ -1064,4 +1069,27 @@ RTL, at the smallest size at which requests collide (``make model``):
   valid and age bits and the match buffer, and only the stalls and bypasses
   stated here.
 
-They check ownership, data, order and deadlock.
+They check ownership, data, order and deadlock. The message model runs with
+two partitions, five tuples, at most two results a tuple, an order log of
+four, queues of one or two entries and one tick. Writing it settled these
+rules, which the RTL follows:
+
+* The four order-log entries examined in one cycle can name one partition
+  more than once. The k-th entry of partition p in the batch takes the k-th
+  record of p's completion FIFO, so the FIFO is read at depth.
+* A batch runs from the log head while each entry's record is present, and
+  stops after the first record with results, at the first missing record or
+  after four entries.
+* A retire can free up to four entries of one completion FIFO in a cycle,
+  while ``done_credit`` is one pulse. The top keeps a count of owed credits
+  per partition and returns one a cycle. One pulse per retire cycle would leak
+  credits and stop the partition.
+* The order log has a stated depth, and dispatch stalls when it is full. It is
+  the only bound on the number of unretired tuples.
+* A completion record does not lead its results by itself, because records
+  and results leave under separate credits. The partition sends a result only
+  after its tuple's record has left.
+* With the output stalled, tuples without results keep producing records. A
+  partition therefore loads a tuple only while its completion FIFO has room
+  for the record, counting the tuples already between load and compare.
+
