@@ -519,28 +519,30 @@ pins sit on the east edge.
 
 ::
 
-   north: in_r_*, in_s_* beside the channel, clk and rst_n at the centre
-   +---------------------------+--+---------------------------+
-   | u_partition_0 (R0)        |ch| u_partition_1 (MY)        |
-   | SRAM row, 8 lane pairs    |  | SRAM row, 8 lane pairs    |
-   | logic band         pins > |  | < pins         logic band |
-   +---------------------------+--+---------------------------+
-   | W   ingress     merge, hash, dispatch     AHB, TAP,    E |
-   |     passing-bus corridor    egress merge   egress, BIST |
-   +---------------------------+--+---------------------------+
-   | logic band         pins > |  | < pins         logic band |
-   | SRAM row, 8 lane pairs    |  | SRAM row, 8 lane pairs    |
-   | u_partition_2 (MX)        |ch| u_partition_3 (R180)      |
-   +---------------------------+--+---------------------------+
-   south: out_* at the centre
+   north: in_r_* and in_s_* within 80 um of the centre, clk and rst_n at it
+   +-----------------------------+--+-----------------------------+
+   | u_partition_0 (R0)          |ch| u_partition_1 (MY)          |
+   | SRAM row, 8 lane pairs      |  | SRAM row, 8 lane pairs      |
+   | logic band           pins > |  | < pins           logic band |
+   +-----------------------------+--+-----------------------------+
+   |W|    ingress SRAMs    merge, hash, dispatch,                 |E|
+   | |    passing-bus corridor   egress merge    egress SRAMs     | |
+   +-----------------------------+--+-----------------------------+
+   | logic band           pins > |  | < pins           logic band |
+   | SRAM row, 8 lane pairs      |  | SRAM row, 8 lane pairs      |
+   | u_partition_2 (MX)          |ch| u_partition_3 (R180)        |
+   +-----------------------------+--+-----------------------------+
+   south: out_* within 60 um of the centre
+
+   W: first passing-bus stage    E: last stage, AHB, TAP, BIST, east pins
 
 Partition
 ---------
 
 * The SRAM row lies along the partition's outer edge. Lane k's S SRAM (MY,
   west) and R SRAM (R0, east) face each other across one channel, because
-  every pin of the macro is on its left edge on M4. The channel carries the write data once
-  and holds the R/S read multiplexer next to the pins.
+  every pin of the macro is on its left edge on M4. The channel carries the
+  write data once and holds the R/S read multiplexer next to the pins.
 * The logic band between the SRAM row and the pins holds the probe
   broadcast, the lane compare, the match buffer, the result queue and its four
   SRAMs.
@@ -564,8 +566,8 @@ before repair and clock buffers. The width is fixed by the SRAM row, and the
 height stays at 146 um. It is checked again from the first placement, where
 the buffers added by repair are counted.
 
-The partition's pins (about 550 at ``LANES = 8``) lie on M5 and M3 along
-100 um of edge, where every second M5 track alone gives 1,040 places.
+The partition's 546 pins lie on M5 along 98 um of edge, where every second
+M5 track gives 1,020 places, 54% used.
 
 Die, spine and channels
 -----------------------
