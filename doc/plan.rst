@@ -650,8 +650,9 @@ Clocking
   end of the spine.
 * Clock gates are placed next to the registers they drive. Their test enable
   is ``scan_en``, so every gate is open in shift.
-* The slew at every register clock pin stays within the kit's 60 ps, and the
-  tree is built to meet it at the slow corner.
+* The slew at every register clock pin stays within 60 ps, the sign-off
+  limit at the typical corner, and the tree is built to meet it at the slow
+  corner.
 
 Power grid and IR drop
 ======================
@@ -682,23 +683,30 @@ Test
 Scan
 ----
 
-The design has full scan. ASAP7 scan flops are swapped in after the
-floorplan and the chains are stitched by placement after global placement.
+The design has full scan. ASAP7 scan flops (``SDFH`` cells) are swapped in
+after the floorplan, and the chains are stitched by placement after global
+placement, cut into chains of equal length along a serpentine through the
+placed flops so that neighbours in a chain are neighbours on the die.
 
 * 16 chains per partition and 8 in the top, each within 5% of its level's
   mean length. Top chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and
   partition i uses ``scan_in[8+16i +: 16]`` and ``scan_out[8+16i +: 16]``.
 * Partition chains stay in one clock tree and run pin to pin.
-* Top chains cross from the ``clk`` tree to the ``hclk`` tree. A lockup latch,
-  transparent while the launching clock is low, sits at each crossing, so
-  shift hold there is closed without delay cells.
+* Top chains take the ``clk`` flops first and then the ``hclk`` flops, so each
+  chain crosses from one tree to the other at most once. A lockup latch
+  (``DLLx1_ASAP7_75t_L``, transparent while the launching clock is low)
+  sits at each crossing, so shift hold there is closed without delay cells.
 * The TAP's registers are not scanned, because they hold ``test_mode``. No
   chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed through a buffer tree.
 
-In shift, ``clk`` and ``hclk`` run at 200 MHz. ``test_mode`` comes from the
-INTSCAN instruction and bypasses the core reset synchronizer, so that scan
-controls the reset.
+In shift, ``clk`` and ``hclk`` run at 200 MHz in phase. ``test_mode`` comes
+from the INTSCAN instruction and bypasses the core reset synchronizer, so
+that scan controls the reset.
+
+From the first synthesis, a partition chain holds about 17,119 / 16 = 1,070
+flops and a top chain about 17,400 / 8 = 2,180. The top's chains therefore
+set the shift time, about 10.9 us per pattern at 5 ns.
 
 TAP
 ---
