@@ -872,6 +872,9 @@ module join_partition_tb;
     end
     clear_windows();
     for (int i = 0; i < 3; i++) begin
+      if (model.valid_count(1'b0, 20 + i) != 0 || model.valid_count(1'b1, 20 + i) != 0) begin
+        report_error("the model keeps valid entries after a clear");
+      end
       expect_count(make_tuple(32'hD600 + 32'(i), 32'd8070, 32'd1), 1'b0, 7'(20 + i), 32'd8070, 0, "after clear");
       expect_count(make_tuple(32'hD600 + 32'(i), 32'd8071, 32'd1), 1'b1, 7'(20 + i), 32'd8071, 1, "new entry after clear");
     end
@@ -1228,6 +1231,7 @@ module join_partition_tb;
              tuples_sent, ticks_sent, done_seen, results_seen, max_count_seen, stall_events);
     $display("latency in cycles from dispatch: completion %0d to %0d, first result %0d to %0d",
              done_latency_min, done_latency_max, result_latency_min, result_latency_max);
+    $display("cycles with a message waiting for a dispatch credit: %0d", credit_starved_cycles);
 
     if (errors == 0) begin
       $display("BENCH PASS");
