@@ -2,11 +2,12 @@ include = "signoff/join_engine.limits.toml"
 design = "design.json"
 
 [vars]
+layout = "build/join_engine/final.def"
 partition_views = "build/join_partition/views"
 
 [files]
 synth = "build/join_engine/synth/synth.v"
-def = "build/join_engine/final.def"
+def = "$layout"
 gds = "build/join_engine/final.gds"
 
 # MODES
@@ -182,6 +183,23 @@ reason = "steady while done is set, and captured by the TAP only behind its sync
 scheme = "static"
 from = ["u_jtag_tap.test_mode_q*"]
 reason = "changes only at Update-IR on entering or leaving INTSCAN, while the tester holds the core"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_partition_*.scan_in"]
+reason = "the partitions' chain inputs carry data only while shifting, and outside shift they are bounded by the shift period"
+
+# ALLOWED STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk tree to the hclk tree"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the slave takes every access as a 32-bit word access and needs only HTRANS[1] to tell a transfer from IDLE or BUSY"
 
 # SCAN
 [[inserted]]

@@ -1,9 +1,12 @@
 include = "signoff/join_partition.limits.toml"
 design = "designs/join_partition.json"
 
+[vars]
+layout = "build/join_partition/final.def"
+
 [files]
 synth = "build/join_partition/synth/synth.v"
-def = "build/join_partition/final.def"
+def = "$layout"
 gds = "build/join_partition/final.gds"
 
 # MODES
