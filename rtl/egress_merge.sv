@@ -209,6 +209,7 @@ module egress_merge (
     logic [DONE_FIFO_DEPTH-1:0][COUNT_W-1:0] record_shifted;
     logic [DONE_FIFO_DEPTH-1:0]              zero_shifted;
     logic [DONE_FIFO_DEPTH:0]                first_free;
+    logic [DONE_FIFO_DEPTH:0]                pop_select;      // one-hot of the pop count
     logic [DONE_FIFO_DEPTH-1:0]              push_here;
 
     always_comb begin
@@ -222,19 +223,25 @@ module egress_merge (
     assign first_free = {1'b1, ~done_fill[p]} & {done_fill[p], 1'b1};
 
     always_comb begin
+      for (int n = 0; n <= DONE_FIFO_DEPTH; n++) begin
+        pop_select[n] = done_pops[p] == 3'(n);
+      end
+    end
+
+    always_comb begin
       for (int k = 0; k < DONE_FIFO_DEPTH; k++) begin
         fill_shifted[k] = 1'b0;
         push_here[k] = 1'b0;
-        record_shifted[k] = done_record[p][k];
-        zero_shifted[k] = done_zero[p][k];
+        record_shifted[k] = '0;
+        zero_shifted[k] = 1'b0;
         for (int n = 0; n <= DONE_FIFO_DEPTH; n++) begin
-          if (done_pops[p] == 3'(n) && k + n < DONE_FIFO_DEPTH) begin
-            fill_shifted[k] = done_fill[p][k + n];
-            record_shifted[k] = done_record[p][k + n];
-            zero_shifted[k] = done_zero[p][k + n];
+          if (k + n < DONE_FIFO_DEPTH) begin
+            fill_shifted[k] = fill_shifted[k] | (done_fill[p][k + n] & pop_select[n]);
+            record_shifted[k] = record_shifted[k] | (done_record[p][k + n] & {COUNT_W{pop_select[n]}});
+            zero_shifted[k] = zero_shifted[k] | (done_zero[p][k + n] & pop_select[n]);
           end
-          if (done_pops[p] == 3'(n) && k + n <= DONE_FIFO_DEPTH) begin
-            push_here[k] = done_valid_q[p] & first_free[k + n];
+          if (k + n <= DONE_FIFO_DEPTH) begin
+            push_here[k] = push_here[k] | (done_valid_q[p] & first_free[k + n] & pop_select[n]);
           end
         end
       end

@@ -40,11 +40,11 @@ module order_log (
   // REFILL
   logic [HEADS-1:0][1:0]    upcoming;        // entries after the heads: store first, then this cycle's writes
   logic [2*HEADS-1:0][1:0]  candidate;       // heads followed by the upcoming entries
-  logic [3:0]               available;       // heads, store and writes, saturated at 8
-  logic [HEADS:0][3:0]      remaining;       // per retire count
+  logic [2:0]               head_empty;      // head registers not in use
+  logic [2:0]               behind;          // store and writes, saturated at 4
   logic [HEADS:0][2:0]      refill;          // entries moved into the heads, per retire count
   logic [HEADS:0][HEADS-1:0] fill_after;
-  logic [HEADS:0][STORE-1:0] read_after;
+  logic [HEADS:0]           retire_select;   // one-hot of the retire count
   logic [STORE-1:0]         store_read_next;
   logic [2:0]               refill_taken;
 
@@ -82,7 +82,7 @@ module order_log (
     end
   end
 
-  assign head_count = 3'(head_fill[0]) + 3'(head_fill[1]) + 3'(head_fill[2]) + 3'(head_fill[3]);
+  assign head_count = head_fill[3] ? 3'd4 : (head_fill[2] ? 3'd3 : (head_fill[1] ? 3'd2 : 3'(head_fill[0])));
 
   always_comb begin
     for (int c = 0; c < 2 * HEADS; c++) begin
@@ -101,40 +101,43 @@ module order_log (
 
   // HEAD REFILL
   // Every outcome is worked out for each retire count before the count arrives, which then only selects.
-  assign available = (store_count > 7'd4) ? 4'd8 : 4'(head_count) + 4'(store_count) + 4'(write_count);
+  // With k heads retired, k plus the empty heads are free, and they are filled from what lies behind.
+  assign head_empty = 3'(HEADS) - head_count;
+  assign behind = (store_count >= 7'd4) ? 3'd4 : ((3'(store_count) + 3'(write_count) > 3'd4) ? 3'd4 : 3'(store_count) + 3'(write_count));
 
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
-      remaining[k] = available - 4'(k);
-      refill[k] = ((remaining[k] >= 4'd4) ? 3'd4 : 3'(remaining[k])) - head_count + 3'(k);
-      read_after[k] = store_read;
-      for (int n = 1; n <= HEADS; n++) begin
-        if (refill[k] == 3'(n)) begin
-          read_after[k] = (store_read << n) | (store_read >> (STORE - n));
-        end
-      end
+      refill[k] = (head_empty + 3'(k) < behind) ? head_empty + 3'(k) : behind;
       for (int i = 0; i < HEADS; i++) begin
-        fill_after[k][i] = remaining[k] > 4'(i);
+        fill_after[k][i] = 4'(head_count) - 4'(k) + 4'(refill[k]) > 4'(i);
+      end
+    end
+  end
+
+  // The retire count and the refill are decoded to one-hot selects, so that each choice is one AND-OR level.
+  always_comb begin
+    for (int k = 0; k <= HEADS; k++) begin
+      retire_select[k] = log_retire == 3'(k);
+    end
+  end
+
+  always_comb begin
+    head_fill_next = '0;
+    refill_taken = '0;
+    head_next = '0;
+    for (int k = 0; k <= HEADS; k++) begin
+      head_fill_next = head_fill_next | (fill_after[k] & {HEADS{retire_select[k]}});
+      refill_taken = refill_taken | (refill[k] & {3{retire_select[k]}});
+      for (int i = 0; i < HEADS; i++) begin
+        head_next[i] = head_next[i] | (candidate[i + k] & {2{retire_select[k]}});
       end
     end
   end
 
   always_comb begin
-    head_fill_next = fill_after[0];
-    store_read_next = read_after[0];
-    refill_taken = refill[0];
-    for (int i = 0; i < HEADS; i++) begin
-      head_next[i] = candidate[i];
-    end
-    for (int k = 1; k <= HEADS; k++) begin
-      if (log_retire == 3'(k)) begin
-        head_fill_next = fill_after[k];
-        store_read_next = read_after[k];
-        refill_taken = refill[k];
-        for (int i = 0; i < HEADS; i++) begin
-          head_next[i] = candidate[i + k];
-        end
-      end
+    store_read_next = '0;
+    for (int n = 0; n <= HEADS; n++) begin
+      store_read_next = store_read_next | (((store_read << n) | (store_read >> (STORE - n))) & {STORE{refill_taken == 3'(n)}});
     end
   end
 

@@ -66,6 +66,8 @@ module ts_merge (
   // LONE-STREAM RULE
   logic [7:0]   r_quiet_count;
   logic [7:0]   s_quiet_count;
+  logic [7:0]   r_quiet_next;
+  logic [7:0]   s_quiet_next;
   logic         r_quiet;
   logic         s_quiet;
   logic         r_alone_first;   // R may go with no S head left
@@ -144,26 +146,23 @@ module ts_merge (
   assign s1_epoch_s0 = s1_ts[31:30] != s0_ts[31:30];
 
   // QUIET PORTS
+  // The compare with merge_wait is registered from the next count, so that the picks start from flops.
+  assign r_quiet_next = r_evt_in ? 8'd0 : ((r_quiet_count == 8'hff) ? 8'hff : r_quiet_count + 8'd1);
+  assign s_quiet_next = s_evt_in ? 8'd0 : ((s_quiet_count == 8'hff) ? 8'hff : s_quiet_count + 8'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_quiet_count <= 8'hff;
       s_quiet_count <= 8'hff;
+      r_quiet <= 1'b1;
+      s_quiet <= 1'b1;
     end else begin
-      if (r_evt_in) begin
-        r_quiet_count <= 8'd0;
-      end else if (r_quiet_count != 8'hff) begin
-        r_quiet_count <= r_quiet_count + 8'd1;
-      end
-      if (s_evt_in) begin
-        s_quiet_count <= 8'd0;
-      end else if (s_quiet_count != 8'hff) begin
-        s_quiet_count <= s_quiet_count + 8'd1;
-      end
+      r_quiet_count <= r_quiet_next;
+      s_quiet_count <= s_quiet_next;
+      r_quiet <= r_quiet_next >= cfg_merge_wait;
+      s_quiet <= s_quiet_next >= cfg_merge_wait;
     end
   end
-
-  assign r_quiet = r_quiet_count >= cfg_merge_wait;
-  assign s_quiet = s_quiet_count >= cfg_merge_wait;
 
   // A stream is gone when nothing of it is left behind the heads that the merge takes.
   assign r_alone_first = s_quiet & s_backlog_empty & ~s_head_valid[0];
