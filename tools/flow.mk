@@ -104,3 +104,14 @@ check-flow-$(1): $(BUILD)/$(1)/placed.stamp
 	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_flow.tcl 2>&1 | grep -E "^(PASS|FAIL|FLOW)" | tee $(BUILD)/$(1)/check_flow.txt
 	grep -q "FLOW CHECK PASS" $(BUILD)/$(1)/check_flow.txt
 endef
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan held off and the scan outputs taken off both.
+EQUIV_LIBS_join_partition = $(LIBS_SLOW_join_partition)
+EQUIV_LIBS_join_engine = $(LIBS_SLOW_join_engine)
+EQUIV_BOX_join_engine = join_partition
+
+define equiv_rule
+equiv-$(1): $(BUILD)/$(1)/placed.def
+	bash tools/equiv.sh $(1) $(1) $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth/files.f "$(EQUIV_LIBS_$(1))" $(EQUIV_BOX_$(1))
+endef
