@@ -37,6 +37,8 @@ $(eval $(call export_rule,join_partition))
 $(eval $(call export_rule,join_engine))
 $(eval $(call check_rule,join_partition))
 $(eval $(call check_rule,join_engine))
+$(eval $(call equiv_rule,join_partition))
+$(eval $(call equiv_rule,join_engine))
 
 # The top is placed against the partition's views.
 $(BUILD)/join_engine/placed.stamp: $(BUILD)/join_partition/views/join_partition.lef

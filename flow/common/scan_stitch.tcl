@@ -118,4 +118,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $port_index: [expr {$end - $start}] flops"
   set start $end
 }
+# The grid connected every cell before the latches existed.
+global_connect
 puts "scan stitch: $total flops in $chains chains, $lockups lockup latches"

@@ -107,5 +107,47 @@ block_area $part_width $spine_top [expr {$part_width + $channel}] $die_height
 set centre_half $::env(LOGIC_CENTRE_HALF_WIDTH)
 set west_width $::env(LOGIC_WEST_WIDTH)
 set east_width $::env(LOGIC_EAST_WIDTH)
-block_area $west_width $spine_bottom [expr {$centre - $centre_half}] $spine_top
-block_area [expr {$centre + $centre_half}] $spine_bottom [expr {$die_width - $east_width}] $spine_top
+# Two repeater columns break each corridor into thirds, so that repair can buffer the bus's long hops.
+set column 5.4
+foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$centre + $centre_half}] [expr {$die_width - $east_width}]] {
+  set third [expr {($right - $left) / 3.0}]
+  set edges [list $left]
+  foreach step {1 2} {
+    set middle [expr {round(($left + $step * $third) / 0.054) * 0.054}]
+    lappend edges [expr {$middle - $column / 2.0}] [expr {$middle + $column / 2.0}]
+  }
+  lappend edges $right
+  foreach {x1 x2} $edges {
+    block_area $x1 $spine_bottom $x2 $spine_top
+  }
+}
+
+# STAGE FENCES
+# The passing bus's registers stand at the west edge, on the centre line and at the east edge, so that each
+# hop is one repeated wire of about a third of the die. The AHB slave and the TAP join the east stage by
+# their pins. Only registers carry their unit's name after synthesis, so the fences hold registers and the
+# logic between follows them.
+proc fence {name x1 y1 x2 y2 patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "fence $name holds no instance"
+  }
+}
+
+fence west_stage 0 $spine_bottom $west_width $spine_top {u_pass_w.*}
+fence middle_stage [expr {$centre - 12.0}] $spine_bottom [expr {$centre + 12.0}] $spine_top {u_pass_m.*}
+fence east_stage [expr {$die_width - $east_width}] $spine_bottom $die_width $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
