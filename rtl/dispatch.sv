@@ -49,12 +49,17 @@ module dispatch (
   logic                                    lane_has_tick;
 
   // QUEUES
+  // Each queue shifts toward entry 0, which is the output register. disp_valid marks the cycle in
+  // which entry 0 is sent, and the queue moves up at the end of that cycle.
   message_t [PARTS-1:0][QUEUE_DEPTH-1:0]   entry;
   logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_clk;
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_shift;    // takes the entry behind it
   logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_from_lane0;
   logic [PARTS-1:0][QUEUE_DEPTH-1:0]       entry_from_lane1;
-  logic [PARTS-1:0][1:0]                   write_ptr;
-  logic [PARTS-1:0][1:0]                   read_ptr;
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       fill;           // thermometer
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       fill_left;      // after this cycle's send
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       first_free;
+  logic [PARTS-1:0][QUEUE_DEPTH-1:0]       second_free;
   logic [PARTS-1:0][2:0]                   count;
   logic [PARTS-1:0]                        lane0_hit;
   logic [PARTS-1:0]                        lane1_hit;
@@ -66,12 +71,9 @@ module dispatch (
   logic [PARTS-1:0]                        send_next;
   logic [PARTS-1:0][1:0]                   written;
 
-  // CREDITS AND OUTPUT
+  // CREDITS
   logic [PARTS-1:0][3:0]                   credit;
   logic [PARTS-1:0]                        credit_return;
-  logic [PARTS-1:0]                        send;
-  logic [PARTS-1:0]                        output_clk;
-  message_t [PARTS-1:0]                    head;
 
   // LANE MESSAGES
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -105,78 +107,78 @@ module dispatch (
 
   // QUEUE WRITE
   for (genvar p = 0; p < PARTS; p++) begin : g_queue
-    logic [1:0] second_ptr;
-
     assign written[p] = pipe_advance ? need[p] : 2'd0;
-    assign second_ptr = write_ptr[p] + 2'(lane0_hit[p]);
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_fill
+      assign fill[p][e] = count[p] > 3'(e);
+    end
+
+    assign fill_left[p] = disp_valid[p] ? (fill[p] >> 1) : fill[p];
+    assign first_free[p] = ~fill_left[p] & {fill_left[p][QUEUE_DEPTH-2:0], 1'b1};
+    assign second_free[p] = {first_free[p][QUEUE_DEPTH-2:0], 1'b0};
 
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
       // The data select leaves out pipe_advance, which only the clock enable needs.
-      assign entry_from_lane0[p][e] = lane0_hit[p] & (write_ptr[p] == e);
-      assign entry_from_lane1[p][e] = lane1_hit[p] & (second_ptr == e);
+      assign entry_from_lane0[p][e] = lane0_hit[p] & first_free[p][e];
+      assign entry_from_lane1[p][e] = lane1_hit[p] & (lane0_hit[p] ? second_free[p][e] : first_free[p][e]);
+
+      message_t message_q;
+
+      if (e < QUEUE_DEPTH - 1) begin : g_shift
+        assign entry_shift[p][e] = disp_valid[p] & fill[p][e + 1];
+
+        always_ff @(posedge entry_clk[p][e]) begin
+          if (entry_from_lane0[p][e]) begin
+            message_q <= lane_message[0];
+          end else if (entry_from_lane1[p][e]) begin
+            message_q <= lane_message[1];
+          end else begin
+            message_q <= entry[p][e + 1];
+          end
+        end
+      end else begin : g_last
+        assign entry_shift[p][e] = 1'b0;
+
+        always_ff @(posedge entry_clk[p][e]) begin
+          message_q <= entry_from_lane0[p][e] ? lane_message[0] : lane_message[1];
+        end
+      end
 
       clock_gate u_entry_gate (
         .clk     (clk),
-        .en      (pipe_advance & (entry_from_lane0[p][e] | entry_from_lane1[p][e])),
+        .en      (entry_shift[p][e] | (pipe_advance & (entry_from_lane0[p][e] | entry_from_lane1[p][e]))),
         .test_en (scan_en),
         .gclk    (entry_clk[p][e])
       );
 
-      message_t message_q;
-
-      always_ff @(posedge entry_clk[p][e]) begin
-        message_q <= entry_from_lane0[p][e] ? lane_message[0] : lane_message[1];
-      end
-
       assign entry[p][e] = message_q;
     end
 
-    // OUTPUT REGISTER
-    assign head[p] = entry[p][read_ptr[p]];
+    // OUTPUT
+    assign disp_tuple[p] = entry[p][0].tuple;
+    assign disp_stream[p] = entry[p][0].stream;
+    assign disp_bucket[p] = entry[p][0].bucket;
+    assign disp_wm[p] = entry[p][0].wm;
+    assign disp_tick[p] = entry[p][0].tick;
 
-    clock_gate u_output_gate (
-      .clk     (clk),
-      .en      (send[p]),
-      .test_en (scan_en),
-      .gclk    (output_clk[p])
-    );
-
-    message_t sent_q;
-
-    always_ff @(posedge output_clk[p]) begin
-      sent_q <= head[p];
-    end
-
-    assign disp_tuple[p] = sent_q.tuple;
-    assign disp_stream[p] = sent_q.stream;
-    assign disp_bucket[p] = sent_q.bucket;
-    assign disp_wm[p] = sent_q.wm;
-    assign disp_tick[p] = sent_q.tick;
-
-    // POINTERS AND CREDITS
-    assign count_next[p] = count[p] + 3'(written[p]) - 3'(send[p]);
-    assign credit_next[p] = credit[p] + 4'(credit_return[p]) - 4'(send[p]);
-    assign send_next[p] = (count_next[p] != 3'd0) & (credit_next[p] != 4'd0);
+    // COUNT AND CREDITS
+    assign count_next[p] = count[p] + 3'(written[p]) - 3'(disp_valid[p]);
+    assign send_next[p] = (count_next[p] != 3'd0) & ((credit[p] != 4'd0) | credit_return[p]);
+    assign credit_next[p] = credit[p] + 4'(credit_return[p]) - 4'(send_next[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_ptr[p] <= '0;
-        read_ptr[p] <= '0;
         count[p] <= '0;
         credit[p] <= 4'(INQ_DEPTH);
         credit_return[p] <= 1'b0;
-        send[p] <= 1'b0;
         free[p] <= 3'(QUEUE_DEPTH);
         disp_valid[p] <= 1'b0;
       end else begin
-        write_ptr[p] <= write_ptr[p] + written[p];
-        read_ptr[p] <= read_ptr[p] + 2'(send[p]);
         count[p] <= count_next[p];
         credit[p] <= credit_next[p];
         credit_return[p] <= disp_credit[p];
-        send[p] <= send_next[p];
         free[p] <= 3'(QUEUE_DEPTH) - count_next[p] + 3'(send_next[p]);
-        disp_valid[p] <= send[p];
+        disp_valid[p] <= send_next[p];
       end
     end
 
@@ -184,8 +186,8 @@ module dispatch (
     credit_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit[p] <= 4'(INQ_DEPTH));
 
-    send_matches_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      send[p] == ((count[p] != 3'd0) && (credit[p] != 4'd0)));
+    send_only_with_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      disp_valid[p] |-> (count[p] != 3'd0));
   end
 
   assign idle = (count == '0) & ~|disp_valid;
