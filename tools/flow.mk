@@ -50,6 +50,7 @@ $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
 endef
 PARTITION_VIEW_LIBS_SS = $(call view_libs,SS,LVT) $(call view_libs,SS,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
 PARTITION_VIEW_LIBS_FF = $(call view_libs,FF,LVT) $(call view_libs,FF,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
+PARTITION_VIEW_LIBS_TT = $(call view_libs,TT,LVT) $(call view_libs,TT,SLVT) $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeregfile_64x64.lib
 LIBS_SLOW_join_partition = $(PARTITION_VIEW_LIBS_SS)
 LIBS_FAST_join_partition = $(PARTITION_VIEW_LIBS_FF)
 LIBS_SLOW_join_engine = $(call view_libs,SS,LVT) $(call view_libs,SS,SLVT) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BUILD)/join_partition/views/join_partition_slow.lib
@@ -59,8 +60,8 @@ PARTITION_VIEW_STAGE ?= 3_place
 $(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/placed.stamp flow/common/write_views.tcl
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).sdc > $(@D)/views.sdc
-	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(PARTITION_VIEW_LIBS_SS)"; else libs="$(PARTITION_VIEW_LIBS_FF)"; fi; \
+	for corner in slow fast typical; do \
+	  case $$corner in slow) libs="$(PARTITION_VIEW_LIBS_SS)";; fast) libs="$(PARTITION_VIEW_LIBS_FF)";; *) libs="$(PARTITION_VIEW_LIBS_TT)";; esac; \
 	  VIEW_LIBS="$$libs" VIEW_DB=$(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).odb VIEW_SDC=$(@D)/views.sdc \
 	  VIEW_SPEF=$(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).spef VIEW_DIR=$(@D) VIEW_NAME=join_partition \
 	  VIEW_CORNER=$$corner $(PNR_TOOL_EXE) -exit flow/common/write_views.tcl > $(@D)/views_$$corner.log 2>&1 \
