@@ -30,6 +30,7 @@ module order_log (
   logic [STORE-1:0]         store_read;      // one-hot
   logic [5:0]               store_write;
   logic [6:0]               store_count;
+  logic [6:0]               used;            // heads and store together, kept apart from them for log_ready
   logic [HEADS-1:0][1:0]    store_oldest;
 
   // WRITES
@@ -151,15 +152,17 @@ module order_log (
       store_read <= STORE'(1);
       store_write <= '0;
       store_count <= '0;
+      used <= '0;
     end else begin
       head_fill <= head_fill_next;
       store_read <= store_read_next;
       store_write <= store_write + 6'(write_count);
       store_count <= store_count + 7'(write_count) - 7'(refill_taken);
+      used <= used + 7'(write_count) - 7'(log_retire);
     end
   end
 
-  assign log_ready = (7'(head_count) + store_count) <= 7'(HEADS + STORE - 2);
+  assign log_ready = used <= 7'(HEADS + STORE - 2);
   assign log_head_valid = head_fill;
   assign log_head_part = head_part;
 
@@ -169,6 +172,9 @@ module order_log (
 
   no_write_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(log_write != 2'b00 && !log_ready));
+
+  used_matches_heads_and_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    used == 7'(head_count) + store_count);
 
   store_only_behind_full_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (store_count != '0) |-> head_fill[HEADS-1]);
