@@ -15,11 +15,24 @@
     "rtl/join_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.64, "target_ns": 0.64}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "join_partition_tb",
-    "files": ["tb/part_model_pkg.sv", "tb/join_partition_tb.sv"],
+    "files": [
+      "tb/part_model_pkg.sv",
+      "tb/join_partition_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -32,14 +45,30 @@
       "+test=tick +seed=6",
       "+test=credits +seed=7",
       "+test=reset +seed=8",
-      "+test=bist +seed=9"
+      "+test=bist +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/part_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/join_partition/config.mk", "sdc": ["constraints/join_partition/flow.sdc"]},
-  "goal": {"figure": "bench_part_tuples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/join_partition/config.mk",
+    "sdc": [
+      "constraints/join_partition/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_part_tuples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
