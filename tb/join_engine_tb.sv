@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module join_engine_tb;
 
   import join_pkg::*;
@@ -479,7 +481,7 @@ module join_engine_tb;
   endtask
 
   task automatic hclk_cycles(int count);
-    repeat (count) @(posedge hclk);
+    repeat (count) @(negedge hclk);
   endtask
 
   function automatic void offer(bit stream, logic [127:0] tuple, longint not_before = 0);
@@ -553,7 +555,8 @@ module join_engine_tb;
     ahb_haddr <= '0;
   endtask
 
-  // Transfers go back to back: the next address phase overlaps the current data phase.
+  // Transfers go back to back: the next address phase overlaps the current data phase. The master drives
+  // and samples at the falling edge, half a cycle from the slave's edge, so no simulator can reorder the two.
   task automatic ahb_run(ref ahb_op_t ops [$], input bit at_edge = 0);
     int address;
     int data;
@@ -563,7 +566,7 @@ module join_engine_tb;
     logic [31:0] rdata;
     logic resp;
 
-    if (!at_edge) @(posedge hclk);
+    if (!at_edge) @(negedge hclk);
     address = 0;
     data = -1;
     ahb_hsel <= 1'b1;
@@ -571,20 +574,22 @@ module join_engine_tb;
     ahb_hwrite <= ops[0].write;
     ahb_haddr <= ops[0].addr;
     address_valid = 1;
+    ready = ahb_hreadyout;
+    rdata = ahb_hrdata;
+    resp = ahb_hresp;
     waited = 0;
     forever begin
-      // Slave outputs are taken at the falling edge, so the sample never races the rising edge
       @(negedge hclk);
-      ready = ahb_hreadyout;
-      rdata = ahb_hrdata;
-      resp = ahb_hresp;
-      @(posedge hclk);
       if (ready === 1'b1) begin
         waited = 0;
         if (data >= 0) begin
           ops[data].rdata = rdata;
           ops[data].error = resp;
           ops[data].done_cycle = cycle;
+          if (verbose) begin
+            note($sformatf("AHB %s 0x%03h wdata %h rdata %h resp %0d", ops[data].write ? "write" : "read",
+                           ops[data].addr, ops[data].wdata, rdata, resp));
+          end
         end
         data = address_valid ? address : -1;
         if (data >= 0) begin
@@ -610,6 +615,9 @@ module join_engine_tb;
           break;
         end
       end
+      ready = ahb_hreadyout;
+      rdata = ahb_hrdata;
+      resp = ahb_hresp;
     end
   endtask
 
@@ -798,15 +806,16 @@ module join_engine_tb;
   endtask
 
   // RESET SEQUENCES
+  // Resets and the AHB master change on falling edges, half a cycle from the edges that sample them
   task automatic core_reset(int length = RST_N_CYCLES);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
-    core_cycles(length);
+    repeat (length) @(negedge clk);
     rst_n <= 1'b1;
   endtask
 
   task automatic fabric_reset(int length = HRESETN_CYCLES);
-    @(posedge hclk);
+    @(negedge hclk);
     hresetn <= 1'b0;
     hclk_cycles(length);
     hresetn <= 1'b1;
@@ -1174,12 +1183,14 @@ module join_engine_tb;
     traffic_burst(400, 32'h0003_0000, 32'h3500_0000);
 
     // RUNBIST with rst_n held
+    @(negedge clk);
     rst_n <= 1'b0;
     core_cycles(20);
     tap_instruction(IR_RUNBIST);
     repeat (30) tap_dr(9, 64'h0, value);
     if (value[0] !== 1'b0) fail("BIST reads done with rst_n held");
     tap_instruction(IR_IDCODE);
+    @(negedge clk);
     rst_n <= 1'b1;
     core_cycles(20);
     traffic_burst(400, 32'h0004_0000, 32'h3600_0000);
@@ -1195,7 +1206,7 @@ module join_engine_tb;
     workload load;
 
     // Write and read in the first cycle after hresetn
-    @(posedge hclk);
+    @(negedge hclk);
     hresetn <= 1'b0;
     hclk_cycles(HRESETN_CYCLES);
     hresetn <= 1'b1;
@@ -1272,7 +1283,7 @@ module join_engine_tb;
     drain();
 
     // Counter read and configuration write with rst_n held
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     core_cycles(RST_N_CYCLES);
     ahb_read(ADDR_CNT_IN_R, data, error);
@@ -1282,16 +1293,31 @@ module join_engine_tb;
     expect_read(ADDR_BAND, 32'h0000_0000, "BAND after a refused write");
     read_status(status);
     if (status[1] !== 1'b1) fail("STATUS.core_in_reset low with rst_n held");
+    @(negedge clk);
     rst_n <= 1'b1;
     core_cycles(10);
     check_counters("after rst_n");
     traffic_burst(600, 32'h0000_1000, 32'h4300_0000);
   endtask
 
+  // Pairs that match once each, adjacent in the merge. A request cut at its first cycle may or may not
+  // have restarted the datapath, and with single matches the outcome does not depend on that.
+  task automatic pair_burst(logic [31:0] ts_base, int payload_base);
+    key_source keys;
+    keys = new(model.seed, payload_base);
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] key;
+      key = keys.fresh(2'(i));
+      offer(0, make_tuple(key, ts_base + 2 * i, 0, payload_base + 2 * i));
+      offer(1, make_tuple(key, ts_base + 2 * i + 1, 0, payload_base + 2 * i + 1));
+    end
+    drain();
+  endtask
+
   // RESETS
   task automatic random_inputs(int count);
     repeat (count) begin
-      @(posedge clk);
+      @(negedge clk);
       in_r_tdata <= {4{$urandom}};
       in_s_tdata <= {4{$urandom}};
       in_r_tvalid <= $urandom_range(0, 1);
@@ -1388,7 +1414,7 @@ module join_engine_tb;
     load.build(3000, 32'h0001_0000, 32'h0, 32'h5200_0000);
     offer_all(load.r_tuples, load.s_tuples);
     core_cycles(400);
-    @(posedge hclk);
+    @(negedge hclk);
     hresetn <= 1'b0;
     hclk_cycles(HRESETN_CYCLES);
     hresetn <= 1'b1;
@@ -1488,7 +1514,7 @@ module join_engine_tb;
       end_segment(0);
       read_status(status);
       if (status[2] !== 1'b0) fail($sformatf("BIST still running after trst_n %0d cycles into its request", k));
-      traffic_burst(200, 32'h0003_0000 + 32'h1000 * k, 32'h5800_0000 + 32'h1000 * k);
+      pair_burst(32'h0003_0000 + 32'h1000 * k, 32'h5800_0000 + 32'h1000 * k);
     end
   endtask
 
