@@ -560,11 +560,15 @@ placement does. The macros take 16 x 1,404.5 + 4 x 234.1 = 23,408 um2. At 63%,
 the partition holds 32,285 um2, which leaves 8,877 um2 for cells and taps, or
 0.137 um2 a cell at 65,000 cells.
 
-The first synthesis gave 8,550 um2 of cells. With about 8,600 taps of
-0.029 um2 (250 um2), the partition holds 32,209 um2, 62.9% of 351 x 146 um
-before repair and clock buffers. The width is fixed by the SRAM row, and the
-height stays at 146 um. It is checked again from the first placement, where
-the buffers added by repair are counted.
+The 2:1 outline ties the partition's width to its height. With channels of
+12 um and a spine of 64.8 um (240 rows), 2W + 12 = 2(2H + 64.8), so
+W = 2H + 58.8 um, and the partition's content C of cells, taps and macros at
+63% fixes H through (2H + 58.8) H = C / 0.63. The flow sizes the partition
+in whole sites and rows at 360.126 x 150.66 um (54,257 um2), which holds
+34,180 um2 at 63%: 23,408 um2 of macros and 10,770 um2 of cells and taps.
+The first synthesis gave 8,550 um2 of cells and about 8,600 taps of
+0.029 um2 (250 um2), so the outline leaves 22% more cell area than that
+count. The SRAM row takes 347.5 um of the width.
 
 The partition's 546 pins lie on M5 along 98 um of edge, where every second
 M5 track gives 1,020 places, 54% used.
@@ -572,50 +576,78 @@ M5 track gives 1,020 places, 54% used.
 Die, spine and channels
 -----------------------
 
-The die is 2 x 351 + 12 = 714 um wide and 2 x 146 + 65 = 357 um tall, exactly
-twice as wide as tall.
+The die is 2 x 360.126 + 11.988 = 732.24 um wide and 2 x 150.66 + 64.8 =
+366.12 um tall, twice as wide as tall. The first estimate was 714 x 357 um,
+with partitions of 351 x 146 um, 12 um channels and a 65 um spine.
 
 The spine's height is set by its horizontal tracks and by the pins on the
 east edge, not by its cells. Across the centre line run only the passing bus
 (514 wires), the two hashed tuples (about 358) and the merged result stream
 (258), about 1,130 wires, because dispatch and the egress merge sit on the
 centre line and each pair of partitions is fed and merged beside its own
-pins. A 65 um spine has 1,354 M4 tracks (48 nm pitch) and 1,015 M6 tracks
-(64 nm), 2,369 in all. After power straps and a routability derate of 70%
-about 1,650 remain, and the crossing uses 69% of them. The east edge holds
+pins. A 64.8 um spine has 1,350 M4 tracks (48 nm pitch) and 1,012 M6 tracks
+(64 nm), 2,362 in all. After power straps and a routability derate of 70%
+about 1,650 remain, and the crossing uses 68% of them. The east edge holds
 759 pins (514 of the passing bus, 93 of AHB-Lite, 145 of scan, 3 of the TAP
-and 4 clocks and resets). Every second M4 and M6 track of the spine's 65 um
-gives 1,184 places, 64% used.
+and 4 clocks and resets). Every second M4 and M6 track of the spine gives
+1,181 places, 64% used.
 
-The two vertical channels between the partitions are 12 um wide, the most
-that the requirements allow. A 12 um channel has 250 M5 and 187 M7 tracks,
-about 300 after the derate. The south channel carries the 258 output wires.
-The 262 ingress wires come down the north channel and over the north
-partitions on M7, which is free over a partition except at power vias.
+The two vertical channels between the partitions are 11.988 um wide (222
+sites), the most within the 12 um that the requirements allow. A channel has
+249 M5 and 187 M7 tracks, about 300 after the derate. The south channel
+carries the 258 output wires. The 262 ingress wires come down over the north
+partitions on M7, which is free over a partition except at power vias, and
+their pins are placed between the M7 straps.
 
 Top logic regions
 -----------------
 
-The die less four partitions leaves the top 254,898 - 204,984 = 49,914 um2.
+The die less four partitions leaves the top 268,088 - 217,026 = 51,062 um2.
 The plan counted about 4,100 um2 of cells and taps (30,000 cells at
 0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. The
 first synthesis gave 7,654 um2 of cells, which with the macros and about
 100 um2 of taps makes 10,000 um2. Used over the whole remaining area that
-would be 20%. The routing-only parts of the spine (the passing-bus corridor
-between its register and repeater columns) and the two channels therefore
-carry hard placement blockages, and the remaining logic regions are sized so
-that the top's cells, taps and SRAMs fill them at 64%:
-10,000 / 0.64 = 15,600 um2. That is the top's free area, and the floorplan
-check measures utilization over it. It is split into three regions of the
-spine:
+would be 20%. The routing-only parts of the spine (the passing-bus corridors)
+and the two channels therefore carry hard placement blockages, and the
+remaining logic regions are sized so that the top's cells, taps and SRAMs
+fill them at 64%. That is the top's free area, and the floorplan check
+measures utilization over it. The regions all take the spine's full height
+of 64.8 um:
 
-* a central region around the centre line for the merge, hash, dispatch, the
-  egress merge and both SRAM groups;
-* a column at the west edge for the first stage of the passing bus;
-* a band at the east edge for its last stage and the AHB, TAP and BIST
-  logic.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
 
-The rest of the spine is the passing-bus corridor.
+   * - Region
+     - Width (um)
+     - Area (um2)
+     - Holds
+   * - centre
+     - 220.3
+     - 14,277
+     - merge, hash, dispatch, order log, egress merge, middle bus stage,
+       both SRAM groups
+   * - west column
+     - 18.0
+     - 1,169
+     - west bus stage
+   * - east band
+     - 34.0
+     - 2,204
+     - east bus stage, AHB slave and TAP
+   * - repeater columns (4)
+     - 5.4 each
+     - 1,400
+     - repeaters that break each corridor into thirds
+   * - **total**
+     -
+     - **19,050**
+     -
+
+At 64% the regions hold 12,190 um2, which leaves about 22% above the first
+synthesis for the units that have grown since and for repair. The bus
+stages, the AHB slave and the TAP are fenced to their regions, so that each
+hop of the bus is one repeated wire of about a third of the die.
 
 * Each group of four spine SRAMs is two facing pairs with a 6 um channel,
   47.4 x 33.6 um. The ingress group hangs from the spine's north edge just
@@ -625,15 +657,10 @@ The rest of the spine is the passing-bus corridor.
 * ``in_r_*`` enter within 80 um west of the centre line and ``in_s_*``
   within 80 um east of it, ``out_*`` leave within 60 um of it, and
   ``pass_w_*`` and the east-edge pins lie within the spine's height.
-* Dispatch and the egress merge are on the centre line.
-* The passing bus's west, middle and east registers are placed at the west
-  edge, the centre line and the east edge.
-* The AHB slave, ``cfg_sync``, the TAP and the BIST controller sit at the east
-  end of the spine, next to their pins.
 
-Partitions route up to M6 and the top up to M7. All sizes here are first
-estimates. They are recomputed from the first synthesis, and the outline that
-the utilization and the track count then give joins the limits at RTL freeze.
+Partitions route up to M6 and the top up to M7. The sizes above follow the
+first synthesis. They are checked again at the first placement, and the
+outline joins the limits at RTL freeze.
 
 Clocking
 ========
@@ -641,7 +668,7 @@ Clocking
 * ``clk`` enters at the north edge centre and runs down the north channel to
   the spine's centre. From there the top's tree reaches the four partitions'
   clock pins at the inner corners, the top's registers and the passing-bus
-  registers 357 um away at the west and east edges.
+  registers about 366 um away at the west and east edges.
 * Each partition builds its own tree from its clock pin, with the SRAMs'
   clock pins on the register tree. The top's tree is balanced against the
   insertion delay that the partitions' timing views give, so that boundary
@@ -663,8 +690,9 @@ Power grid and IR drop
   M9 mesh over the whole outline fed from bumps on a 50 um grid with VDD and
   VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. VDD
   bumps stand in the columns x = 25 + 100k um and VSS bumps in
-  x = 75 + 100k um, in rows y = 25 + 50j um, which on the 714 x 357 um die is
-  49 of each.
+  x = 75 + 100k um, in rows y = 25 + 50j um, 49 of each. M9 carries a strap
+  under every bump column, and M8 and M9 straps are 2 um wide on a 20 um
+  pitch.
 
 Static drop adds across the levels. Of the 3% allowed at 1.25 times the
 sustained workload's power, the partition gets 1.0% and the top 2.0%, because
