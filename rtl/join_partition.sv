@@ -72,10 +72,8 @@ module join_partition #(
   logic [LANES-1:0]                   insert_en;
   logic                               insert_window;
   logic [7:0]                         insert_addr;
-  logic [127:0]                       insert_data;
 
   logic                               probe_load;
-  logic [31:0]                        probe_key;
   logic [31:0]                        probe_ts_low;
   logic [31:0]                        probe_ts_high;
   logic                               probe_ts_wrap;
@@ -87,6 +85,7 @@ module join_partition #(
 
   logic [LANES-1:0][ENTRIES-1:0]      match_bits;
   logic [LANES-1:0][ENTRIES-1:0]      match_clear;
+  logic [LANES-1:0]                   row_hits;
   logic [LANES-1:0][127:0]            row_out;
   logic [ENTRIES-1:0]                 select_entry;
   logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older;
@@ -110,9 +109,13 @@ module join_partition #(
   logic                               window_bist_cmp;
   logic                               window_bist_expect;
   logic [2*LANES-1:0]                 window_bist_err;
+  logic                               queue_bist_en;
   logic                               queue_bist_wen;
   logic                               queue_bist_ren;
+  logic [5:0]                         queue_bist_addr;
+  logic                               queue_bist_data;
   logic                               queue_bist_cmp;
+  logic                               queue_bist_expect;
   logic [3:0]                         queue_bist_err;
 
   // RESET REGISTER
@@ -174,9 +177,7 @@ module join_partition #(
     .insert_en        (insert_en),
     .insert_window    (insert_window),
     .insert_addr      (insert_addr),
-    .insert_data      (insert_data),
     .probe_load       (probe_load),
-    .probe_key        (probe_key),
     .probe_ts_low     (probe_ts_low),
     .probe_ts_high    (probe_ts_high),
     .probe_ts_wrap    (probe_ts_wrap),
@@ -203,9 +204,8 @@ module join_partition #(
       .insert_en        (insert_en[k]),
       .insert_window    (insert_window),
       .insert_addr      (insert_addr),
-      .insert_data      (insert_data),
       .probe_load       (probe_load),
-      .probe_key        (probe_key),
+      .probe_tuple      (probe_tuple),
       .probe_ts_low     (probe_ts_low),
       .probe_ts_high    (probe_ts_high),
       .probe_ts_wrap    (probe_ts_wrap),
@@ -215,9 +215,8 @@ module join_partition #(
       .probe_slot_valid ({probe_valid_row1[k], probe_valid_row0[k]}),
       .grant            (grant),
       .grant_entry      (grant_entry),
-      .match_clear      (match_clear[k]),
       .select_entry     (select_entry),
-      .match_bits       (match_bits[k]),
+      .row_hit          (row_hits[k]),
       .row_out          (row_out[k]),
       .bist_en          (window_bist_en),
       .bist_ce          (window_bist_ce),
@@ -246,6 +245,8 @@ module join_partition #(
     .probe_stream (probe_stream),
     .grant        (grant),
     .grant_entry  (grant_entry),
+    .row_hits     (row_hits),
+    .match_clear  (match_clear),
     .match_bits   (match_bits),
     .entry_older  (entry_older),
     .entry_tuple  (entry_tuple),
@@ -295,13 +296,13 @@ module join_partition #(
     .done_valid    (done_valid),
     .done_count    (done_count),
     .done_credit   (done_credit),
-    .bist_en       (window_bist_en),
+    .bist_en       (queue_bist_en),
     .bist_wen      (queue_bist_wen),
     .bist_ren      (queue_bist_ren),
-    .bist_addr     (window_bist_addr[5:0]),
-    .bist_data     (window_bist_data),
+    .bist_addr     (queue_bist_addr),
+    .bist_data     (queue_bist_data),
     .bist_cmp      (queue_bist_cmp),
-    .bist_expect   (window_bist_expect),
+    .bist_expect   (queue_bist_expect),
     .bist_err      (queue_bist_err)
   );
 
@@ -323,9 +324,13 @@ module join_partition #(
     .window_bist_cmp    (window_bist_cmp),
     .window_bist_expect (window_bist_expect),
     .window_bist_err    (window_bist_err),
+    .queue_bist_en      (queue_bist_en),
     .queue_bist_wen     (queue_bist_wen),
     .queue_bist_ren     (queue_bist_ren),
+    .queue_bist_addr    (queue_bist_addr),
+    .queue_bist_data    (queue_bist_data),
     .queue_bist_cmp     (queue_bist_cmp),
+    .queue_bist_expect  (queue_bist_expect),
     .queue_bist_err     (queue_bist_err)
   );
 

@@ -14,27 +14,25 @@ module lane #(
   input  logic               insert_en,
   input  logic               insert_window,
   input  logic [7:0]         insert_addr,
-  input  logic [127:0]       insert_data,
 
   // PROBE FIELDS
   input  logic               probe_load,
-  input  logic [31:0]        probe_key,
+  input  logic [127:0]       probe_tuple,        // also the insert data
   input  logic [31:0]        probe_ts_low,
   input  logic [31:0]        probe_ts_high,
   input  logic               probe_ts_wrap,      // the time interval crosses zero
   input  logic [32:0]        probe_band_low,     // bit 32 is the borrow
   input  logic [32:0]        probe_band_high,    // bit 32 is the carry
   input  logic [31:0]        probe_expiry,
-  input  logic [1:0]         probe_slot_valid,   // row 2b, row 2b+1
+  input  logic [1:0]         probe_slot_valid,   // row 2b, row 2b+1, registered at the lookup
 
   // ROW RESERVATION
   input  logic               grant,
   input  logic [ENTRIES-1:0] grant_entry,
 
   // MATCH SELECT
-  input  logic [ENTRIES-1:0] match_clear,
   input  logic [ENTRIES-1:0] select_entry,
-  output logic [ENTRIES-1:0] match_bits,
+  output logic               row_hit,            // match of the row compared in the previous cycle
   output logic [127:0]       row_out,
 
   // BIST
@@ -52,46 +50,40 @@ module lane #(
   logic               ram_r_ce;
   logic               ram_r_we;
   logic [7:0]         ram_r_addr;
-  logic [127:0]       ram_r_rdata;
   logic               ram_s_ce;
   logic               ram_s_we;
   logic [7:0]         ram_s_addr;
-  logic [127:0]       ram_s_rdata;
+  logic [127:0]       ram_rdata [2];      // 0: R window, 1: S window
+
+  logic               bist_en_q;
+  logic               bist_ce_q;
+  logic               bist_we_q;
+  logic [7:0]         bist_addr_q;
+  logic               bist_data_q;
+  logic               bist_cmp_q;
+  logic               bist_expect_q;
 
   logic               probe_gclk;
-  logic [31:0]        key_q;
+  logic [127:0]       tuple_q;
   logic [31:0]        ts_low_q;
   logic [31:0]        ts_high_q;
   logic               ts_wrap_q;
   logic [32:0]        band_low_q;
   logic [32:0]        band_high_q;
   logic [31:0]        expiry_q;
-  logic [1:0]         slot_valid_q;
 
   logic               cmp_valid;
   logic [ENTRIES-1:0] cmp_entry;
   logic               cmp_row;
   logic               cmp_window;
+  logic [3:0]         cmp_window_field;   // one copy per 32-bit field of the row data
 
   logic [127:0]       slot;
-  logic [31:0]        slot_key;
-  logic [31:0]        slot_ts;
-  logic [31:0]        slot_band;
-  logic               key_equal;
-  logic               band_above_low;
-  logic               band_below_high;
-  logic               band_ok;
-  logic               ts_above_low;
-  logic               ts_below_high;
-  logic               time_ok;
-  logic               expiry_low_bits;
-  logic               expiry_ok;
+  logic [1:0]         slot_fits;
   logic               slot_match;
 
   logic [ENTRIES-1:0] row_load;
-  logic [ENTRIES-1:0] match_next;
   logic [127:0]       row_data [ENTRIES];
-  logic [ENTRIES-1:0] match_q;
 
   // SRAM PINS
   assign ram_r_we = insert_en & ~insert_window;
@@ -107,15 +99,15 @@ module lane #(
     .ce          (ram_r_ce),
     .we          (ram_r_we),
     .addr        (ram_r_addr),
-    .wdata       (insert_data),
-    .rdata       (ram_r_rdata),
-    .bist_en     (bist_en),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_cmp    (bist_cmp),
-    .bist_expect (bist_expect),
+    .wdata       (tuple_q),
+    .rdata       (ram_rdata[0]),
+    .bist_en     (bist_en_q),
+    .bist_ce     (bist_ce_q),
+    .bist_we     (bist_we_q),
+    .bist_addr   (bist_addr_q),
+    .bist_data   (bist_data_q),
+    .bist_cmp    (bist_cmp_q),
+    .bist_expect (bist_expect_q),
     .bist_err    (bist_err_r)
   );
 
@@ -124,17 +116,32 @@ module lane #(
     .ce          (ram_s_ce),
     .we          (ram_s_we),
     .addr        (ram_s_addr),
-    .wdata       (insert_data),
-    .rdata       (ram_s_rdata),
-    .bist_en     (bist_en),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_cmp    (bist_cmp),
-    .bist_expect (bist_expect),
+    .wdata       (tuple_q),
+    .rdata       (ram_rdata[1]),
+    .bist_en     (bist_en_q),
+    .bist_ce     (bist_ce_q),
+    .bist_we     (bist_we_q),
+    .bist_addr   (bist_addr_q),
+    .bist_data   (bist_data_q),
+    .bist_cmp    (bist_cmp_q),
+    .bist_expect (bist_expect_q),
     .bist_err    (bist_err_s)
   );
+
+  // BIST REGISTERS
+  // The BIST select and operation are registered in every lane, so that the
+  // multiplexers in front of its two SRAMs are driven from flops beside them.
+  // The select follows start_q one cycle later, still a cycle ahead of the
+  // first operation.
+  always_ff @(posedge clk) begin
+    bist_en_q <= bist_en;
+    bist_ce_q <= bist_ce;
+    bist_we_q <= bist_we;
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+    bist_cmp_q <= bist_cmp;
+    bist_expect_q <= bist_expect;
+  end
 
   // PROBE REGISTERS
   clock_gate u_probe_gate (
@@ -144,15 +151,16 @@ module lane #(
     .gclk    (probe_gclk)
   );
 
+  // The tuple is kept here for the insert as well, so the SRAM write data
+  // starts in the lane rather than crossing the partition in the write cycle.
   always_ff @(posedge probe_gclk) begin
-    key_q <= probe_key;
+    tuple_q <= probe_tuple;
     ts_low_q <= probe_ts_low;
     ts_high_q <= probe_ts_high;
     ts_wrap_q <= probe_ts_wrap;
     band_low_q <= probe_band_low;
     band_high_q <= probe_band_high;
     expiry_q <= probe_expiry;
-    slot_valid_q <= probe_slot_valid;
   end
 
   // COMPARE STAGE CONTROL
@@ -168,30 +176,60 @@ module lane #(
     cmp_entry <= grant_entry;
     cmp_row <= read_addr[0];
     cmp_window <= read_window;
+    cmp_window_field <= {4{read_window}};
   end
 
   // SLOT COMPARE
-  assign slot = cmp_window ? ram_s_rdata : ram_r_rdata;
-  assign slot_key = slot[31:0];
-  assign slot_ts = slot[63:32];
-  assign slot_band = slot[95:64];
+  // Both windows' read data are compared and the match is picked afterwards,
+  // which keeps the R/S multiplexer off the SRAM-to-match path.
+  for (genvar w = 0; w < 2; w++) begin : g_compare
+    logic [31:0] slot_key;
+    logic [31:0] slot_ts;
+    logic [31:0] slot_band;
+    logic        key_equal;
+    logic        band_above_low;
+    logic        band_below_high;
+    logic        band_ok;
+    logic        ts_above_low;
+    logic        ts_below_high;
+    logic        time_ok;
+    logic        expiry_low_bits;
+    logic        expiry_ok;
 
-  assign key_equal = slot_key == key_q;
+    assign slot_key = ram_rdata[w][31:0];
+    assign slot_ts = ram_rdata[w][63:32];
+    assign slot_band = ram_rdata[w][95:64];
 
-  assign band_above_low = band_low_q[32] | (slot_band >= band_low_q[31:0]);
-  assign band_below_high = band_high_q[32] | (slot_band <= band_high_q[31:0]);
-  assign band_ok = band_above_low & band_below_high;
+    assign key_equal = slot_key == tuple_q[31:0];
 
-  // A wrapped interval is the union of its two ends
-  assign ts_above_low = slot_ts >= ts_low_q;
-  assign ts_below_high = slot_ts <= ts_high_q;
-  assign time_ok = ts_wrap_q ? (ts_above_low | ts_below_high) : (ts_above_low & ts_below_high);
+    assign band_above_low = band_low_q[32] | (slot_band >= band_low_q[31:0]);
+    assign band_below_high = band_high_q[32] | (slot_band <= band_high_q[31:0]);
+    assign band_ok = band_above_low & band_below_high;
 
-  // Sign of slot_ts - expiry from the low-bit compare, without the subtractor
-  assign expiry_low_bits = slot_ts[30:0] >= expiry_q[30:0];
-  assign expiry_ok = slot_ts[31] ^ expiry_q[31] ^ expiry_low_bits;
+    // A wrapped interval is the union of its two ends
+    assign ts_above_low = slot_ts >= ts_low_q;
+    assign ts_below_high = slot_ts <= ts_high_q;
+    assign time_ok = ts_wrap_q ? (ts_above_low | ts_below_high) : (ts_above_low & ts_below_high);
 
-  assign slot_match = slot_valid_q[cmp_row] & key_equal & band_ok & time_ok & expiry_ok;
+    // Sign of slot_ts - expiry from the low-bit compare, without the subtractor
+    assign expiry_low_bits = slot_ts[30:0] >= expiry_q[30:0];
+    assign expiry_ok = slot_ts[31] ^ expiry_q[31] ^ expiry_low_bits;
+
+    assign slot_fits[w] = key_equal & band_ok & time_ok & expiry_ok;
+  end
+
+  assign slot_match = probe_slot_valid[cmp_row] & (cmp_window ? slot_fits[1] : slot_fits[0]);
+
+  // The match bits are kept in the match buffer, beside the reservation and
+  // the select that clear them, and a lane returns only this registered hit.
+  always_ff @(posedge clk) begin
+    row_hit <= slot_match;
+  end
+
+  // ROW DATA
+  for (genvar f = 0; f < 4; f++) begin : g_field
+    assign slot[32*f +: 32] = cmp_window_field[f] ? ram_rdata[1][32*f +: 32] : ram_rdata[0][32*f +: 32];
+  end
 
   // ROW REGISTERS
   for (genvar e = 0; e < ENTRIES; e++) begin : g_row
@@ -212,18 +250,7 @@ module lane #(
     end
 
     assign row_data[e] = data_q;
-
-    // The compare result passes one multiplexer and the reset sits on the hold
-    // side, because this is the slowest path of the partition. A load in the
-    // first reset cycle is cleared in the next one, since cmp_valid is then low.
-    assign match_next[e] = row_load[e] ? slot_match : (match_q[e] & ~match_clear[e] & rst_n);
-
-    always_ff @(posedge clk) begin
-      match_q[e] <= match_next[e];
-    end
   end
-
-  assign match_bits = match_q;
 
   // ROW OUTPUT
   always_comb begin
@@ -236,11 +263,5 @@ module lane #(
   // ASSERTIONS
   a_one_window_access: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(read_en & insert_en & (read_window == insert_window)));
-
-  a_no_clear_on_load: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
-    (row_load & match_clear) == '0);
-
-  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
-    (row_load & match_q) == '0);
 
 endmodule

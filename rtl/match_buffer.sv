@@ -16,8 +16,10 @@ module match_buffer #(
   output logic                              grant,
   output logic [ENTRIES-1:0]                grant_entry,
 
-  // LANE MATCH BITS
-  input  logic [LANES-1:0][ENTRIES-1:0]     match_bits,
+  // MATCH BITS
+  input  logic [LANES-1:0]                  row_hits,        // match of each lane's last compared row
+  input  logic [LANES-1:0][ENTRIES-1:0]     match_clear,
+  output logic [LANES-1:0][ENTRIES-1:0]     match_bits,
 
   // ENTRY STATE
   output logic [ENTRIES-1:0][ENTRIES-1:0]   entry_older,     // [i][j]: entry i was reserved before entry j
@@ -43,10 +45,36 @@ module match_buffer #(
   logic                              count_valid;
   logic [ENTRIES-1:0]                count_entry;
   logic                              count_row;
+  logic [LANES-1:0][ENTRIES-1:0]     match_q;
   logic [COUNT_W-1:0]                row_count;
   logic [COUNT_W-1:0]                row0_count;
 
   logic [ENTRIES-1:0][ENTRIES-1:0]   older_q;
+
+  // MATCH BITS
+  // A compared row's hits join the bits in the cycle after its compare,
+  // straight from the lanes' hit registers, and are held here from then on.
+  // The decision that clears a bit then stays within this corner of the
+  // partition, and each lane sends one wire per row instead of four.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        match_bits[k][e] = match_q[k][e] | (row_hits[k] & count_valid & count_entry[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          match_q[k][e] <= match_bits[k][e] & ~match_clear[k][e] & ~(cmp_valid & cmp_entry[e]);
+        end
+      end
+    end
+  end
 
   // FREE ENTRIES
   // An entry is free once compared with no match bit left. The entry under
@@ -132,7 +160,8 @@ module match_buffer #(
   end
 
   // COMPLETION COUNT
-  // Count a row in the cycle after its compare, before match_select can clear a bit of it.
+  // Count a row in the cycle after its compare. Each lane keeps a copy of the
+  // match bit it just wrote, so the count needs no entry select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
@@ -149,7 +178,7 @@ module match_buffer #(
   always_comb begin
     row_count = '0;
     for (int k = 0; k < LANES; k++) begin
-      row_count = row_count + COUNT_W'((match_bits[k] & count_entry) != '0);
+      row_count = row_count + COUNT_W'(row_hits[k]);
     end
   end
 
@@ -165,6 +194,12 @@ module match_buffer #(
   // ASSERTIONS
   a_grant_one_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     grant |-> (grant_entry != '0) && ((grant_entry & (grant_entry - 1'b1)) == '0));
+
+  a_clear_not_on_load: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    cmp_valid |-> (match_clear & {LANES{cmp_entry}}) == '0);
+
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    cmp_valid |-> (match_bits & {LANES{cmp_entry}}) == '0);
 
   a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     done_push |-> done_count <= COUNT_W'(2 * LANES));

@@ -26,9 +26,7 @@ module match_select #(
 
   logic [ENTRIES-1:0]  entry_matched;
   logic [ENTRIES-1:0]  oldest;
-  logic [LANES-1:0]    oldest_bits;
-  logic [LANES-1:0]    lower_bits;
-  logic                bits_seen;
+  logic [LANES-1:0]    entry_first [ENTRIES];   // lowest lane with a match, for every entry
   logic [LANES-1:0]    first_lane;
 
   logic                select_valid;
@@ -61,26 +59,33 @@ module match_select #(
     end
   end
 
+  // The lowest lane is found for every entry while the oldest entry is
+  // still being decided, and the two are only combined at the end.
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      oldest_bits[k] = (match_bits[k] & oldest) != '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic bits_seen;
+      bits_seen = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        entry_first[e][k] = match_bits[k][e] & ~bits_seen;
+        bits_seen = bits_seen | match_bits[k][e];
+      end
     end
   end
 
   always_comb begin
-    bits_seen = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      lower_bits[k] = bits_seen;
-      bits_seen = bits_seen | oldest_bits[k];
+    first_lane = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      first_lane = first_lane | (entry_first[e] & {LANES{oldest[e]}});
     end
   end
 
-  assign first_lane = oldest_bits & ~lower_bits;
   assign select_fire = result_space & (entry_matched != '0);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      match_clear[k] = oldest & {ENTRIES{select_fire & first_lane[k]}};
+      for (int e = 0; e < ENTRIES; e++) begin
+        match_clear[k][e] = select_fire & oldest[e] & entry_first[e][k];
+      end
     end
   end
 

@@ -22,9 +22,13 @@ module part_bist #(
   input  logic [2*LANES-1:0]    window_bist_err,     // 2k: lane k R, 2k+1: lane k S
 
   // RESULT QUEUE SRAMS
+  output logic                  queue_bist_en,
   output logic                  queue_bist_wen,
   output logic                  queue_bist_ren,
+  output logic [5:0]            queue_bist_addr,
+  output logic                  queue_bist_data,
   output logic                  queue_bist_cmp,
+  output logic                  queue_bist_expect,
   input  logic [3:0]            queue_bist_err
 );
 
@@ -42,6 +46,12 @@ module part_bist #(
   logic               second_op;
 
   logic               running;
+  logic               queue_wen;
+  logic               queue_ren;
+  logic               queue_cmp;
+  logic [5:0]         queue_addr;
+  logic               queue_data;
+  logic               queue_expect;
   logic               is_write;
   logic               write_value;
   logic               read_expect;
@@ -61,10 +71,14 @@ module part_bist #(
   end
 
   assign window_bist_en = start_q;
+  assign queue_bist_en = start_q;
 
   // MARCH ELEMENTS
   // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
-  assign running = busy & ~draining;
+  // Every operation passes one more register in the lanes, so the sequencer
+  // runs from the first cycle of start_q and drains one cycle longer. The
+  // SRAM accesses and the busy, done and fail outputs keep their cycles.
+  assign running = start_q & ~finished & ~draining;
   assign two_ops = (element != 3'd0) & (element != 3'd5);
   assign is_write = (element == 3'd0) | second_op;
   assign write_value = (element == 3'd1) | (element == 3'd3);
@@ -88,9 +102,8 @@ module part_bist #(
       element <= '0;
       address <= '0;
       second_op <= 1'b0;
-    end else if (!busy && !finished) begin
-      busy <= 1'b1;
     end else if (running) begin
+      busy <= 1'b1;
       if (!last_op) begin
         second_op <= 1'b1;
       end else begin
@@ -105,9 +118,9 @@ module part_bist #(
         end
       end
     end else if (draining) begin
-      // The last read's mismatch pulse arrives three cycles after its operation
+      // The last read's mismatch pulse arrives four cycles after its operation
       drain_count <= drain_count + 2'd1;
-      if (drain_count == 2'd2) begin
+      if (drain_count == 2'd3) begin
         draining <= 1'b0;
         busy <= 1'b0;
         finished <= 1'b1;
@@ -116,21 +129,23 @@ module part_bist #(
   end
 
   // OPERATION REGISTERS
+  // The window operation is registered again in every lane, next to its
+  // SRAMs, and the queue operation passes a second register here to match.
   always_ff @(posedge clk) begin
     if (!running) begin
       window_bist_ce <= 1'b0;
       window_bist_we <= 1'b0;
       window_bist_cmp <= 1'b0;
-      queue_bist_wen <= 1'b0;
-      queue_bist_ren <= 1'b0;
-      queue_bist_cmp <= 1'b0;
+      queue_wen <= 1'b0;
+      queue_ren <= 1'b0;
+      queue_cmp <= 1'b0;
     end else begin
       window_bist_ce <= 1'b1;
       window_bist_we <= is_write;
       window_bist_cmp <= ~is_write;
-      queue_bist_wen <= is_write & queue_active;
-      queue_bist_ren <= ~is_write & queue_active;
-      queue_bist_cmp <= ~is_write & queue_active;
+      queue_wen <= is_write & queue_active;
+      queue_ren <= ~is_write & queue_active;
+      queue_cmp <= ~is_write & queue_active;
     end
   end
 
@@ -138,6 +153,18 @@ module part_bist #(
     window_bist_addr <= address;
     window_bist_data <= write_value;
     window_bist_expect <= read_expect;
+    queue_addr <= address[5:0];
+    queue_data <= write_value;
+    queue_expect <= read_expect;
+  end
+
+  always_ff @(posedge clk) begin
+    queue_bist_wen <= queue_wen;
+    queue_bist_ren <= queue_ren;
+    queue_bist_cmp <= queue_cmp;
+    queue_bist_addr <= queue_addr;
+    queue_bist_data <= queue_data;
+    queue_bist_expect <= queue_expect;
   end
 
   // FIRST FAILING MACRO

@@ -26,13 +26,14 @@ module part_inq (
 
   localparam int DEPTH = join_pkg::INQ_DEPTH;
   localparam int WIDTH = 128 + 1 + 7 + 32 + 1;
+  localparam int GROUPS = 5;
 
   logic              in_valid;
   logic [WIDTH-1:0]  in_message;
 
   logic [WIDTH-1:0]  entry [DEPTH];
   logic [2:0]        write_ptr;
-  logic [2:0]        read_ptr;
+  logic [DEPTH-1:0]  read_select [GROUPS];   // one-hot read pointer, one copy per field group
   logic [3:0]        fill;
   logic [WIDTH-1:0]  head;
 
@@ -75,17 +76,42 @@ module part_inq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr <= '0;
       fill <= '0;
     end else begin
       write_ptr <= write_ptr + 3'(in_valid);
-      read_ptr <= read_ptr + 3'(pop);
       fill <= fill + 4'(in_valid) - 4'(pop);
     end
   end
 
+  // HEAD SELECT
+  // The read pointer is kept one-hot in five copies: the control fields, key
+  // and payload, timestamp, band and watermark. Each copy drives at most 64
+  // multiplexer legs, and the control copy is free of the wide fields, because
+  // the head feeds the pop decision and the probe precompute in one cycle.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select[g] <= DEPTH'(1);
+      end else if (pop) begin
+        read_select[g] <= {read_select[g][DEPTH-2:0], read_select[g][DEPTH-1]};
+      end
+    end
+  end
+
   // HEAD
-  assign head = entry[read_ptr];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head[31:0] = head[31:0] | (entry[i][31:0] & {32{read_select[1][i]}});
+      head[63:32] = head[63:32] | (entry[i][63:32] & {32{read_select[2][i]}});
+      head[95:64] = head[95:64] | (entry[i][95:64] & {32{read_select[3][i]}});
+      head[127:96] = head[127:96] | (entry[i][127:96] & {32{read_select[1][i]}});
+      head[135:128] = head[135:128] | (entry[i][135:128] & {8{read_select[0][i]}});
+      head[167:136] = head[167:136] | (entry[i][167:136] & {32{read_select[4][i]}});
+      head[168] = head[168] | (entry[i][168] & read_select[0][i]);
+    end
+  end
+
   assign head_valid = fill != '0;
   assign head_tuple = head[127:0];
   assign head_stream = head[128];
@@ -108,5 +134,9 @@ module part_inq (
 
   a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     pop |-> head_valid);
+
+  a_select_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    $onehot(read_select[0]) && read_select[1] == read_select[0] && read_select[2] == read_select[0] &&
+    read_select[3] == read_select[0] && read_select[4] == read_select[0]);
 
 endmodule

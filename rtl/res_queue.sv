@@ -46,7 +46,8 @@ module res_queue (
   logic                done_credit_q;
 
   logic [2:0]          res_credits;
-  logic [6:0]          released;        // results whose completion record has left
+  logic [6:0]          released;        // results released by earlier completion records
+  logic [COUNT_W-1:0]  release_add;     // results released by the record sent in the previous cycle
   logic [6:0]          held;            // results selected and not yet handed out
   logic [6:0]          count;
   logic [5:0]          write_ptr;
@@ -85,8 +86,10 @@ module res_queue (
 
   // HAND-OUT DECISION
   // A result leaves only after its tuple's completion record, so the SRAM
-  // read spends the credit and the release in the cycle it issues.
-  assign can_hand = (res_credits != '0) & (released != '0);
+  // read spends the credit and the release in the cycle it issues. The count
+  // of the record just sent is added one cycle later, and until then it is
+  // kept apart, so that the completion count does not meet this adder.
+  assign can_hand = (res_credits != '0) & ((released != '0) | (release_add != '0));
   assign bypass = result_valid & (count == '0) & ~read_pending & can_hand;
   assign read = (count != '0) & can_hand;
   assign hand = bypass | read;
@@ -98,6 +101,7 @@ module res_queue (
     if (!rst_n) begin
       res_credits <= 3'(RES_CREDITS);
       released <= '0;
+      release_add <= '0;
       held <= '0;
       count <= '0;
       write_ptr <= '0;
@@ -105,7 +109,8 @@ module res_queue (
       read_pending <= 1'b0;
     end else begin
       res_credits <= res_credits - 3'(hand) + 3'(res_credit_q);
-      released <= released - 7'(hand) + (done_send ? 7'(done_send_count) : 7'd0);
+      released <= released + 7'(release_add) - 7'(hand);
+      release_add <= done_send ? done_send_count : '0;
       held <= held + 7'(select_fire) - 7'(hand);
       count <= count + 7'(write) - 7'(read);
       write_ptr <= write_ptr + 6'(write);
@@ -215,6 +220,6 @@ module res_queue (
     done_fill <= done_held);
 
   a_released_no_wrap: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
-    done_send |-> 8'(released) + 8'(done_send_count) < 8'd128);
+    done_send |-> 8'(released) + 8'(release_add) + 8'(done_send_count) < 8'd128);
 
 endmodule

@@ -37,18 +37,16 @@ module win_ctrl #(
   output logic [LANES-1:0]    insert_en,
   output logic                insert_window,
   output logic [7:0]          insert_addr,
-  output logic [127:0]        insert_data,
 
   // PROBE FIELDS
   output logic                probe_load,
-  output logic [31:0]         probe_key,
   output logic [31:0]         probe_ts_low,
   output logic [31:0]         probe_ts_high,
   output logic                probe_ts_wrap,
   output logic [32:0]         probe_band_low,
   output logic [32:0]         probe_band_high,
   output logic [31:0]         probe_expiry,
-  output logic [LANES-1:0]    probe_valid_row0,
+  output logic [LANES-1:0]    probe_valid_row0,   // from registers held for both compares
   output logic [LANES-1:0]    probe_valid_row1,
 
   // EVENTS
@@ -58,6 +56,8 @@ module win_ctrl #(
   localparam int SLOTS = 2 * LANES;
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int BUCKETS = join_pkg::BUCKETS;
+  localparam int GROUPS = 8;
+  localparam int GROUP_SIZE = BUCKETS / GROUPS;
 
   logic [31:0]          window_q;
   logic [31:0]          band_q;
@@ -67,6 +67,7 @@ module win_ctrl #(
   logic                 take;
   logic                 load;
   logic                 tick;
+  logic                 tick_q;
 
   logic [32:0]          head_ts_low;
   logic [32:0]          head_ts_high;
@@ -99,6 +100,11 @@ module win_ctrl #(
   logic [LANE_W-1:0]    update_lane_q;
   logic                 update_half_q;
   logic [SLOTS-1:0]     update_slot;
+  logic [GROUPS-1:0]    group_stream;       // lookup copies of current_stream and current_bucket
+  logic [3:0]           group_bucket [GROUPS];
+  logic [SLOTS-1:0]     group_row [GROUPS];
+  logic [SLOTS-1:0]     group_row_q [GROUPS];
+  logic [GROUPS-1:0]    group_select_q;
   logic [SLOTS-1:0]     probe_row;
 
   logic [SLOTS-1:0]     valid_bits [2][BUCKETS];
@@ -166,6 +172,10 @@ module win_ctrl #(
   always_ff @(posedge current_gclk) begin
     current_stream <= head_stream;
     current_bucket <= head_bucket;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_stream[g] <= head_stream;
+      group_bucket[g] <= head_bucket[3:0];
+    end
     current_tuple <= head_tuple;
     ts_low <= head_ts_low[31:0];
     ts_high <= head_ts_high[31:0];
@@ -195,9 +205,21 @@ module win_ctrl #(
   // PROBE FIELDS TO THE LANES
   // The lanes load in the first cycle of a tuple, after the previous tuple's
   // last compare has used their old contents.
-  assign probe_row = valid_bits[~current_stream][current_bucket];
+  // VALID-ROW LOOKUP
+  // Each group of 16 buckets has its own copy of the bucket and stream, and
+  // registers its own row at the end of the fresh cycle. The group is picked
+  // in the compare cycles, where the valid bit meets the lane compare late.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_lookup
+    assign group_row[g] = valid_bits[~group_stream[g]][GROUP_SIZE * g + int'(group_bucket[g])];
+  end
+
+  always_comb begin
+    probe_row = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      probe_row = probe_row | (group_row_q[g] & {SLOTS{group_select_q[g]}});
+    end
+  end
   assign probe_load = fresh;
-  assign probe_key = current_tuple[31:0];
   assign probe_ts_low = ts_low;
   assign probe_ts_high = ts_high;
   assign probe_ts_wrap = ts_wrap;
@@ -251,7 +273,8 @@ module win_ctrl #(
   always_ff @(posedge insert_gclk) begin
     insert_window <= current_stream;
     insert_addr <= {current_bucket, pointer_half};
-    insert_data <= current_tuple;
+    group_row_q <= group_row;
+    group_select_q <= GROUPS'(1) << current_bucket[6:4];
     update_slot_q <= {insert_lane & {LANES{pointer_half}}, insert_lane & {LANES{~pointer_half}}};
     update_lane_q <= next_lane;
     update_half_q <= next_half;
@@ -259,9 +282,23 @@ module win_ctrl #(
 
   assign update_slot = update_slot_q & {SLOTS{table_update}};
 
+  // DELAYED TICK
+  // A tick is applied one cycle after it is taken, which keeps the grant
+  // logic off the enables of all 256 buckets. No lookup sees the difference:
+  // the cycle that takes a tick loads no tuple, so the next fresh cycle comes
+  // after the tick is applied, and the update of the tuple ahead lands no
+  // later than the end of that cycle, so the tick still acts after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_q <= 1'b0;
+    end else begin
+      tick_q <= tick;
+    end
+  end
+
   // VALID, AGE AND POINTER TABLES
-  // One clock gate per bucket of each window. A tick clocks every bucket in
-  // the cycle of an update, so the shared slot decode is gated by the hit.
+  // One clock gate per bucket of each window. A clear clocks every bucket,
+  // also in the cycle of an update, so the shared slot decode is gated by the hit.
   for (genvar w = 0; w < 2; w++) begin : g_window
     for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
       logic              hit;
@@ -275,7 +312,7 @@ module win_ctrl #(
 
       assign hit = table_update & (insert_window == 1'(w)) & (insert_addr[7:1] == 7'(b));
       assign slot = update_slot & {SLOTS{hit}};
-      assign enable = ~rst_n | clear_q | tick | hit;
+      assign enable = ~rst_n | clear_q | tick_q | hit;
 
       clock_gate u_bucket_gate (
         .clk     (clk),
@@ -290,11 +327,10 @@ module win_ctrl #(
           lane_q <= '0;
           half_q <= 1'b0;
         end else begin
-          // An update and a tick in one cycle act in that order, so the new entry stays valid and is aged
           if (clear_q) begin
             valid_q <= '0;
-          end else if (tick) begin
-            valid_q <= (valid_q & ~age_q) | slot;
+          end else if (tick_q) begin
+            valid_q <= valid_q & ~age_q;
           end else begin
             valid_q <= valid_q | slot;
           end
@@ -307,7 +343,7 @@ module win_ctrl #(
 
       // Age bits need no reset, because a slot is valid only after an insert has cleared its age bit
       always_ff @(posedge gclk) begin
-        if (tick) begin
+        if (tick_q) begin
           age_q <= '1;
         end else begin
           age_q <= age_q & ~slot;
@@ -323,6 +359,9 @@ module win_ctrl #(
   // ASSERTIONS
   a_tick_not_in_first_cycle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     !(tick & fresh));
+
+  a_tick_apart_from_update: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    !(tick_q & table_update));
 
   a_clear_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     clear_q |-> !busy);
