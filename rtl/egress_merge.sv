@@ -280,7 +280,6 @@ module egress_merge (
   assign forward_last = forward_send & (forward_remaining == COUNT_W'(1));
   assign forward_free = ~waiting_full;
 
-  // A retired tuple goes straight to the forward slot when the slot frees and nothing waits.
   assign take_waiting = (waiting_fill != '0) & (~forward_active | forward_last);
   assign start_now = start_forward & (waiting_fill == '0) & (~forward_active | forward_last);
   assign to_waiting = start_forward & ~start_now;

@@ -209,7 +209,7 @@ module ingress (
 
   // HEAD REFILL
   // Every outcome is prepared for each number of heads kept (0, 1 or 2), so that the late pop
-  // count only selects one. With one head kept it is the second head when both were full.
+  // count only selects one.
   always_comb begin
     kept_head = head_fill[1] ? head_q[1] : head_q[0];
 

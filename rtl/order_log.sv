@@ -102,7 +102,6 @@ module order_log (
 
   // HEAD REFILL
   // Every outcome is worked out for each retire count before the count arrives, which then only selects.
-  // With k heads retired, k plus the empty heads are free, and they are filled from what lies behind.
   assign head_empty = 3'(HEADS) - head_count;
   assign behind = (store_count >= 7'd4) ? 3'd4 : ((3'(store_count) + 3'(write_count) > 3'd4) ? 3'd4 : 3'(store_count) + 3'(write_count));
 
@@ -115,7 +114,7 @@ module order_log (
     end
   end
 
-  // The retire count and the refill are decoded to one-hot selects, so that each choice is one AND-OR level.
+  // SELECT BY RETIRE COUNT
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
       retire_select[k] = log_retire == 3'(k);

@@ -180,7 +180,7 @@ module ts_merge (
 
   // SECOND PICK AFTER R0
   // Both branches are worked out in parallel from the head compares, so that the pop count is a
-  // few gates after them. The watermark after R0 is R0 itself unless R0 was late.
+  // few gates after them.
   assign after_r_r_late = r0_late ? r1_late : r1_before_r0;
   assign after_r_s_late = r0_late ? s0_late : s0_before_r0;
   assign after_r_take_r = r_head_valid[1] & (after_r_r_late | (s_head_valid[0] ? (~after_r_s_late & ~s0_before_r1) : r_alone_first));
