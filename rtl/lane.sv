@@ -24,7 +24,6 @@ module lane #(
   input  logic [32:0]        probe_band_low,     // bit 32 is the borrow
   input  logic [32:0]        probe_band_high,    // bit 32 is the carry
   input  logic [31:0]        probe_expiry,
-  input  logic [1:0]         probe_slot_valid,   // row 2b, row 2b+1, registered at the lookup
 
   // ROW RESERVATION
   input  logic               grant,
@@ -32,7 +31,7 @@ module lane #(
 
   // MATCH SELECT
   input  logic [ENTRIES-1:0] select_entry,
-  output logic               row_hit,            // match of the row compared in the previous cycle
+  output logic               row_fit,            // slot of the row compared in the previous cycle fits, valid or not
   output logic [127:0]       row_out,
 
   // BIST
@@ -74,7 +73,6 @@ module lane #(
 
   logic               cmp_valid;
   logic [ENTRIES-1:0] cmp_entry;
-  logic               cmp_row;
   logic               cmp_window;
   logic [3:0]         cmp_window_field;   // one copy per 32-bit field of the row data
 
@@ -174,7 +172,6 @@ module lane #(
 
   always_ff @(posedge clk) begin
     cmp_entry <= grant_entry;
-    cmp_row <= read_addr[0];
     cmp_window <= read_window;
     cmp_window_field <= {4{read_window}};
   end
@@ -218,12 +215,14 @@ module lane #(
     assign slot_fits[w] = key_equal & band_ok & time_ok & expiry_ok;
   end
 
-  assign slot_match = probe_slot_valid[cmp_row] & (cmp_window ? slot_fits[1] : slot_fits[0]);
+  assign slot_match = cmp_window ? slot_fits[1] : slot_fits[0];
 
   // The match bits are kept in the match buffer, beside the reservation and
-  // the select that clear them, and a lane returns only this registered hit.
+  // the select that clear them, and the slot's valid bit is applied there
+  // too. A lane returns only this register, and its compare sees no input
+  // from outside the lane in the compare cycle.
   always_ff @(posedge clk) begin
-    row_hit <= slot_match;
+    row_fit <= slot_match;
   end
 
   // ROW DATA
