@@ -25,9 +25,11 @@ module order_log (
   logic [HEADS-1:0]         head_fill_next;
 
   // STORE
-  // The read pointer is one-hot, so that the four oldest entries are a single AND-OR level away.
+  // The read pointer is decoded to one-hot at the start of the cycle, so that the four oldest entries
+  // are a single AND-OR level away, while its update at the end of the cycle is a short add.
   logic [STORE-1:0][1:0]    store_part;
-  logic [STORE-1:0]         store_read;      // one-hot
+  logic [5:0]               store_read;
+  logic [STORE-1:0]         store_read_onehot;
   logic [5:0]               store_write;
   logic [6:0]               store_count;
   logic [6:0]               used;            // heads and store together, kept apart from them for log_ready
@@ -46,7 +48,6 @@ module order_log (
   logic [HEADS:0][2:0]      refill;          // entries moved into the heads, per retire count
   logic [HEADS:0][HEADS-1:0] fill_after;
   logic [HEADS:0]           retire_select;   // one-hot of the retire count
-  logic [STORE-1:0]         store_read_next;
   logic [2:0]               refill_taken;
 
   // WRITE ORDER
@@ -68,10 +69,16 @@ module order_log (
 
   // UPCOMING ENTRIES
   always_comb begin
+    for (int i = 0; i < STORE; i++) begin
+      store_read_onehot[i] = store_read == 6'(i);
+    end
+  end
+
+  always_comb begin
     for (int j = 0; j < HEADS; j++) begin
       store_oldest[j] = '0;
       for (int i = 0; i < STORE; i++) begin
-        store_oldest[j] = store_oldest[j] | (store_part[(i + j) % STORE] & {2{store_read[i]}});
+        store_oldest[j] = store_oldest[j] | (store_part[(i + j) % STORE] & {2{store_read_onehot[i]}});
       end
       if (store_count > 7'(j)) begin
         upcoming[j] = store_oldest[j];
@@ -134,13 +141,6 @@ module order_log (
     end
   end
 
-  always_comb begin
-    store_read_next = '0;
-    for (int n = 0; n <= HEADS; n++) begin
-      store_read_next = store_read_next | (((store_read << n) | (store_read >> (STORE - n))) & {STORE{refill_taken == 3'(n)}});
-    end
-  end
-
   always_ff @(posedge clk) begin
     head_part <= head_next;
   end
@@ -148,13 +148,13 @@ module order_log (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_fill <= '0;
-      store_read <= STORE'(1);
+      store_read <= '0;
       store_write <= '0;
       store_count <= '0;
       used <= '0;
     end else begin
       head_fill <= head_fill_next;
-      store_read <= store_read_next;
+      store_read <= store_read + 6'(refill_taken);
       store_write <= store_write + 6'(write_count);
       store_count <= store_count + 7'(write_count) - 7'(refill_taken);
       used <= used + 7'(write_count) - 7'(log_retire);
