@@ -105,6 +105,9 @@ module win_ctrl #(
   logic [SLOTS-1:0]     group_row [GROUPS];
   logic [SLOTS-1:0]     group_row_q [GROUPS];
   logic [GROUPS-1:0]    group_select_q;
+  logic [GROUPS-1:0]    pointer_select;     // one-hot bucket group of the current tuple
+  logic [LANE_W-1:0]    group_lane [GROUPS];
+  logic                 group_half [GROUPS];
   logic [SLOTS-1:0]     probe_row;
 
   logic [SLOTS-1:0]     valid_bits [2][BUCKETS];
@@ -172,6 +175,7 @@ module win_ctrl #(
   always_ff @(posedge current_gclk) begin
     current_stream <= head_stream;
     current_bucket <= head_bucket;
+    pointer_select <= GROUPS'(1) << head_bucket[6:4];
     for (int g = 0; g < GROUPS; g++) begin
       group_stream[g] <= head_stream;
       group_bucket[g] <= head_bucket[3:0];
@@ -234,8 +238,20 @@ module win_ctrl #(
   // the SRAM are written at the end of its second. The next tuple looks up no
   // earlier than the third cycle, so it sees pointer, valid bit and row
   // without a bypass.
-  assign pointer_lane = lane_table[current_stream][current_bucket];
-  assign pointer_half = half_table[current_stream][current_bucket];
+  // The pointer is looked up by bucket group as well, from the same copies
+  for (genvar g = 0; g < GROUPS; g++) begin : g_pointer
+    assign group_lane[g] = lane_table[group_stream[g]][GROUP_SIZE * g + int'(group_bucket[g])];
+    assign group_half[g] = half_table[group_stream[g]][GROUP_SIZE * g + int'(group_bucket[g])];
+  end
+
+  always_comb begin
+    pointer_lane = '0;
+    pointer_half = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pointer_lane = pointer_lane | (group_lane[g] & {LANE_W{pointer_select[g]}});
+      pointer_half = pointer_half | (group_half[g] & pointer_select[g]);
+    end
+  end
 
   always_comb begin
     if (pointer_lane == LANE_W'(LANES - 1)) begin
