@@ -43,7 +43,6 @@ module egress_merge (
   logic [PARTS-1:0][DONE_FIFO_DEPTH-1:0]          done_fill;
   logic [PARTS-1:0][DONE_FIFO_DEPTH-1:0][COUNT_W-1:0] done_record;
   logic [PARTS-1:0][DONE_FIFO_DEPTH-1:0]          done_zero;
-  logic [PARTS-1:0][2:0]                          done_pops;
   logic [PARTS-1:0][2:0]                          credit_owed;
 
   // RESULT FIFOS
@@ -60,6 +59,7 @@ module egress_merge (
   logic [HEADS-1:0]                               head_zero;
   logic [HEADS-1:0][COUNT_W-1:0]                  head_count;
   logic [HEADS-1:0]                               head_go;
+  logic [HEADS:0]                                 run_end;         // one-hot of the retire count
   logic [HEADS-1:0]                               start_head;      // one-hot, first head with results
   logic                                           start_forward;
   logic [1:0]                                     start_part;
@@ -181,6 +181,7 @@ module egress_merge (
   end
 
   assign log_retire = 3'(head_go[0]) + 3'(head_go[1]) + 3'(head_go[2]) + 3'(head_go[3]);
+  assign run_end = {head_go, 1'b1} & {1'b1, ~head_go};
 
   // The first head with results is found from the records alone, in parallel with the run.
   always_comb begin
@@ -210,12 +211,18 @@ module egress_merge (
     logic [DONE_FIFO_DEPTH-1:0]              zero_shifted;
     logic [DONE_FIFO_DEPTH:0]                first_free;
     logic [DONE_FIFO_DEPTH:0]                pop_select;      // one-hot of the pop count
+    logic [HEADS:0][2:0]                     before_end;
+    logic [2:0]                              owed_next;
     logic [DONE_FIFO_DEPTH-1:0]              push_here;
 
+    // The heads of this partition before each possible end of the run are counted ahead of the run,
+    // which then only selects one count.
     always_comb begin
-      done_pops[p] = 3'd0;
-      for (int i = 0; i < HEADS; i++) begin
-        done_pops[p] = done_pops[p] + 3'(head_go[i] & (log_head_part[i] == p));
+      for (int k = 0; k <= HEADS; k++) begin
+        before_end[k] = 3'd0;
+        for (int i = 0; i < k; i++) begin
+          before_end[k] = before_end[k] + 3'(log_head_part[i] == p);
+        end
       end
     end
 
@@ -224,7 +231,17 @@ module egress_merge (
 
     always_comb begin
       for (int n = 0; n <= DONE_FIFO_DEPTH; n++) begin
-        pop_select[n] = done_pops[p] == 3'(n);
+        pop_select[n] = 1'b0;
+        for (int k = 0; k <= HEADS; k++) begin
+          pop_select[n] = pop_select[n] | (run_end[k] & (before_end[k] == 3'(n)));
+        end
+      end
+    end
+
+    always_comb begin
+      owed_next = '0;
+      for (int n = 0; n <= DONE_FIFO_DEPTH; n++) begin
+        owed_next = owed_next | ((credit_owed[p] + 3'(n) - 3'(credit_owed[p] != 3'd0)) & {3{pop_select[n]}});
       end
     end
 
@@ -254,7 +271,7 @@ module egress_merge (
         done_credit[p] <= 1'b0;
       end else begin
         done_fill[p] <= fill_shifted | push_here;
-        credit_owed[p] <= credit_owed[p] + done_pops[p] - 3'(credit_owed[p] != 3'd0);
+        credit_owed[p] <= owed_next;
         done_credit[p] <= credit_owed[p] != 3'd0;
       end
     end

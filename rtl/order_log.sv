@@ -48,7 +48,12 @@ module order_log (
   logic [HEADS:0][2:0]      refill;          // entries moved into the heads, per retire count
   logic [HEADS:0][HEADS-1:0] fill_after;
   logic [HEADS:0]           retire_select;   // one-hot of the retire count
-  logic [2:0]               refill_taken;
+  logic [HEADS:0][5:0]      read_after;      // per retire count
+  logic [HEADS:0][6:0]      store_count_after;
+  logic [HEADS:0][6:0]      used_after;
+  logic [5:0]               store_read_next;
+  logic [6:0]               store_count_next;
+  logic [6:0]               used_next;
 
   // WRITE ORDER
   assign write_count = 2'(log_write[0]) + 2'(log_write[1]);
@@ -115,6 +120,9 @@ module order_log (
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
       refill[k] = (head_empty + 3'(k) < behind) ? head_empty + 3'(k) : behind;
+      read_after[k] = store_read + 6'(refill[k]);
+      store_count_after[k] = store_count + 7'(write_count) - 7'(refill[k]);
+      used_after[k] = used + 7'(write_count) - 7'(k);
       for (int i = 0; i < HEADS; i++) begin
         fill_after[k][i] = 4'(head_count) - 4'(k) + 4'(refill[k]) > 4'(i);
       end
@@ -130,11 +138,15 @@ module order_log (
 
   always_comb begin
     head_fill_next = '0;
-    refill_taken = '0;
+    store_read_next = '0;
+    store_count_next = '0;
+    used_next = '0;
     head_next = '0;
     for (int k = 0; k <= HEADS; k++) begin
       head_fill_next = head_fill_next | (fill_after[k] & {HEADS{retire_select[k]}});
-      refill_taken = refill_taken | (refill[k] & {3{retire_select[k]}});
+      store_read_next = store_read_next | (read_after[k] & {6{retire_select[k]}});
+      store_count_next = store_count_next | (store_count_after[k] & {7{retire_select[k]}});
+      used_next = used_next | (used_after[k] & {7{retire_select[k]}});
       for (int i = 0; i < HEADS; i++) begin
         head_next[i] = head_next[i] | (candidate[i + k] & {2{retire_select[k]}});
       end
@@ -154,10 +166,10 @@ module order_log (
       used <= '0;
     end else begin
       head_fill <= head_fill_next;
-      store_read <= store_read + 6'(refill_taken);
+      store_read <= store_read_next;
       store_write <= store_write + 6'(write_count);
-      store_count <= store_count + 7'(write_count) - 7'(refill_taken);
-      used <= used + 7'(write_count) - 7'(log_retire);
+      store_count <= store_count_next;
+      used <= used_next;
     end
   end
 
