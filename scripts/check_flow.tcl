@@ -1,6 +1,7 @@
 # Holds a level's latest flow database to what CI allows: legal macros and cells, every supply pin on its
-# net, no unconstrained endpoint, and setup and hold slack at the slow and fast corners. Slack that is
-# negative passes only if signoff/pending lists the level's key for it. Ends with FLOW CHECK PASS or FAIL.
+# net, and setup and hold slack at the slow and fast corners. Slack that is negative passes only if
+# signoff/pending lists the level's key for it. Constraints that match nothing and unconstrained endpoints
+# are judged by the early sign-off run in CI. Ends with FLOW CHECK PASS or FAIL.
 set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
 set failures 0
@@ -43,12 +44,6 @@ foreach inst [$block getInsts] {
   }
 }
 result supplies [expr {$floating == 0}] "$floating supply pins without a net"
-
-# CONSTRAINED ENDPOINTS
-set report [file join $::env(CHECK_DIR) check_setup.txt]
-check_setup -verbose -unconstrained_endpoints -no_clock > $report
-set lines [llength [lsearch -all -inline -not [split [read [open $report]] "\n"] {}]]
-result constrained [expr {$lines == 0}] "check_setup: [expr {$lines ? "see $report" : "clean"}]"
 
 # SLACK
 foreach corner {slow fast} {

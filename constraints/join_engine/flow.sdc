@@ -98,8 +98,11 @@ set_max_delay -ignore_clock_latency [expr {0.50 * $test_period}] -from [get_port
 set_false_path -hold -from [get_ports trst_n]
 
 # SCAN PORTS
-# Scan enable and test_mode are left free here, unlike in the sign-off modes, so that placement and repair fix
-# hold on the shift paths at the functional clocks.
+# Scan enable is left free here, unlike in the sign-off modes, so that placement and repair fix hold on the
+# shift paths at the functional clocks.
+# test_mode only switches the core reset from its synchronizer to the rst_n pin for scan. Left free, it lets
+# the pin reach every reset input under a one-period bound, which no mode times, so the flow holds it low.
+set_case_analysis 1 [get_pins u_jtag_tap.test_mode_q*/QN]
 set_input_delay {*}$core 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$core 0 [get_ports scan_out]
 
