@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second review of
 the plan added four cases. The plan was changed for each case below, and the
-specification carries the changed design.
+specification carries the changed design. The results given for the bench
+runs are on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ specification carries the changed design.
      - high
      - The egress merge examines four entries a cycle and retires up to four
        tuples, still forwarding one result a cycle.
-     - Top bench ``+test=workload`` (``tuples_per_cycle``).
+     - Top bench ``+test=workload``, which passes at 2.000 tuples a cycle.
    * - 2
      - R at 10, 11, 12, 16, 17, 18 and S at 13, 14, 15, 19, 20, 21. With two
        head registers, R's head holds only R12 after R10 and R11 leave, so S13
@@ -34,7 +35,7 @@ specification carries the changed design.
        Six proved too few when one stream waited while the other ran
        ahead.
      - Top bench ``+test=workload``, whose streams come in runs of three to
-       five.
+       five. It passes.
    * - 3
      - Balanced load gives a partition one tuple per two cycles. A tuple with
        three matches stalled it for a cycle, and one such tuple in ten caps the
@@ -44,8 +45,10 @@ specification carries the changed design.
        result select. A row read waits only when it is full. Three rows
        proved too few when a 16-match tuple was followed by a matching pair.
      - Partition bench ``+test=workload`` (three matches every tenth tuple,
-       sixteen every fortieth) and ``+test=matches`` (back-to-back
-       16-match probes).
+       sixteen every fortieth, sixteen followed by a matching pair) and
+       ``+test=matches`` (back-to-back 16-match probes). Still open:
+       the workload run fails at 0.490 tuples a cycle on sixteen
+       matches followed by a matching pair.
    * - 4
      - The ingress buffers are exactly 128 bits wide, so a TLAST written into a
        backlog was lost and the merge's burst state slipped.
@@ -62,8 +65,8 @@ specification carries the changed design.
      - Own models under the macro names with the Liberty pins, two ports where
        the macro has them and plain overwrite, used in every simulation.
      - Partition bench ``+test=bist`` (March C- on all 20 models) and top
-       bench ``+test=bist`` (RUNBIST through the TAP). RUNBIST on the
-       final netlist is still open.
+       bench ``+test=bist`` (RUNBIST through the TAP), both passing.
+       RUNBIST on the final netlist is still open.
    * - 6
      - With ``trst_n`` synchronized and TCK stopped, the instruction register
        keeps its power-up value. About one power-up in 16 holds INTSCAN and
@@ -85,7 +88,7 @@ specification carries the changed design.
        ERROR.
      - Top bench ``+test=ahb`` (write and read in the first cycle after
        ``hresetn``, counter read and configuration write with ``rst_n``
-       held).
+       held), which passes.
    * - 8
      - A seed write one cycle before S tuple n+1 sends key K to another
        partition than R tuple n, and the pair is lost. An ``hresetn`` pulse
@@ -95,7 +98,7 @@ specification carries the changed design.
        write is applied with no tuple in flight, shown by a pending bit, and a
        seed change clears every valid bit.
      - Top bench ``+test=ahb`` (writes under traffic, ``hresetn`` alone in
-       mid-traffic) and ``+test=review`` (case 16).
+       mid-traffic) and ``+test=review`` (case 16), both passing.
    * - 9
      - The BIST multiplexers took partition 0's SRAMs for 2,560 cycles while
        tuples arrived. Inserts were dropped, probes compared March data and
@@ -104,7 +107,8 @@ specification carries the changed design.
      - While BIST runs, the datapath and partitions are held in reset and the
        ports refuse transfers. Leaving RUNBIST or ``trst_n`` stops the run.
      - Top bench ``+test=bist_traffic`` (RUNBIST in mid-traffic, traffic after
-       it, RUNBIST stopped by ``trst_n``, RUNBIST with ``rst_n`` held).
+       it, RUNBIST stopped by ``trst_n``, RUNBIST with ``rst_n`` held),
+       which passes.
    * - 10
      - With plain compares, R wrapping from 2^32 - 1 to 0 won every merge for
        seconds while S stalled, and the watermark stuck near 2^32 - 1.
@@ -112,7 +116,7 @@ specification carries the changed design.
      - Serial-number compares in the merge, the late test and the window and
        expiry tests. The window width is limited.
      - Top bench ``+test=late_wrap`` (workload across the wrap with pairs on
-       both sides) and partition bench ``+test=limits``.
+       both sides) and partition bench ``+test=limits``, both passing.
    * - 11
      - The die less the partitions left the top about six times the area of
        its cells and SRAMs. No 2:1 outline with the bus and pins in the spine
@@ -129,7 +133,7 @@ specification carries the changed design.
      - A lone stream is merged after ``MERGE_WAIT`` cycles without a
        handshake on the other port (as changed by case 14).
      - Top bench ``+test=latency`` (other stream long silent, and just after
-       its last handshake).
+       its last handshake), which passes.
    * - 13
      - Dispatch west and the egress merge east of the middle stage put about
        1,640 wires across one line, 133% of the derated tracks of a 48 um
@@ -148,7 +152,8 @@ specification carries the changed design.
      - A lone stream is merged only when the other stream has nothing in its
        port, buffer or prefetch registers and no handshake for
        ``MERGE_WAIT`` cycles.
-     - Top bench ``+test=review`` (this case) and ``+test=latency``.
+     - Top bench ``+test=review`` (this case) and ``+test=latency``, both
+       passing.
    * - 15
      - Width 1000. An R entry with key K at 5000 stays in a quiet bucket while
        time advances by 2^32. An S tuple with key K at 5100 then matches it,
@@ -158,7 +163,8 @@ specification carries the changed design.
        second tick after an insert clears the entry. The width is clipped to
        2^30.
      - Partition bench ``+test=tick`` (an entry across a whole 2^32 lap gives
-       no result) and top bench ``+test=review`` (this case).
+       no result) and top bench ``+test=review`` (this case), both
+       passing.
    * - 16
      - Both streams at one tuple a cycle. A configuration write waits for a
        cycle with no tuple in flight, which never comes, so the old value stays
@@ -167,7 +173,7 @@ specification carries the changed design.
      - While a write is pending both input ready signals are held low, the
        engine drains and the write is applied.
      - Top bench ``+test=review`` (writes of the seed and the width under
-       full-rate traffic).
+       full-rate traffic), which passes.
    * - 17
      - A seed write is on its way to the core when ``hresetn`` clears the
        fabric registers. The core loads zero, or a mix of old and cleared
@@ -178,4 +184,5 @@ specification carries the changed design.
        ``hresetn`` length covers that handshake.
      - Top bench ``+test=review`` (``hresetn`` in each ``hclk`` cycle of a
        transfer) and ``+test=resets`` (``rst_n`` in each core cycle of
-       a transfer).
+       a transfer), both passing. The write is applied whole or dropped
+       whole, never mixed.

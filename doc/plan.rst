@@ -436,8 +436,9 @@ giving 23 cycles, or 24 with its first match in row 2b+1. A stream that has
 been silent longer adds nothing. Each cycle of ``MERGE_WAIT`` above 4 can add
 one cycle.
 
-The top bench measures 22 cycles with both streams at half rate and 23 with
-the other stream idle.
+The top bench measures 21 to 22 cycles with both streams flowing at full
+rate, 20 at half rate and 22 to 23 with the other stream idle, and reports
+the worst of them as ``first_result_cycles``.
 
 Throughput
 ----------
