@@ -1108,10 +1108,24 @@ RTL, at the smallest size at which requests collide (``make model``):
   valid and age bits and the match buffer, and only the stalls and bypasses
   stated here.
 
-They check ownership, data, order and deadlock. The message model runs with
-two partitions, five tuples, at most two results a tuple, an order log of
-four, queues of one or two entries and one tick. Writing it settled these
-rules, which the RTL follows:
+They check ownership, data, order and deadlock.
+
+The message model runs with two partitions, an order log of four, a retire
+of up to four, at most two results a tuple, an input queue of one, a
+completion FIFO of two in the top and one in the partition, and result queues
+of one. A tuple is named by its distance from the oldest tuple not yet
+finished, so the same traffic in flight is one state whatever its history.
+It checks that each of the three credit counts plus its queue's entries and
+owed credits stays equal to the queue's depth, that every completion record
+matches its order-log entry, that only the oldest tuple forwards results,
+and, as a liveness property in place of deadlock detection, that every tuple
+retires and every result leaves. It explores 3.69 million states in 78 s on
+four threads without an error. It leaves out the epoch tick, the contents of
+tuples and results, and the egress merge's queue of 16 retired tuples: in the
+model a retire waits while a tuple's results are forwarded, which is the
+stricter order.
+
+Writing the message model settled these rules, which the RTL follows:
 
 * The four order-log entries examined in one cycle can name one partition
   more than once. The k-th entry of partition p in the batch takes the k-th
@@ -1132,3 +1146,7 @@ rules, which the RTL follows:
   partition therefore loads a tuple only while its completion FIFO has room
   for the record, counting the tuples already between load and compare.
 
+The window pipeline model is not yet checked. Until it is, insert-before-probe
+rests on the structure of ``win_ctrl`` (the insert is written in the tuple's
+second cycle and the next probe starts no earlier than the third) and on the
+partition bench's ``hazard`` run.
