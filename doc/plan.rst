@@ -1122,8 +1122,8 @@ and, as a liveness property in place of deadlock detection, that every tuple
 retires and every result leaves. It explores 3.69 million states in 78 s on
 four threads without an error. It leaves out the epoch tick, the contents of
 tuples and results, and the egress merge's queue of 16 retired tuples: in the
-model a retire waits while a tuple's results are forwarded, which is the
-stricter order.
+model a retire waits while a tuple's results are forwarded, so retiring
+during a result run is checked only by the benches.
 
 Writing the message model settled these rules, which the RTL follows:
 
