@@ -293,8 +293,9 @@ Results are exact when the sources keep these rules:
 
 * no tuple arrives 2^30 or more behind the watermark;
 * the watermark advances by less than 2^30 at one tuple;
-* after a core reset the watermark is 0, so the first timestamps lie below
-  2^30 (a first timestamp 2^31 or more after 0 would be late).
+* after a core reset or a BIST run the watermark is 0, so the first
+  timestamps lie below 2^30 (a first timestamp 2^31 or more after 0 would be
+  late).
 
 ``WINDOW`` is clipped to 2^30 when written.
 
@@ -592,9 +593,10 @@ Resets at the ports
        affected unless BIST was running, in which case the datapath restarts
        empty.
    * - during BIST
-     - The datapath and partitions are held in reset. The input ports and
-       ``out`` refuse transfers, while the passing bus, the counters and AHB
-       reads keep working.
+     - The datapath and partitions are held in reset, so tuples and results
+       in flight are lost, the windows are emptied and the watermark returns
+       to 0. The input ports and ``out`` refuse transfers, while the passing
+       bus, the counters, the used configuration and AHB reads keep working.
 
 The minimum lengths of the resets are given in the specification, section
 Resets.
