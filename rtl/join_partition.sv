@@ -85,7 +85,7 @@ module join_partition #(
 
   logic [LANES-1:0][ENTRIES-1:0]      match_bits;
   logic [LANES-1:0][ENTRIES-1:0]      match_clear;
-  logic [LANES-1:0]                   row_fits;
+  logic [LANES-1:0]                   row_hits;
   logic [LANES-1:0][127:0]            row_out;
   logic [ENTRIES-1:0]                 select_entry;
   logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older;
@@ -212,10 +212,11 @@ module join_partition #(
       .probe_band_low   (probe_band_low),
       .probe_band_high  (probe_band_high),
       .probe_expiry     (probe_expiry),
+      .probe_slot_valid ({probe_valid_row1[k], probe_valid_row0[k]}),
       .grant            (grant),
       .grant_entry      (grant_entry),
       .select_entry     (select_entry),
-      .row_fit          (row_fits[k]),
+      .row_hit          (row_hits[k]),
       .row_out          (row_out[k]),
       .bist_en          (window_bist_en),
       .bist_ce          (window_bist_ce),
@@ -244,9 +245,7 @@ module join_partition #(
     .probe_stream     (probe_stream),
     .grant            (grant),
     .grant_entry      (grant_entry),
-    .row_fits         (row_fits),
-    .probe_valid_row0 (probe_valid_row0),
-    .probe_valid_row1 (probe_valid_row1),
+    .row_hits         (row_hits),
     .match_clear      (match_clear),
     .match_bits       (match_bits),
     .entry_older      (entry_older),

@@ -24,6 +24,7 @@ module lane #(
   input  logic [32:0]        probe_band_low,     // bit 32 is the borrow
   input  logic [32:0]        probe_band_high,    // bit 32 is the carry
   input  logic [31:0]        probe_expiry,
+  input  logic [1:0]         probe_slot_valid,   // row 2b, row 2b+1, held for both compares
 
   // ROW RESERVATION
   input  logic               grant,
@@ -31,7 +32,7 @@ module lane #(
 
   // MATCH SELECT
   input  logic [ENTRIES-1:0] select_entry,
-  output logic               row_fit,            // slot of the row compared in the previous cycle fits, valid or not
+  output logic               row_hit,            // match of the row compared in the previous cycle
   output logic [127:0]       row_out,
 
   // BIST
@@ -73,12 +74,15 @@ module lane #(
 
   logic               cmp_valid;
   logic [ENTRIES-1:0] cmp_entry;
+  logic               cmp_row;
   logic               cmp_window;
   logic [3:0]         cmp_window_field;   // one copy per 32-bit field of the row data
 
   logic [127:0]       slot;
   logic [1:0]         slot_fits;
   logic               slot_match;
+  logic               fit_q;
+  logic               fit_valid_q;
 
   logic [ENTRIES-1:0] row_load;
   logic [127:0]       row_data [ENTRIES];
@@ -172,6 +176,7 @@ module lane #(
 
   always_ff @(posedge clk) begin
     cmp_entry <= grant_entry;
+    cmp_row <= read_addr[0];
     cmp_window <= read_window;
     cmp_window_field <= {4{read_window}};
   end
@@ -218,12 +223,15 @@ module lane #(
   assign slot_match = cmp_window ? slot_fits[1] : slot_fits[0];
 
   // The match bits are kept in the match buffer, beside the reservation and
-  // the select that clear them, and the slot's valid bit is applied there
-  // too. A lane returns only this register, and its compare sees no input
-  // from outside the lane in the compare cycle.
+  // the select that clear them, and a lane returns one hit per row. The
+  // slot's valid bit is registered beside the compare result rather than
+  // joining it, so the compare sees no input from outside the lane.
   always_ff @(posedge clk) begin
-    row_fit <= slot_match;
+    fit_q <= slot_match;
+    fit_valid_q <= probe_slot_valid[cmp_row];
   end
+
+  assign row_hit = fit_q & fit_valid_q;
 
   // ROW DATA
   for (genvar f = 0; f < 4; f++) begin : g_field

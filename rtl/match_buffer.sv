@@ -17,9 +17,7 @@ module match_buffer #(
   output logic [ENTRIES-1:0]                grant_entry,
 
   // MATCH BITS
-  input  logic [LANES-1:0]                  row_fits,        // each lane's last compared slot fits the probe
-  input  logic [LANES-1:0]                  probe_valid_row0,
-  input  logic [LANES-1:0]                  probe_valid_row1,
+  input  logic [LANES-1:0]                  row_hits,        // match of each lane's last compared row
   input  logic [LANES-1:0][ENTRIES-1:0]     match_clear,
   output logic [LANES-1:0][ENTRIES-1:0]     match_bits,
 
@@ -43,8 +41,6 @@ module match_buffer #(
   logic                              cmp_valid;
   logic [ENTRIES-1:0]                cmp_entry;
   logic                              cmp_row;
-  logic [LANES-1:0]                  fit_valid;       // valid bits of the row under compare
-  logic [LANES-1:0]                  row_hits;
 
   logic                              count_valid;
   logic [ENTRIES-1:0]                count_entry;
@@ -60,12 +56,6 @@ module match_buffer #(
   // straight from the lanes' hit registers, and are held here from then on.
   // The decision that clears a bit then stays within this corner of the
   // partition, and each lane sends one wire per row instead of four.
-  always_ff @(posedge clk) begin
-    fit_valid <= cmp_row ? probe_valid_row1 : probe_valid_row0;
-  end
-
-  assign row_hits = row_fits & fit_valid;
-
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int e = 0; e < ENTRIES; e++) begin

@@ -106,8 +106,11 @@ module win_ctrl #(
   logic [SLOTS-1:0]     group_row_q [GROUPS];
   logic [GROUPS-1:0]    group_select_q;
   logic [GROUPS-1:0]    pointer_select;     // one-hot bucket group of the current tuple
+  logic [GROUPS-1:0]    pointer_stream;     // pointer lookup copies of current_stream and current_bucket
+  logic [3:0]           pointer_bucket [GROUPS];
   logic [LANE_W-1:0]    group_lane [GROUPS];
   logic                 group_half [GROUPS];
+  logic [LANES-1:0]     group_insert [GROUPS];
   logic [SLOTS-1:0]     probe_row;
 
   logic [SLOTS-1:0]     valid_bits [2][BUCKETS];
@@ -179,6 +182,8 @@ module win_ctrl #(
     for (int g = 0; g < GROUPS; g++) begin
       group_stream[g] <= head_stream;
       group_bucket[g] <= head_bucket[3:0];
+      pointer_stream[g] <= head_stream;
+      pointer_bucket[g] <= head_bucket[3:0];
     end
     current_tuple <= head_tuple;
     ts_low <= head_ts_low[31:0];
@@ -238,18 +243,26 @@ module win_ctrl #(
   // the SRAM are written at the end of its second. The next tuple looks up no
   // earlier than the third cycle, so it sees pointer, valid bit and row
   // without a bypass.
-  // The pointer is looked up by bucket group as well, from the same copies
+  // The pointer is looked up by bucket group too, from copies of its own, and
+  // every group decodes its lane before the group select, so the insert
+  // enables have no decoder behind the select.
   for (genvar g = 0; g < GROUPS; g++) begin : g_pointer
-    assign group_lane[g] = lane_table[group_stream[g]][GROUP_SIZE * g + int'(group_bucket[g])];
-    assign group_half[g] = half_table[group_stream[g]][GROUP_SIZE * g + int'(group_bucket[g])];
+    assign group_lane[g] = lane_table[pointer_stream[g]][GROUP_SIZE * g + int'(pointer_bucket[g])];
+    assign group_half[g] = half_table[pointer_stream[g]][GROUP_SIZE * g + int'(pointer_bucket[g])];
+
+    for (genvar k = 0; k < LANES; k++) begin : g_decode
+      assign group_insert[g][k] = group_lane[g] == LANE_W'(k);
+    end
   end
 
   always_comb begin
     pointer_lane = '0;
     pointer_half = 1'b0;
+    insert_lane = '0;
     for (int g = 0; g < GROUPS; g++) begin
       pointer_lane = pointer_lane | (group_lane[g] & {LANE_W{pointer_select[g]}});
       pointer_half = pointer_half | (group_half[g] & pointer_select[g]);
+      insert_lane = insert_lane | (group_insert[g] & {LANES{pointer_select[g]}});
     end
   end
 
@@ -260,12 +273,6 @@ module win_ctrl #(
     end else begin
       next_lane = pointer_lane + LANE_W'(1);
       next_half = pointer_half;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      insert_lane[k] = pointer_lane == LANE_W'(k);
     end
   end
 
