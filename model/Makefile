@@ -1,5 +1,5 @@
 BUILD := ../build/model
-MODELS := dispatch_results
+MODELS := dispatch_results window_pipeline
 THREADS := 4
 TIME_LIMIT := 300
 
