@@ -75,8 +75,11 @@ module cfg_sync (
   // Core snapshot
   logic        snap_req_sync;
   logic        snap_taken_q;
+  logic        snap_load_q;
+  logic        snap_loaded_q;
   logic        snap_ack_q;
   logic        snap_take;
+  logic [2:0]  snap_select_q;
   logic        snap_clk;
   logic [31:0] snapshot_next;
   logic [31:0] snapshot_q;
@@ -177,7 +180,7 @@ module cfg_sync (
     end
   end
 
-  // The snapshot was loaded a core cycle before its acknowledge, which then needs two fabric cycles to cross.
+  // The snapshot was loaded a core cycle before its acknowledge rose, which then needs two fabric cycles to cross.
   assign snap_done = (snap_state_q == SNAP_REQ) & snap_ack_sync;
   assign snap_data = snapshot_q;
 
@@ -274,15 +277,27 @@ module cfg_sync (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       snap_taken_q <= 1'b0;
+      snap_load_q <= 1'b0;
+      snap_loaded_q <= 1'b0;
       snap_ack_q <= 1'b0;
     end else begin
       snap_taken_q <= snap_req_sync;
-      snap_ack_q <= snap_taken_q & snap_req_sync;
+      snap_load_q <= snap_take;
+      snap_loaded_q <= snap_load_q;
+      snap_ack_q <= snap_req_sync & (snap_ack_q | snap_loaded_q);
+    end
+  end
+
+  // The index is copied into the core domain first, so the crossing ends at a flop and the counter
+  // multiplexer is an ordinary core path.
+  always_ff @(posedge clk) begin
+    if (snap_take) begin
+      snap_select_q <= snap_index_q;
     end
   end
 
   always_comb begin
-    case (snap_index_q)
+    case (snap_select_q)
       3'd0:    snapshot_next = counter_values[0];
       3'd1:    snapshot_next = counter_values[1];
       3'd2:    snapshot_next = counter_values[2];
@@ -295,7 +310,7 @@ module cfg_sync (
 
   clock_gate u_snap_gate (
     .clk     (clk),
-    .en      (snap_take),
+    .en      (snap_load_q),
     .test_en (scan_en),
     .gclk    (snap_clk)
   );
