@@ -81,7 +81,7 @@ module ahb_regs (
   assign cfg_hit = (word[9:2] == 8'h01);
   assign counter_hit = (word[9:3] == 7'h08) & (word[2:0] != 3'd7);
 
-  // Counter reads and configuration writes need the core.
+  // Refusals while the core is in reset
   assign refused = fabric_core_in_reset & ((cfg_hit & hwrite) | (counter_hit & ~hwrite));
 
   // SHADOW REGISTERS
