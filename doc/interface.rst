@@ -329,9 +329,11 @@ Configuration under traffic
 
 A write to ``WINDOW``, ``BAND``, ``SEED`` or ``MERGE_WAIT`` is taken into the
 fabric shadow without wait states and sets ``STATUS.cfg_pending``. The
-changed registers are then passed to the core as one transfer. Writes that
-arrive while a transfer is open are collected and go in the next transfer,
-with the latest value of each register.
+written registers are then passed to the core as one transfer, and only they
+are applied. Writes that arrive while a transfer is open are collected and go
+in the next transfer, with the latest value of each register. After
+``hresetn`` alone, for example, a write of ``BAND`` does not move the window
+width back to the shadow's reset value.
 
 When the transfer reaches the core, both input ready signals are held low, so
 the engine drains. After 4 cycles, which lets a tuple taken while the hold
@@ -348,7 +350,9 @@ otherwise sit in the wrong partition and bucket. A write of the same seed
 clears nothing.
 
 A configuration write taken just before the fabric sees a core reset is
-applied after the core reset ends, on top of the reset values.
+applied after the reset ends, on top of the reset values, if its transfer was
+still open. If the core had applied it already, it is reset with the rest.
+The shadow reads the written value either way.
 
 Registers
 =========
@@ -547,8 +551,10 @@ AHB-Lite behaviour
   phase of a write to the same register returns the new value.
 * A counter read (0x100 to 0x118) takes a snapshot of the counter in the core
   through a handshake and inserts wait states until it returns, six or seven
-  ``hclk`` cycles. Every counter is read at its own snapshot, so two counters
-  read one after the other may be some cycles apart.
+  ``hclk`` cycles. A counter read that follows another waits for the previous
+  handshake to return to idle, about 10 ``hclk`` cycles a read in all. Every
+  counter is read at its own snapshot, so two counters read one after the
+  other may be some cycles apart.
 * Every access is a 32-bit word access. Other sizes are treated as word
   accesses with OKAY, and ``haddr[1:0]`` is ignored.
 * Unmapped addresses read as 0 and ignore writes, with OKAY. Writes to
@@ -710,8 +716,18 @@ The result is captured in Capture-DR and shifted out from bit 0. Until
 RUNBIST
 -------
 
+The procedure is:
+
+1. load RUNBIST into the instruction register (Update-IR);
+2. stay in Run-Test/Idle for at least 11,000 ``clk`` cycles (about 360
+   ``tck`` cycles at 20 ns);
+3. pass Capture-DR and shift the 9-bit result out;
+4. expect ``done`` 1 and ``fail`` 0; with ``fail`` 1, ``first_fail_macro``
+   names the macro.
+
 * BIST starts when RUNBIST becomes the current instruction (Update-IR) and
-  ``trst_n`` is high. The request reaches the core through a synchronizer.
+  ``trst_n`` is high. The request reaches the core through a synchronizer. A
+  request that is still high when ``rst_n`` ends starts a run too.
 * While it runs, the datapath and the partitions are held in reset and the
   input and output ports refuse transfers. Tuples and results that were in
   the engine when it started are lost, and the windows restart empty.

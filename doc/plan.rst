@@ -224,10 +224,14 @@ the counters, the BIST controller and the core side of ``cfg_sync``, as
 ``dp_rst_n`` one register later to the top's datapath, and as
 ``part_rst_n[3:0]`` two registers after that to the partitions, one copy per
 partition. ``dp_rst_n`` is held low for at least 8 cycles after
-``core_rst_n`` rises or BIST stops. The partitions enter reset two cycles
-after the top's datapath, and a credit or result that they send in between
-must have left the boundary registers before dispatch and the egress merge
-restart. Without the hold, a one-cycle reset left the top one credit over.
+``core_rst_n`` rises or BIST stops. The partitions enter reset three cycles
+after the top's datapath (two stages in the top and one inside the
+partition), and a credit or result that they send in between must have left
+the boundary registers before dispatch and the egress merge restart. Without
+the hold, a one-cycle reset left the top one credit over. The partitions
+also leave reset three cycles after the datapath, and a tuple needs at least
+7 cycles from the port to a partition pin, so nothing reaches a partition
+that is still in reset.
 
 The ports close as the reset reaches them. ``pass_w_ready`` and
 ``pass_e_valid`` are low while ``core_rst_n`` is low. ``in_r_tready``,
@@ -269,13 +273,15 @@ stay unchanged until the core has finished or dropped the request, so the
 core takes either the whole write or none of it.
 
 The minimum length covers that handshake. The request falls at the first
-``hclk`` edge of the reset. The core sees the fall within 3 ``clk`` cycles
-(1.92 ns) and drops the request or its acknowledge, and the acknowledge's
-fall reaches the fabric two ``hclk`` edges later, about 4 ``hclk`` cycles in
-all. We specify 8 ``hclk`` cycles, so that the fabric leaves reset with both
-handshakes idle. A new transfer is in any case launched only after the
-previous acknowledge has fallen. The slave samples an address phase in the
-first ``hclk`` cycle after ``hresetn`` is released.
+``hclk`` edge of the reset. The core sees the fall within 3 ``clk`` edges
+(1.92 ns) and its acknowledge falls at the next edge (2.56 ns), and the
+fabric's synchronizer sees that within 3 ``hclk`` edges (5.56 ns). From the
+sixth ``hclk`` edge both sides are idle. With a shorter reset the fabric could
+launch a new transfer, with new data in the transfer registers, while the
+core still holds the old request open, and the core could load a mix. The
+counter snapshot handshake takes as long. We specify 8 ``hclk`` cycles, with
+``clk`` running. The slave samples an address phase in the first ``hclk``
+cycle after ``hresetn`` is released.
 
 TAP reset alone
 ---------------
@@ -285,8 +291,16 @@ instruction, without ``tck``. ``test_mode`` and the BIST request fall at
 once, and the core stops a running BIST within 3 ``clk`` cycles, after which
 the datapath restarts empty. The TAP registers take no ``tck`` edge during
 the reset, so the minimum length is set by the pulse width of the
-asynchronous clear and by a release at least half a ``tck`` period away from
-the next edge. We specify two ``tck`` periods (40 ns).
+asynchronous clear. A short pulse still stops BIST, because the instruction is
+then IDCODE and loading RUNBIST again takes at least 12 ``tck`` edges. The
+release must come with ``jtag_tms`` high or ``tck`` stopped, so that
+Test-Logic-Reset holds the reset values whatever the release timing. We
+specify two ``tck`` periods (40 ns).
+
+In a four-state simulation the asynchronous clear acts on a falling edge of
+``trst_n``. A ``trst_n`` that starts low without an event leaves the TAP, and
+through ``test_mode`` the core reset, unknown, so benches drive it high at
+time 0 and then low.
 
 BIST and the datapath reset
 ---------------------------
@@ -785,11 +799,18 @@ and 2,565 cycles from ``bist_start`` to ``bist_done`` at its pins. The 64-row
 result-queue SRAMs run at addresses 0 to 63 of each element, which keeps
 their own march order, and the top's
 128-row SRAMs finish within partition 0's run. Four runs in sequence take
-10,260 cycles, plus a few cycles per run for the start and done handshake
-across the boundary registers and the synchronizer on the request, about
-10,300 in all. The top bench measures 10,423 cycles, with a resolution of
-about 156 cycles because it polls the result every five ``tck`` periods. That
-is under the 50,000 allowed with a factor of nearly five to spare.
+10,260 cycles, plus about 6 cycles per run for the start and done handshake
+across the boundary registers, and the synchronizer on the request and the
+wait for the partitions to report idle. A run takes 10,246 cycles from
+Update-IR to ``done``. The top bench reports 10,423, with a resolution of
+about 156 cycles because it polls the result every five ``tck`` periods.
+That is under the 50,000 allowed with a factor of nearly five to spare.
+
+The top's March on its eight two-port SRAMs takes 10 x 128 = 1,280 cycles
+beside partition 0's run, one operation a cycle through a broadcast bus.
+The top's SRAMs are released to the datapath once their March has drained.
+The controller has no watchdog, so a partition that never reports done
+leaves the result not done.
 
 Timing budgets
 ==============
