@@ -1118,35 +1118,69 @@ scripts outside the benches.
 Protocol models
 ===============
 
-Two Murphi models are checked before the ``win_ctrl`` and ``egress_merge``
-RTL, at the smallest size at which requests collide (``make model``):
+Two Murphi models are checked with ``make model``, at the smallest size at
+which requests collide. Each stops after 300 s, which counts as a failure.
 
-* the messages between the top and the partitions: dispatch under credits,
-  completion records, results, the order log and the retire of up to four
-  tuples a cycle, with any message that a state does not expect being an
-  error;
-* the window pipeline, cycle by cycle, with the replacement pointers, the
-  valid and age bits and the match buffer, and only the stalls and bypasses
-  stated here.
+Message model
+-------------
 
-They check ownership, data, order and deadlock.
-
-The message model runs with two partitions, an order log of four, a retire
-of up to four, at most two results a tuple, an input queue of one, a
-completion FIFO of two in the top and one in the partition, and result queues
-of one. A tuple is named by its distance from the oldest tuple not yet
+The first model covers the messages between the top and the partitions:
+dispatch under credits, the partition's load, compare and select, its
+completion FIFO and result queue, records and results sent under their own
+credits into the top's completion and result FIFOs, owed credits returned one
+a cycle, the order log, the retire of up to four tuples and the forwarding of
+one tuple's results in sequence order. A message arrives when sent and a
+credit returns after any delay, which covers every timing of the boundary
+registers. A tuple is named by its distance from the oldest tuple not yet
 finished, so the same traffic in flight is one state whatever its history.
-It checks that each of the three credit counts plus its queue's entries and
-owed credits stays equal to the queue's depth, that every completion record
-matches its order-log entry, that only the oldest tuple forwards results,
-and, as a liveness property in place of deadlock detection, that every tuple
-retires and every result leaves. It explores 3.69 million states in 78 s on
-four threads without an error. It leaves out the epoch tick, the contents of
-tuples and results, and the egress merge's queue of 16 retired tuples: in the
-model a retire waits while a tuple's results are forwarded, so retiring
-during a result run is checked only by the benches.
 
-Writing the message model settled these rules, which the RTL follows:
+It runs with two partitions, an order log of four, at most two results a
+tuple, an input queue of one, a completion FIFO of two in the top and one in
+the partition, and result queues of one. It checks every queue for overflow,
+that each credit count plus its queue's entries and owed credits equals the
+queue's depth, that every record matches its order-log entry and count, that
+no result leads its record, that results leave exactly once in sequence
+order, that only the oldest tuple forwards, and, in place of deadlock
+detection, that a state with nothing in flight can always be reached. It
+explores 3.69 million states in 62 to 78 s on four threads without an error.
+
+It leaves out the epoch tick and ``cfg_clear``, tuple contents, the top's
+dispatch queues, more than one tuple between load and compare in a
+partition, the egress merge's queue of 16 retired tuples (in the model a
+retire waits while results are forwarded, so retiring during a result run is
+checked only by the benches), the egress buffer, and throughput.
+
+Window model
+------------
+
+The second model runs the partition cycle by cycle: the input queue, the
+two-cycle slot of ``win_ctrl``, the lane command register, the one-cycle
+SRAM read, the compare, the replacement pointers, valid and age bits, the
+match buffer with reservation at the read and release at the compare, the
+select at one result a cycle, the completion count, the epoch tick and
+``cfg_clear``. A reference applies each message whole in dispatch order, and
+each insert writes a version bit, so that a read of an overwritten slot
+shows.
+
+It runs with one lane (two slots a bucket), one bucket, one key, both
+streams, an input queue of one and three match entries. It checks every row
+compare and completion count against the reference, that every result is the
+next expected pair, that the pointer names the reference's oldest slot, that
+no SRAM is read and written in one cycle, that no row is compared without a
+reserved entry, that the tables equal the reference whenever the pipeline is
+empty, and that the partition can always drain. It explores 1.33 million
+states in 19 to 23 s on four threads without an error.
+
+It leaves out the key, band, time and watermark compares (a valid slot always
+matches), more lanes and buckets (a two-bucket run passed 44 million states
+in 250 s without an error and did not finish), four match entries (a run did
+not finish in 300 s), the credits and everything after the select. Its cycle
+placement differs from the RTL's, but the rules below hold in both.
+
+Findings
+--------
+
+Writing and running the models settled these rules, which the RTL follows:
 
 * The four order-log entries examined in one cycle can name one partition
   more than once. The k-th entry of partition p in the batch takes the k-th
@@ -1156,18 +1190,71 @@ Writing the message model settled these rules, which the RTL follows:
   after four entries.
 * A retire can free up to four entries of one completion FIFO in a cycle,
   while ``done_credit`` is one pulse. The top keeps a count of owed credits
-  per partition and returns one a cycle. One pulse per retire cycle would leak
-  credits and stop the partition.
+  per partition and returns one a cycle. With one pulse per retire the engine
+  does not stop, but a partition silently keeps one credit instead of four,
+  so the benches check that every credit is back when the engine is idle.
 * The order log has a stated depth, and dispatch stalls when it is full. It is
   the only bound on the number of unretired tuples.
-* A completion record does not lead its results by itself, because records
-  and results leave under separate credits. The partition sends a result only
-  after its tuple's record has left.
+* A record does not lead its results by itself, because records and results
+  leave under separate credits. The partition sends a result only after its
+  tuple's record has left.
 * With the output stalled, tuples without results keep producing records. A
   partition therefore loads a tuple only while its completion FIFO has room
   for the record, counting the tuples already between load and compare.
+* The valid bits that a probe compares are sampled no later than its row read
+  and travel with it. A tick right after a tuple would otherwise drop an
+  entry before the tuple's second compare and lose a result.
+* The insert lands before the next tuple's first row read. One register more
+  would put the write in the cycle of that read, which a single-port SRAM
+  cannot serve.
+* With three match entries, one matched row of a tuple holds back the next
+  tuple's second row read for a cycle, because two reads are always in flight
+  between issue and compare. At balanced load that cycle is lost. With four,
+  no read was held back unless two matched rows were still waiting.
+* A ``cfg_clear`` can reach a partition while a tick waits in its input
+  queue, because ticks have no order-log entry. The tick then acts after the
+  clear and only sets the age bits of empty slots, so the order is free.
+* A tick is applied in a cycle of its own, never together with an insert.
 
-The window pipeline model is not yet checked. Until it is, insert-before-probe
-rests on the structure of ``win_ctrl`` (the insert is written in the tuple's
-second cycle and the next probe starts no earlier than the third) and on the
-partition bench's ``hazard`` run.
+Each counterexample gives a directed test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - W1
+     - R1 to R9 to one bucket (R9 in row 2b+1), a tick, S tuple Q1 with a
+       tick right behind it, then Q2 and R10
+     - Q1 gets 9 results in slot order, Q2 none, R10 two (Q1, Q2)
+   * - W2
+     - R1 to R16 one every two cycles, R17 overwriting slot 0, then an S
+       tuple in the next cycle
+     - 16 results: R17, then R2 to R16
+   * - W3
+     - S tuple A, then R tuples B and C that match it, two cycles apart
+     - ``evt_stall`` never pulses, C's record two cycles after B's
+   * - W4
+     - R1 and R2 back to back to one bucket, then an S tuple
+     - 2 results, R1 then R2
+   * - M1
+     - four records use up the done credits, then a tuple with a match
+     - its result waits until its record has left
+   * - M2
+     - no done credits returned, more tuples than both completion FIFOs hold
+     - loading stops, nothing is lost, every record arrives once credits
+       return
+   * - M3
+     - a 16-result tuple of partition 1, then four tuples of partition 0
+       without results
+     - the four retire in one cycle, ``done_credit`` pulses four cycles in a
+       row, every partition holds 4 credits at idle
+   * - M4
+     - output held until the order log is full
+     - ``in_*_tready`` falls, nothing is lost, results leave in order
+
+These directed tests are still to be added to the partition bench (W1 to W4,
+M1, M2) and the top bench (M3, M4). The benches' ``hazard``, ``tick`` and
+``credits`` runs cover the same ground with other stimulus.
