@@ -348,7 +348,8 @@ A write that changes the value of ``SEED`` also clears every valid bit of both
 windows in every partition in that cycle, because stored entries would
 otherwise sit in the wrong partition and bucket. A write of the same seed
 clears nothing. The clear can reach a partition while an epoch tick still
-waits in its input queue, because a tick does not hold the engine busy. The
+waits in its input queue, because a tick that has left dispatch does not
+count as a tuple in flight. The
 tick then acts after the clear and only sets the age bits of empty slots, so
 the order of the two is free.
 
