@@ -45,10 +45,11 @@ module join_partition #(
   output logic [15:0]                   scan_out
 );
 
-  // Four row entries: a tuple whose matches fill both its rows holds two of
-  // them while it drains, and the other two keep one row read a cycle going,
-  // because an entry without a match is free again two cycles after its read.
-  localparam int ENTRIES = 4;
+  // Six row entries: a tuple whose matches fill both its rows holds two of them
+  // for the sixteen cycles its results take to drain, a matching row that comes
+  // in that time holds a third behind it, and two more keep one row read a cycle
+  // going, because an entry without a match is free again two cycles after its read.
+  localparam int ENTRIES = 6;
   localparam int COUNT_W = join_pkg::COUNT_W;
 
   logic                               rst_n_q;
