@@ -25,7 +25,8 @@ module sram_sp_256x128 (
   logic [7:0]   macro_addr;
   logic [127:0] macro_wdata;
   logic         cmp_pending;
-  logic         expect_bit;
+  logic [3:0]   expect_bits;  // one copy per 32 columns
+  logic [3:0]   slice_error;
 
   // INPUT MULTIPLEXER
   assign macro_ce = bist_en ? bist_ce : ce;
@@ -45,11 +46,17 @@ module sram_sp_256x128 (
   // COMPARATOR
   always_ff @(posedge clk) begin
     cmp_pending <= bist_en & bist_cmp;
-    expect_bit <= bist_expect;
+    expect_bits <= {4{bist_expect}};
+  end
+
+  // The expected bit is copied for each quarter of the word, so that no single flop drives all 128
+  // comparators across the SRAM's pin edge.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    assign slice_error[slice] = rdata[slice*32 +: 32] != {32{expect_bits[slice]}};
   end
 
   always_ff @(posedge clk) begin
-    bist_err <= cmp_pending & (rdata != {128{expect_bit}});
+    bist_err <= cmp_pending & (|slice_error);
   end
 
 endmodule
