@@ -193,7 +193,7 @@ module ahb_regs (
   assign hrdata = hrdata_q;
 
   // ASSERTIONS
-  error_two_cycles: assert property (@(posedge hclk) disable iff (!hresetn)
+  error_two_cycles: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
     hresp_q && !hreadyout_q |=> hresp_q && hreadyout_q);
 
 endmodule

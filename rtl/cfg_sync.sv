@@ -320,10 +320,10 @@ module cfg_sync (
   end
 
   // ASSERTIONS
-  transfer_stable: assert property (@(posedge hclk) disable iff (!hresetn)
+  transfer_stable: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
     cfg_req_q && $past(cfg_req_q) |-> $stable(transfer_seed_q) && $stable(transfer_mask_q));
 
-  snapshot_stable: assert property (@(posedge clk) disable iff (!core_rst_n)
+  snapshot_stable: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     snap_ack_q |-> $stable(snapshot_q));
 
 endmodule

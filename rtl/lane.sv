@@ -268,7 +268,7 @@ module lane #(
   end
 
   // ASSERTIONS
-  a_one_window_access: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_one_window_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(read_en & insert_en & (read_window == insert_window)));
 
 endmodule

@@ -192,16 +192,16 @@ module match_buffer #(
   assign done_count = row0_count + row_count;
 
   // ASSERTIONS
-  a_grant_one_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_grant_one_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     grant |-> (grant_entry != '0) && ((grant_entry & (grant_entry - 1'b1)) == '0));
 
-  a_clear_not_on_load: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_clear_not_on_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     cmp_valid |-> (match_clear & {LANES{cmp_entry}}) == '0);
 
-  a_load_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_load_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     cmp_valid |-> (match_bits & {LANES{cmp_entry}}) == '0);
 
-  a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     done_push |-> done_count <= COUNT_W'(2 * LANES));
 
 endmodule

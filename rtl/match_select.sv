@@ -144,10 +144,10 @@ module match_select #(
   end
 
   // ASSERTIONS
-  a_one_oldest: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_one_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     (oldest & (oldest - 1'b1)) == '0);
 
-  a_one_lane: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_one_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     select_valid |-> (select_lane != '0) && ((select_lane & (select_lane - 1'b1)) == '0));
 
 endmodule

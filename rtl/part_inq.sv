@@ -129,13 +129,13 @@ module part_inq (
   end
 
   // ASSERTIONS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     in_valid |-> fill != 4'(DEPTH));
 
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     pop |-> head_valid);
 
-  a_select_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     $onehot(read_select[0]) && read_select[1] == read_select[0] && read_select[2] == read_select[0] &&
     read_select[3] == read_select[0] && read_select[4] == read_select[0]);
 

@@ -31,7 +31,12 @@ module rst_ctrl (
   );
 
   // Scan drives the reset straight from the pin.
-  assign core_rst_n = test_mode ? rst_n : rst_sync_n;
+  reset_mux u_reset_mux (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .sync_rst_n (rst_sync_n),
+    .rst_n      (core_rst_n)
+  );
 
   // DATAPATH RESET
   // The datapath stays in reset for at least DP_HOLD cycles, even after a short rst_n pulse or a BIST run

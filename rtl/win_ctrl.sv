@@ -380,16 +380,16 @@ module win_ctrl #(
   end
 
   // ASSERTIONS
-  a_tick_not_in_first_cycle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_tick_not_in_first_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(tick & fresh));
 
-  a_tick_apart_from_update: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_tick_apart_from_update: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(tick_q & table_update));
 
-  a_clear_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_clear_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     clear_q |-> !busy);
 
-  a_pointer_in_range: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  a_pointer_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     fresh |-> int'(pointer_lane) < LANES);
 
 endmodule
