@@ -24,6 +24,7 @@
     "rtl/egress.sv",
     "rtl/pass_stage.sv",
     "rtl/part_ctrl_regs.sv",
+    "rtl/reset_mux.sv",
     "rtl/rst_ctrl.sv",
     "rtl/ahb_regs.sv",
     "rtl/cfg_sync.sv",
