@@ -105,6 +105,10 @@ set_false_path -hold -from [get_ports trst_n]
 set_case_analysis 1 [get_pins u_jtag_tap.test_mode_q*/QN]
 set_input_delay {*}$core 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$core 0 [get_ports scan_out]
+# scan_en changes only between shift and capture, with the shift clock's 5 ns to settle, as the scan shift
+# mode times it. Held to the functional period here, its tree across the die would set setup paths that
+# no mode times.
+set_max_delay 5000 -from [get_ports scan_en]
 
 # FABRIC AND CORE
 # cfg_sync passes requests and acknowledges through two-flop synchronizers and holds the transfer and snapshot

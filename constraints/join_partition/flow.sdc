@@ -48,3 +48,7 @@ set_output_delay {*}$core -min 0 $outputs
 # shift paths at the functional clock.
 set_input_delay {*}$core 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$core 0 [get_ports scan_out]
+# scan_en changes only between shift and capture, with the shift clock's 5 ns to settle, as the scan shift
+# mode times it. Held to the functional period here, its tree across the die would set setup paths that
+# no mode times.
+set_max_delay 5000 -from [get_ports scan_en]
