@@ -23,7 +23,8 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/stamps/$(1).synth.sha tools/synth.tcl
 endef
 
 # PLACE AND ROUTE
-# The stock flow's steps run on the router named here, from the synthesized netlist.
+# The stock flow's steps run on the router named here, from the synthesized netlist. Its make is told that
+# the netlist is old, so a new netlist clears the stock flow's results, and the flow starts again.
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ORFS_MAKE = env OPENROAD_EXE=$(PNR_TOOL_EXE) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(FLOW_CORES) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
@@ -33,6 +34,7 @@ ORFS_MAKE = env OPENROAD_EXE=$(PNR_TOOL_EXE) PROJECT_DIR=$(PROJECT_DIR) NUM_CORE
 define flow_rule
 $(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/synth.v constraints/$(1)/flow.sdc
 	@mkdir -p $$(@D)
+	rm -f $(call ORFS_RESULTS,$(1))/[1-6]_*
 	cp $(BUILD)/$(1)/synth/synth.v $$@
 	cp constraints/$(1)/flow.sdc $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 

@@ -8,16 +8,20 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBRARIES
 # The slow corner sets the clock. Standard cells come first, because the first file sets the units.
-foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120} {
-  read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
+# Low threshold is the main flavour; super-low logic cells serve the longest paths, within the SLVT share.
+foreach vt {LVT SLVT} {
+  foreach group [list AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120] {
+    read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# Thin and fractional cells crowd the pins, and the x4 flip-flop has no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFL* DHL* DLL* SDF* ICGx1* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67* ICGx5p33*}
+# Thin and fractional cells crowd the pins, the x4 flip-flop has no scan twin, and sequential cells stay
+# in the low-threshold flavour
+set_dont_use {*DFF*_SL SDF*_SL DLL*_SL DHL*_SL ICG*_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFL* DHL* DLL* SDF* ICGx1* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67* ICGx5p33*}
 set_thread_count $::env(SYNTH_THREADS)
 
 # REGISTERS
