@@ -6,6 +6,7 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 SYNTH_THREADS ?= 8
+SYNTH_KEEP_MODULES_join_engine := pass_stage ahb_regs jtag_tap
 FLOW_CORES ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +17,7 @@ define synth_rule
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/stamps/$(1).synth.sha tools/synth.tcl
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/file_list.py $(DESIGN_JSON_$(1)) > $(BUILD)/$(1)/synth/files.f
-	cd $(PROJECT_DIR) && SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(2) $(BUILD)/$(1)/synth \
+	cd $(PROJECT_DIR) && SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_$(1))" $(SYNTH_TOOL) tools/synth.tcl $(2) $(BUILD)/$(1)/synth \
 	  $(BUILD)/$(1)/synth/files.f constraints/$(1)/flow.sdc $(3) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|cells" $(BUILD)/$(1)/synth/synth.log | tail -5

@@ -38,6 +38,12 @@ foreach line [split [read [open $file_list]] "\n"] {
     lappend sources $line
   }
 }
+# Modules that the floorplan fences keep their border, so that every one of their cells carries the
+# instance's name in the flat netlist.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 set box_args {}
 foreach box $blackboxes {
   lappend box_args -blackbox $box
@@ -50,4 +56,4 @@ synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
