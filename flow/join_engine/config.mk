@@ -19,15 +19,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/join_engine/flow.sdc
 # FLOORPLAN
 # Two rows of partitions around the spine, channels between the copies (see the specification, Floorplan).
 # Heights are whole rows (0.27 um) and widths whole sites (0.054 um), so that the core is the die.
-export PART_WIDTH ?= 360.126
-export PART_HEIGHT ?= 150.66
+export PART_WIDTH ?= 368.226
+export PART_HEIGHT ?= 154.71
 export CHANNEL_WIDTH ?= 11.988
 export SPINE_HEIGHT ?= 64.8
 DIE_WIDTH = $(shell awk "BEGIN {print 2 * $(PART_WIDTH) + $(CHANNEL_WIDTH)}")
 DIE_HEIGHT = $(shell awk "BEGIN {print 2 * $(PART_HEIGHT) + $(SPINE_HEIGHT)}")
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export LOGIC_CENTRE_HALF_WIDTH ?= 110.16
+export LOGIC_CENTRE_HALF_WIDTH ?= 101.196
 export LOGIC_WEST_WIDTH ?= 18.036
 export LOGIC_EAST_WIDTH ?= 34.02
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_engine/macros.tcl

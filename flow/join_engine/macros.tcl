@@ -125,8 +125,8 @@ foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$c
 # STAGE FENCES
 # The passing bus's registers stand at the west edge, on the centre line and at the east edge, so that each
 # hop is one repeated wire of about a third of the die. The AHB slave and the TAP join the east stage by
-# their pins. Only registers carry their unit's name after synthesis, so the fences hold registers and the
-# logic between follows them.
+# their pins. Synthesis keeps these modules' borders, so every cell of theirs carries the instance's name
+# and lands in its fence.
 proc fence {name x1 y1 x2 y2 patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -149,5 +149,5 @@ proc fence {name x1 y1 x2 y2 patterns} {
 }
 
 fence west_stage 0 $spine_bottom $west_width $spine_top {u_pass_w.*}
-fence middle_stage [expr {$centre - 12.0}] $spine_bottom [expr {$centre + 12.0}] $spine_top {u_pass_m.*}
+fence middle_stage [expr {$centre - 16.0}] $spine_bottom [expr {$centre + 16.0}] $spine_top {u_pass_m.*}
 fence east_stage [expr {$die_width - $east_width}] $spine_bottom $die_width $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
