@@ -41,14 +41,14 @@ runs are on the RTL.
        three matches stalled it for a cycle, and one such tuple in ten caps the
        engine at 1.90 tuples a cycle.
      - high
-     - A match buffer of four compared rows sits between the lanes and the
-       result select. A row read waits only when it is full. Three rows
-       proved too few when a 16-match tuple was followed by a matching pair.
+     - A match buffer of six compared rows sits between the lanes and the
+       result select. A row read waits only when it is full. Three and then
+       four rows proved too few when a 16-match tuple was followed by a
+       matching pair.
      - Partition bench ``+test=workload`` (three matches every tenth tuple,
        sixteen every fortieth, sixteen followed by a matching pair) and
-       ``+test=matches`` (back-to-back 16-match probes). Still open:
-       the workload run fails at 0.490 tuples a cycle on sixteen
-       matches followed by a matching pair.
+       ``+test=matches`` (back-to-back 16-match probes), both passing
+       with six entries.
    * - 4
      - The ingress buffers are exactly 128 bits wide, so a TLAST written into a
        backlog was lost and the merge's burst state slipped.

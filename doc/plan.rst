@@ -112,6 +112,9 @@ to about 61,000 before repair, within one lane of 65,000, so ``LANES`` stays
 at 8, and the 88 macros and the BIST numbering below hold. The placed count
 will be entered here from the first placement.
 
+Since then the partition has grown to 67,438 synthesized cells, mainly for
+the six-entry match buffer and the timing work, with ``LANES`` still at 8.
+
 The top has about 12,000 more cells than planned. Most of them are registers
 of the egress merge (5,316, for its four result FIFOs and the partitions'
 input registers) and of dispatch (3,432). The top's logic regions are sized
@@ -363,7 +366,7 @@ Partition units
   replacement pointers, the slot valid bits and the slot age bits in flops.
 * ``lane`` (``LANES`` copies) holds the lane's R and S window SRAMs, the row
   registers and the slot compare.
-* ``match_buffer`` and ``match_select`` keep up to four compared rows with
+* ``match_buffer`` and ``match_select`` keep up to six compared rows with
   their match bits and turn them into results, one a cycle, lowest slot
   first. The select takes two stages, a decision and then the data.
 * ``res_queue`` holds 64 results of 256 bits on four ``fakeregfile_64x64``
@@ -468,13 +471,19 @@ sustained workload keeps its match rate at or below 0.4 results a tuple.
 A probe with more matches than its slot can drain does not stall the
 partition while the match buffer has room. A row entry is reserved when its
 read is issued and freed at the compare if the row has no match, or after its
-last result. A tuple whose matches fill both its rows holds two entries while
-its 16 results drain. Four entries leave two for the following rows, so that
-one entry can be reserved while the other is being compared. A row read is
-held back only when all four are taken, and ``evt_stall`` counts those
-cycles. On a mix of one tuple per two cycles at 0.39 results a tuple, with
-groups of 3 to 16 matches, three entries lost 88 cycles per 1,000 tuples
-(about 1.91 tuples a cycle for the engine) and four entries lost none.
+last result. Two reads are always in flight between issue and compare, and
+a tuple whose matches fill both its rows holds two entries for the 16 cycles
+in which its results drain. A matching row that follows within that time
+holds a fifth, and the next reads still need two. Six entries cover that
+case. A row read is held back only when all six are taken, and
+``evt_stall`` counts those cycles.
+
+The size was found in two steps. On a mix of one tuple per two cycles at 0.39
+results a tuple, with groups of 3 to 16 matches, three entries lost 88
+cycles per 1,000 tuples (about 1.91 tuples a cycle for the engine) and four
+lost none. The partition bench's pattern of a 16-match probe followed by an
+adjacent matching pair still held reads with four entries (0.490 tuples a
+cycle against 0.5), and reaches 0.5 with six.
 
 The order log is sized for a tuple with 16 results. A tuple stays in the log
 from dispatch to retire, about 14 cycles without contention, which is 28
@@ -579,11 +588,12 @@ The 2:1 outline ties the partition's width to its height. With channels of
 12 um and a spine of 64.8 um (240 rows), 2W + 12 = 2(2H + 64.8), so
 W = 2H + 58.8 um, and the partition's content C of cells, taps and macros at
 63% fixes H through (2H + 58.8) H = C / 0.63. The flow sizes the partition
-in whole sites and rows at 360.126 x 150.66 um (54,257 um2), which holds
-34,180 um2 at 63%: 23,408 um2 of macros and 10,770 um2 of cells and taps.
-The first synthesis gave 8,550 um2 of cells and about 8,600 taps of
-0.029 um2 (250 um2), so the outline leaves 22% more cell area than that
-count. The SRAM row takes 347.5 um of the width.
+in whole sites and rows. With the six-entry match buffer and the timing work
+the partition synthesizes to 67,438 cells and measured 66.6% in the earlier
+360.126 x 150.66 um outline, about 36,100 um2 of content. At 63% that needs
+57,300 um2, and the nearest outline on the rule is 368.226 x 154.71 um
+(56,968 um2), which holds 23,408 um2 of macros and 12,500 um2 of cells and
+taps. The SRAM row takes 347.5 um of the width.
 
 The partition's 546 pins lie on M5 along 98 um of edge, where every second
 M5 track gives 1,020 places, 54% used.
@@ -591,8 +601,8 @@ M5 track gives 1,020 places, 54% used.
 Die, spine and channels
 -----------------------
 
-The die is 2 x 360.126 + 11.988 = 732.24 um wide and 2 x 150.66 + 64.8 =
-366.12 um tall, twice as wide as tall. The first estimate was 714 x 357 um,
+The die is 2 x 368.226 + 11.988 = 748.44 um wide and 2 x 154.71 + 64.8 =
+374.22 um tall, twice as wide as tall. The first estimate was 714 x 357 um,
 with partitions of 351 x 146 um, 12 um channels and a 65 um spine.
 
 The spine's height is set by its horizontal tracks and by the pins on the
@@ -617,7 +627,7 @@ their pins are placed between the M7 straps.
 Top logic regions
 -----------------
 
-The die less four partitions leaves the top 268,088 - 217,026 = 51,062 um2.
+The die less four partitions leaves the top 280,081 - 227,873 = 52,208 um2.
 The plan counted about 4,100 um2 of cells and taps (30,000 cells at
 0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. The
 first synthesis gave 7,654 um2 of cells, which with the macros and about
@@ -638,8 +648,8 @@ of 64.8 um:
      - Area (um2)
      - Holds
    * - centre
-     - 220.3
-     - 14,277
+     - 202.4
+     - 13,115
      - merge, hash, dispatch, order log, egress merge, middle bus stage,
        both SRAM groups
    * - west column
@@ -656,11 +666,12 @@ of 64.8 um:
      - repeaters that break each corridor into thirds
    * - **total**
      -
-     - **19,050**
+     - **17,888**
      -
 
-At 64% the regions hold 12,190 um2, which leaves about 22% above the first
-synthesis for the units that have grown since and for repair. The bus
+The first placement with a central region of 220.3 um measured 60.1% over
+19,050 um2, about 11,450 um2 of content. The central region was narrowed to
+202.4 um so that the same content fills the regions at 64%. The bus
 stages, the AHB slave and the TAP are fenced to their regions, so that each
 hop of the bus is one repeated wire of about a third of the die.
 
@@ -674,8 +685,8 @@ hop of the bus is one repeated wire of about a third of the die.
   ``pass_w_*`` and the east-edge pins lie within the spine's height.
 
 Partitions route up to M6 and the top up to M7. The sizes above follow the
-first synthesis. They are checked again at the first placement, and the
-outline joins the limits at RTL freeze.
+synthesis and placement of the RTL so far. They are recomputed whenever the
+cell count moves, and the outline joins the limits at RTL freeze.
 
 Clocking
 ========
@@ -683,7 +694,7 @@ Clocking
 * ``clk`` enters at the north edge centre and runs down the north channel to
   the spine's centre. From there the top's tree reaches the four partitions'
   clock pins at the inner corners, the top's registers and the passing-bus
-  registers about 366 um away at the west and east edges.
+  registers about 374 um away at the west and east edges.
 * Each partition builds its own tree from its clock pin, with the SRAMs'
   clock pins on the register tree. The top's tree is balanced against the
   insertion delay that the partitions' timing views give, so that boundary
@@ -1210,7 +1221,9 @@ Writing and running the models settled these rules, which the RTL follows:
 * With three match entries, one matched row of a tuple holds back the next
   tuple's second row read for a cycle, because two reads are always in flight
   between issue and compare. At balanced load that cycle is lost. With four,
-  no read was held back unless two matched rows were still waiting.
+  no read was held back unless two matched rows were still waiting. The
+  partition bench then found that case (a 16-match tuple followed by a
+  matching pair), and the RTL has six.
 * A ``cfg_clear`` can reach a partition while a tick waits in its input
   queue, because ticks have no order-log entry. The tick then acts after the
   clear and only sets the age bits of empty slots, so the order is free.
