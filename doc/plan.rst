@@ -206,7 +206,11 @@ it is in reset.
      - 2 ``tck`` periods (40 ns), ``tck`` may be stopped
 
 The core registers have a synchronous reset because no ASAP7 scan flop has an
-asynchronous one. Only control state is reset: valid bits, pointers, credit
+asynchronous one. Under ``test_mode`` the reset pin drives the core directly,
+so that scan controls the reset. That selection (``reset_mux``) is built from
+an inverter and an AO22 cell, because synthesis had written a plain
+multiplexer with a redundant term that passed the pin with ``test_mode``
+low. Only control state is reset: valid bits, pointers, credit
 counters, state machines and counters. Wide data registers and SRAM contents
 are not.
 
