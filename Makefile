@@ -50,6 +50,11 @@ place: $(BUILD)/join_partition/placed.stamp $(BUILD)/join_engine/placed.stamp
 ci:
 	bash scripts/ci.sh
 
+# The top's IR feed points follow the outline.
+signoff/join_engine.power.toml: scripts/bump_sources.py flow/join_engine/config.mk
+	$(PYTHON) scripts/bump_sources.py $$(awk '/^export (PART_WIDTH|PART_HEIGHT|CHANNEL_WIDTH|SPINE_HEIGHT) /{v[$$2] = $$4} \
+	  END {print 2 * v["PART_WIDTH"] + v["CHANNEL_WIDTH"], 2 * v["PART_HEIGHT"] + v["SPINE_HEIGHT"]}' flow/join_engine/config.mk) > $@
+
 model:
 	$(MAKE) -C model
 

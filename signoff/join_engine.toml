@@ -1,4 +1,4 @@
-include = "signoff/join_engine.limits.toml"
+include = ["signoff/join_engine.limits.toml", "signoff/join_engine.power.toml"]
 design = "design.json"
 
 [vars]
@@ -209,24 +209,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
 # POWER
-# Bumps stand on a 50 um grid with VDD and VSS in alternate columns. Each is fed at three points along its
-# M9 strap, 7 um apart, which spans the bump's pad.
-[power]
-sources.VDD = [
-    ["M9", 25.0, 18.0], ["M9", 25.0, 25.0], ["M9", 25.0, 32.0], ["M9", 25.0, 68.0], ["M9", 25.0, 75.0], ["M9", 25.0, 82.0], ["M9", 25.0, 118.0], ["M9", 25.0, 125.0], ["M9", 25.0, 132.0], ["M9", 25.0, 168.0], ["M9", 25.0, 175.0], ["M9", 25.0, 182.0], ["M9", 25.0, 218.0], ["M9", 25.0, 225.0], ["M9", 25.0, 232.0], ["M9", 25.0, 268.0], ["M9", 25.0, 275.0], ["M9", 25.0, 282.0], ["M9", 25.0, 318.0], ["M9", 25.0, 325.0], ["M9", 25.0, 332.0],
-    ["M9", 125.0, 18.0], ["M9", 125.0, 25.0], ["M9", 125.0, 32.0], ["M9", 125.0, 68.0], ["M9", 125.0, 75.0], ["M9", 125.0, 82.0], ["M9", 125.0, 118.0], ["M9", 125.0, 125.0], ["M9", 125.0, 132.0], ["M9", 125.0, 168.0], ["M9", 125.0, 175.0], ["M9", 125.0, 182.0], ["M9", 125.0, 218.0], ["M9", 125.0, 225.0], ["M9", 125.0, 232.0], ["M9", 125.0, 268.0], ["M9", 125.0, 275.0], ["M9", 125.0, 282.0], ["M9", 125.0, 318.0], ["M9", 125.0, 325.0], ["M9", 125.0, 332.0],
-    ["M9", 225.0, 18.0], ["M9", 225.0, 25.0], ["M9", 225.0, 32.0], ["M9", 225.0, 68.0], ["M9", 225.0, 75.0], ["M9", 225.0, 82.0], ["M9", 225.0, 118.0], ["M9", 225.0, 125.0], ["M9", 225.0, 132.0], ["M9", 225.0, 168.0], ["M9", 225.0, 175.0], ["M9", 225.0, 182.0], ["M9", 225.0, 218.0], ["M9", 225.0, 225.0], ["M9", 225.0, 232.0], ["M9", 225.0, 268.0], ["M9", 225.0, 275.0], ["M9", 225.0, 282.0], ["M9", 225.0, 318.0], ["M9", 225.0, 325.0], ["M9", 225.0, 332.0],
-    ["M9", 325.0, 18.0], ["M9", 325.0, 25.0], ["M9", 325.0, 32.0], ["M9", 325.0, 68.0], ["M9", 325.0, 75.0], ["M9", 325.0, 82.0], ["M9", 325.0, 118.0], ["M9", 325.0, 125.0], ["M9", 325.0, 132.0], ["M9", 325.0, 168.0], ["M9", 325.0, 175.0], ["M9", 325.0, 182.0], ["M9", 325.0, 218.0], ["M9", 325.0, 225.0], ["M9", 325.0, 232.0], ["M9", 325.0, 268.0], ["M9", 325.0, 275.0], ["M9", 325.0, 282.0], ["M9", 325.0, 318.0], ["M9", 325.0, 325.0], ["M9", 325.0, 332.0],
-    ["M9", 425.0, 18.0], ["M9", 425.0, 25.0], ["M9", 425.0, 32.0], ["M9", 425.0, 68.0], ["M9", 425.0, 75.0], ["M9", 425.0, 82.0], ["M9", 425.0, 118.0], ["M9", 425.0, 125.0], ["M9", 425.0, 132.0], ["M9", 425.0, 168.0], ["M9", 425.0, 175.0], ["M9", 425.0, 182.0], ["M9", 425.0, 218.0], ["M9", 425.0, 225.0], ["M9", 425.0, 232.0], ["M9", 425.0, 268.0], ["M9", 425.0, 275.0], ["M9", 425.0, 282.0], ["M9", 425.0, 318.0], ["M9", 425.0, 325.0], ["M9", 425.0, 332.0],
-    ["M9", 525.0, 18.0], ["M9", 525.0, 25.0], ["M9", 525.0, 32.0], ["M9", 525.0, 68.0], ["M9", 525.0, 75.0], ["M9", 525.0, 82.0], ["M9", 525.0, 118.0], ["M9", 525.0, 125.0], ["M9", 525.0, 132.0], ["M9", 525.0, 168.0], ["M9", 525.0, 175.0], ["M9", 525.0, 182.0], ["M9", 525.0, 218.0], ["M9", 525.0, 225.0], ["M9", 525.0, 232.0], ["M9", 525.0, 268.0], ["M9", 525.0, 275.0], ["M9", 525.0, 282.0], ["M9", 525.0, 318.0], ["M9", 525.0, 325.0], ["M9", 525.0, 332.0],
-    ["M9", 625.0, 18.0], ["M9", 625.0, 25.0], ["M9", 625.0, 32.0], ["M9", 625.0, 68.0], ["M9", 625.0, 75.0], ["M9", 625.0, 82.0], ["M9", 625.0, 118.0], ["M9", 625.0, 125.0], ["M9", 625.0, 132.0], ["M9", 625.0, 168.0], ["M9", 625.0, 175.0], ["M9", 625.0, 182.0], ["M9", 625.0, 218.0], ["M9", 625.0, 225.0], ["M9", 625.0, 232.0], ["M9", 625.0, 268.0], ["M9", 625.0, 275.0], ["M9", 625.0, 282.0], ["M9", 625.0, 318.0], ["M9", 625.0, 325.0], ["M9", 625.0, 332.0],
-]
-sources.VSS = [
-    ["M9", 75.0, 18.0], ["M9", 75.0, 25.0], ["M9", 75.0, 32.0], ["M9", 75.0, 68.0], ["M9", 75.0, 75.0], ["M9", 75.0, 82.0], ["M9", 75.0, 118.0], ["M9", 75.0, 125.0], ["M9", 75.0, 132.0], ["M9", 75.0, 168.0], ["M9", 75.0, 175.0], ["M9", 75.0, 182.0], ["M9", 75.0, 218.0], ["M9", 75.0, 225.0], ["M9", 75.0, 232.0], ["M9", 75.0, 268.0], ["M9", 75.0, 275.0], ["M9", 75.0, 282.0], ["M9", 75.0, 318.0], ["M9", 75.0, 325.0], ["M9", 75.0, 332.0],
-    ["M9", 175.0, 18.0], ["M9", 175.0, 25.0], ["M9", 175.0, 32.0], ["M9", 175.0, 68.0], ["M9", 175.0, 75.0], ["M9", 175.0, 82.0], ["M9", 175.0, 118.0], ["M9", 175.0, 125.0], ["M9", 175.0, 132.0], ["M9", 175.0, 168.0], ["M9", 175.0, 175.0], ["M9", 175.0, 182.0], ["M9", 175.0, 218.0], ["M9", 175.0, 225.0], ["M9", 175.0, 232.0], ["M9", 175.0, 268.0], ["M9", 175.0, 275.0], ["M9", 175.0, 282.0], ["M9", 175.0, 318.0], ["M9", 175.0, 325.0], ["M9", 175.0, 332.0],
-    ["M9", 275.0, 18.0], ["M9", 275.0, 25.0], ["M9", 275.0, 32.0], ["M9", 275.0, 68.0], ["M9", 275.0, 75.0], ["M9", 275.0, 82.0], ["M9", 275.0, 118.0], ["M9", 275.0, 125.0], ["M9", 275.0, 132.0], ["M9", 275.0, 168.0], ["M9", 275.0, 175.0], ["M9", 275.0, 182.0], ["M9", 275.0, 218.0], ["M9", 275.0, 225.0], ["M9", 275.0, 232.0], ["M9", 275.0, 268.0], ["M9", 275.0, 275.0], ["M9", 275.0, 282.0], ["M9", 275.0, 318.0], ["M9", 275.0, 325.0], ["M9", 275.0, 332.0],
-    ["M9", 375.0, 18.0], ["M9", 375.0, 25.0], ["M9", 375.0, 32.0], ["M9", 375.0, 68.0], ["M9", 375.0, 75.0], ["M9", 375.0, 82.0], ["M9", 375.0, 118.0], ["M9", 375.0, 125.0], ["M9", 375.0, 132.0], ["M9", 375.0, 168.0], ["M9", 375.0, 175.0], ["M9", 375.0, 182.0], ["M9", 375.0, 218.0], ["M9", 375.0, 225.0], ["M9", 375.0, 232.0], ["M9", 375.0, 268.0], ["M9", 375.0, 275.0], ["M9", 375.0, 282.0], ["M9", 375.0, 318.0], ["M9", 375.0, 325.0], ["M9", 375.0, 332.0],
-    ["M9", 475.0, 18.0], ["M9", 475.0, 25.0], ["M9", 475.0, 32.0], ["M9", 475.0, 68.0], ["M9", 475.0, 75.0], ["M9", 475.0, 82.0], ["M9", 475.0, 118.0], ["M9", 475.0, 125.0], ["M9", 475.0, 132.0], ["M9", 475.0, 168.0], ["M9", 475.0, 175.0], ["M9", 475.0, 182.0], ["M9", 475.0, 218.0], ["M9", 475.0, 225.0], ["M9", 475.0, 232.0], ["M9", 475.0, 268.0], ["M9", 475.0, 275.0], ["M9", 475.0, 282.0], ["M9", 475.0, 318.0], ["M9", 475.0, 325.0], ["M9", 475.0, 332.0],
-    ["M9", 575.0, 18.0], ["M9", 575.0, 25.0], ["M9", 575.0, 32.0], ["M9", 575.0, 68.0], ["M9", 575.0, 75.0], ["M9", 575.0, 82.0], ["M9", 575.0, 118.0], ["M9", 575.0, 125.0], ["M9", 575.0, 132.0], ["M9", 575.0, 168.0], ["M9", 575.0, 175.0], ["M9", 575.0, 182.0], ["M9", 575.0, 218.0], ["M9", 575.0, 225.0], ["M9", 575.0, 232.0], ["M9", 575.0, 268.0], ["M9", 575.0, 275.0], ["M9", 575.0, 282.0], ["M9", 575.0, 318.0], ["M9", 575.0, 325.0], ["M9", 575.0, 332.0],
-    ["M9", 675.0, 18.0], ["M9", 675.0, 25.0], ["M9", 675.0, 32.0], ["M9", 675.0, 68.0], ["M9", 675.0, 75.0], ["M9", 675.0, 82.0], ["M9", 675.0, 118.0], ["M9", 675.0, 125.0], ["M9", 675.0, 132.0], ["M9", 675.0, 168.0], ["M9", 675.0, 175.0], ["M9", 675.0, 182.0], ["M9", 675.0, 218.0], ["M9", 675.0, 225.0], ["M9", 675.0, 232.0], ["M9", 675.0, 268.0], ["M9", 675.0, 275.0], ["M9", 675.0, 282.0], ["M9", 675.0, 318.0], ["M9", 675.0, 325.0], ["M9", 675.0, 332.0],
-]
+# The bumps' feed points are written by scripts/bump_sources.py for the outline into the included power file.
