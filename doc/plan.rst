@@ -109,8 +109,7 @@ One lane costs about 5,200 synthesized cells. The requirements' 65,000 per
 partition counts placed cells, which add about 8,600 taps and the repair and
 clock buffers to the synthesized count. That brings the partition at 8 lanes
 to about 61,000 before repair, within one lane of 65,000, so ``LANES`` stays
-at 8, and the 88 macros and the BIST numbering below hold. The placed count
-will be entered here from the first placement.
+at 8, and the 88 macros and the BIST numbering below hold.
 
 Since then the partition has grown to 67,438 synthesized cells, mainly for
 the six-entry match buffer and the timing work, with ``LANES`` still at 8.
@@ -833,11 +832,14 @@ Timing budgets
 Probe stage
 -----------
 
-The probe stage reads one row of the opposite window and compares every slot
-of the row with the probing tuple in one 640 ps cycle. The probe fields and
-their precomputed bounds (band and time limits around the tuple's values, and
-the watermark less the width) fan out to every lane, so they are registered in
-the lane groups one cycle before the read.
+The probe stage takes the SRAM output of one row and compares every slot of
+the row with the probing tuple in one 640 ps cycle. Everything that does not
+depend on the slot is formed when the tuple is loaded: the time bounds
+ts - W and ts + W, the band bounds band - B and band + B, and the expiry
+bound wm - W. The compare is then one 32-bit equality and five magnitude
+compares. The probe fields fan out to every lane, so each lane registers its
+own copy in the read cycle, and the slot's valid bit is registered in the
+lane beside it and joins the result in the final AND.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +851,7 @@ the lane groups one cycle before the read.
      - 240
    * - channel wire and R/S read multiplexer
      - 40
-   * - key equality, band and time compares in parallel, and the AND
+   * - key equality and five magnitude compares in parallel, and the AND
      - 150
    * - match register setup
      - 20
@@ -876,8 +878,9 @@ and output:
   the same skew, 150 ps in all.
 
 The partition keeps 640 - 224 - 20 = 396 ps between its pin and its own
-register. In shift mode its scan ports have half the 5 ns period outside. Flat timing across the levels is
-checked by a project script on the final netlists and parasitics.
+register. In shift mode its scan ports have half the 5 ns period outside.
+Flat timing across the levels is checked by a project script on the final
+netlists and parasitics.
 
 Clock crossings
 ---------------
