@@ -964,10 +964,18 @@ constraints.
      - 10 ns
      - 10 ns
 
-The passing bus's hops are about 340 um long. Each stage holds two entries, so
-that its ready leaves a register, and a word passes through exactly one
-register in each stage. The merge compares three timestamp pairs a cycle. The
-hash takes two stages. SLVT cells are at most 28% of the cells of each level.
+``jtag_tdo`` leaves a flop on the falling edge of ``tck``, as IEEE 1149.1
+requires, so its budget counts from that edge. Counted from the rising edge,
+half a period outside would leave the flop no time at all.
+
+The passing bus's hops are about 360 um long, and two repeater columns in
+each corridor let repair buffer them. Each stage holds two entries, so that
+its ready leaves a register, and a word passes through exactly one register
+in each stage. Each stage keeps 16 copies of its read pointer, each steering
+32 output bits, so that its output is one gate after a flop. The merge works
+out both of its picks in parallel from the head compares and two-bit epoch
+compares. The hash takes two stages. SLVT cells are at most 28% of the cells
+of each level, and only logic cells are taken from the SLVT library.
 
 Drivers and loads
 -----------------
