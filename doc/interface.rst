@@ -1,10 +1,11 @@
-====================================
+=============================
 Stream-join engine: interface
-====================================
+=============================
 
-This is what is seen at the ports of ``join_engine`` and ``join_partition``
-and at the registers, with the outcome wherever two requests can meet on one
-address or resource. All timing is in cycles of the port's own clock.
+The engine is reached through six interfaces: the R and S tuple streams in,
+the result stream out, the passing bus, AHB-Lite for configuration and
+counters, and the TAP with the scan ports. A partition is reached only from
+the top. Timing is counted in cycles of each port's own clock.
 
 Formats
 =======
