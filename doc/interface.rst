@@ -727,8 +727,10 @@ The procedure is:
 2. stay in Run-Test/Idle for at least 11,000 ``clk`` cycles (about 360
    ``tck`` cycles at 20 ns);
 3. pass Capture-DR and shift the 9-bit result out;
-4. expect ``done`` 1 and ``fail`` 0; with ``fail`` 1, ``first_fail_macro``
-   names the macro.
+4. expect ``done`` 1 and ``fail`` 0.
+
+A result with ``fail`` 1 names the first failing macro in
+``first_fail_macro``.
 
 * BIST starts when RUNBIST becomes the current instruction (Update-IR) and
   ``trst_n`` is high. The request reaches the core through a synchronizer. A
