@@ -1014,8 +1014,8 @@ Verification
 ============
 
 The specification and a transaction-level reference model come before the
-RTL. The top bench is written from this specification by a different author
-from the RTL, and checks every output against the reference model. The
+RTL. The top bench is written from this specification, independently of the
+RTL, and checks every output against the reference model. The
 partition model computes a probe's results in slot order and then inserts the
 tuple at the bucket's pointer. The engine model adds the timed merge with the
 lone-stream and late rules, the watermark and epoch tick, the seeded hash and
