@@ -719,7 +719,9 @@ Power grid and IR drop
   M9 mesh over the whole outline fed from bumps on a 50 um grid with VDD and
   VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. VDD
   bumps stand in the columns x = 25 + 100k um and VSS bumps in
-  x = 75 + 100k um, in rows y = 25 + 50j um, 49 of each. M9 carries a strap
+  x = 75 + 100k um, in rows y = 25 + 50j um. On the 748.44 x 374.22 um die
+  that is 15 columns of 7 rows, 56 VDD and 49 VSS bumps. The IR analysis
+  feeds each bump at three points 7 um apart along its M9 strap. M9 carries a strap
   under every bump column, and M8 and M9 straps are 2 um wide on a 20 um
   pitch.
 
