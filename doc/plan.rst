@@ -720,10 +720,10 @@ Power grid and IR drop
   VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. VDD
   bumps stand in the columns x = 25 + 100k um and VSS bumps in
   x = 75 + 100k um, in rows y = 25 + 50j um. On the 748.44 x 374.22 um die
-  that is 15 columns of 7 rows, 56 VDD and 49 VSS bumps. The IR analysis
-  feeds each bump at three points 7 um apart along its M9 strap. M9 carries a strap
-  under every bump column, and M8 and M9 straps are 2 um wide on a 20 um
-  pitch.
+  that is 15 columns of 7 rows, 56 VDD and 49 VSS bumps. M9 carries a strap
+  under every bump column, M8 and M9 straps are 2 um wide on a 20 um pitch,
+  and M7 straps on a 10.8 um pitch join M8 to the partitions' M6. The IR
+  analysis feeds each bump at three points 7 um apart along its M9 strap.
 
 Static drop adds across the levels. Of the 3% allowed at 1.25 times the
 sustained workload's power, the partition gets 1.0% and the top 2.0%, because
