@@ -61,7 +61,9 @@
       "+test=ahb",
       "+test=resets",
       "+test=late_wrap",
-      "+test=review"
+      "+test=review",
+      "+test=control",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

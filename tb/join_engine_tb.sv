@@ -189,6 +189,8 @@ module join_engine_tb;
   int           rst_high_samples;
   bit           started;
   bit           bench_drives;            // off while random inputs stand in
+  int           quiet_release;           // INTSCAN takes the synchronizer out of the core reset
+  int           hold_release;
 
   // Passing bus
   int           pass_valid_percent;
@@ -334,9 +336,9 @@ module join_engine_tb;
       rst_high_samples++;
     end
     quiet_now = started && (rst_low_samples >= QUIET_AFTER_ASSERT ||
-                            (rst_high_samples > 0 && rst_high_samples <= QUIET_AFTER_RELEASE));
+                            (rst_high_samples > 0 && rst_high_samples <= quiet_release));
     held_now = started && (rst_low_samples >= QUIET_AFTER_ASSERT ||
-                           (rst_high_samples > 0 && rst_high_samples <= HOLD_AFTER_RELEASE));
+                           (rst_high_samples > 0 && rst_high_samples <= hold_release));
 
     r_take = in_r_tvalid && in_r_tready === 1'b1;
     s_take = in_s_tvalid && in_s_tready === 1'b1;
@@ -690,8 +692,10 @@ module join_engine_tb;
     expect_read(ADDR_CNT_LATE, 32'(model.late_count), {what, " CNT_LATE"});
     expect_read(ADDR_WATERMARK, model.watermark, {what, " WATERMARK"});
     expect_read(ADDR_CNT_PASS, 32'(pass_total), {what, " CNT_PASS"});
+    // With no result since the core reset no match buffer can have filled, so no row read was held back
     ahb_read(ADDR_CNT_STALL, value, error);
     if (error) fail({what, " CNT_STALL read got ERROR"});
+    else if (results_total == 0 && value !== 32'h0) fail($sformatf("%s CNT_STALL %0d without any result", what, value));
     pass_valid_percent = pass_percent;
   endtask
 
@@ -1672,6 +1676,412 @@ module join_engine_tb;
     end
   endtask
 
+  // TAP STATE WALKS AND INTSCAN
+  task automatic tap_paused_bypass();
+    bit tdo;
+    logic [3:0] captured;
+    logic [3:0] code;
+    code = IR_BYPASS;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+
+    // Two bits, a pause, the other two and a pause before Update-IR
+    tap_step(0, code[0], tdo);
+    captured[0] = tdo;
+    tap_step(1, code[1], tdo);
+    captured[1] = tdo;
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, code[2], tdo);
+    captured[2] = tdo;
+    tap_step(1, code[3], tdo);
+    captured[3] = tdo;
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b around Pause-IR", captured));
+  endtask
+
+  task automatic tap_paused_idcode();
+    bit tdo;
+    logic [31:0] value;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 0, tdo);
+      value[i] = tdo;
+      if (i == 15) begin
+        tap_step(0, 0, tdo);
+        tap_step(0, 0, tdo);
+        tap_step(1, 0, tdo);
+        tap_step(0, 0, tdo);
+      end
+    end
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (value !== IDCODE_VALUE) fail($sformatf("IDCODE %h read around Pause-DR", value));
+  endtask
+
+  // Capture-IR straight to Update-IR loads the captured 0001, which is IDCODE
+  task automatic tap_captured_instruction();
+    bit tdo;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
+  // Capture-DR straight to Update-DR shifts nothing
+  task automatic tap_empty_dr();
+    bit tdo;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
+  // Rising edges after rst_n falls at which pass_w_ready is still high
+  task automatic pass_ready_after_reset(output int open_edges);
+    pass_valid_percent = 100;
+    pass_ready_percent = 100;
+    core_cycles(20);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    open_edges = 0;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      if (pass_w_ready === 1'b1 && open_edges == i) open_edges++;
+    end
+    repeat (RST_N_CYCLES - 8) @(negedge clk);
+    rst_n <= 1'b1;
+    core_cycles(20);
+    pass_valid_percent = 0;
+    core_cycles(10);
+  endtask
+
+  task automatic test_tap_walks();
+    int functional_edges;
+    int scan_edges;
+
+    tap_reset();
+    tap_paused_bypass();
+    check_bypass("BYPASS loaded around Pause-IR");
+    tap_captured_instruction();
+    check_idcode("instruction from Capture-IR");
+    tap_paused_idcode();
+    tap_empty_dr();
+    check_idcode("after an empty Capture-DR");
+
+    // INTSCAN takes the two synchronizer stages out of the core reset, so the passing bus shuts two edges sooner
+    pass_ready_after_reset(functional_edges);
+    tap_instruction(IR_INTSCAN);
+    check_bypass("INTSCAN");
+    quiet_release = 1;
+    hold_release = HOLD_AFTER_RELEASE - 2;
+    pass_ready_after_reset(scan_edges);
+    if (scan_edges != functional_edges - 2) begin
+      fail($sformatf("pass_w_ready fell %0d edges into rst_n under INTSCAN and %0d without", scan_edges, functional_edges));
+    end
+    tap_instruction(IR_IDCODE);
+    quiet_release = QUIET_AFTER_RELEASE;
+    hold_release = HOLD_AFTER_RELEASE;
+    check_idcode("after INTSCAN");
+    pass_ready_after_reset(scan_edges);
+    if (scan_edges != functional_edges) fail($sformatf("pass_w_ready fell %0d edges into rst_n after INTSCAN", scan_edges));
+    pair_burst(32'h0000_1000, 32'h8000_0000);
+  endtask
+
+  // CONFIGURATION RULES
+  task automatic test_window_clip();
+    logic [31:0] value;
+    bit error;
+    for (int b = 0; b < 32; b++) begin
+      value = (b < 30) ? (WINDOW_LIMIT | (32'h1 << b)) : (32'h1 << b);
+      ahb_write(ADDR_WINDOW, value, error);
+      expect_read(ADDR_WINDOW, clip_window(value), $sformatf("WINDOW written %h", value));
+      value = (b < 30) ? (32'h1 << b) : ~(32'h1 << b);
+      ahb_write(ADDR_WINDOW, value, error);
+      expect_read(ADDR_WINDOW, clip_window(value), $sformatf("WINDOW written %h", value));
+    end
+    ahb_write(ADDR_WINDOW, WINDOW_LIMIT - 1, error);
+    expect_read(ADDR_WINDOW, WINDOW_LIMIT - 1, "WINDOW just below the limit");
+    config_idle(ADDR_WINDOW, WINDOW_RESET);
+  endtask
+
+  // Pairs one per partition at time distances and band differences around the limits in use
+  task automatic limit_pairs(logic [31:0] ts_base, int payload_base);
+    key_source keys;
+    logic [31:0] distances [3];
+    logic [31:0] bands [3];
+    keys = new(model.seed, payload_base);
+    distances = '{model.window - 1, model.window, model.window + 1};
+    bands = '{model.band - 1, model.band, model.band + 1};
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        logic [31:0] key;
+        int n;
+        n = 3 * i + j;
+        key = keys.fresh(2'(n));
+        offer(0, make_tuple(key, ts_base + 32'h10_0000 * n, 32'h100, payload_base + 2 * n));
+        offer(1, make_tuple(key, ts_base + 32'h10_0000 * n + distances[i], 32'h100 + bands[j], payload_base + 2 * n + 1));
+      end
+    end
+    drain();
+  endtask
+
+  task automatic test_config_writes();
+    key_source keys;
+    logic [31:0] key;
+    logic [31:0] seed;
+    logic [31:0] other_seed;
+    int results_before;
+    bit error;
+
+    // A rewrite of the seed keeps the windows, a change clears them
+    keys = new(model.seed, 2000);
+    key = keys.any();
+    seed = 32'h0000_0077;
+    other_seed = seed ^ 32'h0200_0200;
+    if (key_partition(key, seed) != key_partition(key, other_seed) || key_bucket(key, seed) != key_bucket(key, other_seed)) begin
+      fail("seed change moves the key, so it cannot show the clear");
+    end
+    config_idle(ADDR_SEED, seed);
+    offer(0, make_tuple(key, 32'h0010_0000, 0, 32'h8100_0000));
+    drain();
+    config_idle(ADDR_SEED, seed);
+    results_before = model.expected.size();
+    offer(1, make_tuple(key, 32'h0010_0001, 0, 32'h8100_0001));
+    drain();
+    if (model.expected.size() != results_before + 1) fail("model clears the windows at a rewrite of the seed");
+    config_idle(ADDR_SEED, other_seed);
+    results_before = model.expected.size();
+    offer(1, make_tuple(key, 32'h0010_0002, 0, 32'h8100_0002));
+    drain();
+    if (model.expected.size() != results_before) fail("model keeps the windows across a seed change");
+
+    // Writes while a transfer is open go in the next one, with the latest value of each register
+    ahb_write(ADDR_WINDOW, 32'h0000_0500, error);
+    ahb_write(ADDR_BAND, 32'h0000_0009, error);
+    ahb_write(ADDR_WINDOW, 32'h0000_0300, error);
+    ahb_write(ADDR_SEED, seed, error);
+    pending_writes.push_back('{addr: ADDR_WINDOW, value: 32'h0000_0500, cycle: cycle});
+    pending_writes.push_back('{addr: ADDR_BAND, value: 32'h0000_0009, cycle: cycle});
+    pending_writes.push_back('{addr: ADDR_WINDOW, value: 32'h0000_0300, cycle: cycle});
+    pending_writes.push_back('{addr: ADDR_SEED, value: seed, cycle: cycle});
+    config_idle(ADDR_MERGE_WAIT, 32'h0000_0003);
+    expect_read(ADDR_WINDOW, 32'h0000_0300, "WINDOW after collected writes");
+    expect_read(ADDR_BAND, 32'h0000_0009, "BAND after collected writes");
+    limit_pairs(32'h0100_0000, 32'h8200_0000);
+
+    // Each register alone in a transfer
+    config_idle(ADDR_BAND, 32'h0000_0020);
+    limit_pairs(32'h0200_0000, 32'h8300_0000);
+    config_idle(ADDR_WINDOW, 32'h0000_0800);
+    limit_pairs(32'h0300_0000, 32'h8400_0000);
+  endtask
+
+  // A write waits for tuples that the lone-stream rule holds in an ingress
+  task automatic held_stream_write(bit held, logic [31:0] ts, int payload_base);
+    key_source keys;
+    logic [31:0] key;
+    longint start;
+    keys = new(model.seed, payload_base);
+    key = keys.any();
+    start = cycle + 4;
+    offer(!held, make_tuple(key, ts, 0, payload_base), start);
+    for (int i = 0; i < 3; i++) begin
+      offer(held, make_tuple((i == 0) ? key : keys.any(), ts + 10 + i, 0, payload_base + 1 + i), start + 1 + i);
+    end
+    core_cycles(30);
+    config_idle(ADDR_WINDOW, 32'd5);
+    drain();
+    config_idle(ADDR_WINDOW, WINDOW_RESET);
+  endtask
+
+  task automatic test_control();
+    test_tap_walks();
+    test_window_clip();
+    test_config_writes();
+
+    config_idle(ADDR_MERGE_WAIT, 32'd200);
+    held_stream_write(1, 32'h0400_0000, 32'h8500_0000);
+    held_stream_write(0, 32'h0400_1000, 32'h8600_0000);
+    config_idle(ADDR_MERGE_WAIT, 32'd4);
+    check_counters("after the control walks");
+  endtask
+
+  // LATE HEADS AT THE WATERMARK
+  // One stream floods partition 0 with tuples at the watermark, which stalls the merge without moving the
+  // watermark, so the other stream's heads pair up late, equal and one below.
+  task automatic late_heads(bit late_stream, logic [31:0] mark, int payload_base);
+    key_source keys;
+    int late_before;
+    int late_wanted;
+    logic [31:0] pattern [4];
+    keys = new(model.seed, payload_base);
+    offer(!late_stream, make_tuple(keys.fresh(0), mark, 0, payload_base));
+    drain();
+    late_before = model.late_count;
+    late_wanted = 0;
+    for (int i = 0; i < 40; i++) begin
+      offer(!late_stream, make_tuple(keys.fresh(0), mark, 0, payload_base + 1 + i));
+    end
+    pattern = '{mark - 4, mark, mark - 3, mark - 1};
+    for (int i = 0; i < 24; i++) begin
+      offer(late_stream, make_tuple(keys.fresh(0), pattern[i % 4], 0, payload_base + 100 + i), cycle + 16 + i);
+      if (pattern[i % 4] != mark) late_wanted++;
+    end
+    drain();
+    if (model.late_count - late_before != late_wanted) fail("model marks the heads at the watermark wrongly");
+    expect_read(ADDR_CNT_LATE, 32'(model.late_count), "late heads at the watermark");
+  endtask
+
+  // LONE-STREAM WAIT
+  // S hands over one tuple, R one later tuple in the next cycle, and S a middle one d cycles after the first.
+  // With d at MERGE_WAIT the S port was never quiet long enough, so the middle one is on time; three cycles
+  // past MERGE_WAIT the R tuple has been merged and the middle one is late.
+  task automatic merge_wait_edge(logic [7:0] wait_cycles, int distance, logic [31:0] ts, int payload_base);
+    key_source keys;
+    int late_before;
+    longint start;
+    bit late_wanted;
+    keys = new(model.seed, payload_base);
+    late_wanted = distance > int'(wait_cycles) + 2;
+    late_before = model.late_count;
+    start = cycle + 4;
+    offer(1, make_tuple(keys.any(), ts, 0, payload_base), start);
+    offer(0, make_tuple(keys.any(), ts + 100, 0, payload_base + 1), start + 1);
+    offer(1, make_tuple(keys.any(), ts + 50, 0, payload_base + 2), start + distance);
+    core_cycles(distance + int'(wait_cycles) + 10);
+    drain();
+    if (model.late_count - late_before != int'(late_wanted)) fail("model misjudges the lone-stream wait");
+    expect_read(ADDR_CNT_LATE, 32'(model.late_count),
+                $sformatf("MERGE_WAIT %0d, middle tuple %0d cycles after", wait_cycles, distance));
+  endtask
+
+  // MATCH BUFFER FULL
+  // Probes with sixteen matches each, back to back in one partition, hold every match buffer entry.
+  task automatic stall_partition(logic [1:0] partition, logic [31:0] ts, int payload_base);
+    key_source keys;
+    logic [31:0] key;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    bit error;
+    keys = new(model.seed, payload_base);
+    key = keys.fresh(partition);
+    for (int i = 0; i < 16; i++) offer(1, make_tuple(key, ts + i, 0, payload_base + i));
+    drain();
+    ahb_read(ADDR_CNT_STALL, stall_before, error);
+    for (int i = 0; i < 4; i++) offer(0, make_tuple(key, ts + 16 + i, 0, payload_base + 16 + i));
+    drain();
+    ahb_read(ADDR_CNT_STALL, stall_after, error);
+    if (stall_after == stall_before) fail($sformatf("CNT_STALL unchanged by full match buffers in partition %0d", partition));
+  endtask
+
+  // Tuples with fresh keys never match, so no row read may be held back
+  task automatic unmatched_burst(int count, logic [31:0] ts, int payload_base);
+    key_source keys;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    bit error;
+    keys = new(model.seed, payload_base);
+    ahb_read(ADDR_CNT_STALL, stall_before, error);
+    for (int i = 0; i < count; i++) offer(i % 2, make_tuple(keys.fresh(2'(i / 2)), ts + i, 0, payload_base + i));
+    drain();
+    ahb_read(ADDR_CNT_STALL, stall_after, error);
+    if (stall_after != stall_before) fail($sformatf("CNT_STALL moved by %0d with no match", stall_after - stall_before));
+  endtask
+
+  // COUNTERS UNDER TRAFFIC
+  // The snapshot falls inside the read, and the count lags its events by a few cycles at most.
+  function automatic longint event_count(logic [11:0] addr);
+    case (addr)
+      ADDR_CNT_IN_R: return accepted_total[0];
+      ADDR_CNT_IN_S: return accepted_total[1];
+      ADDR_CNT_RESULTS: return results_total;
+      default: return pass_total;
+    endcase
+  endfunction
+
+  task automatic moving_counter(logic [11:0] addr);
+    longint low;
+    longint high;
+    logic [31:0] value;
+    bit error;
+    low = event_count(addr);
+    core_cycles(4);
+    ahb_read(addr, value, error);
+    high = event_count(addr);
+    if (error) fail($sformatf("counter 0x%03h read under traffic got ERROR", addr));
+    else if (value < 32'(low) || value > 32'(high)) begin
+      fail($sformatf("counter 0x%03h read %0d under traffic, outside %0d to %0d", addr, value, low, high));
+    end
+  endtask
+
+  task automatic test_boundaries();
+    workload load;
+    logic [11:0] moving [4];
+
+    // Late heads against even and odd watermarks
+    late_heads(0, 32'h0001_0000, 32'h9000_0000);
+    late_heads(1, 32'h0001_1001, 32'h9100_0000);
+    late_heads(1, 32'h0001_2000, 32'h9200_0000);
+    late_heads(0, 32'h0001_3001, 32'h9300_0000);
+
+    // Lone-stream wait at and past each MERGE_WAIT bit
+    for (int b = 0; b < 8; b++) begin
+      config_idle(ADDR_MERGE_WAIT, 32'h1 << b);
+      merge_wait_edge(8'h1 << b, 1 << b, 32'h0002_0000 + 32'h2000 * b, 32'h9400_0000 + 32'h100 * b);
+      merge_wait_edge(8'h1 << b, (1 << b) + 3, 32'h0002_1000 + 32'h2000 * b, 32'h9500_0000 + 32'h100 * b);
+    end
+    config_idle(ADDR_MERGE_WAIT, 32'd4);
+
+    // Row reads held back only when the match buffer is full
+    unmatched_burst(400, 32'h0003_0000, 32'h9600_0000);
+    for (int p = 0; p < 4; p++) stall_partition(2'(p), 32'h0004_0000 + 32'h100 * p, 32'h9700_0000 + 32'h100 * p);
+
+    // Counters read while tuples, results and passing-bus words move
+    load = new();
+    load.build(3000, 32'h0005_0000, model.seed, 32'h9800_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    pass_valid_percent = 60;
+    pass_ready_percent = 80;
+    moving = '{ADDR_CNT_IN_R, ADDR_CNT_IN_S, ADDR_CNT_RESULTS, ADDR_CNT_PASS};
+    for (int i = 0; i < 12; i++) begin
+      core_cycles(40);
+      moving_counter(moving[i % 4]);
+    end
+    drain();
+    pass_valid_percent = 0;
+
+    // Output stopped until every buffer in front of it is full
+    ready_percent = 0;
+    load.build(3000, 32'h0006_0000, model.seed, 32'h9900_0000);
+    offer_all(load.r_tuples, load.s_tuples);
+    core_cycles(2000);
+    if (in_r_tready !== 1'b0 || in_s_tready !== 1'b0) fail("input tready high with the output stopped for 2000 cycles");
+    if (offers_r.size() == 0 || offers_s.size() == 0) fail("every tuple taken with the output stopped");
+    ready_percent = 100;
+    drain();
+    check_counters("after the boundaries");
+  endtask
+
   // WATCHDOG
   initial begin
     #(150_000.0);
@@ -1688,6 +2098,8 @@ module join_engine_tb;
     cycle = 0;
     started = 0;
     bench_drives = 1;
+    quiet_release = QUIET_AFTER_RELEASE;
+    hold_release = HOLD_AFTER_RELEASE;
     tap_idle = 0;
     ready_percent = 100;
     out_excused = 0;
@@ -1738,6 +2150,8 @@ module join_engine_tb;
       "resets": test_resets();
       "late_wrap": test_late_wrap();
       "review": test_review();
+      "control": test_control();
+      "boundaries": test_boundaries();
       default: fail({"unknown test ", test_name});
     endcase
 
