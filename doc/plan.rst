@@ -1110,6 +1110,14 @@ Top bench
        with pairs on both sides
    * - ``review``
      - the four cases of the second review of the plan
+   * - ``control``
+     - ``WINDOW`` clipping bit by bit, back-to-back configuration writes,
+       a write while the lone-stream rule holds tuples, seed rewrites,
+       ``MERGE_WAIT`` from 1 to 128, counter reads under traffic, the output
+       stopped under load
+   * - ``boundaries``
+     - late tuples at and below the watermark, ``CNT_LATE`` and
+       ``CNT_STALL``, back-to-back 16-match probes in each partition
 
 .. list-table::
    :header-rows: 1
