@@ -12,11 +12,29 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] mem [0:63];
+  logic faulty;
+
+  // FAULT INJECTION
+  // A bench can make one macro's read data stick at 1 in bit 0, to show that BIST reports it, by naming
+  // part of its instance path in +sram_fault=TEXT. Other runs see a fault-free macro.
+  initial begin
+    string target;
+    string path;
+    faulty = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", target)) begin
+      for (int start = 0; start + target.len() <= path.len(); start++) begin
+        if (path.substr(start, start + target.len() - 1) == target) begin
+          faulty = 1'b1;
+        end
+      end
+    end
+  end
 
   // A read of the word being written returns the old word; rdata_out holds while ren_in is low
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | {63'b0, faulty};
     end
   end
 
