@@ -111,8 +111,14 @@ clock buffers to the synthesized count. That brings the partition at 8 lanes
 to about 61,000 before repair, within one lane of 65,000, so ``LANES`` stays
 at 8, and the 88 macros and the BIST numbering below hold.
 
-Since then the partition has grown to 67,438 synthesized cells, mainly for
-the six-entry match buffer and the timing work, with ``LANES`` still at 8.
+Read on synthesized cells alone, the rule would have moved ``LANES`` to 10
+(62,639 cells against 52,153 at 8). We kept 8 because the requirements' 65,000
+and 290,000 count placed cells and their 88 macros hold only at 8 lanes. Since
+then the partition has grown to 67,438 synthesized cells, mainly for the
+six-entry match buffer and the timing work, which is within one lane of 65,000
+on the synthesized count. Placed, with taps and repair buffers, it is about
+84,000 cells, about 29% above the requirements' estimate. The function does not
+depend on this, and the outline below is sized from the real areas.
 
 The top has about 12,000 more cells than planned. Most of them are registers
 of the egress merge (5,316, for its four result FIFOs and the partitions'
