@@ -24,7 +24,7 @@ module cfg_sync (
   input  logic             bist_running,
   input  logic             dp_idle,
   input  logic [6:0][31:0] counter_values,
-  output logic             hold_in,
+  output logic             hold_next,           // the ingress hold of the next cycle
   output logic [31:0]      cfg_window,
   output logic [31:0]      cfg_band,
   output logic [31:0]      cfg_seed,
@@ -65,6 +65,8 @@ module cfg_sync (
   logic        cfg_ack_q;
   logic        pending_q;
   logic [2:0]  settle_q;
+  logic        idle_q;              // dp_idle one cycle ago
+  logic        seed_differs_q;
   logic        apply;
   logic [31:0] window_q;
   logic [31:0] band_q;
@@ -198,8 +200,8 @@ module cfg_sync (
   // ======================================================================
 
   // CONFIGURATION APPLY
-  // The write waits HOLD_SETTLE cycles with hold_in high before it looks at dp_idle, so that a tuple taken
-  // at a port while hold_in travels there is already counted in dp_idle.
+  // The write waits HOLD_SETTLE cycles with the ingress held (pending_q) before it looks at dp_idle, so that a
+  // tuple taken at a port just before the hold is already counted in dp_idle.
   sync_2ff #(
     .WIDTH (1)
   ) u_cfg_req_sync (
@@ -208,7 +210,19 @@ module cfg_sync (
     .q   (cfg_req_sync)
   );
 
-  assign apply = pending_q & cfg_req_sync & (settle_q == 3'(HOLD_SETTLE)) & dp_idle;
+  // dp_idle is registered, because its terms come from every datapath unit. The registered value still holds
+  // when it is used: by then the hold has kept both tready low for several cycles, so no tuple can have
+  // entered since it was sampled. A write that waits for the drain is applied one cycle after it ends.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= dp_idle;
+    end
+  end
+
+  assign apply = pending_q & cfg_req_sync & (settle_q == 3'(HOLD_SETTLE)) & idle_q;
+  assign hold_next = core_rst_n & cfg_req_sync & ~cfg_ack_q & ~apply;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -216,7 +230,7 @@ module cfg_sync (
       settle_q <= 3'd0;
       cfg_ack_q <= 1'b0;
     end else begin
-      pending_q <= cfg_req_sync & ~cfg_ack_q & ~apply;
+      pending_q <= hold_next;
       if (!pending_q) begin
         settle_q <= 3'd0;
       end else if (settle_q != 3'(HOLD_SETTLE)) begin
@@ -229,8 +243,6 @@ module cfg_sync (
       end
     end
   end
-
-  assign hold_in = pending_q;
 
   // USED CONFIGURATION
   always_ff @(posedge clk) begin
@@ -253,7 +265,15 @@ module cfg_sync (
       if (apply && transfer_mask_q[3]) begin
         merge_wait_q <= transfer_merge_wait_q;
       end
-      clear_q <= apply & transfer_mask_q[2] & (transfer_seed_q != seed_q);
+      clear_q <= apply & transfer_mask_q[2] & seed_differs_q;
+    end
+  end
+
+  // The seed compare is registered behind the synchronized request, so that the crossing from the transfer
+  // register ends at a flop. Both operands have been still for several cycles when apply looks at it.
+  always_ff @(posedge clk) begin
+    if (cfg_req_sync) begin
+      seed_differs_q <= transfer_seed_q != seed_q;
     end
   end
 

@@ -3,8 +3,7 @@ module ingress (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   hold_in,
-  input  logic                   bist_running,
+  input  logic                   open_next,       // tready may rise next cycle: no reset, hold or BIST then
 
   // AXI4-STREAM SLAVE
   input  logic [127:0]           in_tdata,
@@ -38,6 +37,7 @@ module ingress (
 
   // INPUT REGISTER
   logic                        ready_q;
+  logic                        open_q;
   logic                        accept;
   logic                        input_valid;
   tuple_t                      input_tuple;
@@ -90,8 +90,13 @@ module ingress (
   tuple_t                      push_tuple;
 
   // PORT HANDSHAKE
-  // Reset, hold and BIST are combined after the ready register so that no transfer is accepted in their first cycle.
-  assign in_tready = ready_q & rst_n & ~hold_in & ~bist_running;
+  // Reset, hold and BIST arrive as one register, loaded from their next states, so that tready falls in their
+  // first cycle and is still a single gate after flops at the port.
+  always_ff @(posedge clk) begin
+    open_q <= open_next;
+  end
+
+  assign in_tready = ready_q & open_q;
   assign accept = in_tvalid & in_tready;
 
   clock_gate u_input_gate (

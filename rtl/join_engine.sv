@@ -63,9 +63,12 @@ module join_engine (
   logic                   bist_req;
   logic [8:0]             bist_result;
   logic                   bist_running;
+  logic                   bist_running_next;
+  logic                   dp_rst_next;
 
   // CONFIGURATION
-  logic                   hold_in;
+  logic                   hold_next;
+  logic                   ingress_open_next;  // both tready may rise next cycle
   logic                   dp_idle;
   logic [31:0]            cfg_window;
   logic [31:0]            cfg_band;
@@ -190,6 +193,7 @@ module join_engine (
   logic                   pass_me_valid;
   logic                   pass_me_ready;
   logic [1:0]             unused_stage_events;
+  logic [2:0]             unused_stage_ready;     // west register, middle and east ports
   logic [7:0]             unused_top_scan_in;
 
   // ======================================================================
@@ -203,6 +207,7 @@ module join_engine (
     .bist_running  (bist_running),
     .core_rst_n    (core_rst_n),
     .dp_rst_n      (dp_rst_n),
+    .dp_rst_next   (dp_rst_next),
     .part_rst_n    (part_rst_n),
     .core_in_reset (core_in_reset)
   );
@@ -238,6 +243,7 @@ module join_engine (
     .bist_err_s           (bist_err_s),
     .bist_err_e           (bist_err_e),
     .bist_running         (bist_running),
+    .bist_running_next    (bist_running_next),
     .bist_result          (bist_result)
   );
 
@@ -292,7 +298,7 @@ module join_engine (
     .bist_running         (bist_running),
     .dp_idle              (dp_idle),
     .counter_values       (counter_values),
-    .hold_in              (hold_in),
+    .hold_next            (hold_next),
     .cfg_window           (cfg_window),
     .cfg_band             (cfg_band),
     .cfg_seed             (cfg_seed),
@@ -315,6 +321,7 @@ module join_engine (
   );
 
   assign dp_idle = r_idle & s_idle & merge_idle & hash_idle & dispatch_idle & egress_merge_idle;
+  assign ingress_open_next = dp_rst_next & ~hold_next & ~bist_running_next;
 
   // ======================================================================
   // DATAPATH
@@ -324,8 +331,7 @@ module join_engine (
     .clk           (clk),
     .rst_n         (dp_rst_n),
     .scan_en       (scan_en),
-    .hold_in       (hold_in),
-    .bist_running  (bist_running),
+    .open_next     (ingress_open_next),
     .in_tdata      (in_r_tdata),
     .in_tvalid     (in_r_tvalid),
     .in_tready     (in_r_tready),
@@ -349,8 +355,7 @@ module join_engine (
     .clk           (clk),
     .rst_n         (dp_rst_n),
     .scan_en       (scan_en),
-    .hold_in       (hold_in),
-    .bist_running  (bist_running),
+    .open_next     (ingress_open_next),
     .in_tdata      (in_s_tdata),
     .in_tvalid     (in_s_tvalid),
     .in_tready     (in_s_tready),
@@ -499,42 +504,45 @@ module join_engine (
 
   // Only the east stage's event is counted, since every word leaves there.
   pass_stage u_pass_w (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_data   (pass_w_data),
-    .in_valid  (pass_w_valid),
-    .in_ready  (pass_w_ready),
-    .out_data  (pass_wm_data),
-    .out_valid (pass_wm_valid),
-    .out_ready (pass_wm_ready),
-    .evt_pass  (unused_stage_events[0])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .in_data        (pass_w_data),
+    .in_valid       (pass_w_valid),
+    .in_ready       (pass_w_ready),
+    .ready_register (unused_stage_ready[0]),
+    .out_data       (pass_wm_data),
+    .out_valid      (pass_wm_valid),
+    .out_ready      (pass_wm_ready),
+    .evt_pass       (unused_stage_events[0])
   );
 
   pass_stage u_pass_m (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_data   (pass_wm_data),
-    .in_valid  (pass_wm_valid),
-    .in_ready  (pass_wm_ready),
-    .out_data  (pass_me_data),
-    .out_valid (pass_me_valid),
-    .out_ready (pass_me_ready),
-    .evt_pass  (unused_stage_events[1])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .in_data        (pass_wm_data),
+    .in_valid       (pass_wm_valid),
+    .in_ready       (unused_stage_ready[1]),
+    .ready_register (pass_wm_ready),
+    .out_data       (pass_me_data),
+    .out_valid      (pass_me_valid),
+    .out_ready      (pass_me_ready),
+    .evt_pass       (unused_stage_events[1])
   );
 
   pass_stage u_pass_e (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_data   (pass_me_data),
-    .in_valid  (pass_me_valid),
-    .in_ready  (pass_me_ready),
-    .out_data  (pass_e_data),
-    .out_valid (pass_e_valid),
-    .out_ready (pass_e_ready),
-    .evt_pass  (evt_pass)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .in_data        (pass_me_data),
+    .in_valid       (pass_me_valid),
+    .in_ready       (unused_stage_ready[2]),
+    .ready_register (pass_me_ready),
+    .out_data       (pass_e_data),
+    .out_valid      (pass_e_valid),
+    .out_ready      (pass_e_ready),
+    .evt_pass       (evt_pass)
   );
 
   // ======================================================================

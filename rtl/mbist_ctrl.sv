@@ -25,6 +25,7 @@ module mbist_ctrl (
 
   // STATUS
   output logic            bist_running,
+  output logic            bist_running_next,
   output logic [8:0]      bist_result        // {first failing macro, fail, done}
 );
 
@@ -45,6 +46,7 @@ module mbist_ctrl (
   logic        abort;
   bist_state_t state_q;
   logic        running_q;
+  logic        running_next;
   logic [1:0]  stage_q;
   logic [3:0]  start_q;
   logic        stage_end;
@@ -107,22 +109,36 @@ module mbist_ctrl (
   assign part_macro_engine = 7'(stage_q) * 7'd20 + 7'(part_macro_now);
   assign stage_end = (state_q == RUN) & part_done_now & ((stage_q != 2'd0) | march_done_q);
 
+  // RUNNING FLAG
+  // Its next state is also an output, so that the ingress can fold it into its ready register.
+  always_comb begin
+    running_next = running_q;
+    if (!core_rst_n || abort) begin
+      running_next = 1'b0;
+    end else if ((state_q == IDLE) && start) begin
+      running_next = 1'b1;
+    end else if ((state_q == RUN) && stage_end && (stage_q == 2'd3)) begin
+      running_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    running_q <= running_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state_q <= IDLE;
-      running_q <= 1'b0;
       stage_q <= 2'd0;
       start_q <= 4'd0;
     end else if (abort) begin
       state_q <= IDLE;
-      running_q <= 1'b0;
       start_q <= 4'd0;
     end else begin
       case (state_q)
         IDLE: begin
           if (start) begin
             state_q <= SETTLE;
-            running_q <= 1'b1;
             stage_q <= 2'd0;
           end
         end
@@ -139,7 +155,6 @@ module mbist_ctrl (
           if (stage_end) begin
             if (stage_q == 2'd3) begin
               state_q <= FINISH;
-              running_q <= 1'b0;
               start_q <= 4'd0;
             end else begin
               stage_q <= stage_q + 2'd1;
@@ -161,6 +176,7 @@ module mbist_ctrl (
 
   assign part_bist_start = start_q;
   assign bist_running = running_q;
+  assign bist_running_next = running_next;
 
   // TOP MARCH SEQUENCER
   // One operation a cycle: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.

@@ -7,6 +7,7 @@ module pass_stage (
   input  logic [511:0] in_data,
   input  logic         in_valid,
   output logic         in_ready,
+  output logic         ready_register,   // in_ready before the reset term, for the stage upstream
 
   output logic [511:0] out_data,
   output logic         out_valid,
@@ -31,8 +32,12 @@ module pass_stage (
   logic               pop;
 
   // HANDSHAKES
+  // A stage and its neighbours share one reset, and a push or pop in a reset cycle is undone by the reset
+  // itself. So the reset term stays on the ready port alone, and the stage upstream takes ready_register,
+  // which saves the wire from the reset synchronizer on the path between two stages.
   assign in_ready = ready_q & rst_n;
-  assign push = in_valid & in_ready;
+  assign ready_register = ready_q;
+  assign push = in_valid & ready_q;
   assign pop = out_valid & out_ready;
 
   // ENTRIES

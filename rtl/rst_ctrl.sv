@@ -7,6 +7,7 @@ module rst_ctrl (
 
   output logic       core_rst_n,
   output logic       dp_rst_n,
+  output logic       dp_rst_next,         // dp_rst_n of the next cycle
   output logic [3:0] part_rst_n,
   output logic       core_in_reset
 );
@@ -50,8 +51,10 @@ module rst_ctrl (
     end
   end
 
+  assign dp_rst_next = core_rst_n & ~bist_running & (hold_q == 3'd0);
+
   always_ff @(posedge clk) begin
-    dp_rst_q <= core_rst_n & ~bist_running & (hold_q == 3'd0);
+    dp_rst_q <= dp_rst_next;
   end
 
   assign dp_rst_n = dp_rst_q;
