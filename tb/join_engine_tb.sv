@@ -1896,6 +1896,102 @@ module join_engine_tb;
     limit_pairs(32'h0300_0000, 32'h8400_0000);
   endtask
 
+  // KEYS BY PARTITION AND BUCKET
+  // The hash is linear over XOR, so a key for a given partition and bucket is built bit by bit. The key bit
+  // pairs 9 and 25 up to 15 and 31 cancel in the low nine hash bits, which gives 128 keys for each place.
+  function automatic logic [31:0] placed_key(logic [1:0] partition, logic [6:0] bucket, logic [6:0] variant);
+    logic [31:0] seed_hash;
+    logic [8:0] target;
+    logic [31:0] key;
+    seed_hash = key_hash(32'h0, model.seed);
+    target = {bucket, partition} ^ seed_hash[8:0];
+    key = '0;
+    if (target[8]) begin
+      key[8] = 1'b1;
+      target ^= 9'h102;
+    end
+    if (target[7]) begin
+      key[7] = 1'b1;
+      target ^= 9'h081;
+    end
+    key[6:0] = target[6:0];
+    for (int i = 0; i < 7; i++) begin
+      if (variant[i]) key ^= 32'h0200_0200 << i;
+    end
+    if (key_partition(key, model.seed) != partition || key_bucket(key, model.seed) != bucket) begin
+      fail($sformatf("key %h misplaced for partition %0d bucket %0d", key, partition, bucket));
+    end
+    return key;
+  endfunction
+
+  // Right after reset every pointer is 0, so two inserts fill the first two slots of each bucket
+  task automatic slot_sweep(logic [31:0] ts_base, int payload_base);
+    int group;
+    int results_before;
+    group = 0;
+    results_before = model.expected.size();
+    for (int b = 0; b < 128; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < 2; w++) begin
+          logic [31:0] key;
+          logic [31:0] ts;
+          key = placed_key(2'(p), 7'(b), 7'(w));
+          ts = ts_base + 4 * group;
+          offer(w, make_tuple(key, ts, 0, payload_base + 4 * group));
+          offer(w, make_tuple(key, ts + 1, 0, payload_base + 4 * group + 1));
+          offer(!w, make_tuple(key, ts + 2, 0, payload_base + 4 * group + 2));
+          group++;
+        end
+      end
+    end
+    drain();
+    if (model.expected.size() - results_before != 2 * group) fail("model does not fill two slots of every bucket");
+  endtask
+
+  // A bucket keeps its latest 2 x LANES inserts, so the first of seventeen keys placed in it is gone
+  task automatic bucket_overflow(logic [31:0] ts_base, int payload_base);
+    int results_before;
+    results_before = model.expected.size();
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 2; w++) begin
+        logic [6:0] bucket;
+        logic [31:0] ts;
+        bucket = 7'($urandom_range(0, 127));
+        ts = ts_base + 64 * (2 * p + w);
+        for (int i = 0; i < 17; i++) begin
+          offer(w, make_tuple(placed_key(2'(p), bucket, 7'(16 + i)), ts + i, 0, payload_base + 64 * (2 * p + w) + i));
+        end
+        for (int i = 0; i < 17; i++) begin
+          offer(!w, make_tuple(placed_key(2'(p), bucket, 7'(16 + i)), ts + 20 + i, 0, payload_base + 64 * (2 * p + w) + 20 + i));
+        end
+        drain();
+      end
+    end
+    if (model.expected.size() - results_before != 8 * 16) fail("model keeps more or less than sixteen slots a bucket");
+  endtask
+
+  // Seed writes under traffic of several lengths, so that each is applied after a different wait
+  task automatic seed_overflows();
+    workload load;
+    logic [31:0] seeds [4];
+    int lengths [4];
+    seeds = '{32'h2000_1234, 32'h0000_5678, 32'hA000_9ABC, 32'h6000_0DEF};
+    lengths = '{0, 40, 90, 200};
+    load = new();
+    for (int i = 0; i < 4; i++) begin
+      if (lengths[i] > 0) begin
+        load.build(lengths[i], 32'h0500_0000 + 32'h10_0000 * i, model.seed, 32'h8700_0000 + 32'h1000 * i);
+        offer_all(load.r_tuples, load.s_tuples);
+        core_cycles(lengths[i] / 4);
+      end
+      config_write(ADDR_SEED, seeds[i]);
+      drain();
+      apply_writes();
+      bucket_overflow(32'h0500_8000 + 32'h10_0000 * i, 32'h8800_0000 + 32'h1000 * i);
+    end
+    config_idle(ADDR_SEED, 32'h0);
+  endtask
+
   // A write waits for tuples that the lone-stream rule holds in an ingress
   task automatic held_stream_write(bit held, logic [31:0] ts, int payload_base);
     key_source keys;
@@ -1918,10 +2014,11 @@ module join_engine_tb;
     test_tap_walks();
     test_window_clip();
     test_config_writes();
+    seed_overflows();
 
     config_idle(ADDR_MERGE_WAIT, 32'd200);
-    held_stream_write(1, 32'h0400_0000, 32'h8500_0000);
-    held_stream_write(0, 32'h0400_1000, 32'h8600_0000);
+    held_stream_write(1, 32'h0600_0000, 32'h8500_0000);
+    held_stream_write(0, 32'h0600_1000, 32'h8600_0000);
     config_idle(ADDR_MERGE_WAIT, 32'd4);
     check_counters("after the control walks");
   endtask
@@ -2037,6 +2134,8 @@ module join_engine_tb;
   task automatic test_boundaries();
     workload load;
     logic [11:0] moving [4];
+
+    slot_sweep(32'h0000_1000, 32'h8F00_0000);
 
     // Late heads against even and odd watermarks
     late_heads(0, 32'h0001_0000, 32'h9000_0000);
