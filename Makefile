@@ -10,6 +10,7 @@ FLOW_FILES_join_partition := $(wildcard flow/join_partition/* flow/common/*) con
 FLOW_FILES_join_engine := $(wildcard flow/join_engine/* flow/common/*) constraints/join_engine/flow.sdc
 
 include tools/flow.mk
+include tools/xcheck.mk
 
 .PHONY: all synth place model ci clean FORCE
 

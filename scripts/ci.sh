@@ -43,6 +43,10 @@ for level in join_partition join_engine; do
   step "$level function" signoff_only "$level" "${CI_FUNCTION_GROUPS:-lock,design,bench,mutants}" "$level-function"
 done
 
+# FOUR-STATE RESET CHECK
+step "four-state reset check" make xcheck
+step "four-state reset check on a planted fault" make xcheck-fault
+
 # FLOW AT FULL SIZE
 step "flow" make place
 for level in join_partition join_engine; do
