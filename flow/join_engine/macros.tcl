@@ -107,7 +107,9 @@ block_area $part_width $spine_top [expr {$part_width + $channel}] $die_height
 set centre_half $::env(LOGIC_CENTRE_HALF_WIDTH)
 set west_width $::env(LOGIC_WEST_WIDTH)
 set east_width $::env(LOGIC_EAST_WIDTH)
-# Two repeater columns break each corridor into thirds, so that repair can buffer the bus's long hops.
+# Two repeater columns break each corridor into thirds, so that repair can buffer the bus's long hops. A
+# partial blockage keeps them at a fifth of their area, because placement had filled them with central logic
+# and then run loops between them and the centre.
 set column 5.4
 foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$centre + $centre_half}] [expr {$die_width - $east_width}]] {
   set third [expr {($right - $left) / 3.0}]
@@ -115,6 +117,7 @@ foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$c
   foreach step {1 2} {
     set middle [expr {round(($left + $step * $third) / 0.054) * 0.054}]
     lappend edges [expr {$middle - $column / 2.0}] [expr {$middle + $column / 2.0}]
+    create_blockage -region [list [expr {$middle - $column / 2.0}] $spine_bottom [expr {$middle + $column / 2.0}] $spine_top] -max_density 20
   }
   lappend edges $right
   foreach {x1 x2} $edges {
