@@ -12,7 +12,7 @@ FLOW_FILES_join_engine := $(wildcard flow/join_engine/* flow/common/*) constrain
 include tools/flow.mk
 include tools/xcheck.mk
 
-.PHONY: all synth place model ci clean FORCE
+.PHONY: all synth place model ci pictures clean FORCE
 
 all: place
 
@@ -63,3 +63,17 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# LAYOUT PICTURES
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS_join_partition := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
+PICTURE_LEFS_join_engine := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(ASAP7_LEF)/fakeregfile_128x64.lef $(BUILD)/join_partition/views/join_partition.lef
+
+runs/images/%-placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(PROJECT_DIR)/$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.png
