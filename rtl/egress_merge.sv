@@ -15,6 +15,7 @@ module egress_merge (
   // ORDER LOG
   input  logic [3:0]             log_head_valid,
   input  logic [3:0][1:0]        log_head_part,
+  input  logic [3:0][1:0]        log_head_position,
   output logic [2:0]             log_retire,
 
   // EGRESS
@@ -156,13 +157,12 @@ module egress_merge (
   end
 
   // RECORD OF EACH HEAD
-  // A head's record sits in its partition's FIFO behind those of the earlier heads of that partition.
+  // A head's record sits in its partition's FIFO behind those of the earlier heads of that partition, a count
+  // that comes registered from the order log.
+  assign head_position = log_head_position;
+
   always_comb begin
     for (int i = 0; i < HEADS; i++) begin
-      head_position[i] = 2'd0;
-      for (int j = 0; j < i; j++) begin
-        head_position[i] = head_position[i] + 2'(log_head_part[j] == log_head_part[i]);
-      end
       head_present[i] = log_head_valid[i] & done_fill[log_head_part[i]][head_position[i]];
       head_zero[i] = done_zero[log_head_part[i]][head_position[i]];
       head_count[i] = done_record[log_head_part[i]][head_position[i]];
@@ -301,8 +301,10 @@ module egress_merge (
   assign start_now = start_forward & (waiting_fill == '0) & (~forward_active | forward_last);
   assign to_waiting = start_forward & ~start_now;
 
+  // The free entry at the write pointer is written in every cycle, so that the late retire decision only
+  // moves the pointer.
   always_ff @(posedge clk) begin
-    if (to_waiting) begin
+    if (!waiting_full) begin
       waiting_part[waiting_write] <= start_part;
       waiting_count[waiting_write] <= start_count;
     end
@@ -318,14 +320,15 @@ module egress_merge (
       waiting_fill <= '0;
       waiting_full <= 1'b0;
     end else begin
-      if (take_waiting) begin
-        forward_active <= 1'b1;
-        forward_part <= waiting_part[waiting_read];
-        forward_remaining <= waiting_count[waiting_read];
-      end else if (start_now) begin
+      // start_now settles last and never meets take_waiting, so it is the outer choice.
+      if (start_now) begin
         forward_active <= 1'b1;
         forward_part <= start_part;
         forward_remaining <= start_count;
+      end else if (take_waiting) begin
+        forward_active <= 1'b1;
+        forward_part <= waiting_part[waiting_read];
+        forward_remaining <= waiting_count[waiting_read];
       end else if (forward_last) begin
         forward_active <= 1'b0;
       end else if (forward_send) begin

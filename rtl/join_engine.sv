@@ -179,6 +179,7 @@ module join_engine (
   logic                   log_ready;
   logic [3:0]             log_head_valid;
   logic [3:0][1:0]        log_head_part;
+  logic [3:0][1:0]        log_head_position;
   logic [2:0]             log_retire;
   logic                   result_valid;
   logic [255:0]           result_data;
@@ -448,33 +449,35 @@ module join_engine (
   );
 
   order_log u_order_log (
-    .clk            (clk),
-    .rst_n          (dp_rst_n),
-    .log_write      (log_write),
-    .log_write_part (log_write_part),
-    .log_ready      (log_ready),
-    .log_head_valid (log_head_valid),
-    .log_head_part  (log_head_part),
-    .log_retire     (log_retire)
+    .clk               (clk),
+    .rst_n             (dp_rst_n),
+    .log_write         (log_write),
+    .log_write_part    (log_write_part),
+    .log_ready         (log_ready),
+    .log_head_valid    (log_head_valid),
+    .log_head_part     (log_head_part),
+    .log_head_position (log_head_position),
+    .log_retire        (log_retire)
   );
 
   egress_merge u_egress_merge (
-    .clk            (clk),
-    .rst_n          (dp_rst_n),
-    .scan_en        (scan_en),
-    .res_valid      (res_valid),
-    .res_data       (res_data),
-    .res_credit     (res_credit),
-    .done_valid     (done_valid),
-    .done_count     (done_count),
-    .done_credit    (done_credit),
-    .log_head_valid (log_head_valid),
-    .log_head_part  (log_head_part),
-    .log_retire     (log_retire),
-    .result_valid   (result_valid),
-    .result_data    (result_data),
-    .result_ready   (result_ready),
-    .idle           (egress_merge_idle)
+    .clk               (clk),
+    .rst_n             (dp_rst_n),
+    .scan_en           (scan_en),
+    .res_valid         (res_valid),
+    .res_data          (res_data),
+    .res_credit        (res_credit),
+    .done_valid        (done_valid),
+    .done_count        (done_count),
+    .done_credit       (done_credit),
+    .log_head_valid    (log_head_valid),
+    .log_head_part     (log_head_part),
+    .log_head_position (log_head_position),
+    .log_retire        (log_retire),
+    .result_valid      (result_valid),
+    .result_data       (result_data),
+    .result_ready      (result_ready),
+    .idle              (egress_merge_idle)
   );
 
   egress u_egress (

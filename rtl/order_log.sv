@@ -9,6 +9,7 @@ module order_log (
 
   output logic [3:0]      log_head_valid,
   output logic [3:0][1:0] log_head_part,
+  output logic [3:0][1:0] log_head_position,   // earlier heads of the same partition
   input  logic [2:0]      log_retire
 );
 
@@ -23,6 +24,8 @@ module order_log (
   logic [2:0]               head_count;
   logic [HEADS-1:0][1:0]    head_next;
   logic [HEADS-1:0]         head_fill_next;
+  logic [HEADS-1:0][1:0]    head_position;
+  logic [HEADS-1:0][1:0]    position_next;
 
   // STORE
   // The read pointer is decoded to one-hot at the start of the cycle, so that the four oldest entries
@@ -51,6 +54,7 @@ module order_log (
   logic [HEADS:0][5:0]      read_after;      // per retire count
   logic [HEADS:0][6:0]      store_count_after;
   logic [HEADS:0][6:0]      used_after;
+  logic [HEADS:0][HEADS-1:0][1:0] position_after;
   logic [5:0]               store_read_next;
   logic [6:0]               store_count_next;
   logic [6:0]               used_next;
@@ -129,6 +133,21 @@ module order_log (
     end
   end
 
+  // HEAD POSITIONS
+  // The egress merge finds each head's completion record behind those of the earlier heads of its partition.
+  // That count is worked out here for every retire count and registered with the heads, to keep it off the
+  // retire loop.
+  always_comb begin
+    for (int k = 0; k <= HEADS; k++) begin
+      for (int i = 0; i < HEADS; i++) begin
+        position_after[k][i] = 2'd0;
+        for (int j = 0; j < i; j++) begin
+          position_after[k][i] = position_after[k][i] + 2'(candidate[j + k] == candidate[i + k]);
+        end
+      end
+    end
+  end
+
   // SELECT BY RETIRE COUNT
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
@@ -142,6 +161,7 @@ module order_log (
     store_count_next = '0;
     used_next = '0;
     head_next = '0;
+    position_next = '0;
     for (int k = 0; k <= HEADS; k++) begin
       head_fill_next = head_fill_next | (fill_after[k] & {HEADS{retire_select[k]}});
       store_read_next = store_read_next | (read_after[k] & {6{retire_select[k]}});
@@ -149,12 +169,14 @@ module order_log (
       used_next = used_next | (used_after[k] & {7{retire_select[k]}});
       for (int i = 0; i < HEADS; i++) begin
         head_next[i] = head_next[i] | (candidate[i + k] & {2{retire_select[k]}});
+        position_next[i] = position_next[i] | (position_after[k][i] & {2{retire_select[k]}});
       end
     end
   end
 
   always_ff @(posedge clk) begin
     head_part <= head_next;
+    head_position <= position_next;
   end
 
   always_ff @(posedge clk) begin
@@ -176,6 +198,7 @@ module order_log (
   assign log_ready = used <= 7'(HEADS + STORE - 2);
   assign log_head_valid = head_fill;
   assign log_head_part = head_part;
+  assign log_head_position = head_position;
 
   // INVARIANTS
   retire_within_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
