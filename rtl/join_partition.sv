@@ -66,7 +66,7 @@ module join_partition #(
   logic                               read_window;
   logic [7:0]                         read_addr;
   logic                               grant;
-  logic [ENTRIES-1:0]                 grant_entry;
+  logic [ENTRIES-1:0]                 row_load;
   logic [127:0]                       probe_tuple;
   logic                               probe_stream;
 
@@ -84,11 +84,12 @@ module join_partition #(
   logic [LANES-1:0]                   probe_valid_row0;
   logic [LANES-1:0]                   probe_valid_row1;
 
-  logic [LANES-1:0][ENTRIES-1:0]      match_bits;
+  logic [LANES-1:0][ENTRIES-1:0]      held_bits;
+  logic [ENTRIES-1:0]                 count_entry;
   logic [LANES-1:0][ENTRIES-1:0]      match_clear;
   logic [LANES-1:0]                   row_hits;
   logic [LANES-1:0][127:0]            row_out;
-  logic [ENTRIES-1:0]                 select_entry;
+  logic [ENTRIES-1:0]                 select_next;
   logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older;
   logic [ENTRIES-1:0][127:0]          entry_tuple;
   logic [ENTRIES-1:0]                 entry_stream;
@@ -214,9 +215,8 @@ module join_partition #(
       .probe_band_high  (probe_band_high),
       .probe_expiry     (probe_expiry),
       .probe_slot_valid ({probe_valid_row1[k], probe_valid_row0[k]}),
-      .grant            (grant),
-      .grant_entry      (grant_entry),
-      .select_entry     (select_entry),
+      .row_load         (row_load),
+      .select_next      (select_next),
       .row_hit          (row_hits[k]),
       .row_out          (row_out[k]),
       .bist_en          (window_bist_en),
@@ -245,10 +245,11 @@ module join_partition #(
     .probe_tuple      (probe_tuple),
     .probe_stream     (probe_stream),
     .grant            (grant),
-    .grant_entry      (grant_entry),
+    .row_load         (row_load),
     .row_hits         (row_hits),
     .match_clear      (match_clear),
-    .match_bits       (match_bits),
+    .held_bits        (held_bits),
+    .count_entry      (count_entry),
     .entry_older      (entry_older),
     .entry_tuple      (entry_tuple),
     .entry_stream     (entry_stream),
@@ -264,13 +265,15 @@ module join_partition #(
     .rst_n        (rst_n_q),
     .port_rst_n   (rst_n),
     .scan_en      (scan_en),
-    .match_bits   (match_bits),
+    .held_bits    (held_bits),
+    .count_entry  (count_entry),
+    .row_hits     (row_hits),
     .entry_older  (entry_older),
     .entry_tuple  (entry_tuple),
     .entry_stream (entry_stream),
     .row_out      (row_out),
     .match_clear  (match_clear),
-    .select_entry (select_entry),
+    .select_next  (select_next),
     .result_space (result_space),
     .select_fire  (select_fire),
     .result_valid (result_valid),

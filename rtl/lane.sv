@@ -26,14 +26,11 @@ module lane #(
   input  logic [31:0]        probe_expiry,
   input  logic [1:0]         probe_slot_valid,   // row 2b, row 2b+1, held for both compares
 
-  // ROW RESERVATION
-  input  logic               grant,
-  input  logic [ENTRIES-1:0] grant_entry,
-
-  // MATCH SELECT
-  input  logic [ENTRIES-1:0] select_entry,
+  // MATCH BUFFER
+  input  logic [ENTRIES-1:0] row_load,           // entry that takes the row compared in this cycle
+  input  logic [ENTRIES-1:0] select_next,        // entry of the next result
   output logic               row_hit,            // match of the row compared in the previous cycle
-  output logic [127:0]       row_out,
+  output logic [127:0]       row_out,            // row of the entry selected in the previous cycle
 
   // BIST
   input  logic               bist_en,
@@ -72,20 +69,46 @@ module lane #(
   logic [32:0]        band_high_q;
   logic [31:0]        expiry_q;
 
-  logic               cmp_valid;
-  logic [ENTRIES-1:0] cmp_entry;
   logic               cmp_row;
-  logic               cmp_window;
-  logic [3:0]         cmp_window_field;   // one copy per 32-bit field of the row data
+  logic [11:0]        cmp_window_field;   // one copy per byte of the compared fields
+  logic [3:0]         row_window_field;   // one copy per 32 bits of the row data
 
   logic [127:0]       slot;
-  logic [1:0]         slot_fits;
+  logic [95:0]        compare_slot;
+  logic [31:0]        slot_key;
+  logic [31:0]        slot_ts;
+  logic [31:0]        slot_band;
+  logic               key_equal;
+  logic               band_above_low;
+  logic               band_below_high;
+  logic               band_ok;
+  logic               ts_above_low;
+  logic               ts_below_high;
+  logic               time_ok;
+  logic               expiry_low_bits;
+  logic               expiry_ok;
   logic               slot_match;
   logic               fit_q;
   logic               fit_valid_q;
 
-  logic [ENTRIES-1:0] row_load;
   logic [127:0]       row_data [ENTRIES];
+  logic [127:0]       row_next;
+
+  // Unsigned a >= b as a tree of bit pairs, five levels deep, because it
+  // follows the SRAM read and a ripple compare does not fit behind it.
+  function automatic logic at_least(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    greater = a & ~b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 32; span = 2 * span) begin
+      for (int i = 0; i < 32; i = i + 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
 
   // SRAM PINS
   assign ram_r_we = insert_en & ~insert_window;
@@ -167,60 +190,40 @@ module lane #(
 
   // COMPARE STAGE CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmp_valid <= 1'b0;
-    end else begin
-      cmp_valid <= grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cmp_entry <= grant_entry;
     cmp_row <= read_addr[0];
-    cmp_window <= read_window;
-    cmp_window_field <= {4{read_window}};
+    cmp_window_field <= {12{read_window}};
+    row_window_field <= {4{read_window}};
   end
 
   // SLOT COMPARE
-  // Both windows' read data are compared and the match is picked afterwards,
-  // which keeps the R/S multiplexer off the SRAM-to-match path.
-  for (genvar w = 0; w < 2; w++) begin : g_compare
-    logic [31:0] slot_key;
-    logic [31:0] slot_ts;
-    logic [31:0] slot_band;
-    logic        key_equal;
-    logic        band_above_low;
-    logic        band_below_high;
-    logic        band_ok;
-    logic        ts_above_low;
-    logic        ts_below_high;
-    logic        time_ok;
-    logic        expiry_low_bits;
-    logic        expiry_ok;
-
-    assign slot_key = ram_rdata[w][31:0];
-    assign slot_ts = ram_rdata[w][63:32];
-    assign slot_band = ram_rdata[w][95:64];
-
-    assign key_equal = slot_key == tuple_q[31:0];
-
-    assign band_above_low = band_low_q[32] | (slot_band >= band_low_q[31:0]);
-    assign band_below_high = band_high_q[32] | (slot_band <= band_high_q[31:0]);
-    assign band_ok = band_above_low & band_below_high;
-
-    // A wrapped interval is the union of its two ends
-    assign ts_above_low = slot_ts >= ts_low_q;
-    assign ts_below_high = slot_ts <= ts_high_q;
-    assign time_ok = ts_wrap_q ? (ts_above_low | ts_below_high) : (ts_above_low & ts_below_high);
-
-    // Sign of slot_ts - expiry from the low-bit compare, without the subtractor
-    assign expiry_low_bits = slot_ts[30:0] >= expiry_q[30:0];
-    assign expiry_ok = slot_ts[31] ^ expiry_q[31] ^ expiry_low_bits;
-
-    assign slot_fits[w] = key_equal & band_ok & time_ok & expiry_ok;
+  // The compare has an R/S multiplexer of its own, with a select copy per
+  // byte, so it neither drives the row registers' wire nor waits on one
+  // heavily loaded select. Written as one compare per window, synthesis
+  // merges the two behind a multiplexer on a single select register.
+  for (genvar f = 0; f < 12; f++) begin : g_compare_field
+    assign compare_slot[8*f +: 8] = cmp_window_field[f] ? ram_rdata[1][8*f +: 8] : ram_rdata[0][8*f +: 8];
   end
 
-  assign slot_match = cmp_window ? slot_fits[1] : slot_fits[0];
+  assign slot_key = compare_slot[31:0];
+  assign slot_ts = compare_slot[63:32];
+  assign slot_band = compare_slot[95:64];
+
+  assign key_equal = slot_key == tuple_q[31:0];
+
+  assign band_above_low = band_low_q[32] | at_least(slot_band, band_low_q[31:0]);
+  assign band_below_high = band_high_q[32] | at_least(band_high_q[31:0], slot_band);
+  assign band_ok = band_above_low & band_below_high;
+
+  // A wrapped interval is the union of its two ends
+  assign ts_above_low = at_least(slot_ts, ts_low_q);
+  assign ts_below_high = at_least(ts_high_q, slot_ts);
+  assign time_ok = ts_wrap_q ? (ts_above_low | ts_below_high) : (ts_above_low & ts_below_high);
+
+  // Sign of slot_ts - expiry from the low-bit compare, without the subtractor
+  assign expiry_low_bits = at_least({1'b0, slot_ts[30:0]}, {1'b0, expiry_q[30:0]});
+  assign expiry_ok = slot_ts[31] ^ expiry_q[31] ^ expiry_low_bits;
+
+  assign slot_match = key_equal & band_ok & time_ok & expiry_ok;
 
   // The match bits are kept in the match buffer, beside the reservation and
   // the select that clear them, and a lane returns one hit per row. The
@@ -234,16 +237,14 @@ module lane #(
   assign row_hit = fit_q & fit_valid_q;
 
   // ROW DATA
-  for (genvar f = 0; f < 4; f++) begin : g_field
-    assign slot[32*f +: 32] = cmp_window_field[f] ? ram_rdata[1][32*f +: 32] : ram_rdata[0][32*f +: 32];
+  for (genvar f = 0; f < 4; f++) begin : g_row_field
+    assign slot[32*f +: 32] = row_window_field[f] ? ram_rdata[1][32*f +: 32] : ram_rdata[0][32*f +: 32];
   end
 
   // ROW REGISTERS
   for (genvar e = 0; e < ENTRIES; e++) begin : g_row
     logic         row_gclk;
     logic [127:0] data_q;
-
-    assign row_load[e] = cmp_valid & cmp_entry[e];
 
     clock_gate u_row_gate (
       .clk     (clk),
@@ -260,11 +261,19 @@ module lane #(
   end
 
   // ROW OUTPUT
+  // The selected entry's row is taken here one cycle ahead of the result, so
+  // only one register and the wire to the result multiplexer remain in the
+  // result cycle. The entry under compare is never the selected one, so no
+  // row changes between the two cycles.
   always_comb begin
-    row_out = '0;
+    row_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      row_out = row_out | (row_data[e] & {128{select_entry[e]}});
+      row_next = row_next | (row_data[e] & {128{select_next[e]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    row_out <= row_next;
   end
 
   // ASSERTIONS

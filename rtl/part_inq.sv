@@ -34,7 +34,7 @@ module part_inq (
   logic [WIDTH-1:0]  entry [DEPTH];
   logic [2:0]        write_ptr;
   logic [DEPTH-1:0]  read_select [GROUPS];   // one-hot read pointer, one copy per field group
-  logic [3:0]        fill;
+  logic [DEPTH-1:0]  occupied;                // thermometer of the filled entries
   logic [WIDTH-1:0]  head;
 
   // INPUT REGISTER
@@ -76,10 +76,20 @@ module part_inq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      fill <= '0;
     end else begin
       write_ptr <= write_ptr + 3'(in_valid);
-      fill <= fill + 4'(in_valid) - 4'(pop);
+    end
+  end
+
+  // The fill level is a thermometer rather than a count, because the pop
+  // comes late from the match-buffer grant and may only pick a shift.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else if (in_valid && !pop) begin
+      occupied <= {occupied[DEPTH-2:0], 1'b1};
+    end else if (pop && !in_valid) begin
+      occupied <= {1'b0, occupied[DEPTH-1:1]};
     end
   end
 
@@ -112,7 +122,7 @@ module part_inq (
     end
   end
 
-  assign head_valid = fill != '0;
+  assign head_valid = occupied[0];
   assign head_tuple = head[127:0];
   assign head_stream = head[128];
   assign head_bucket = head[135:129];
@@ -130,7 +140,7 @@ module part_inq (
 
   // ASSERTIONS
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
-    in_valid |-> fill != 4'(DEPTH));
+    in_valid |-> !occupied[DEPTH-1]);
 
   a_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     pop |-> head_valid);

@@ -49,6 +49,9 @@ module res_queue (
   logic [6:0]          released;        // results released by earlier completion records
   logic [COUNT_W-1:0]  release_add;     // results released by the record sent in the previous cycle
   logic [6:0]          held;            // results selected and not yet handed out
+  logic [6:0]          held_above;      // held + 1, kept as a register of its own
+  logic [6:0]          held_left;
+  logic [6:0]          held_up;
   logic [6:0]          count;
   logic [5:0]          write_ptr;
   logic [5:0]          read_ptr;
@@ -64,6 +67,7 @@ module res_queue (
 
   logic [2:0]          done_credits;
   logic [3:0]          done_held;       // tuples loaded whose record has not left
+  logic [3:0]          done_left;
   logic [COUNT_W-1:0]  done_fifo [DONE_DEPTH];
   logic [2:0]          done_write_ptr;
   logic [2:0]          done_read_ptr;
@@ -97,12 +101,20 @@ module res_queue (
 
   assign result_space = held != 7'(DEPTH);
 
+  // The select and the load both come late from the match buffer, so each
+  // only picks between two sums. Synthesis folds a picked increment back into
+  // one adder, so the count of held results keeps its successor in a register.
+  assign held_left = held - 7'(hand);
+  assign held_up = held_above - 7'(hand);
+  assign done_left = done_held - 4'(done_send);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_credits <= 3'(RES_CREDITS);
       released <= '0;
       release_add <= '0;
       held <= '0;
+      held_above <= 7'd1;
       count <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
@@ -111,7 +123,8 @@ module res_queue (
       res_credits <= res_credits - 3'(hand) + 3'(res_credit_q);
       released <= released + 7'(release_add) - 7'(hand);
       release_add <= done_send ? done_send_count : '0;
-      held <= held + 7'(select_fire) - 7'(hand);
+      held <= select_fire ? held_up : held_left;
+      held_above <= select_fire ? held_up + 7'd1 : held_left + 7'd1;
       count <= count + 7'(write) - 7'(read);
       write_ptr <= write_ptr + 6'(write);
       read_ptr <= read_ptr + 6'(read);
@@ -184,7 +197,7 @@ module res_queue (
       done_fill <= '0;
     end else begin
       done_credits <= done_credits - 3'(done_send) + 3'(done_credit_q);
-      done_held <= done_held + 4'(done_reserve) - 4'(done_send);
+      done_held <= done_reserve ? done_left + 4'd1 : done_left;
       done_write_ptr <= done_write_ptr + 3'(done_fifo_write);
       done_read_ptr <= done_read_ptr + 3'(done_send & done_from_fifo);
       done_fill <= done_fill + 4'(done_fifo_write) - 4'(done_send & done_from_fifo);
