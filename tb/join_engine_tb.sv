@@ -1761,6 +1761,7 @@ module join_engine_tb;
     pass_valid_percent = 100;
     pass_ready_percent = 100;
     core_cycles(20);
+    if (pass_w_ready !== 1'b1) fail("passing bus shut before rst_n falls");
     @(negedge clk);
     rst_n <= 1'b0;
     open_edges = 0;
@@ -1771,6 +1772,7 @@ module join_engine_tb;
     repeat (RST_N_CYCLES - 8) @(negedge clk);
     rst_n <= 1'b1;
     core_cycles(20);
+    if (pass_w_ready !== 1'b1) fail("passing bus still shut 20 cycles after rst_n rises");
     pass_valid_percent = 0;
     core_cycles(10);
   endtask
@@ -2176,8 +2178,11 @@ module join_engine_tb;
     core_cycles(2000);
     if (in_r_tready !== 1'b0 || in_s_tready !== 1'b0) fail("input tready high with the output stopped for 2000 cycles");
     if (offers_r.size() == 0 || offers_s.size() == 0) fail("every tuple taken with the output stopped");
+
+    // Half the cycles ready, so new results meet a buffer that is neither empty nor being read
+    ready_percent = 50;
+    drain(8000);
     ready_percent = 100;
-    drain();
     check_counters("after the boundaries");
   endtask
 
