@@ -184,7 +184,7 @@ if {"chains" in $items} {
     set length 0
     set ended 0
     for {set step 0} {$step < 100000 && $net ne "NULL" && !$ended} {incr step} {
-      # Repair may have put buffers or inverter pairs on a chain net, so search through them.
+      # Repair may have put buffers or inverters, clock-tree ones too, on a chain net, so search through them.
       set frontier [list $net]
       set next "NULL"
       for {set depth 0} {$depth < 32 && [llength $frontier] && $next eq "NULL" && !$ended} {incr depth} {
@@ -204,7 +204,7 @@ if {"chains" in $items} {
               incr length
             } elseif {$pin eq "D" && [string match DLL* $master]} {
               set next [[$inst findITerm Q] getNet]
-            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
               lappend deeper [[$inst findITerm Y] getNet]
             }
           }

@@ -109,6 +109,8 @@ set_output_delay {*}$core 0 [get_ports scan_out]
 # mode times it. Held to the functional period here, its tree across the die would set setup paths that
 # no mode times.
 set_max_delay 5000 -from [get_ports scan_en]
+# The partitions' chains reach scan_out[71:8] through the top; those outputs carry data only in shift.
+set_max_delay 5000 -to [get_ports scan_out]
 
 # FABRIC AND CORE
 # cfg_sync passes requests and acknowledges through two-flop synchronizers and holds the transfer and snapshot

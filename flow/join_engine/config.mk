@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/join_engine/port_buffers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
