@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
     set box [$blockage getBBox]
     set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}]
   }

@@ -27,9 +27,9 @@ DIE_WIDTH = $(shell awk "BEGIN {print 2 * $(PART_WIDTH) + $(CHANNEL_WIDTH)}")
 DIE_HEIGHT = $(shell awk "BEGIN {print 2 * $(PART_HEIGHT) + $(SPINE_HEIGHT)}")
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export LOGIC_CENTRE_HALF_WIDTH ?= 106.704
-export LOGIC_WEST_WIDTH ?= 16.038
-export LOGIC_EAST_WIDTH ?= 25.002
+export LOGIC_CENTRE_HALF_WIDTH ?= 101.196
+export LOGIC_WEST_WIDTH ?= 18.036
+export LOGIC_EAST_WIDTH ?= 34.02
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_engine/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/join_engine/pins.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/join_engine/pdn.tcl
@@ -38,7 +38,6 @@ export MACRO_ROWS_HALO_Y = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/join_engine/port_buffers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -117,7 +117,6 @@ foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$c
   foreach step {1 2} {
     set middle [expr {round(($left + $step * $third) / 0.054) * 0.054}]
     lappend edges [expr {$middle - $column / 2.0}] [expr {$middle + $column / 2.0}]
-    create_blockage -region [list [expr {$middle - $column / 2.0 + 1.0}] $spine_bottom [expr {$middle + $column / 2.0 - 1.0}] $spine_top] -max_density 20
   }
   lappend edges $right
   foreach {x1 x2} $edges {
