@@ -46,8 +46,9 @@
       "+test=credits +seed=7",
       "+test=reset +seed=8",
       "+test=bist +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=bist +seed=10 +sram_fault=g_lane[6].u_lane.u_ram_s +fail_macro=13",
+      "+test=bist +seed=11 +sram_fault=u_res_queue.g_ram[2] +fail_macro=18",
+      "+test=bist +seed=12 +sram_fault=g_lane[0].u_lane +fail_macro=0"
     ]
   },
   "spec": "doc/plan.rst",

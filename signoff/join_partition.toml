@@ -109,3 +109,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "match_buffer"
+text = ["if (held_any[i] && count_entry[j] && !older_q[i][j]) begin"]
+reason = "the body is the failure of the assertion a_counted_entry_youngest, which the select's ordering never lets happen"

@@ -17,6 +17,8 @@ module join_partition_tb;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int BIST_LIMIT = 12500;        // a quarter of the engine's RUNBIST budget
   localparam int REPORT_LIMIT = 20;
+  localparam int DONE_LATENCY = 7;          // disp_valid to done_valid without contention
+  localparam int RESULT_LATENCY = 8;        // disp_valid to the first res_valid, match in row 2b
 
   // MESSAGES
   typedef enum logic [1:0] {
@@ -148,6 +150,11 @@ module join_partition_tb;
   int  payload_serial = 0;
   int  last_count = 0;
   int  last_recorded_tuple = -1;
+  int  done_grant = 0;                  // credits returned while records are withheld
+  int  model_counts[int];               // model result count of each tuple sent
+  int  record_edge[int];                // edge of each tuple's completion record
+  int  first_result_edge[int];          // edge of each tuple's first result
+  bit  odd_keys = 1'b0;
   int  seed = 1;
   string test_name = "random";
 
@@ -226,6 +233,7 @@ module join_partition_tb;
         end
         note_latency(cycle - sent_edge[0], done_latency_min, done_latency_max);
         last_recorded_tuple = expected_count_tuple.pop_front();
+        record_edge[last_recorded_tuple] = cycle;
         void'(expected_counts.pop_front());
         void'(sent_edge.pop_front());
         done_edges.push_back(cycle);
@@ -255,6 +263,7 @@ module join_partition_tb;
         end
         if (expected_result_first[0]) begin
           note_latency(cycle - expected_result_edge[0], result_latency_min, result_latency_max);
+          first_result_edge[expected_result_tuple[0]] = cycle;
         end
         void'(expected_results.pop_front());
         void'(expected_result_tuple.pop_front());
@@ -291,6 +300,7 @@ module join_partition_tb;
 
     results = model.process(message.tuple, message.stream, int'(message.bucket), message.wm);
     expected_counts.push_back(results.size());
+    model_counts[tuples_sent] = results.size();
     expected_count_tuple.push_back(tuples_sent);
     last_count = results.size();
     sent_edge.push_back(cycle + 1);
@@ -328,7 +338,12 @@ module join_partition_tb;
       res_owed--;
       part_res_credits++;
     end
-    if (!in_reset && done_owed > 0 && !done_hold && ($urandom_range(99) >= done_hold_percent)) begin
+    if (!in_reset && done_owed > 0 && done_hold && done_grant > 0) begin
+      done_credit <= 1'b1;
+      done_owed--;
+      done_grant--;
+      part_done_credits++;
+    end else if (!in_reset && done_owed > 0 && !done_hold && ($urandom_range(99) >= done_hold_percent)) begin
       done_credit <= 1'b1;
       done_owed--;
       part_done_credits++;
@@ -386,8 +401,13 @@ module join_partition_tb;
   end
 
   // STIMULUS HELPERS
+  // With odd keys a read bit 0 stuck at 1 in a window macro, or in the result-queue macros that hold the
+  // keys (local 16 and 18), changes no result, so traffic stays exact beside an injected SRAM fault.
   function automatic logic [127:0] make_tuple(logic [31:0] key, logic [31:0] ts, logic [31:0] band);
     payload_serial++;
+    if (odd_keys) begin
+      key[0] = 1'b1;
+    end
     return {32'(payload_serial), band, ts, key};
   endfunction
 
@@ -480,6 +500,68 @@ module join_partition_tb;
     end
   endtask
 
+  task automatic wait_credits_home();
+    while (res_owed > 0 || done_owed > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  // TIMED CASES
+  // Messages are placed at cycles counted from the case's first message, and every tuple
+  // placed gets its number in the run, so that its count and edges can be checked.
+  int plan_cycle = 0;
+  int plan_tuples = 0;
+  int plan_starved = 0;
+
+  task automatic plan_start();
+    wait_drained();
+    wait_credits_home();
+    plan_cycle = 0;
+    plan_tuples = tuples_sent;
+    plan_starved = credit_starved_cycles;
+  endtask
+
+  function automatic int plan_tuple(int at, logic [127:0] tuple, logic stream, logic [6:0] bucket,
+                                    logic [31:0] wm);
+    queue_gap(at - plan_cycle);
+    queue_tuple(tuple, stream, bucket, wm);
+    plan_cycle = at + 1;
+    plan_tuples++;
+    return plan_tuples - 1;
+  endfunction
+
+  function automatic void plan_tick(int at);
+    queue_gap(at - plan_cycle);
+    queue_kind(MSG_TICK);
+    plan_cycle = at + 1;
+  endfunction
+
+  function automatic void check_on_time(string label);
+    if (credit_starved_cycles != plan_starved) begin
+      report_error($sformatf("%s: a message waited %0d cycles for a dispatch credit", label,
+                             credit_starved_cycles - plan_starved));
+    end
+  endfunction
+
+  function automatic void check_count(int tuple, int count, string label);
+    if (!model_counts.exists(tuple)) begin
+      report_error($sformatf("%s: tuple %0d was never sent", label, tuple));
+    end else if (model_counts[tuple] != count) begin
+      report_error($sformatf("%s: the model gives %0d results, the case needs %0d", label, model_counts[tuple],
+                             count));
+    end
+  endfunction
+
+  function automatic void check_record_gap(int first, int second, int cycles, string label);
+    if (!record_edge.exists(first) || !record_edge.exists(second)) begin
+      report_error($sformatf("%s: completion record missing", label));
+    end else if (record_edge[second] - record_edge[first] != cycles) begin
+      report_error($sformatf("%s: completion records %0d cycles apart, expected %0d", label,
+                             record_edge[second] - record_edge[first], cycles));
+    end
+  endfunction
+
   // WATERMARK AND TICKS
   logic [31:0] watermark = '0;
 
@@ -502,7 +584,26 @@ module join_partition_tb;
   endfunction
 
   // BIST
+  localparam int BIST_RUN_CYCLES = 2565;    // bist_start high to bist_done high at the pins
+  localparam int BIST_FIRST_READ = 256;     // operations of up(w0) before the first read
+
+  int expected_macro = -1;                  // from +fail_macro, for a run with +sram_fault
+
+  function automatic void check_bist_failure(string when);
+    if (expected_macro < 0) begin
+      if (bist_fail !== 1'b0) begin
+        report_error($sformatf("%s: March C- failed on good models, first macro %0d", when, bist_fail_macro));
+      end
+    end else if (bist_fail !== 1'b1) begin
+      report_error($sformatf("%s: bist_fail %b with macro %0d stuck", when, bist_fail, expected_macro));
+    end else if (bist_fail_macro !== 5'(expected_macro)) begin
+      report_error($sformatf("%s: first failing macro %0d, expected %0d", when, bist_fail_macro, expected_macro));
+    end
+  endfunction
+
   task automatic run_bist(int abort_after, output int cycles, output bit finished);
+    bit wrong;
+
     hold_reset = 1'b1;
     wait_cycles(RESET_SETTLE + 2);
     if (bist_busy !== 1'b0 || bist_done !== 1'b0 || bist_fail !== 1'b0) begin
@@ -510,12 +611,23 @@ module join_partition_tb;
                              bist_busy, bist_done, bist_fail));
     end
 
+    // The count starts at the first edge that takes bist_start, so a run ends at BIST_RUN_CYCLES + 1.
     bist_start <= 1'b1;
     cycles = 0;
     finished = 1'b0;
+    wrong = 1'b0;
     while (!finished) begin
       @(posedge clk);
       cycles++;
+      if (!wrong && bist_fail !== 1'b0 && (cycles <= BIST_FIRST_READ || expected_macro < 0)) begin
+        report_error($sformatf("bist_fail high at cycle %0d of the run", cycles));
+        wrong = 1'b1;
+      end
+      if (!wrong && bist_fail === 1'b1 && bist_fail_macro !== 5'(expected_macro)) begin
+        report_error($sformatf("first failing macro %0d at cycle %0d, expected %0d", bist_fail_macro, cycles,
+                               expected_macro));
+        wrong = 1'b1;
+      end
       if (bist_done === 1'b1) begin
         finished = 1'b1;
       end else if (abort_after > 0 && cycles >= abort_after) begin
@@ -530,16 +642,20 @@ module join_partition_tb;
     end
 
     if (finished) begin
-      if (bist_fail !== 1'b0) begin
-        report_error($sformatf("March C- failed on good models, first macro %0d", bist_fail_macro));
+      if (cycles != BIST_RUN_CYCLES + 1) begin
+        report_error($sformatf("March C- took %0d cycles, not %0d", cycles - 1, BIST_RUN_CYCLES));
       end
+      check_bist_failure("end of run");
       repeat (20) begin
         @(posedge clk);
-        if (bist_done !== 1'b1 || bist_fail !== 1'b0 || bist_busy !== 1'b0) begin
-          report_error($sformatf("BIST result not held: busy %b done %b fail %b", bist_busy, bist_done, bist_fail));
+        if (bist_done !== 1'b1 || bist_busy !== 1'b0) begin
+          report_error($sformatf("BIST result not held: busy %b done %b", bist_busy, bist_done));
           break;
         end
+        check_bist_failure("result held");
       end
+    end else if (abort_after > BIST_FIRST_READ + 10) begin
+      check_bist_failure("before the abort");
     end
 
     bist_start <= 1'b0;
@@ -556,10 +672,17 @@ module join_partition_tb;
     int cycles;
     bit finished;
 
-    // windows filled before the run
+    if ($value$plusargs("fail_macro=%d", expected_macro)) begin
+      $display("expecting BIST to report local macro %0d", expected_macro);
+    end
+    odd_keys = 1'b1;
+
+    // traffic and full windows
     set_cfg(32'd1000, 32'd0);
+    queue_traffic(150, 50, 4, 2, 0);
+    wait_drained();
     for (int i = 0; i < 64; i++) begin
-      queue_timed(32'h0B00 + 32'(i % 4), 32'(100 + i), 32'd3, i[0], 7'(i % 4));
+      queue_timed(32'h0B00 + 32'(i % 4), traffic_ts + 32'(i), 32'd3, i[0], 7'(i % 4));
     end
     wait_drained();
 
@@ -581,6 +704,7 @@ module join_partition_tb;
     end
 
     // windows restart empty
+    watermark = '0;
     for (int i = 0; i < 8; i++) begin
       expect_count(make_tuple(32'h0B00 + 32'(i % 4), 32'd170, 32'd3), !i[0], 7'(i % 4), 32'd170,
                    0, "probe after BIST");
@@ -669,6 +793,49 @@ module join_partition_tb;
       queue_tuple(make_tuple(key, 32'(8000 + i), 32'd70 + 32'($urandom_range(30))), 1'($urandom_range(1)),
                   7'(110 + key[1:0]), 32'(8000 + i));
     end
+    wait_drained();
+
+    bucket_sweep(1'b0);
+    bucket_sweep(1'b1);
+  endtask
+
+  // Every bucket of one window is filled round by round, so that the inserts into one bucket are
+  // interleaved with those of all others, then probed full, and probed again after a clear with one
+  // new entry at two pointer positions, where a stale slot that still counts as valid would match.
+  task automatic bucket_sweep(logic stream);
+    logic [31:0] base;
+    int probe;
+
+    base = stream ? 32'hA500_0000 : 32'hA400_0000;
+    set_cfg(32'h0010_0000, 32'd0);
+    for (int round = 0; round <= SLOTS; round++) begin
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd5), stream, 7'(bucket), 32'd9000);
+      end
+    end
+    wait_drained();
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      probe = tuples_sent + outbox.size();
+      queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd5), !stream, 7'(bucket), 32'd9000);
+      if (bucket % 16 == 0) begin
+        wait_sent();
+        check_count(probe, SLOTS, "full bucket sweep");
+      end
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_windows();
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd5), stream, 7'(bucket), 32'd9000);
+        probe = tuples_sent + outbox.size();
+        queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd5), !stream, 7'(bucket), 32'd9000);
+        if (bucket % 16 == 0) begin
+          wait_sent();
+          check_count(probe, 1, "bucket sweep after a clear");
+        end
+      end
+    end
+    wait_drained();
   endtask
 
   // INSERT BEFORE PROBE
@@ -727,12 +894,92 @@ module join_partition_tb;
       queue_tuple(make_tuple(32'hB500, 32'(6000 + i), 32'd9), 1'b0, 7'd99, 32'(6000 + i));
       queue_tuple(make_tuple(32'hB500 + 32'(i % 2), 32'(6000 + i), 32'd9), 1'b1, 7'd99, 32'(6000 + i));
     end
+
+    set_cfg(32'h0010_0000, 32'd0);
+    test_overwrite_then_probe();
+    test_matched_row_no_stall();
+    test_same_stream_back_to_back();
+  endtask
+
+  task automatic test_overwrite_then_probe();
+    logic [127:0] newest;
+    int probe;
+
+    // overwrite, then probe next cycle
+    plan_start();
+    for (int i = 0; i < SLOTS; i++) begin
+      void'(plan_tuple(2 * i, make_tuple(32'hB600, 32'd7000, 32'd9), 1'b0, 7'd110, 32'd7000));
+    end
+    newest = make_tuple(32'hB600, 32'd7000, 32'd9);
+    void'(plan_tuple(2 * SLOTS, newest, 1'b0, 7'd110, 32'd7000));
+    probe = plan_tuple(2 * SLOTS + 1, make_tuple(32'hB600, 32'd7000, 32'd9), 1'b1, 7'd110, 32'd7000);
+    wait_drained();
+    check_on_time("overwrite then probe");
+    check_count(probe, SLOTS, "overwrite then probe");
+    if (model.entry[model.slot_index(1'b0, 110, 0)] !== newest) begin
+      report_error("overwrite then probe: the model does not hold the newest insert in slot 0");
+    end
+
+    // probe right after an insert
+    plan_start();
+    void'(plan_tuple(0, make_tuple(32'hB601, 32'd7000, 32'd9), 1'b0, 7'd111, 32'd7000));
+    probe = plan_tuple(1, make_tuple(32'hB601, 32'd7000, 32'd9), 1'b1, 7'd111, 32'd7000);
+    wait_drained();
+    check_on_time("probe right after an insert");
+    check_count(probe, 1, "probe right after an insert");
+  endtask
+
+  task automatic test_matched_row_no_stall();
+    int stalls;
+    int inserts [40];
+
+    // matched rows at full rate
+    plan_start();
+    stalls = stall_events;
+    void'(plan_tuple(0, make_tuple(32'hB700, 32'd7000, 32'd9), 1'b1, 7'd112, 32'd7000));
+    inserts[0] = plan_tuple(2, make_tuple(32'hB700, 32'd7000, 32'd9), 1'b0, 7'd112, 32'd7000);
+    inserts[1] = plan_tuple(4, make_tuple(32'hB700, 32'd7000, 32'd9), 1'b0, 7'd112, 32'd7000);
+    wait_drained();
+    check_on_time("two matching rows");
+    check_count(inserts[0], 1, "two matching rows");
+    check_count(inserts[1], 1, "two matching rows");
+    check_record_gap(inserts[0], inserts[1], 2, "two matching rows");
+
+    plan_start();
+    void'(plan_tuple(0, make_tuple(32'hB701, 32'd7000, 32'd9), 1'b1, 7'd113, 32'd7000));
+    foreach (inserts[i]) begin
+      inserts[i] = plan_tuple(2 + 2 * i, make_tuple(32'hB701, 32'd7000, 32'd9), 1'b0, 7'd113, 32'd7000);
+    end
+    wait_drained();
+    check_on_time("forty matching rows");
+    foreach (inserts[i]) begin
+      check_count(inserts[i], 1, "forty matching rows");
+      if (i > 0) begin
+        check_record_gap(inserts[i - 1], inserts[i], 2, $sformatf("forty matching rows, tuple %0d", i));
+      end
+    end
+    if (stall_events != stalls) begin
+      report_error($sformatf("matching rows held back %0d row reads", stall_events - stalls));
+    end
+  endtask
+
+  task automatic test_same_stream_back_to_back();
+    int probe;
+
+    plan_start();
+    void'(plan_tuple(0, make_tuple(32'hB800, 32'd7000, 32'd9), 1'b0, 7'd114, 32'd7000));
+    void'(plan_tuple(1, make_tuple(32'hB800, 32'd7000, 32'd9), 1'b0, 7'd114, 32'd7000));
+    probe = plan_tuple(4, make_tuple(32'hB800, 32'd7000, 32'd9), 1'b1, 7'd114, 32'd7000);
+    wait_drained();
+    check_on_time("one stream back to back");
+    check_count(probe, 2, "one stream back to back");
   endtask
 
   // LIMIT EDGES
   int case_number = 0;
 
-  // One stored tuple and one probe in a bucket of their own.
+  // The stored tuple fills every slot of a bucket, so each lane's compare decides one result in
+  // each row. A count below 0 leaves the answer to the model.
   task automatic limit_case(logic [31:0] stored_ts, logic [31:0] stored_band, logic [31:0] probe_ts,
                             logic [31:0] probe_band, logic [31:0] probe_wm, int count, string label);
     logic [31:0] key;
@@ -741,8 +988,103 @@ module join_partition_tb;
     case_number++;
     key = 32'hC000_0000 + 32'(case_number);
     bucket = 7'(case_number);
-    queue_tuple(make_tuple(key, stored_ts, stored_band), case_number[0], bucket, stored_ts);
-    expect_count(make_tuple(key, probe_ts, probe_band), !case_number[0], bucket, probe_wm, count, label);
+    repeat (SLOTS) begin
+      queue_tuple(make_tuple(key, stored_ts, stored_band), case_number[0], bucket, stored_ts);
+    end
+    if (count < 0) begin
+      queue_tuple(make_tuple(key, probe_ts, probe_band), !case_number[0], bucket, probe_wm);
+    end else begin
+      expect_count(make_tuple(key, probe_ts, probe_band), !case_number[0], bucket, probe_wm, count * SLOTS, label);
+    end
+  endtask
+
+  // BOUND COMPARES BIT BY BIT
+  typedef enum {
+    BAND_LOW,
+    BAND_HIGH,
+    TIME_LOW,
+    TIME_HIGH,
+    EXPIRY
+  } bound_t;
+
+  // Each case asks one bound compare whether a >= b (the slot against a lower bound, or an upper bound
+  // against the slot) and keeps the other terms true where the values allow, so that it alone decides.
+  task automatic bound_case(bound_t bound, int bit_index, logic [31:0] a, logic [31:0] b);
+    logic [31:0] window;
+    logic [31:0] band_limit;
+    logic [31:0] slot_ts;
+    logic [31:0] slot_band;
+    logic [31:0] probe_ts;
+    logic [31:0] probe_band;
+    logic [31:0] probe_wm;
+    int count;
+
+    window = 32'd1000;
+    band_limit = '0;
+    slot_ts = 32'h2000_0000;
+    slot_band = 32'd7;
+    probe_ts = slot_ts;
+    probe_band = slot_band;
+    probe_wm = slot_ts;
+    count = -1;
+    case (bound)
+      BAND_LOW: begin
+        slot_band = a;
+        band_limit = (a > b) ? a - b : '0;
+        probe_band = b + band_limit;
+        count = (a >= b);
+      end
+      BAND_HIGH: begin
+        slot_band = b;
+        band_limit = (a > b) ? a - b : '0;
+        probe_band = a - band_limit;
+        count = (a >= b);
+      end
+      // A watermark below the probe's own timestamp, which the top never sends, is the only way to
+      // reach the lower time bound without the expiry bound in front of it.
+      TIME_LOW: begin
+        window = 32'd1 << ((bit_index < 30) ? bit_index : 30);
+        slot_ts = a;
+        probe_ts = b + window;
+        probe_wm = b;
+      end
+      TIME_HIGH: begin
+        window = 32'd1 << ((bit_index < 30) ? bit_index : 30);
+        slot_ts = b;
+        probe_ts = a - window;
+        probe_wm = probe_ts;
+      end
+      default: begin
+        window = 32'd2 << ((bit_index < 29) ? bit_index : 29);
+        slot_ts = a;
+        probe_ts = b;
+        probe_wm = b + window;
+      end
+    endcase
+
+    if (window != cfg_window || band_limit != cfg_band) begin
+      set_cfg(window, band_limit);
+    end
+    limit_case(slot_ts, slot_band, probe_ts, probe_band, probe_wm, count, $sformatf("%s bit %0d", bound.name(),
+               bit_index));
+  endtask
+
+  // Per bit: the decision at that bit with equal or opposing lower bits, and equality.
+  task automatic bound_sweep(bound_t bound, logic [31:0] pattern);
+    logic [31:0] above;
+    logic [31:0] below;
+    logic [31:0] step;
+
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      step = 32'd1 << bit_index;
+      below = step - 32'd1;
+      above = pattern & ~(below | step);
+      bound_case(bound, bit_index, above | step, above);
+      bound_case(bound, bit_index, above, above | step);
+      bound_case(bound, bit_index, above | step, above | below);
+      bound_case(bound, bit_index, above | below, above | step);
+      bound_case(bound, bit_index, above | step | (pattern & below), above | step | (pattern & below));
+    end
   endtask
 
   task automatic test_limits();
@@ -800,13 +1142,21 @@ module join_partition_tb;
     limit_case(32'h5000_0000, 32'd5, 32'h1000_0000, 32'd5, 32'h5000_0000, 1, "time -2^30");
     limit_case(32'h1000_0000, 32'd5, 32'h2000_0000, 32'd5, 32'h5000_0001, 0, "floor at wm-2^30");
 
-    // keys that differ in one bit
+    // keys one bit apart
     set_cfg(32'd100, 32'd10);
-    for (int bit_index = 0; bit_index < 32; bit_index += 7) begin
-      queue_tuple(make_tuple(32'h5A5A_0000, 32'd3000, 32'd7), 1'b0, 7'd126, 32'd3000);
-      expect_count(make_tuple(32'h5A5A_0000 ^ (32'd1 << bit_index), 32'd3000, 32'd7), 1'b1, 7'd126, 32'd3000, 0,
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      repeat (SLOTS) begin
+        queue_tuple(make_tuple(32'h5A5A_C3C3, 32'd3000, 32'd7), 1'b0, 7'd126, 32'd3000);
+      end
+      expect_count(make_tuple(32'h5A5A_C3C3 ^ (32'd1 << bit_index), 32'd3000, 32'd7), 1'b1, 7'd126, 32'd3000, 0,
                    "key one bit apart");
     end
+
+    bound_sweep(BAND_LOW, 32'h96C3_5A1E);
+    bound_sweep(BAND_HIGH, 32'h3C5A_E169);
+    bound_sweep(TIME_LOW, 32'hA5E1_3C96);
+    bound_sweep(TIME_HIGH, 32'h5A96_1EC3);
+    bound_sweep(EXPIRY, 32'hE13C_96A5);
   endtask
 
   // EPOCH TICK AND CLEAR
@@ -885,6 +1235,39 @@ module join_partition_tb;
     for (int i = 0; i < 40; i++) begin
       queue_tuple(make_tuple(32'hD600 + 32'(i % 3), 32'(8200 + i), 32'd1), !i[0], 7'(20 + i % 3), 32'(8200 + i));
     end
+
+    // tick behind a probe
+    set_cfg(32'h0010_0000, 32'd0);
+    for (int delay = 1; delay <= 3; delay++) begin
+      test_tick_behind_probe(delay);
+    end
+  endtask
+
+  task automatic test_tick_behind_probe(int delay);
+    logic [31:0] key;
+    logic [6:0] bucket;
+    int first_probe;
+    int second_probe;
+    int last_insert;
+    string label;
+
+    key = 32'hD700 + 32'(delay);
+    bucket = 7'(96 + delay);
+    label = $sformatf("tick %0d cycles behind a probe", delay);
+    plan_start();
+    for (int i = 0; i < LANES + 1; i++) begin
+      void'(plan_tuple(2 * i, make_tuple(key, 32'd9000, 32'd1), 1'b0, bucket, 32'd9000));
+    end
+    plan_tick(18);
+    first_probe = plan_tuple(20, make_tuple(key, 32'd9000, 32'd1), 1'b1, bucket, 32'd9000);
+    plan_tick(20 + delay);
+    second_probe = plan_tuple(30, make_tuple(key, 32'd9000, 32'd1), 1'b1, bucket, 32'd9000);
+    last_insert = plan_tuple(32, make_tuple(key, 32'd9000, 32'd1), 1'b0, bucket, 32'd9000);
+    wait_drained();
+    check_on_time(label);
+    check_count(first_probe, LANES + 1, label);
+    check_count(second_probe, 0, label);
+    check_count(last_insert, 2, label);
   endtask
 
   // CREDITS
@@ -966,6 +1349,75 @@ module join_partition_tb;
     end
     res_hold_percent = 0;
     done_hold_percent = 0;
+
+    test_result_behind_record();
+    test_records_stop_loading();
+  endtask
+
+  task automatic test_result_behind_record();
+    int start;
+    int records;
+    int results;
+    int probe;
+
+    // result behind its record
+    plan_start();
+    start = cycle;
+    records = done_seen;
+    results = results_seen;
+    done_hold = 1'b1;
+    void'(plan_tuple(0, make_tuple(32'hE400, 32'd5000, 32'd1), 1'b1, 7'd60, 32'd5000));
+    for (int i = 0; i < 3; i++) begin
+      void'(plan_tuple(2 + 2 * i, make_tuple(32'hE401, 32'd5000, 32'd1), 1'b0, 7'd61, 32'd5000));
+    end
+    probe = plan_tuple(8, make_tuple(32'hE400, 32'd5000, 32'd1), 1'b0, 7'd60, 32'd5000);
+    wait_cycles(40 - (cycle - start));
+    check_count(probe, 1, "result behind its record");
+    if (done_seen - records != DONE_CREDITS || results_seen != results) begin
+      report_error($sformatf("result behind its record: %0d records and %0d results before a credit came back",
+                             done_seen - records, results_seen - results));
+    end
+
+    done_grant = 1;
+    wait_drained();
+    if (!record_edge.exists(probe) || !first_result_edge.exists(probe) ||
+        record_edge[probe] <= start + 40 || first_result_edge[probe] <= record_edge[probe]) begin
+      report_error("result behind its record: record and result not in order after the credit came back");
+    end
+    done_hold = 1'b0;
+    done_grant = 0;
+    wait_credits_home();
+  endtask
+
+  task automatic test_records_stop_loading();
+    localparam int SENT = DONE_CREDITS + 8 + DISP_CREDITS + 6;
+    int records;
+    int waiting;
+
+    // loading stops without record credits
+    plan_start();
+    records = done_seen;
+    done_hold = 1'b1;
+    for (int i = 0; i < SENT; i++) begin
+      void'(plan_tuple(2 * i, make_tuple(32'hE500 + 32'(i), 32'd5000, 32'd1), i[0], 7'(i * 5), 32'd5000));
+    end
+    wait_cycles(2 * SENT + 100);
+    waiting = 0;
+    foreach (outbox[i]) begin
+      waiting += (outbox[i].kind == MSG_TUPLE);
+    end
+    if (done_seen - records != DONE_CREDITS || disp_credits != 0 || waiting != SENT - DONE_CREDITS - 8 - DISP_CREDITS) begin
+      report_error($sformatf("records withheld: %0d records, %0d dispatch credits left, %0d of %0d tuples taken",
+                             done_seen - records, disp_credits, SENT - waiting, SENT));
+    end
+
+    // credits back one a cycle
+    done_hold = 1'b0;
+    wait_drained();
+    if (done_seen - records != SENT) begin
+      report_error($sformatf("records withheld: %0d records after release, %0d tuples sent", done_seen - records,
+                             SENT));
+    end
   endtask
 
   // TRAFFIC GENERATORS
@@ -1150,6 +1602,28 @@ module join_partition_tb;
     end
     $display("FIGURE part_done_cycles %0d", done_latency_max);
     $display("FIGURE part_first_result_cycles %0d", result_latency_max);
+    if (done_latency_min != DONE_LATENCY || done_latency_max != DONE_LATENCY ||
+        result_latency_min != RESULT_LATENCY || result_latency_max != RESULT_LATENCY) begin
+      report_error($sformatf("latency without contention: record %0d to %0d, first result %0d to %0d cycles",
+                             done_latency_min, done_latency_max, result_latency_min, result_latency_max));
+    end
+
+    // first match in row 2b+1
+    for (int i = 0; i < 2; i++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        queue_tuple(make_tuple(32'h7100, 32'd910, 32'd100), i[0], 7'(8 + i), 32'd910);
+      end
+      queue_tuple(make_tuple(32'h7101, 32'd910, 32'd100), i[0], 7'(8 + i), 32'd910);
+      wait_drained();
+      result_latency_min = 0;
+      result_latency_max = 0;
+      queue_tuple(make_tuple(32'h7101, 32'd911, 32'd100), !i[0], 7'(8 + i), 32'd911);
+      wait_drained();
+      if (result_latency_max != RESULT_LATENCY + 1) begin
+        report_error($sformatf("first result %0d cycles after a probe whose match is in row 2b+1",
+                               result_latency_max));
+      end
+    end
 
     // sustained traffic with results flowing
     stall_events = 0;
@@ -1190,7 +1664,7 @@ module join_partition_tb;
 
     traffic_ts = $urandom();
     watermark = traffic_ts;
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 18; phase++) begin
       case ($urandom_range(3))
         0: window = 32'($urandom_range(40, 4));
         1: window = 32'($urandom_range(2000, 40));
