@@ -38,7 +38,9 @@ if [ "$level" = join_engine ]; then
   extra="control_rule: off"
 fi
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: $top
 verilog_design2_top: $top
 liberty_files: [${lib_list%, }]
