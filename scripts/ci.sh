@@ -40,7 +40,7 @@ mkdir -p build/ci
 
 # FUNCTION
 for level in join_partition join_engine; do
-  step "$level function" signoff_only "$level" "${CI_FUNCTION_GROUPS:-lock,design,bench,mutants}" "$level-function"
+  step "$level function" signoff_only "$level" "${CI_FUNCTION_GROUPS:-lock,design,bench,coverage,mutants}" "$level-function"
 done
 
 # FOUR-STATE RESET CHECK
