@@ -544,6 +544,15 @@ module join_partition_tb;
     end
   endfunction
 
+  function automatic int outbox_tuples();
+    int count;
+    count = 0;
+    foreach (outbox[i]) begin
+      count += (outbox[i].kind == MSG_TUPLE);
+    end
+    return count;
+  endfunction
+
   function automatic void check_count(int tuple, int count, string label);
     if (!model_counts.exists(tuple)) begin
       report_error($sformatf("%s: tuple %0d was never sent", label, tuple));
@@ -1241,6 +1250,48 @@ module join_partition_tb;
     for (int delay = 1; delay <= 3; delay++) begin
       test_tick_behind_probe(delay);
     end
+
+    tick_sweep(1'b0);
+    tick_sweep(1'b1);
+  endtask
+
+  // Every bucket of one window ages through three ticks, refreshed by halves in between, so that
+  // each slot of each bucket is once kept, once refreshed and once dropped.
+  task automatic tick_sweep(logic stream);
+    logic [31:0] base;
+
+    base = stream ? 32'hD900_0000 : 32'hD800_0000;
+    for (int round = 0; round < SLOTS; round++) begin
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd1), stream, 7'(bucket), 32'd9000);
+      end
+    end
+    queue_kind(MSG_TICK);
+    probe_every_bucket(base, !stream, SLOTS, "kept after one tick");
+
+    for (int half = 0; half < 2; half++) begin
+      for (int round = 0; round < LANES; round++) begin
+        for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+          queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd1), stream, 7'(bucket), 32'd9000);
+        end
+      end
+      queue_kind(MSG_TICK);
+      probe_every_bucket(base, !stream, LANES, "refreshed half after a tick");
+    end
+  endtask
+
+  task automatic probe_every_bucket(logic [31:0] base, logic stream, int count, string label);
+    int probe;
+
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      probe = tuples_sent + outbox_tuples();
+      queue_tuple(make_tuple(base + 32'(bucket), 32'd9000, 32'd1), stream, 7'(bucket), 32'd9000);
+      if (bucket % 16 == 15) begin
+        wait_sent();
+        check_count(probe, count, label);
+      end
+    end
+    wait_drained();
   endtask
 
   task automatic test_tick_behind_probe(int delay);
