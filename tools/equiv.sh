@@ -20,6 +20,12 @@ box_args=()
 if [ -n "$blackbox" ]; then
   box_args=(--blackbox "$blackbox")
 fi
+# The checker runs in its own folder, so every library path is made absolute.
+absolute_libs=""
+for lib in $libs; do
+  absolute_libs="$absolute_libs $(readlink -f "$lib")"
+done
+libs=$absolute_libs
 lib_args=()
 for lib in $libs; do
   lib_args+=(--lib "$lib")
