@@ -52,6 +52,7 @@ step "flow" make place
 for level in join_partition join_engine; do
   step "$level floorplan check" make "check-floorplan-$level"
   step "$level flow check" make "check-flow-$level"
+  step "$level placed DEF" make "build/$level/placed.def"
   step "$level early sign-off" signoff_early "$level"
   step "$level equivalence" make "equiv-$level"
 done
