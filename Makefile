@@ -6,8 +6,9 @@ SHELL := /bin/bash
 DESIGN_JSON_join_partition := designs/join_partition.json
 DESIGN_JSON_join_engine := design.json
 
-FLOW_FILES_join_partition := $(wildcard flow/join_partition/* flow/common/*) constraints/join_partition/flow.sdc
-FLOW_FILES_join_engine := $(wildcard flow/join_engine/* flow/common/*) constraints/join_engine/flow.sdc
+ROUTE_FILES := flow/common/route.mk $(wildcard flow/common/*_cts.tcl flow/common/route_*.tcl flow/common/eco_*.tcl)
+FLOW_FILES_join_partition := $(filter-out $(ROUTE_FILES),$(wildcard flow/join_partition/* flow/common/*)) constraints/join_partition/flow.sdc
+FLOW_FILES_join_engine := $(filter-out $(ROUTE_FILES),$(wildcard flow/join_engine/* flow/common/*)) constraints/join_engine/flow.sdc
 
 include tools/flow.mk
 include tools/xcheck.mk
@@ -27,6 +28,12 @@ $(BUILD)/stamps/%.synth.sha: FORCE
 $(BUILD)/stamps/%.flow.sha: FORCE
 	@mkdir -p $(@D)
 	@cat $(FLOW_FILES_$*) | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(BUILD)/stamps/%.route.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(ROUTE_FILES) | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 

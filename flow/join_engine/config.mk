@@ -52,3 +52,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 # PINS
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
+
+# CLOCK TREE AND ROUTING
+include $(PROJECT_DIR)/flow/common/route.mk

@@ -42,3 +42,9 @@ export SCAN_CLOCKS = clk
 export SCAN_CHAINS = 16
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
+
+# CLOCK TREE AND ROUTING
+include $(PROJECT_DIR)/flow/common/route.mk
