@@ -40,7 +40,14 @@ $(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/synth.v constraints/$
 	cp constraints/$(1)/flow.sdc $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 
 $(BUILD)/$(1)/placed.stamp: $(call ORFS_RESULTS,$(1))/1_2_yosys.v $(BUILD)/stamps/$(1).flow.sha
+	rm -f $(call ORFS_RESULTS,$(1))/[2-6]_*
 	$(call ORFS_MAKE,$(1)) place
+	touch $$@
+
+# Clock tree, routing, fill and the final GDS restart from the placed database.
+$(BUILD)/$(1)/routed.stamp: $(BUILD)/$(1)/placed.stamp $(BUILD)/stamps/$(1).route.sha
+	rm -f $(call ORFS_RESULTS,$(1))/[4-6]_*
+	$(call ORFS_MAKE,$(1)) finish
 	touch $$@
 endef
 
