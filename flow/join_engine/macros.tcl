@@ -107,10 +107,10 @@ block_area $part_width $spine_top [expr {$part_width + $channel}] $die_height
 set centre_half $::env(LOGIC_CENTRE_HALF_WIDTH)
 set west_width $::env(LOGIC_WEST_WIDTH)
 set east_width $::env(LOGIC_EAST_WIDTH)
-# Two repeater columns break each corridor into thirds, so that repair can buffer the bus's long hops. A
-# partial blockage keeps them at a fifth of their area, because placement had filled them with central logic
-# and then run loops between them and the centre.
-set column 5.4
+# Two repeater columns break each corridor into thirds, so that repair can buffer the bus's long hops. They
+# are kept about as narrow as the bus's repeaters need, because placement filled wider ones with central
+# logic and then ran loops between them and the centre.
+set column $::env(LOGIC_COLUMN_WIDTH)
 foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$centre + $centre_half}] [expr {$die_width - $east_width}]] {
   set third [expr {($right - $left) / 3.0}]
   set edges [list $left]
@@ -150,6 +150,12 @@ proc fence {name x1 y1 x2 y2 patterns} {
   }
 }
 
-fence west_stage 0 $spine_bottom $west_width $spine_top {u_pass_w.*}
-fence middle_stage [expr {$centre - 16.0}] $spine_bottom [expr {$centre + 16.0}] $spine_top {u_pass_m.*}
-fence east_stage [expr {$die_width - $east_width}] $spine_bottom $die_width $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
+# The port buffers are added after the fences and belong to none, so a strip of rows between each edge
+# fence and its pins is left open for them. Without it they were placed in the nearest repeater column,
+# about 80 um from their pins.
+set port_strip 1.62
+# The middle fence is about as wide as its stage needs, since the central logic around it is short of rows.
+set middle_half 12.0
+fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.*}
+fence middle_stage [expr {$centre - $middle_half}] $spine_bottom [expr {$centre + $middle_half}] $spine_top {u_pass_m.*}
+fence east_stage [expr {$die_width - $east_width}] $spine_bottom [expr {$die_width - $port_strip}] $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
