@@ -1038,8 +1038,15 @@ Partition bench
 The partition bench plays the top. It keeps the three credit counts, sends
 tuples, ticks and clear pulses under credits, runs the model as each message
 is sent, and checks every credit, result and completion record in order. A
-result must never leave before its tuple's completion record, and no control
-output may be unknown after reset.
+result must never leave before its tuple's completion record, no control
+output may be unknown after reset, and every dispatch credit must be back at
+the end of a run. Where a case states its own answer, the model is checked
+against it as well. Timed cases place each message at a stated cycle and fail
+if one of them has to wait for a dispatch credit, so the timing that the case
+needs does occur.
+
+The bench has twelve runs: the nine below with seeds 1 to 9, and three fault
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -1048,34 +1055,83 @@ output may be unknown after reset.
    * - Run
      - Checks
    * - ``workload``
-     - latency without contention, and throughput of at least one tuple every
-       two cycles on fixed match patterns (three matches every tenth tuple,
-       sixteen every fortieth, sixteen followed by an adjacent pair) and on a
-       mixed workload
+     - latency without contention (the completion record 7 cycles and the
+       first result 8 cycles after ``disp_valid``, 9 with the first match in
+       row 2b+1), and throughput of at least one tuple every two cycles: with
+       no match and no row read held back, on fixed match patterns (three
+       matches every tenth tuple, sixteen every fortieth, sixteen followed by
+       an adjacent matching pair) and on a mixed workload of 0.2 to 0.5
+       results a tuple that reaches 16 results for one tuple
    * - ``random``
-     - random width and band, clear pulses, send gaps, credit withholding,
-       late tuples and large timestamp steps with ticks
+     - 18 phases of random width (up to 2^30) and band (up to all ones),
+       clear pulses, send gaps, withheld result and record credits, late
+       tuples, and timestamp steps of up to 2^24 with their ticks
    * - ``matches``
-     - full buckets with 3 to 16 matching slots in both directions, buckets
-       overwritten past their 16 slots, back-to-back 16-match probes with
-       ``evt_stall``
+     - buckets with 3 to 16 matching slots among slots that differ in key,
+       band or time, in both directions, a bucket overwritten past its 16
+       slots, back-to-back 16-match probes that must hold a row read back
+       (``evt_stall``) and mixed counts in neighbouring buckets. Every bucket
+       of both windows is filled past its 16 slots and probed, then cleared
+       and probed with one new entry at two pointer positions.
    * - ``hazard``
      - insert-before-probe: alternating R and S to one bucket, adjacent
-       pairs, stream runs, pointer wrap while probing
+       matching pairs, stream runs, two interleaved buckets, every gap of 0 to
+       5 cycles from an idle partition, pointer wrap while the other stream
+       probes, and the window model's cases W2, W3 and W4
    * - ``limits``
-     - band and time at and beyond their limits, expiry at the watermark
-       less the width, timestamps across 2^32, width 0 and 2^30
+     - every case fills all 16 slots, so that each lane decides: band and
+       time at and one beyond their limits, expiry at the watermark less the
+       width, late probes, timestamps across 2^32 and across the sign
+       boundary, band 0 and all ones, width 0 and 2^30, keys one bit apart,
+       and each of the five bound compares bit by bit
    * - ``tick``
-     - entries kept after one tick and dropped at the second, an entry across
-       a whole 2^32 lap, ticks between back-to-back tuples
+     - entries kept after one tick and dropped at the second, an insert that
+       restarts the age, half a bucket refreshed between ticks, an entry
+       across a whole 2^32 lap, ticks between back-to-back tuples, clear
+       pulses, case W1 with its second tick one to three cycles behind the
+       probe, and every bucket of both windows aged through three ticks, so
+       that each slot is once kept, once refreshed and once dropped
    * - ``credits``
-     - results and records withheld until the input queue stays full
+     - results, records and both withheld until the input queue stays full,
+       random withholding, and the message model's cases M1 and M2
    * - ``reset``
-     - resets in mid-traffic, a matching pair sent in the first cycle after
-       each
+     - twelve resets in mid-traffic, some with credits withheld, each
+       followed by a matching pair from the first cycle after it, a reset in
+       each of twelve cycles of a tuple's way through the partition, and one
+       with nothing in flight and traffic at once after it
    * - ``bist``
-     - March C- on all 20 macro models (``part_bist_cycles``), result held
-       and cleared, abort and rerun, windows empty afterwards
+     - traffic and full windows, then March C- on all 20 macro models in
+       2,565 cycles (``part_bist_cycles`` counts the edge that takes
+       ``bist_start`` as well, 2,566), the result held for 20 cycles and
+       cleared within 4 after ``bist_start`` falls, a run aborted after 700
+       cycles and a whole rerun, windows empty afterwards and traffic again
+
+The three fault runs repeat the ``bist`` run with the read data of named
+macro models stuck at 1 in bit 0 (``+sram_fault``), and give the local number
+that must be reported (``+fail_macro``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Seed
+     - Stuck macro models
+     - Reported macro
+   * - 10
+     - lane 6, S window
+     - 13
+   * - 11
+     - result queue, bits 191:128
+     - 18
+   * - 12
+     - lane 0, both windows
+     - 0, the lower number
+
+A fault run fails if ``bist_fail`` rises before the March's first read or
+names another macro, and it expects ``bist_fail`` with that macro at the end
+of the run, while the result is held and before the abort. The ``bist`` runs
+use odd keys, so that the stuck bit changes no result and the traffic around
+them stays exact.
 
 Top bench
 ---------
@@ -1144,6 +1200,12 @@ Top bench
    * - ``part_tuples_per_cycle``
      - partition ``workload``
      - at least 0.5
+   * - ``part_done_cycles``
+     - partition ``workload``
+     - exactly 7
+   * - ``part_first_result_cycles``
+     - partition ``workload``
+     - exactly 8
    * - ``part_bist_cycles``
      - partition ``bist``
      - at most 12,500
@@ -1155,7 +1217,11 @@ stream, with at most 0.4 results a tuple on average. The partition bench is
 also used for coverage, mutants and simulation of the partition's netlist.
 The scan shift simulation through every chain, the four-state reset
 simulation of the final netlists and RUNBIST on the final netlist are project
-scripts outside the benches.
+scripts outside the benches. The four-state reset bench already runs in CI on
+the RTL: eight cases, each reset alone after power-up and while running, all
+together, and ``trst_n`` with ``tck`` stopped, in which no control output
+may be unknown and ``test_mode`` must be 0. A copy of the RTL without the
+TAP's asynchronous clear (a planted fault) must fail it.
 
 Protocol models
 ===============
@@ -1299,6 +1365,16 @@ Each counterexample gives a directed test:
      - output held until the order log is full
      - ``in_*_tready`` falls, nothing is lost, results leave in order
 
-These directed tests are still to be added to the partition bench (W1 to W4,
-M1, M2) and the top bench (M3, M4). The benches' ``hazard``, ``tick`` and
-``credits`` runs cover the same ground with other stimulus.
+The partition bench carries W1 to W4, M1 and M2 as timed cases at the cycles
+that they need: W1 in its ``tick`` run, with the second tick one, two and
+three cycles behind Q1, W2, W3 and W4 in its ``hazard`` run, and M1 and M2 in
+its ``credits`` run. W3 also runs with forty matching tuples in a row. In M2
+the partition takes 20 of 26 tuples before loading stops: 4 whose records
+have left, 8 loaded with their records held and 8 in the input queue.
+
+For M4, the top bench's ``boundaries`` run stops the output with 3,000 tuples
+offered, checks that both ``tready`` are low after 2,000 cycles, and then
+checks that every result leaves in order. A simulation of that run with a
+monitor on the order log saw all 68 entries in use. M3 is not in the top
+bench yet, because the top bench cannot see the credits at the partition
+boundary.
