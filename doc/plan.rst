@@ -1147,8 +1147,10 @@ Top bench
    * - ``uniform``
      - uniform random keys, throughput reported and not held to two
    * - ``latency``
-     - first result without contention with both streams flowing and with
-       the other stream idle (``first_result_cycles``, the worse of the two)
+     - first result without contention with both streams flowing at full and
+       at half rate, and with the other stream idle, once long silent and once
+       with its last handshake one cycle before the tuple
+       (``first_result_cycles``, the worst of them)
    * - ``pass``
      - passing bus with random valid and ready, three cycles, nothing lost
        or doubled
@@ -1173,13 +1175,20 @@ Top bench
    * - ``review``
      - the four cases of the second review of the plan
    * - ``control``
-     - ``WINDOW`` clipping bit by bit, back-to-back configuration writes,
-       a write while the lone-stream rule holds tuples, seed rewrites,
-       ``MERGE_WAIT`` from 1 to 128, counter reads under traffic, the output
-       stopped under load
+     - TAP state walks with pauses, INTSCAN taking the synchronizer out of
+       the core reset, ``WINDOW`` clipping bit by bit, a seed rewrite that
+       keeps the windows and a seed change that clears them, writes collected
+       while a transfer is open, each register alone with pairs around its
+       limits, seed writes applied under traffic of four lengths with a
+       bucket overfilled in each partition and window, and a write while the
+       lone-stream rule holds tuples
    * - ``boundaries``
-     - late tuples at and below the watermark, ``CNT_LATE`` and
-       ``CNT_STALL``, back-to-back 16-match probes in each partition
+     - two slots of every bucket of every partition filled right after reset,
+       late heads at and below even and odd watermarks (``CNT_LATE``), the
+       lone-stream wait at and three cycles past each ``MERGE_WAIT`` bit from
+       1 to 128, ``CNT_STALL`` unchanged without matches and raised by
+       back-to-back 16-match probes in each partition, counters read under
+       traffic, and the output stopped until both inputs refuse tuples
 
 .. list-table::
    :header-rows: 1
