@@ -395,7 +395,8 @@ Latency
 Latency is counted from the edge that takes a tuple at its input port to the
 edge that takes its first result at the output, without contention. The
 requirement is at most 24 cycles, with both streams flowing and with the
-other stream idle. Each row below is one register stage of the RTL.
+other stream idle. The ingress input register loads at the input handshake
+itself, and each row below is one further register stage of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -404,18 +405,18 @@ other stream idle. Each row below is one register stage of the RTL.
    * - Stage
      - Unit
      - Cycles
-   * - ingress input register and head register (buffer bypassed)
+   * - head register (buffer bypassed)
      - ``ingress``
-     - 2
+     - 1
    * - merge lane register
      - ``ts_merge``
      - 1
    * - hash, two stages
      - ``key_hash``
      - 2
-   * - dispatch queue entry and output register
+   * - dispatch queue entry 0, which is the output register
      - ``dispatch``
-     - 2
+     - 1
    * - partition input register and input queue
      - ``part_inq``
      - 2
@@ -425,7 +426,7 @@ other stream idle. Each row below is one register stage of the RTL.
    * - read of row 2b
      - ``lane``
      - 1
-   * - compare and match register
+   * - compare and hit register
      - ``lane``
      - 1
    * - match select, decision and data
@@ -444,27 +445,76 @@ other stream idle. Each row below is one register stage of the RTL.
      - ``egress``
      - 1
    * - output handshake
-     - 
+     -
      - 1
    * - **total**
      -
-     - **21**
+     - **19**
 
 The table holds when the first match is in row 2b. A first match in row 2b+1
-adds one cycle (22). A tuple that finds its ingress buffer in use, because
+adds one cycle (20). A tuple that finds its ingress buffer in use, because
 the input has outrun the merge, adds two cycles for the buffer's write and
 read.
 
-With the other stream idle, the tuple waits for the lone-stream rule of the
-interface specification. A tuple that arrives one cycle after the other
-stream's last handshake waits 2 cycles at the reset value of ``MERGE_WAIT``,
-giving 23 cycles, or 24 with its first match in row 2b+1. A stream that has
-been silent longer adds nothing. Each cycle of ``MERGE_WAIT`` above 4 can add
-one cycle.
+A tuple waits in the merge when it has the later timestamp and the other
+stream has nothing left in the engine. It is then merged under the
+lone-stream rule of the interface specification, at the edge
+``MERGE_WAIT`` + 2 after the other port's last handshake, where it would
+otherwise have been merged at the second edge after its own. With h the edge
+of the other port's last handshake and a the edge of the tuple's own, the
+wait is h - a + ``MERGE_WAIT`` cycles when that is positive. At the reset
+value of ``MERGE_WAIT`` (4):
 
-The top bench measures 21 to 22 cycles with both streams flowing at full
-rate, 20 at half rate and 22 to 23 with the other stream idle, and reports
-the worst of them as ``first_result_cycles``.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - Last tuple of the other stream
+     - Wait
+     - First match in row 2b
+     - First match in row 2b+1
+   * - four or more cycles before, or none since reset
+     - 0
+     - 19
+     - 20
+   * - one cycle before
+     - 3
+     - 22
+     - 23
+   * - in the same cycle, with an earlier timestamp
+     - 4
+     - 23
+     - 24
+   * - one cycle after, with an earlier timestamp
+     - 5
+     - 24
+     - 25
+
+An R tuple with an equal timestamp counts as earlier, because R goes first on
+a tie. Each cycle of ``MERGE_WAIT`` above 4 adds one cycle to the waits of
+the last three rows. Two streams whose last tuples arrive in the same cycle
+therefore stay within the requirement, at 23 cycles, or 24 with the first
+match in row 2b+1.
+
+The last row is an open item. When the other stream's last tuple has an
+earlier timestamp and arrives one cycle after the tuple, the merge must wait
+for it and then for the quiet time that it starts, and the first result
+comes after 25 cycles if the first match is in row 2b+1. Each further tuple
+of that kind that follows within ``MERGE_WAIT`` + 1 cycles of the one before
+starts the quiet time again: with three of them five cycles apart the first
+result came after 34 cycles. A ``MERGE_WAIT`` of 3 brings the last row to 23
+and 24 cycles, at the price of one cycle less for a straggler of the other
+stream before it counts as late, but it does not bound such a run of
+tuples. Either the requirement is to be read for tuples that no tuple of the
+other stream with an earlier timestamp follows, or the merge must change.
+Neither is decided, and the RTL and the benches are unchanged.
+
+The top bench's ``latency`` run measures 20 cycles with both streams flowing
+at full rate, 19 at half rate and 22 with the other stream idle (its last
+handshake one cycle before the tuple), and reports the worst of them, 22, as
+``first_result_cycles``. It does not cover the last two rows of the table
+above, which were measured in a separate simulation of the RTL together with
+the other rows, the row 2b+1 figures and the ``MERGE_WAIT`` of 3.
 
 Throughput
 ----------
