@@ -363,31 +363,79 @@ The top's units, in data-flow order:
   buffer could not deliver one result a cycle, because ``out_tready`` arrives
   late in the cycle and the read-ahead must judge room before it.
 * ``pass_stage`` (west, middle, east) carries the passing bus.
+* ``part_ctrl_regs`` (one per partition) holds the top's boundary registers
+  of the partition's slow signals: ``cfg_window``, ``cfg_band``,
+  ``cfg_clear`` and ``bist_start`` on the way out, ``evt_stall`` and the
+  BIST status on the way in. Dispatch's output registers and the egress
+  merge's input registers serve the data and credit ports.
 * ``ahb_regs`` (fabric), ``cfg_sync`` (fabric to core and back),
   ``counters``, ``rst_ctrl``, ``mbist_ctrl`` (core) and ``jtag_tap`` (TCK).
 
 Partition units
 ---------------
 
-* ``part_inq`` is the input queue of 8 messages in flops. Its free entries
-  are the top's dispatch credits.
+* ``part_inq`` is the partition's input register and a queue of 8 messages
+  in flops. Its free entries are the top's dispatch credits.
 * ``win_ctrl`` runs the two-cycle probe and insert slot, and holds the
-  replacement pointers, the slot valid bits and the slot age bits in flops.
-* ``lane`` (``LANES`` copies) holds the lane's R and S window SRAMs, the row
-  registers and the slot compare.
-* ``match_buffer`` and ``match_select`` keep up to six compared rows with
-  their match bits and turn them into results, one a cycle, lowest slot
-  first. The select takes two stages, a decision and then the data.
+  replacement pointers, the slot valid bits and the slot age bits in flops,
+  with one clock gate for each bucket of each window. It registers
+  ``cfg_window``, ``cfg_band`` and ``cfg_clear`` on entry.
+* ``lane`` (``LANES`` copies) holds the lane's R and S window SRAMs, its own
+  copy of the probe fields, the slot compare, six row registers (one for each
+  match-buffer entry) and a registered copy of the BIST controls beside its
+  SRAMs.
+* ``match_buffer`` has six entries. Each holds the probing tuple, its stream,
+  its age against the other entries and the match bits of one compared row,
+  whose slots wait in the lanes' row registers. ``match_select`` turns them
+  into results, one a cycle, oldest entry and lowest lane first, in two
+  stages, a decision and then the data.
 * ``res_queue`` holds 64 results of 256 bits on four ``fakeregfile_64x64``
-  macros, and the completion records in flops.
+  macros, a completion FIFO of 8 records in flops, and the credit counts of
+  the ``res_`` and ``done_`` ports.
 * ``part_bist`` is the March sequencer for the partition's 20 macros.
 
-A tuple of stream X with bucket b takes one two-cycle slot. Rows 2b and 2b+1
-of every lane of the opposite window are read, one row a cycle, and compared
-with the match rule. In the same slot the tuple is written to its own window
-at the bucket's replacement pointer. Probe and insert of one tuple touch
-different windows, so they share the slot. The next tuple's probe sees this
-insert even when it reads the same bucket in the next slot.
+Every partition input is registered on entry and every output leaves a
+register. The partition registers ``rst_n`` once for its own state, while the
+boundary valid and credit registers take ``rst_n`` from the pin, so that a
+message in the first cycle after reset is caught.
+
+A tuple of stream X with bucket b takes one two-cycle slot. When it is loaded
+into the current-tuple register, the bounds of the match rule are formed from
+it (ts - W, ts + W, band - B, band + B and wm - W), so that the compare after
+the SRAM read is one equality and five magnitude compares.
+
+1. In the first cycle, row 2b of every lane of the opposite window is read and
+   every lane registers the probe fields. The bucket's valid bits in the
+   opposite window are sampled and held for both compares, and the
+   replacement pointer of the tuple's own window is looked up.
+2. In the second cycle, row 2b+1 is read and row 2b is compared. The tuple is
+   written into its own window at the pointer, and at the end of the cycle
+   the pointer advances, the slot's valid bit is set and its age bit is
+   cleared.
+3. The next tuple is loaded at that edge. Its first read and its lookups come
+   after the write, so it sees the new row, pointer and valid bit without a
+   bypass, even in the same bucket (insert-before-probe).
+
+Probe and insert of one tuple touch different windows, so they share the
+slot. A row read is issued only with a free match-buffer entry, which is
+reserved for it. The row's hits reach the buffer in the cycle after its
+compare. An entry whose row has no match is free again two cycles after its
+read, and one with matches after its last result. While no entry is free the
+read waits, the slot grows by a cycle and ``evt_stall`` pulses.
+
+A tuple's result count enters the completion FIFO in the cycle after its
+second compare and leaves on ``done_`` as soon as a credit allows. A tuple is
+loaded only while fewer than 8 tuples lie between their load and the
+departure of their record, so the FIFO cannot overflow while the top holds
+its credits back. A result leaves only after its tuple's record.
+
+An epoch tick takes the slot sequence for one cycle, loads no tuple and needs
+no room in the completion FIFO. It is applied one cycle after it is taken,
+which keeps the take decision off the clock enables of all 256 buckets. Every
+slot whose age bit is set then loses its valid bit, and every age bit is set.
+The cycle that takes a tick loads no tuple, so the insert of the tuple ahead
+has already landed, and no lookup sees the delay. A ``cfg_clear`` clears
+every valid bit of both windows and keeps the pointers and age bits.
 
 Latency
 -------
