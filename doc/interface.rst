@@ -337,13 +337,34 @@ in the next transfer, with the latest value of each register. After
 width back to the shadow's reset value.
 
 When the transfer reaches the core, both input ready signals are held low, so
-the engine drains. After 4 cycles, which lets a tuple taken while the hold
-travelled to the ports reach the pipeline, the core applies the transfer in
-the first cycle in which no tuple lies between the ingress and the egress.
-It then releases the ports, and ``cfg_pending`` clears once the acknowledge
-has returned. A write thus takes effect in bounded time whenever the output
-is taken, and every tuple is joined entirely under the old or entirely under
-the new configuration.
+that the engine drains, and the transfer is applied once no tuple lies
+between the ingress and the egress. That is the case in a cycle in which the
+ingress buffers and prefetch registers, the merge, the hash, the dispatch
+queues and the order log are empty and the egress merge is not forwarding.
+The core sees it through a register, one cycle late. Counted in ``clk``
+cycles from cycle 0, the first in which the core sees the synchronized
+request:
+
+* In cycle 0 both ``tready`` are still high, so a tuple can be taken at the
+  end of it. They are low from cycle 1.
+* Let cycle i be the first cycle, no earlier than cycle 4, in which no tuple
+  lies between the ingress and the egress. The transfer is applied at the end
+  of cycle i + 1, one cycle after that first idle cycle. The written registers
+  take their new values at that edge and are used from cycle i + 2.
+* Both ``tready`` rise in cycle i + 2, so the first tuple under the new
+  configuration can be taken at the end of that cycle.
+* With the engine already empty, i is 4. The ports are then closed in cycles
+  1 to 5, and the new values are used from cycle 6.
+
+The earliest idle cycle is cycle 4 because a tuple taken at the end of cycle
+0 must be seen in the pipeline first. The partitions take ``WINDOW`` and
+``BAND`` through boundary registers, and a seed change's clear is at their
+pins in cycle i + 3, while the first tuple taken after the apply reaches them
+in cycle i + 8 at the earliest. ``STATUS.cfg_pending`` clears once the
+acknowledge has crossed back and both sides of the handshake are idle again,
+six to seven ``hclk`` cycles after the apply. A write thus takes effect in
+bounded time whenever the output is taken, and every tuple is joined entirely
+under the old or entirely under the new configuration.
 
 A write that changes the value of ``SEED`` also clears every valid bit of both
 windows in every partition in that cycle, because stored entries would
