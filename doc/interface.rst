@@ -367,13 +367,13 @@ bounded time whenever the output is taken, and every tuple is joined entirely
 under the old or entirely under the new configuration.
 
 A write that changes the value of ``SEED`` also clears every valid bit of both
-windows in every partition in that cycle, because stored entries would
-otherwise sit in the wrong partition and bucket. A write of the same seed
-clears nothing. The clear can reach a partition while an epoch tick still
-waits in its input queue, because a tick that has left dispatch does not
-count as a tuple in flight. The
-tick then acts after the clear and only sets the age bits of empty slots, so
-the order of the two is free.
+windows in every partition, because stored entries would otherwise sit in the
+wrong partition and bucket. The bits are cleared at the end of cycle i + 4,
+counted as above. A write of the same seed clears nothing. The clear can
+reach a partition while an epoch tick still waits in its input queue, because
+a tick that has left dispatch does not count as a tuple in flight. The tick
+then acts after the clear and only sets the age bits of empty slots, so the
+order of the two is free.
 
 A configuration write taken just before the fabric sees a core reset is
 applied after the reset ends, on top of the reset values, if its transfer was
