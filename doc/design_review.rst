@@ -64,9 +64,11 @@ runs are on the RTL.
      - medium
      - Own models under the macro names with the Liberty pins, two ports where
        the macro has them and plain overwrite, used in every simulation.
-     - Partition bench ``+test=bist`` (March C- on all 20 models) and top
-       bench ``+test=bist`` (RUNBIST through the TAP), both passing.
-       RUNBIST on the final netlist is still open.
+     - Partition bench ``+test=bist`` (March C- on all 20 models), its three
+       fault runs (``+test=bist`` with ``+sram_fault``, a stuck read bit that
+       must be reported with its macro number) and top bench ``+test=bist``
+       (RUNBIST through the TAP), all passing. RUNBIST on the final netlist is
+       still open.
    * - 6
      - With ``trst_n`` synchronized and TCK stopped, the instruction register
        keeps its power-up value. About one power-up in 16 holds INTSCAN and
@@ -74,9 +76,12 @@ runs are on the RTL.
      - high
      - TAP registers are cleared asynchronously by ``trst_n`` and are not
        scanned.
-     - Still open: four-state reset simulation with TCK stopped, checking that
-       ``test_mode`` is known and 0. The top bench ``+test=resets``
-       checks IDCODE in the first cycle after ``trst_n``.
+     - The four-state reset bench (``make xcheck``) passes on the RTL,
+       including its case of ``trst_n`` with TCK stopped, in which
+       ``test_mode`` must be 0, and fails on its planted fault, the TAP
+       without the asynchronous clear (``make xcheck-fault``). The top bench
+       ``+test=resets`` checks IDCODE in the first cycle after ``trst_n``.
+       The four-state simulation of the final netlist is still open.
    * - 7
      - AHB releases its reset synchronously. A synchronizer on ``hresetn``
        held the slave in reset at the edge of the first address phase, so the
@@ -124,8 +129,9 @@ runs are on the RTL.
      - high
      - Hard placement blockages over the passing-bus corridor and the
        channels. The logic regions, about 10,000 um2, are sized for 64%.
-     - Still open: the floorplan check's utilization over the logic regions of
-       the placed top.
+     - The floorplan check in CI measures 64.2% over the 17,888 um2 of logic
+       regions of the placed top (run record Top placement 04). The outline
+       has not joined the limits yet.
    * - 12
      - With an S burst open, an R tuple at cycle 0 waited for the next S
        tuple at cycle 40, and its first result left near cycle 58.
@@ -133,7 +139,10 @@ runs are on the RTL.
      - A lone stream is merged after ``MERGE_WAIT`` cycles without a
        handshake on the other port (as changed by case 14).
      - Top bench ``+test=latency`` (other stream long silent, and just after
-       its last handshake), which passes.
+       its last handshake), which passes at 22 cycles. Still open: the other
+       stream's last tuple one cycle after the tuple and with an earlier
+       timestamp, which no run covers, gives 24 cycles, 25 with the first
+       match in row 2b+1 (the specification, section Latency).
    * - 13
      - Dispatch west and the egress merge east of the middle stage put about
        1,640 wires across one line, 133% of the derated tracks of a 48 um
@@ -142,7 +151,8 @@ runs are on the RTL.
      - Dispatch and the egress merge on the centre line, each pair of
        partitions served beside its pins, partitions of 351 x 146 um and a
        65 um spine (1,130 wires against about 1,650 tracks).
-     - Still open: global route of the top at full size with no overflow.
+     - Still open: global route of the top at full size with no overflow. No
+       routed run of the top is recorded yet.
    * - 14
      - ``MERGE_WAIT`` 4, width 50, an S entry with key K at 10. R sends 11 to 14
        and S sends 101 onward, one a cycle each. The merge takes R13, finds no
