@@ -576,13 +576,13 @@ with the input. The output carries at most one result a cycle, so the
 sustained workload keeps its match rate at or below 0.4 results a tuple.
 
 A probe with more matches than its slot can drain does not stall the
-partition while the match buffer has room. A row entry is reserved when its
-read is issued and freed at the compare if the row has no match, or after its
-last result. Two reads are always in flight between issue and compare, and
-a tuple whose matches fill both its rows holds two entries for the 16 cycles
-in which its results drain. A matching row that follows within that time
-holds a fifth, and the next reads still need two. Six entries cover that
-case. A row read is held back only when all six are taken, and
+partition while the match buffer has room. An entry is reserved when its row
+read is issued, and it is free again two cycles after the read if the row has
+no match, or after its last result if it has. Two entries thus keep one row
+read a cycle going. A tuple whose matches fill both its rows holds two more
+for the 16 cycles in which its results drain, and a matching row that comes
+within that time holds a fifth. The RTL has six entries, one more than that
+case needs. A row read is held back only when all six are taken, and
 ``evt_stall`` counts those cycles.
 
 The size was found in two steps. On a mix of one tuple per two cycles at 0.39
