@@ -421,7 +421,8 @@ slot. A row read is issued only with a free match-buffer entry, which is
 reserved for it. The row's hits reach the buffer in the cycle after its
 compare. An entry whose row has no match is free again two cycles after its
 read, and one with matches after its last result. While no entry is free the
-read waits, the slot grows by a cycle and ``evt_stall`` pulses.
+read waits, and the slot grows by one cycle for each cycle of waiting, in
+which ``evt_stall`` pulses.
 
 A tuple's result count enters the completion FIFO in the cycle after its
 second compare and leaves on ``done_`` as soon as a credit allows. A tuple is
@@ -433,9 +434,10 @@ An epoch tick takes the slot sequence for one cycle, loads no tuple and needs
 no room in the completion FIFO. It is applied one cycle after it is taken,
 which keeps the take decision off the clock enables of all 256 buckets. Every
 slot whose age bit is set then loses its valid bit, and every age bit is set.
-The cycle that takes a tick loads no tuple, so the insert of the tuple ahead
-has already landed, and no lookup sees the delay. A ``cfg_clear`` clears
-every valid bit of both windows and keeps the pointers and age bits.
+A tick is taken no earlier than the second cycle of the tuple ahead, whose
+insert lands at the end of that cycle, and the next tuple is loaded no
+earlier than the edge at which the tick acts, so no lookup sees the delay. A ``cfg_clear``
+clears every valid bit of both windows and keeps the pointers and age bits.
 
 Latency
 -------
