@@ -65,9 +65,9 @@ LIBS_SLOW_join_partition = $(PARTITION_VIEW_LIBS_SS)
 LIBS_FAST_join_partition = $(PARTITION_VIEW_LIBS_FF)
 LIBS_SLOW_join_engine = $(call view_libs,SS,LVT) $(call view_libs,SS,SLVT) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BUILD)/join_partition/views/join_partition_slow.lib
 LIBS_FAST_join_engine = $(call view_libs,FF,LVT) $(call view_libs,FF,SLVT) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BUILD)/join_partition/views/join_partition_fast.lib
-PARTITION_VIEW_STAGE ?= 3_place
+PARTITION_VIEW_STAGE ?= 6_final
 
-$(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/placed.stamp flow/common/write_views.tcl
+$(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/routed.stamp flow/common/write_views.tcl
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(call ORFS_RESULTS,join_partition)/$(PARTITION_VIEW_STAGE).sdc > $(@D)/views.sdc
 	for corner in slow fast typical; do \
@@ -77,6 +77,7 @@ $(BUILD)/join_partition/views/join_partition.lef: $(BUILD)/join_partition/placed
 	  VIEW_CORNER=$$corner $(PNR_TOOL_EXE) -exit flow/common/write_views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+	cp $(call ORFS_RESULTS,join_partition)/6_final.gds $(@D)/join_partition.gds
 
 # PLACED DEF AND NETLIST
 # Sign-off and the open tools read the layout as DEF, since only the router reads its own database.
@@ -84,6 +85,17 @@ define export_rule
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.stamp
 	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(call ORFS_RESULTS,$(1))/3_place.odb $$@ $(BUILD)/$(1)/placed.v > $(BUILD)/$(1)/export.tcl
 	$(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/export.tcl > $(BUILD)/$(1)/export.log 2>&1 || (tail -20 $(BUILD)/$(1)/export.log; exit 1)
+endef
+
+# FINAL VIEWS
+# Sign-off reads the routed layout as DEF and GDS, next to the final netlist.
+define final_rule
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/routed.stamp
+	cp $(call ORFS_RESULTS,$(1))/6_final.def $$@
+	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	cp $(call ORFS_RESULTS,$(1))/6_final.sdc $(BUILD)/$(1)/final.sdc
 endef
 
 # OWN CHECKS ON THE FLOW'S DATABASES
