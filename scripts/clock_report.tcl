@@ -101,6 +101,16 @@ proc trace_tree {clock} {
   return [list $tree_pins $sinks [lsort -unique $cells]]
 }
 
+# Drivers without parasitics, which would time their nets as if they had no wire
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated [dict create]
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    dict set unannotated $line 1
+  }
+}
+
 proc stats {values} {
   set count [llength $values]
   if {$count == 0} {
@@ -153,6 +163,16 @@ foreach clock $clocks {
     continue
   }
 
+  set bare {}
+  foreach pin $tree_pins {
+    if {[get_property $pin direction] ne "input" && [dict exists $unannotated [get_full_name $pin]]} {
+      lappend bare [get_full_name $pin]
+    }
+  }
+  if {[llength $bare]} {
+    fail "$name: [llength $bare] tree nets have no parasitics, first [lrange $bare 0 4]"
+  }
+
   # Insertion delay of each sink at its active edge
   set falling [dict create]
   foreach pin [all_registers -fall_clock $clock -clock_pins] {
@@ -177,19 +197,26 @@ foreach clock $clocks {
       set group other
     }
     # A register on the falling edge may be a rising-edge flop behind an inverter, so the pin's later
-    # transition is the one that the falling source edge starts, whichever way it goes.
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {![known $rise] || ![known $fall]} {
+    # transition is the one that the falling source edge starts, whichever way it goes. The insertion
+    # delay is taken midway between the early and the late arrival, as the port budgets take it.
+    set arrivals {}
+    foreach side {min max} {
+      set rise [get_property $pin arrival_${side}_rise]
+      set fall [get_property $pin arrival_${side}_fall]
+      if {![known $rise] || ![known $fall]} {
+        break
+      }
+      if {[dict exists $falling $pin_name]} {
+        lappend arrivals [expr {max($rise, $fall) - $fall_edge}]
+      } else {
+        lappend arrivals [expr {min($rise, $fall) - $rise_edge}]
+      }
+    }
+    if {[llength $arrivals] < 2} {
       incr unclocked
       continue
     }
-    if {[dict exists $falling $pin_name]} {
-      set latency [expr {max($rise, $fall) - $fall_edge}]
-    } else {
-      set latency [expr {min($rise, $fall) - $rise_edge}]
-    }
-    dict lappend groups $group $latency
+    dict lappend groups $group [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0}]
   }
 
   if {[llength [concat {*}[dict values $groups]]] == 0} {
