@@ -131,16 +131,21 @@ clock-report-$(1): $$(addsuffix .txt,$$(CLOCK_SESSIONS_$(1)))
 	! grep -q "^FAIL" $(STA_OUT)/clock_report_$(1).txt
 	test $$$$(grep -lx "CLOCK REPORT PASS" $$(addsuffix .log,$$(CLOCK_SESSIONS_$(1))) | wc -l) -eq $$(words $$(CLOCK_SESSIONS_$(1)))
 
-# A missing database and a clock-path slew limit of 5 ps must each fail.
-clock-report-fault-$(1):
+# A missing database, a SPEF cut short after its first thousand nets and a clock-path slew limit of 5 ps
+# must each fail.
+clock-report-fault-$(1): $(STA_SPEF_$(1))
 	@mkdir -p $(STA_FAULT)
 	! $(STA_MAKE) clock-report-$(1) STA_OUT=$(STA_FAULT)/clock_missing STA_MODES=func STA_CORNERS=slow \
 	  STA_DB_$(1)=$(STA_FAULT)/absent.odb > $(STA_FAULT)/clock_missing_$(1).log 2>&1
 	grep -q "absent.odb" $(STA_FAULT)/clock_missing_$(1).log
+	awk '/^\*D_NET/ {nets++} nets <= 1000' $(STA_SPEF_$(1)) > $(STA_FAULT)/short_$(1).spef
+	! $(STA_MAKE) clock-report-$(1) STA_OUT=$(STA_FAULT)/clock_short STA_MODES=func STA_CORNERS=slow \
+	  STA_SPEF_$(1)=$(STA_FAULT)/short_$(1).spef > $(STA_FAULT)/clock_short_$(1).log 2>&1
+	grep "tree nets have no parasitics" $(STA_FAULT)/clock_short/clock/$(1)/func_slow.txt
 	! $(STA_MAKE) clock-report-$(1) STA_OUT=$(STA_FAULT)/clock_tight STA_MODES=func STA_CORNERS=slow \
 	  CLOCK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc > $(STA_FAULT)/clock_tight_$(1).log 2>&1
 	grep "clock-path slew limit" $(STA_FAULT)/clock_tight/clock/$(1)/func_slow.txt
-	@echo "clock-report-fault-$(1): both faults failed"
+	@echo "clock-report-fault-$(1): all three faults failed"
 endef
 $(foreach level,$(STA_LEVELS),$(eval $(call clock_level,$(level))))
 
