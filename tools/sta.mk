@@ -1,13 +1,13 @@
-# Flat timing of the top with its partitions, and each level's clock report, on the router named in flow.mk.
-# Each session loads one corner and one mode. Every input is a variable. Before routing, each level's netlist
-# and parasitics are written from the stage's database, with wires estimated from the placement.
-
+# STATIC TIMING
+# The fault runs call make again with this file named, so that they work before the Makefile includes it.
+# The guard keeps the file from being read twice.
 ifndef STA_INCLUDED
 STA_INCLUDED := 1
-
-# The fault runs call make again with this file named, so that they work before the Makefile includes it.
 STA_MAKE = $(MAKE) --no-print-directory -f Makefile -f tools/sta.mk
 
+# STAGE AND SESSIONS
+# Each laypnr session loads one mode and one corner. Before 6_final, each level's netlist and parasitics
+# are written from the stage's database, with wires estimated from the placement.
 STA_STAGE ?= 6_final
 STA_OUT ?= $(BUILD)/sta/$(STA_STAGE)
 STA_ESTIMATES ?= $(BUILD)/sta/$(STA_STAGE)/estimates
