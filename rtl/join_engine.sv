@@ -56,6 +56,7 @@ module join_engine (
 
   // RESETS AND TEST CONTROL
   logic                   core_rst_n;
+  logic                   core_rst_west_n;
   logic                   dp_rst_n;
   logic [3:0]             part_rst_n;
   logic                   core_in_reset;
@@ -202,15 +203,16 @@ module join_engine (
   // ======================================================================
 
   rst_ctrl u_rst_ctrl (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .bist_running  (bist_running),
-    .core_rst_n    (core_rst_n),
-    .dp_rst_n      (dp_rst_n),
-    .dp_rst_next   (dp_rst_next),
-    .part_rst_n    (part_rst_n),
-    .core_in_reset (core_in_reset)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .bist_running    (bist_running),
+    .core_rst_n      (core_rst_n),
+    .core_rst_west_n (core_rst_west_n),
+    .dp_rst_n        (dp_rst_n),
+    .dp_rst_next     (dp_rst_next),
+    .part_rst_n      (part_rst_n),
+    .core_in_reset   (core_in_reset)
   );
 
   jtag_tap u_jtag_tap (
@@ -508,7 +510,7 @@ module join_engine (
   // Only the east stage's event is counted, since every word leaves there.
   pass_stage u_pass_w (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_west_n),
     .scan_en        (scan_en),
     .in_data        (pass_w_data),
     .in_valid       (pass_w_valid),

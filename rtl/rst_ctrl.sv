@@ -6,6 +6,7 @@ module rst_ctrl (
   input  logic       bist_running,
 
   output logic       core_rst_n,
+  output logic       core_rst_west_n,     // copy of core_rst_n for the passing bus's west stage
   output logic       dp_rst_n,
   output logic       dp_rst_next,         // dp_rst_n of the next cycle
   output logic [3:0] part_rst_n,
@@ -14,7 +15,7 @@ module rst_ctrl (
 
   localparam int DP_HOLD = 8;
 
-  logic       rst_sync_n;
+  logic [1:0] rst_sync_n;               // centre and west copies
   logic [2:0] hold_q;
   logic       dp_rst_q;
   logic [3:0] part_stage_q;
@@ -22,9 +23,12 @@ module rst_ctrl (
   logic       in_reset_q;
 
   // RESET SYNCHRONIZER
-  // The flops have no asynchronous clear, so rst_n takes effect only while clk runs.
+  // The flops have no asynchronous clear, so rst_n takes effect only while clk runs. The second copy of the
+  // output stage is placed at the west edge, where pass_w_ready needs the reset early in the cycle, and
+  // keeps the same timing as the copy in the centre.
   sync_2ff #(
-    .WIDTH (1)
+    .WIDTH   (1),
+    .OUTPUTS (2)
   ) u_rst_sync (
     .clk (clk),
     .d   (rst_n),
@@ -35,8 +39,15 @@ module rst_ctrl (
   reset_mux u_reset_mux (
     .test_mode  (test_mode),
     .pin_rst_n  (rst_n),
-    .sync_rst_n (rst_sync_n),
+    .sync_rst_n (rst_sync_n[0]),
     .rst_n      (core_rst_n)
+  );
+
+  reset_mux u_reset_mux_west (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .sync_rst_n (rst_sync_n[1]),
+    .rst_n      (core_rst_west_n)
   );
 
   // DATAPATH RESET

@@ -128,7 +128,8 @@ foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$c
 # The passing bus's registers stand at the west edge, on the centre line and at the east edge, so that each
 # hop is one repeated wire of about a third of the die. The AHB slave and the TAP join the east stage by
 # their pins. Synthesis keeps these modules' borders, so every cell of theirs carries the instance's name
-# and lands in its fence.
+# and lands in its fence. The west stage also holds its own copy of the core reset, the synchronizer's
+# second output stage and its test-mode select, since pass_w_ready leaves through that reset.
 proc fence {name x1 y1 x2 y2 patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -156,6 +157,6 @@ proc fence {name x1 y1 x2 y2 patterns} {
 set port_strip 1.62
 # The middle fence is about as wide as its stage needs, since the central logic around it is short of rows.
 set middle_half 12.0
-fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.*}
+fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.* u_rst_ctrl.u_rst_sync.q\[1\]* u_rst_ctrl.u_reset_mux_west.*}
 fence middle_stage [expr {$centre - $middle_half}] $spine_bottom [expr {$centre + $middle_half}] $spine_top {u_pass_m.*}
 fence east_stage [expr {$die_width - $east_width}] $spine_bottom [expr {$die_width - $port_strip}] $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
