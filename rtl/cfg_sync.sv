@@ -24,6 +24,7 @@ module cfg_sync (
   input  logic             bist_running,
   input  logic             dp_idle,
   input  logic [6:0][31:0] counter_values,
+  input  logic [6:0]       counter_carry,       // still to be added at bit 8 of counter_values
   output logic             hold_next,           // the ingress hold of the next cycle
   output logic [31:0]      cfg_window,
   output logic [31:0]      cfg_band,
@@ -83,8 +84,8 @@ module cfg_sync (
   logic        snap_take;
   logic [2:0]  snap_select_q;
   logic        snap_clk;
-  logic [31:0] snapshot_next;
-  logic [31:0] snapshot_q;
+  logic [32:0] snapshot_next;
+  logic [32:0] snapshot_q;          // carry at bit 32
 
   // ======================================================================
   // FABRIC SIDE
@@ -184,7 +185,9 @@ module cfg_sync (
 
   // The snapshot was loaded a core cycle before its acknowledge rose, which then needs two fabric cycles to cross.
   assign snap_done = (snap_state_q == SNAP_REQ) & snap_ack_sync;
-  assign snap_data = snapshot_q;
+  // The counter's pending carry is added here, on the path that the crossing bound times, to keep the
+  // 24-bit increment off the core's cycle.
+  assign snap_data = {snapshot_q[31:8] + 24'(snapshot_q[32]), snapshot_q[7:0]};
 
   // STATUS
   sync_2ff #(
@@ -318,13 +321,13 @@ module cfg_sync (
 
   always_comb begin
     case (snap_select_q)
-      3'd0:    snapshot_next = counter_values[0];
-      3'd1:    snapshot_next = counter_values[1];
-      3'd2:    snapshot_next = counter_values[2];
-      3'd3:    snapshot_next = counter_values[3];
-      3'd4:    snapshot_next = counter_values[4];
-      3'd5:    snapshot_next = counter_values[5];
-      default: snapshot_next = counter_values[6];
+      3'd0:    snapshot_next = {counter_carry[0], counter_values[0]};
+      3'd1:    snapshot_next = {counter_carry[1], counter_values[1]};
+      3'd2:    snapshot_next = {counter_carry[2], counter_values[2]};
+      3'd3:    snapshot_next = {counter_carry[3], counter_values[3]};
+      3'd4:    snapshot_next = {counter_carry[4], counter_values[4]};
+      3'd5:    snapshot_next = {counter_carry[5], counter_values[5]};
+      default: snapshot_next = {counter_carry[6], counter_values[6]};
     endcase
   end
 

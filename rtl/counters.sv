@@ -12,10 +12,12 @@ module counters (
   input  logic [3:0]       evt_stall,
   input  logic             evt_pass,
 
-  output logic [6:0][31:0] counter_values   // register order 0x100 .. 0x118
+  output logic [6:0][31:0] counter_values,  // register order 0x100 .. 0x118
+  output logic [6:0]       counter_carry     // a carry into bit 8 still to be added to counter_values
 );
 
   localparam int COUNTERS = 6;
+  localparam int LOW_W = 8;
 
   logic                      in_r_q;
   logic                      in_s_q;
@@ -28,7 +30,9 @@ module counters (
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0]       enable;
   logic [COUNTERS-1:0]       gated_clk;
-  logic [COUNTERS-1:0][31:0] count_q;
+  logic [COUNTERS-1:0][LOW_W-1:0]  low_q;
+  logic [COUNTERS-1:0]             carry_q;         // low_q wrapped in the cycle before
+  logic [COUNTERS-1:0][31-LOW_W:0] high_q;
 
   // EVENT REGISTERS
   always_ff @(posedge clk) begin
@@ -68,10 +72,16 @@ module counters (
   assign increment[5] = 3'(pass_q);
 
   // COUNTERS
-  // Each counter is clocked only in cycles with an event. The gate opens during reset too, since the
-  // reset is synchronous.
+  // Each counter is a low byte and a high part that takes the byte's carry one cycle later, so that no
+  // carry runs through all 32 bits in one cycle. The count is {high_q + carry_q, low_q}, and the reader
+  // adds the carry after its snapshot.
+  // A counter is clocked only in cycles with an event or a carry. The gate opens during reset too, since
+  // the reset is synchronous.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    assign enable[i] = (increment[i] != 3'd0) | ~core_rst_n;
+    logic [LOW_W:0] low_sum;
+
+    assign low_sum = {1'b0, low_q[i]} + (LOW_W+1)'(increment[i]);
+    assign enable[i] = (increment[i] != 3'd0) | carry_q[i] | ~core_rst_n;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -82,20 +92,26 @@ module counters (
 
     always_ff @(posedge gated_clk[i]) begin
       if (!core_rst_n) begin
-        count_q[i] <= 32'd0;
+        low_q[i] <= '0;
+        carry_q[i] <= 1'b0;
+        high_q[i] <= '0;
       end else begin
-        count_q[i] <= count_q[i] + 32'(increment[i]);
+        low_q[i] <= low_sum[LOW_W-1:0];
+        carry_q[i] <= low_sum[LOW_W];
+        high_q[i] <= high_q[i] + (32-LOW_W)'(carry_q[i]);
       end
     end
   end
 
   // REGISTER ORDER
-  assign counter_values[0] = count_q[0];
-  assign counter_values[1] = count_q[1];
-  assign counter_values[2] = count_q[2];
-  assign counter_values[3] = count_q[3];
+  assign counter_values[0] = {high_q[0], low_q[0]};
+  assign counter_values[1] = {high_q[1], low_q[1]};
+  assign counter_values[2] = {high_q[2], low_q[2]};
+  assign counter_values[3] = {high_q[3], low_q[3]};
   assign counter_values[4] = watermark_q;
-  assign counter_values[5] = count_q[4];
-  assign counter_values[6] = count_q[5];
+  assign counter_values[5] = {high_q[4], low_q[4]};
+  assign counter_values[6] = {high_q[5], low_q[5]};
+
+  assign counter_carry = {carry_q[5], carry_q[4], 1'b0, carry_q[3], carry_q[2], carry_q[1], carry_q[0]};
 
 endmodule

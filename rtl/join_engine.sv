@@ -100,6 +100,7 @@ module join_engine (
   logic [3:0]             evt_stall;
   logic                   evt_pass;
   logic [6:0][31:0]       counter_values;
+  logic [6:0]             counter_carry;
 
   // TOP BIST BUS
   logic                   bist_en;
@@ -301,6 +302,7 @@ module join_engine (
     .bist_running         (bist_running),
     .dp_idle              (dp_idle),
     .counter_values       (counter_values),
+    .counter_carry        (counter_carry),
     .hold_next            (hold_next),
     .cfg_window           (cfg_window),
     .cfg_band             (cfg_band),
@@ -320,7 +322,8 @@ module join_engine (
     .watermark      (watermark),
     .evt_stall      (evt_stall),
     .evt_pass       (evt_pass),
-    .counter_values (counter_values)
+    .counter_values (counter_values),
+    .counter_carry  (counter_carry)
   );
 
   assign dp_idle = r_idle & s_idle & merge_idle & hash_idle & dispatch_idle & egress_merge_idle;
