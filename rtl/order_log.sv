@@ -28,10 +28,9 @@ module order_log (
   logic [HEADS-1:0][1:0]    position_next;
 
   // STORE
-  // The read pointer is decoded to one-hot at the start of the cycle, so that the four oldest entries
-  // are a single AND-OR level away, while its update at the end of the cycle is a short add.
+  // The read pointer is kept one-hot and moves by rotation, so that the four oldest entries are a single
+  // AND-OR level after flops, with no decoder and no fan-out tree of a binary pointer ahead of it.
   logic [STORE-1:0][1:0]    store_part;
-  logic [5:0]               store_read;
   logic [STORE-1:0]         store_read_onehot;
   logic [5:0]               store_write;
   logic [6:0]               store_count;
@@ -40,32 +39,50 @@ module order_log (
 
   // WRITES
   logic [1:0]               write_count;
+  logic [2:0]               write_select;    // one-hot of the write count
   logic [1:0]               first_part;
   logic [1:0]               second_part;
 
   // REFILL
-  logic [HEADS-1:0][1:0]    upcoming;        // entries after the heads: store first, then this cycle's writes
+  logic [HEADS-1:0][1:0]    upcoming;        // oldest entries of the store, after the heads
   logic [2*HEADS-1:0][1:0]  candidate;       // heads followed by the upcoming entries
   logic [2:0]               head_empty;      // head registers not in use
-  logic [2:0]               behind;          // store and writes, saturated at 4
+  logic [2:0]               behind;          // store entries, saturated at 4
   logic [HEADS:0][2:0]      refill;          // entries moved into the heads, per retire count
   logic [HEADS:0][HEADS-1:0] fill_after;
   logic [HEADS:0]           retire_select;   // one-hot of the retire count
-  logic [HEADS:0][5:0]      read_after;      // per retire count
-  logic [HEADS:0][6:0]      store_count_after;
-  logic [HEADS:0][6:0]      used_after;
+  logic [HEADS:0][STORE-1:0] read_after;     // per retire count, one-hot
+  logic [HEADS:0][2:0][6:0] store_count_after; // per retire count and write count
+  logic [HEADS:0][2:0][6:0] used_after;
+  logic [HEADS:0][2:0]      ready_after;
+  logic                     ready_next;
+  logic                     ready_q;
   logic [HEADS:0][HEADS-1:0][1:0] position_after;
-  logic [5:0]               store_read_next;
+  logic [STORE-1:0]         store_read_next;
   logic [6:0]               store_count_next;
   logic [6:0]               used_next;
 
+  // The read pointer moves by the number of entries refilled into the heads, 0 to 4.
+  function automatic logic [STORE-1:0] rotate(input logic [STORE-1:0] pointer, input logic [2:0] step);
+    case (step)
+      3'd1:    rotate = {pointer[STORE-2:0], pointer[STORE-1]};
+      3'd2:    rotate = {pointer[STORE-3:0], pointer[STORE-1:STORE-2]};
+      3'd3:    rotate = {pointer[STORE-4:0], pointer[STORE-1:STORE-3]};
+      3'd4:    rotate = {pointer[STORE-5:0], pointer[STORE-1:STORE-4]};
+      default: rotate = pointer;
+    endcase
+  endfunction
+
   // WRITE ORDER
   assign write_count = 2'(log_write[0]) + 2'(log_write[1]);
+  assign write_select = {&log_write, ^log_write, ~|log_write};
   assign first_part = log_write[0] ? log_write_part[0] : log_write_part[1];
   assign second_part = log_write_part[1];
 
   // STORE WRITE
-  // Writes always enter the store; a write that goes straight to a head is skipped by the read pointer.
+  // Writes always enter the store and reach the heads a cycle later at the earliest, so that the late
+  // dispatch decision stays off the head refill and the read pointer. The cycle is hidden, since a
+  // tuple's completion record comes back from its partition many cycles after its dispatch.
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE; i++) begin
       if (write_count != 2'd0 && store_write == 6'(i)) begin
@@ -78,24 +95,12 @@ module order_log (
 
   // UPCOMING ENTRIES
   always_comb begin
-    for (int i = 0; i < STORE; i++) begin
-      store_read_onehot[i] = store_read == 6'(i);
-    end
-  end
-
-  always_comb begin
     for (int j = 0; j < HEADS; j++) begin
       store_oldest[j] = '0;
       for (int i = 0; i < STORE; i++) begin
         store_oldest[j] = store_oldest[j] | (store_part[(i + j) % STORE] & {2{store_read_onehot[i]}});
       end
-      if (store_count > 7'(j)) begin
-        upcoming[j] = store_oldest[j];
-      end else if (store_count == 7'(j)) begin
-        upcoming[j] = first_part;
-      end else begin
-        upcoming[j] = second_part;
-      end
+      upcoming[j] = store_oldest[j];
     end
   end
 
@@ -119,14 +124,17 @@ module order_log (
   // HEAD REFILL
   // Every outcome is worked out for each retire count before the count arrives, which then only selects.
   assign head_empty = 3'(HEADS) - head_count;
-  assign behind = (store_count >= 7'd4) ? 3'd4 : ((3'(store_count) + 3'(write_count) > 3'd4) ? 3'd4 : 3'(store_count) + 3'(write_count));
+  assign behind = (store_count >= 7'd4) ? 3'd4 : 3'(store_count);
 
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
       refill[k] = (head_empty + 3'(k) < behind) ? head_empty + 3'(k) : behind;
-      read_after[k] = store_read + 6'(refill[k]);
-      store_count_after[k] = store_count + 7'(write_count) - 7'(refill[k]);
-      used_after[k] = used + 7'(write_count) - 7'(k);
+      read_after[k] = rotate(store_read_onehot, refill[k]);
+      for (int w = 0; w < 3; w++) begin
+        store_count_after[k][w] = store_count + 7'(w) - 7'(refill[k]);
+        used_after[k][w] = used + 7'(w) - 7'(k);
+        ready_after[k][w] = used_after[k][w] <= 7'(HEADS + STORE - 2);
+      end
       for (int i = 0; i < HEADS; i++) begin
         fill_after[k][i] = 4'(head_count) - 4'(k) + 4'(refill[k]) > 4'(i);
       end
@@ -149,6 +157,7 @@ module order_log (
   end
 
   // SELECT BY RETIRE COUNT
+  // The counts are worked out for every write count too, since the writes follow the late dispatch decision.
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
       retire_select[k] = log_retire == 3'(k);
@@ -160,13 +169,17 @@ module order_log (
     store_read_next = '0;
     store_count_next = '0;
     used_next = '0;
+    ready_next = 1'b0;
     head_next = '0;
     position_next = '0;
     for (int k = 0; k <= HEADS; k++) begin
       head_fill_next = head_fill_next | (fill_after[k] & {HEADS{retire_select[k]}});
-      store_read_next = store_read_next | (read_after[k] & {6{retire_select[k]}});
-      store_count_next = store_count_next | (store_count_after[k] & {7{retire_select[k]}});
-      used_next = used_next | (used_after[k] & {7{retire_select[k]}});
+      store_read_next = store_read_next | (read_after[k] & {STORE{retire_select[k]}});
+      for (int w = 0; w < 3; w++) begin
+        store_count_next = store_count_next | (store_count_after[k][w] & {7{retire_select[k] & write_select[w]}});
+        used_next = used_next | (used_after[k][w] & {7{retire_select[k] & write_select[w]}});
+        ready_next = ready_next | (ready_after[k][w] & retire_select[k] & write_select[w]);
+      end
       for (int i = 0; i < HEADS; i++) begin
         head_next[i] = head_next[i] | (candidate[i + k] & {2{retire_select[k]}});
         position_next[i] = position_next[i] | (position_after[k][i] & {2{retire_select[k]}});
@@ -182,20 +195,23 @@ module order_log (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_fill <= '0;
-      store_read <= '0;
+      store_read_onehot <= STORE'(1);
       store_write <= '0;
       store_count <= '0;
       used <= '0;
+      ready_q <= 1'b1;
     end else begin
       head_fill <= head_fill_next;
-      store_read <= store_read_next;
+      store_read_onehot <= store_read_next;
       store_write <= store_write + 6'(write_count);
       store_count <= store_count_next;
       used <= used_next;
+      ready_q <= ready_next;
     end
   end
 
-  assign log_ready = used <= 7'(HEADS + STORE - 2);
+  // Registered from the next count, so that the dispatch decision starts from a flop.
+  assign log_ready = ready_q;
   assign log_head_valid = head_fill;
   assign log_head_part = head_part;
   assign log_head_position = head_position;
@@ -210,7 +226,7 @@ module order_log (
   used_matches_heads_and_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     used == 7'(head_count) + store_count);
 
-  store_only_behind_full_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (store_count != '0) |-> head_fill[HEADS-1]);
+  store_short_behind_open_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !head_fill[HEADS-1] |-> (store_count <= 7'd2));
 
 endmodule
