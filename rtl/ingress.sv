@@ -14,7 +14,7 @@ module ingress (
   output logic [1:0]             head_valid,
   output join_pkg::tuple_t [1:0] head_tuple,
   output logic                   backlog_empty,
-  input  logic [1:0]             pop_count,
+  input  logic [1:0]             pop,             // one-hot {two, one}, 0 for none
   output logic                   evt_in,
   output logic                   idle,
 
@@ -80,9 +80,12 @@ module ingress (
   logic [2:0][BODY-1:0]        outcome_body_fill;
   logic [2:0][BODY-1:0]        outcome_read_ptr;
   logic [2:0][BODY-1:0]        outcome_write_ptr;
-  logic                        keep_two;
-  logic                        keep_one;
+  logic [1:0]                  kept_if_none;    // heads kept for each pop
+  logic [1:0]                  kept_if_one;
   logic [1:0]                  kept;
+  logic [BODY-1:0]             body_fill_next;
+  logic [BODY-1:0]             body_read_next;
+  logic [BODY-1:0]             body_write_next;
   logic                        prefetch_room;   // room for one more tuple
   logic                        prefetch_room_two;
   logic                        bypass;
@@ -249,12 +252,17 @@ module ingress (
     end
   end
 
-  assign keep_two = head_fill[1] & (pop_count == 2'd0);
-  assign keep_one = (head_fill[1] & (pop_count == 2'd1)) | (head_fill[0] & ~head_fill[1] & (pop_count == 2'd0));
-  assign kept = keep_two ? 2'd2 : (keep_one ? 2'd1 : 2'd0);
+  // The outcome for each pop is chosen from the head fill first, so that the late pop only selects one of
+  // three values already in place.
+  assign kept_if_none = head_fill[1] ? 2'd2 : 2'(head_fill[0]);
+  assign kept_if_one = 2'(head_fill[1]);
+  assign kept = pop[1] ? 2'd0 : (pop[0] ? kept_if_one : kept_if_none);
 
-  assign head_next = outcome_head[kept];
-  assign head_fill_next = outcome_fill[kept];
+  assign head_next = pop[1] ? outcome_head[0] : (pop[0] ? outcome_head[kept_if_one] : outcome_head[kept_if_none]);
+  assign head_fill_next = pop[1] ? outcome_fill[0] : (pop[0] ? outcome_fill[kept_if_one] : outcome_fill[kept_if_none]);
+  assign body_fill_next = pop[1] ? outcome_body_fill[0] : (pop[0] ? outcome_body_fill[kept_if_one] : outcome_body_fill[kept_if_none]);
+  assign body_read_next = pop[1] ? outcome_read_ptr[0] : (pop[0] ? outcome_read_ptr[kept_if_one] : outcome_read_ptr[kept_if_none]);
+  assign body_write_next = pop[1] ? outcome_write_ptr[0] : (pop[0] ? outcome_write_ptr[kept_if_one] : outcome_write_ptr[kept_if_none]);
 
   clock_gate u_head_gate (
     .clk     (clk),
@@ -295,15 +303,15 @@ module ingress (
       read_pending <= buffer_read;
 
       head_fill <= head_fill_next;
-      body_fill <= outcome_body_fill[kept];
-      body_read_ptr <= outcome_read_ptr[kept];
-      body_write_ptr <= outcome_write_ptr[kept];
+      body_fill <= body_fill_next;
+      body_read_ptr <= body_read_next;
+      body_write_ptr <= body_write_next;
     end
   end
 
   // INVARIANTS
   pop_within_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (pop_count <= 2'd2) && ((pop_count == 2'd0) || head_fill[1'(pop_count - 2'd1)]));
+    (pop != 2'b11) && (!pop[1] || head_fill[1]) && (!pop[0] || head_fill[0]));
 
   body_only_behind_full_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     body_fill[0] |-> head_fill[1]);

@@ -149,12 +149,12 @@ module join_engine (
   logic [1:0]             r_head_valid;
   join_pkg::tuple_t [1:0] r_head_tuple;
   logic                   r_backlog_empty;
-  logic [1:0]             r_pop_count;
+  logic [1:0]             r_pop;
   logic                   r_idle;
   logic [1:0]             s_head_valid;
   join_pkg::tuple_t [1:0] s_head_tuple;
   logic                   s_backlog_empty;
-  logic [1:0]             s_pop_count;
+  logic [1:0]             s_pop;
   logic                   s_idle;
 
   // MERGE, HASH AND DISPATCH
@@ -344,7 +344,7 @@ module join_engine (
     .head_valid    (r_head_valid),
     .head_tuple    (r_head_tuple),
     .backlog_empty (r_backlog_empty),
-    .pop_count     (r_pop_count),
+    .pop           (r_pop),
     .evt_in        (evt_in_r),
     .idle          (r_idle),
     .bist_en       (bist_en),
@@ -368,7 +368,7 @@ module join_engine (
     .head_valid    (s_head_valid),
     .head_tuple    (s_head_tuple),
     .backlog_empty (s_backlog_empty),
-    .pop_count     (s_pop_count),
+    .pop           (s_pop),
     .evt_in        (evt_in_s),
     .idle          (s_idle),
     .bist_en       (bist_en),
@@ -391,12 +391,12 @@ module join_engine (
     .r_head_tuple    (r_head_tuple),
     .r_backlog_empty (r_backlog_empty),
     .r_evt_in        (evt_in_r),
-    .r_pop_count     (r_pop_count),
+    .r_pop           (r_pop),
     .s_head_valid    (s_head_valid),
     .s_head_tuple    (s_head_tuple),
     .s_backlog_empty (s_backlog_empty),
     .s_evt_in        (evt_in_s),
-    .s_pop_count     (s_pop_count),
+    .s_pop           (s_pop),
     .merge_valid     (merge_valid),
     .merge_tuple     (merge_tuple),
     .merge_stream    (merge_stream),

@@ -11,14 +11,14 @@ module ts_merge (
   input  join_pkg::tuple_t [1:0] r_head_tuple,
   input  logic                   r_backlog_empty,
   input  logic                   r_evt_in,
-  output logic [1:0]             r_pop_count,
+  output logic [1:0]             r_pop,            // one-hot {two, one}, 0 for none
 
   // S STREAM
   input  logic [1:0]             s_head_valid,
   input  join_pkg::tuple_t [1:0] s_head_tuple,
   input  logic                   s_backlog_empty,
   input  logic                   s_evt_in,
-  output logic [1:0]             s_pop_count,
+  output logic [1:0]             s_pop,
 
   // MERGED LANES
   output logic [1:0]             merge_valid,
@@ -121,6 +121,7 @@ module ts_merge (
   logic         lane1_stream_q;
   logic [31:0]  lane0_wm_q;
   logic [31:0]  lane1_wm_q;
+  logic [1:0]   late_q;          // first and second tuple taken late
 
   assign r0_ts = r_head_tuple[0].ts;
   assign r1_ts = r_head_tuple[1].ts;
@@ -209,8 +210,9 @@ module ts_merge (
   assign tick_now = take_first & first_epoch;
   assign take_second = take_first & ~first_epoch & second_valid & ~second_epoch;
 
-  assign r_pop_count = 2'(take_first & first_r) + 2'(take_second & second_r);
-  assign s_pop_count = 2'(take_first & first_s) + 2'(take_second & second_s);
+  // The pops leave one-hot, so that each ingress selects its next heads without decoding a count.
+  assign r_pop = {take_second & first_r & second_r, take_first & (first_r ^ (take_second & second_r))};
+  assign s_pop = {take_second & first_s & second_s, take_first & (first_s ^ (take_second & second_s))};
 
   // WATERMARKS
   always_comb begin
@@ -267,9 +269,9 @@ module ts_merge (
       watermark <= '0;
       r_watermark <= '0;
       s_watermark <= '0;
-      evt_late <= '0;
+      late_q <= '0;
     end else begin
-      evt_late <= 2'(take_first & first_late) + 2'(take_second & second_late);
+      late_q <= {take_second & second_late, take_first & first_late};
       if (pipe_advance) begin
         merge_valid <= {tick_now | take_second, take_first};
         merge_tick <= tick_now;
@@ -279,6 +281,9 @@ module ts_merge (
       end
     end
   end
+
+  // The late count is summed after the register, so that the counters' copy of it can stand far away.
+  assign evt_late = 2'(late_q[0]) + 2'(late_q[1]);
 
   assign idle = ~|merge_valid;
 
