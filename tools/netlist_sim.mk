@@ -75,12 +75,13 @@ $(NETSIM_TOP_NETLIST): $(NETLIST_join_engine)
 	sed 's/^module join_engine /module join_engine_netlist /' $< > $@
 	grep -q '^module join_engine_netlist ' $@
 
+# The partition RTL's assertions check functional traffic, which its ports do not carry while the top shifts.
 ifeq ($(NETSIM_PARTITION),rtl)
 NETSIM_PARTITION_FILES = $(shell $(PYTHON) scripts/file_list.py designs/join_partition.json)
-NETSIM_PARTITION_CHAINS =
+NETSIM_PARTITION_SCAN = --no-assert
 else
 NETSIM_PARTITION_FILES = $(NETLIST_join_partition)
-NETSIM_PARTITION_CHAINS = +partition_chains=$(NETSIM_DIR)/join_partition/chains.hex
+NETSIM_PARTITION_SCAN = +partition_chains=$(NETSIM_DIR)/join_partition/chains.hex
 endif
 NETSIM_ENGINE_FILES = $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_STAND_INS) $(NETSIM_PARTITION_FILES) \
 	$(NETSIM_TOP_NETLIST) tb/netlist_engine_shell.sv
@@ -105,7 +106,7 @@ scan-flush-join_partition: $(NETSIM_DIR)/join_partition/chains.hex
 
 scan-flush-join_engine: $(NETSIM_DIR)/join_engine/chains.hex $(NETSIM_DIR)/join_partition/chains.hex $(NETSIM_TOP_NETLIST)
 	$(call netsim_run,$(NETSIM_DIR)/join_engine/flush,tb/scan_flush_engine_tb.sv,\
-	  $(NETSIM_ENGINE_FILES),+chains=$< $(NETSIM_PARTITION_CHAINS),SCAN)
+	  $(NETSIM_ENGINE_FILES),+chains=$< $(NETSIM_PARTITION_SCAN),SCAN)
 	grep -qx 'SCAN FLUSH PASS' $(NETSIM_DIR)/join_engine/flush/sim.log
 
 scan-flush: scan-flush-join_partition scan-flush-join_engine
@@ -158,7 +159,7 @@ scan-flush-fault-join_engine: $(NETSIM_DIR)/join_engine/chains.hex $(NETSIM_DIR)
 	  > $(NETSIM_DIR)/join_engine/fault/netlist.v
 	! ( $(call netsim_run,$(NETSIM_DIR)/join_engine/fault,tb/scan_flush_engine_tb.sv,\
 	  $(subst $(NETSIM_TOP_NETLIST),$(NETSIM_DIR)/join_engine/fault/netlist.v,$(NETSIM_ENGINE_FILES)),\
-	  +chains=$< $(NETSIM_PARTITION_CHAINS),SCAN) )
+	  +chains=$< $(NETSIM_PARTITION_SCAN),SCAN) )
 	grep -qx 'SCAN FLUSH FAIL' $(NETSIM_DIR)/join_engine/fault/sim.log
 	@echo "planted fault caught"
 
