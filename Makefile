@@ -7,8 +7,9 @@ DESIGN_JSON_join_partition := designs/join_partition.json
 DESIGN_JSON_join_engine := design.json
 
 ROUTE_FILES := flow/common/route.mk $(wildcard flow/common/*_cts.tcl flow/common/route_*.tcl flow/common/eco_*.tcl)
-FLOW_FILES_join_partition := $(filter-out $(ROUTE_FILES),$(wildcard flow/join_partition/* flow/common/*)) constraints/join_partition/flow.sdc
-FLOW_FILES_join_engine := $(filter-out $(ROUTE_FILES),$(wildcard flow/join_engine/* flow/common/*)) constraints/join_engine/flow.sdc
+VIEW_FILES := flow/common/write_views.tcl flow/common/picture.tcl
+FLOW_FILES_join_partition := $(filter-out $(ROUTE_FILES) $(VIEW_FILES),$(wildcard flow/join_partition/* flow/common/*)) constraints/join_partition/flow.sdc
+FLOW_FILES_join_engine := $(filter-out $(ROUTE_FILES) $(VIEW_FILES),$(wildcard flow/join_engine/* flow/common/*)) constraints/join_engine/flow.sdc
 
 include tools/flow.mk
 include tools/xcheck.mk

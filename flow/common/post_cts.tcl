@@ -1,5 +1,7 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM joins the leaf net nearest to its clock pin among the ungated leaves of the tree it came from.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest
+# ungated leaf buffer of the tree it came from. Its clock then arrives with the registers' rather than
+# after a long leaf wire.
 set block [ord::get_db_block]
 
 proc clock_leaves {root_name} {
@@ -33,14 +35,12 @@ proc clock_leaves {root_name} {
 }
 
 set leaves_by_root [dict create]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
   if {![dict exists $leaves_by_root $root]} {
     dict set leaves_by_root $root [clock_leaves $root]
-  }
-  set leaves [dict get $leaves_by_root $root]
-  if {[llength $leaves] == 0} {
-    error "no register leaf on the tree of $root"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {!$found} {
@@ -48,22 +48,34 @@ foreach entry $::sram_clock_pins {
   }
   set best ""
   set best_distance -1
-  foreach net $leaves {
+  foreach net [dict get $leaves_by_root $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      set distance 1000000000
-    } else {
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      continue
     }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "SRAM clock [[$iterm getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  if {$best eq ""} {
+    error "no buffered register leaf on the tree of $root"
+  }
+  set feed [[[$best getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock [[$iterm getInst] getName] [[$iterm getMTerm] getName] from [$feed getName] by clkbuf_sram_$sram_index"
+  incr sram_index
 }
+detailed_placement
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree exists, so the constraints are read
@@ -74,7 +86,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR AFTER THE TREE
-repair_timing_helper
+# Scan shift paths between neighbouring leaves need many small hold buffers, more than the default share.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,4 +17,6 @@ if {[file exists $::env(VIEW_SPEF)]} {
 # The top adds its own source latency, so the view must not hold one.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+# Layers are closed over the inside of the block, and kept as drawn within 2 um of its edge so that the top's
+# router can reach the pins.
+write_abstract_lef -edge_detail 2 $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
