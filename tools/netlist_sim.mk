@@ -128,12 +128,14 @@ netlist-sim: scan-flush netlist-xcheck netlist-bist
 # Each copy must fail for the planted reason: a check that fails to build or elaborate does not count.
 SCAN_FAULT_join_partition := g_lane[5].u_lane.band_high_q[3]$$_DFF_P_
 SCAN_FAULT_join_engine := u_ahb_regs.band_q[12]$$_SDFFE_PP0P_
+SYNCHRONIZER_FAULT_FLOP := u_rst_ctrl.u_rst_sync.meta$$_DFF_P_
 XCHECK_FAULT_FLOP := u_jtag_tap.test_mode_q$$_DFFE_NN0P_
 BIST_FAULT_MACRO := u_partition_2.g_lane[3].u_lane.u_ram_s
 BIST_FAULT_NUMBER := 47
 
 # A scan flop's SI tied low breaks its chain: the report must find the break, and the bench, given the good
-# chain table, must see the pattern lost.
+# chain table, must see the pattern lost. At the top, a chain moved to end on the reset synchronizer's first
+# stage must fail the report too.
 scan-flush-fault-join_partition: $(NETSIM_DIR)/join_partition/chains.hex
 	@mkdir -p $(NETSIM_DIR)/join_partition/fault
 	$(PYTHON) tests/faults/tie_pin.py $(NETLIST_join_partition) $(NETSIM_DIR)/join_partition/fault/netlist.v \
@@ -161,7 +163,13 @@ scan-flush-fault-join_engine: $(NETSIM_DIR)/join_engine/chains.hex $(NETSIM_DIR)
 	  $(subst $(NETSIM_TOP_NETLIST),$(NETSIM_DIR)/join_engine/fault/netlist.v,$(NETSIM_ENGINE_FILES)),\
 	  +chains=$< $(NETSIM_PARTITION_SCAN),SCAN) )
 	grep -qx 'SCAN FLUSH FAIL' $(NETSIM_DIR)/join_engine/fault/sim.log
-	@echo "planted fault caught"
+	$(PYTHON) tests/faults/end_on_synchronizer.py $(NETLIST_join_engine) $(NETSIM_DIR)/join_engine/fault/synchronizer.v \
+	  --top join_engine --chain 0 --flop '$(SYNCHRONIZER_FAULT_FLOP)' --cells $(NETSIM_CHAIN_CELLS) $(NETSIM_CHAIN_INPUTS_join_engine)
+	! $(PYTHON) scripts/chain_report.py $(NETSIM_DIR)/join_engine/fault/synchronizer.v $(NETSIM_CHAIN_OPTIONS_join_engine) \
+	  --cells $(NETSIM_CHAIN_CELLS) $(NETSIM_CHAIN_INPUTS_join_engine) > $(NETSIM_DIR)/join_engine/fault/synchronizer.txt
+	grep 'CHAINS ERROR' $(NETSIM_DIR)/join_engine/fault/synchronizer.txt
+	grep -q 'CHAINS ERROR chain 0: ends on the synchronizer first stage' $(NETSIM_DIR)/join_engine/fault/synchronizer.txt
+	@echo "planted faults caught"
 
 scan-flush-fault: scan-flush-fault-join_partition scan-flush-fault-join_engine
 
