@@ -5,6 +5,9 @@ ifndef STA_INCLUDED
 STA_INCLUDED := 1
 STA_MAKE = $(MAKE) --no-print-directory -f Makefile -f tools/sta.mk
 
+# The rules below must not become the default goal of the file that includes this one
+STA_SAVED_GOAL := $(.DEFAULT_GOAL)
+
 # STAGE AND SESSIONS
 # Each laypnr session loads one mode and one corner. Before 6_final, each level's netlist and parasitics
 # are written from the stage's database, with wires estimated from the placement.
@@ -176,4 +179,5 @@ check-floorplan-routed-$(1): $$(CHECK_DB_$(1)) $$(CHECK_FLOORPLAN_DB_$(1))
 endef
 $(foreach level,$(STA_LEVELS),$(eval $(call routed_check,$(level))))
 
+.DEFAULT_GOAL := $(STA_SAVED_GOAL)
 endif
