@@ -126,9 +126,11 @@ foreach {check delay} {setup max hold min} {
     if {$slack < 0} {
       fail [format "%s %s: %.1f ps from %s to %s" $check $scope $slack $from $to]
     }
-    puts [format "%s %s worst path, %.1f ps" $check $scope $slack]
-    report_checks -path_delay $delay {*}$through -group_path_count 1 -format full_clock_expanded -fields {slew capacitance} \
-      -digits 1 >> $::env(FLAT_PATHS)
+    set paths [open $::env(FLAT_PATHS) a]
+    puts $paths "\nWorst $check path, $scope"
+    close $paths
+    report_checks -path_delay $delay -from [get_property $end startpoint] {*}$through -to [get_property $end endpoint] \
+      -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $::env(FLAT_PATHS)
   }
 }
 lappend lines [format "%-8s %-5s %-5s %-8s %8.1f ps total negative slack" $mode $corner setup total [total_negative_slack -max]]
