@@ -13,6 +13,8 @@ FLOW_FILES_join_engine := $(filter-out $(ROUTE_FILES) $(VIEW_FILES),$(wildcard f
 
 include tools/flow.mk
 include tools/xcheck.mk
+include tools/netlist_sim.mk
+include tools/sta.mk
 
 .PHONY: all synth place model ci pictures clean FORCE
 
@@ -87,3 +89,34 @@ runs/images/%-placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.png
+
+# SIGN-OFF
+# Each level is built from the committed files and judged by one whole sign-off run at a time; the project's
+# own checks then run on the final netlists and databases. Every step runs, and the target fails at the end
+# if any step failed.
+SIGNOFF_LEVELS := join_partition join_engine
+PROJECT_CHECKS := scan-flush netlist-xcheck netlist-bist flat-timing clock-report-join_partition clock-report-join_engine \
+	check-floorplan-routed-join_partition check-floorplan-routed-join_engine
+FINAL_NETLISTS := NETLIST_join_partition=$(BUILD)/join_partition/final.v NETLIST_join_engine=$(BUILD)/join_engine/final.v
+
+.PHONY: signoff project-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff-join_partition: $(BUILD)/join_partition/final.def
+	signoff run signoff/join_partition.toml --out $(BUILD)/signoff/join_partition
+
+signoff-join_engine: $(BUILD)/join_engine/final.def $(BUILD)/join_partition/views/join_partition.lef
+	signoff run signoff/join_engine.toml --out $(BUILD)/signoff/join_engine
+
+project-checks: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
+	@status=0; \
+	for target in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { status=1; echo "failed: $$target"; }; \
+	done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	for target in $(addprefix signoff-,$(SIGNOFF_LEVELS)) project-checks; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "failed: $$target"; }; \
+	done; \
+	exit $$status
