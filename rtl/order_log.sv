@@ -28,10 +28,16 @@ module order_log (
   logic [HEADS-1:0][1:0]    position_next;
 
   // STORE
-  // The read pointer is kept one-hot and moves by rotation, so that the four oldest entries are a single
-  // AND-OR level after flops, with no decoder and no fan-out tree of a binary pointer ahead of it.
+  // The store is read as four banks by the entry number's low two bits, so that the four oldest entries
+  // are one entry of each bank. Each bank keeps a one-hot row pointer that moves by at most one row a
+  // cycle, and the read phase (the read pointer's low bits) orders the four bank outputs.
+  localparam int BANKS = 4;
+  localparam int ROWS = STORE / BANKS;
+
   logic [STORE-1:0][1:0]    store_part;
-  logic [STORE-1:0]         store_read_onehot;
+  logic [1:0]               read_phase;
+  logic [BANKS-1:0][ROWS-1:0] bank_row;       // one-hot, oldest unread row of each bank
+  logic [BANKS-1:0][1:0]    bank_oldest;
   logic [5:0]               store_write;
   logic [6:0]               store_count;
   logic [6:0]               used;            // heads and store together, kept apart from them for log_ready
@@ -51,27 +57,18 @@ module order_log (
   logic [HEADS:0][2:0]      refill;          // entries moved into the heads, per retire count
   logic [HEADS:0][HEADS-1:0] fill_after;
   logic [HEADS:0]           retire_select;   // one-hot of the retire count
-  logic [HEADS:0][STORE-1:0] read_after;     // per retire count, one-hot
+  logic [HEADS:0][BANKS-1:0] bank_taken_after; // per retire count, banks whose oldest entry is refilled
+  logic [HEADS:0][1:0]      phase_after;
+  logic [BANKS-1:0]         bank_taken;
+  logic [1:0]               phase_next;
   logic [HEADS:0][2:0][6:0] store_count_after; // per retire count and write count
   logic [HEADS:0][2:0][6:0] used_after;
   logic [HEADS:0][2:0]      ready_after;
   logic                     ready_next;
   logic                     ready_q;
   logic [HEADS:0][HEADS-1:0][1:0] position_after;
-  logic [STORE-1:0]         store_read_next;
   logic [6:0]               store_count_next;
   logic [6:0]               used_next;
-
-  // The read pointer moves by the number of entries refilled into the heads, 0 to 4.
-  function automatic logic [STORE-1:0] rotate(input logic [STORE-1:0] pointer, input logic [2:0] step);
-    case (step)
-      3'd1:    rotate = {pointer[STORE-2:0], pointer[STORE-1]};
-      3'd2:    rotate = {pointer[STORE-3:0], pointer[STORE-1:STORE-2]};
-      3'd3:    rotate = {pointer[STORE-4:0], pointer[STORE-1:STORE-3]};
-      3'd4:    rotate = {pointer[STORE-5:0], pointer[STORE-1:STORE-4]};
-      default: rotate = pointer;
-    endcase
-  endfunction
 
   // WRITE ORDER
   assign write_count = 2'(log_write[0]) + 2'(log_write[1]);
@@ -95,11 +92,17 @@ module order_log (
 
   // UPCOMING ENTRIES
   always_comb begin
-    for (int j = 0; j < HEADS; j++) begin
-      store_oldest[j] = '0;
-      for (int i = 0; i < STORE; i++) begin
-        store_oldest[j] = store_oldest[j] | (store_part[(i + j) % STORE] & {2{store_read_onehot[i]}});
+    for (int b = 0; b < BANKS; b++) begin
+      bank_oldest[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        bank_oldest[b] = bank_oldest[b] | (store_part[BANKS * r + b] & {2{bank_row[b][r]}});
       end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < HEADS; j++) begin
+      store_oldest[j] = bank_oldest[2'(read_phase + 2'(j))];
       upcoming[j] = store_oldest[j];
     end
   end
@@ -129,7 +132,10 @@ module order_log (
   always_comb begin
     for (int k = 0; k <= HEADS; k++) begin
       refill[k] = (head_empty + 3'(k) < behind) ? head_empty + 3'(k) : behind;
-      read_after[k] = rotate(store_read_onehot, refill[k]);
+      phase_after[k] = read_phase + 2'(refill[k]);
+      for (int b = 0; b < BANKS; b++) begin
+        bank_taken_after[k][b] = 3'(2'(2'(b) - read_phase)) < refill[k];
+      end
       for (int w = 0; w < 3; w++) begin
         store_count_after[k][w] = store_count + 7'(w) - 7'(refill[k]);
         used_after[k][w] = used + 7'(w) - 7'(k);
@@ -166,7 +172,8 @@ module order_log (
 
   always_comb begin
     head_fill_next = '0;
-    store_read_next = '0;
+    bank_taken = '0;
+    phase_next = '0;
     store_count_next = '0;
     used_next = '0;
     ready_next = 1'b0;
@@ -174,7 +181,8 @@ module order_log (
     position_next = '0;
     for (int k = 0; k <= HEADS; k++) begin
       head_fill_next = head_fill_next | (fill_after[k] & {HEADS{retire_select[k]}});
-      store_read_next = store_read_next | (read_after[k] & {STORE{retire_select[k]}});
+      bank_taken = bank_taken | (bank_taken_after[k] & {BANKS{retire_select[k]}});
+      phase_next = phase_next | (phase_after[k] & {2{retire_select[k]}});
       for (int w = 0; w < 3; w++) begin
         store_count_next = store_count_next | (store_count_after[k][w] & {7{retire_select[k] & write_select[w]}});
         used_next = used_next | (used_after[k][w] & {7{retire_select[k] & write_select[w]}});
@@ -195,14 +203,20 @@ module order_log (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_fill <= '0;
-      store_read_onehot <= STORE'(1);
+      read_phase <= '0;
+      bank_row <= {BANKS{ROWS'(1)}};
       store_write <= '0;
       store_count <= '0;
       used <= '0;
       ready_q <= 1'b1;
     end else begin
       head_fill <= head_fill_next;
-      store_read_onehot <= store_read_next;
+      read_phase <= phase_next;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_taken[b]) begin
+          bank_row[b] <= {bank_row[b][ROWS-2:0], bank_row[b][ROWS-1]};
+        end
+      end
       store_write <= store_write + 6'(write_count);
       store_count <= store_count_next;
       used <= used_next;
