@@ -64,6 +64,7 @@ module ts_merge (
   logic         s1_epoch_s0;
 
   // LONE-STREAM RULE
+  logic [7:0]   merge_wait_q;    // local copy of cfg_merge_wait
   logic [7:0]   r_quiet_count;
   logic [7:0]   s_quiet_count;
   logic [7:0]   r_quiet_next;
@@ -148,6 +149,13 @@ module ts_merge (
 
   // QUIET PORTS
   // The compare with merge_wait is registered from the next count, so that the picks start from flops.
+  // merge_wait is copied here first, so that the quiet counters stay by the merge rather than by the
+  // configuration registers. The copy lags by a cycle, which no tuple sees: a new value is applied only
+  // while the engine holds no tuple, and the next tuple reaches the heads several cycles later.
+  always_ff @(posedge clk) begin
+    merge_wait_q <= cfg_merge_wait;
+  end
+
   assign r_quiet_next = r_evt_in ? 8'd0 : ((r_quiet_count == 8'hff) ? 8'hff : r_quiet_count + 8'd1);
   assign s_quiet_next = s_evt_in ? 8'd0 : ((s_quiet_count == 8'hff) ? 8'hff : s_quiet_count + 8'd1);
 
@@ -160,8 +168,8 @@ module ts_merge (
     end else begin
       r_quiet_count <= r_quiet_next;
       s_quiet_count <= s_quiet_next;
-      r_quiet <= r_quiet_next >= cfg_merge_wait;
-      s_quiet <= s_quiet_next >= cfg_merge_wait;
+      r_quiet <= r_quiet_next >= merge_wait_q;
+      s_quiet <= s_quiet_next >= merge_wait_q;
     end
   end
 
