@@ -51,10 +51,12 @@ place_macro -macro_name u_partition_2 -location [list 0 0] -orientation MX
 place_macro -macro_name u_partition_3 -location [list [expr {$part_width + $channel}] 0] -orientation R180
 
 # SPINE SRAMS
-# Each group of four is two facing pairs. The ingress group hangs from the spine's top edge just west of
-# the north channel, where the tuples come down; the egress group stands on its bottom edge just east of
-# the south channel, where the results leave. They lie under the partitions' pin corners, whose pins are
-# on M5 above the SRAMs' blocked layers.
+# Each group of four is two facing pairs. The ingress group hangs from the spine's top edge in the west
+# part of the central region, and the egress group stands on its bottom edge in the east part, so that the
+# centre line is left to the merge, dispatch, order log and retire logic that every loop passes through.
+# Each group stands a little in from the region's end, because its read logic, placed against the end,
+# spread into the repeater column beyond it. Partition pins above them are on M5, over the SRAMs' blocked
+# layers.
 set sram_width 8.36
 set sram_height 33.6
 set pair_channel 6.0
@@ -88,8 +90,9 @@ foreach inst [$block getInsts] {
 if {[llength $ingress] != 4 || [llength $egress] != 4} {
   error "expected four ingress and four egress SRAMs"
 }
-set ingress_x [expr {$centre - 2.0 - $group_width}]
-set egress_x [expr {$centre + 2.0}]
+set group_inset 20.0
+set ingress_x [expr {$centre - $::env(LOGIC_CENTRE_HALF_WIDTH) + $group_inset}]
+set egress_x [expr {$centre + $::env(LOGIC_CENTRE_HALF_WIDTH) - $group_inset - $group_width}]
 place_group [lsort -dictionary $ingress] $ingress_x [expr {$spine_top - $sram_height - 1.0}]
 place_group [lsort -dictionary $egress] $egress_x [expr {$spine_bottom + 1.0}]
 
@@ -129,7 +132,8 @@ foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$c
 # hop is one repeated wire of about a third of the die. The AHB slave and the TAP join the east stage by
 # their pins. Synthesis keeps these modules' borders, so every cell of theirs carries the instance's name
 # and lands in its fence. The west stage also holds its own copy of the core reset, the synchronizer's
-# second output stage and its test-mode select, since pass_w_ready leaves through that reset.
+# second output stage and its test-mode select, since pass_w_ready leaves through that reset. The database
+# keeps the index of a register's name escaped, so the pattern for q[1] steps over the brackets.
 proc fence {name x1 y1 x2 y2 patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -157,6 +161,9 @@ proc fence {name x1 y1 x2 y2 patterns} {
 set port_strip 1.62
 # The middle fence is about as wide as its stage needs, since the central logic around it is short of rows.
 set middle_half 12.0
-fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.* u_rst_ctrl.u_rst_sync.q\[1\]* u_rst_ctrl.u_reset_mux_west.*}
-fence middle_stage [expr {$centre - $middle_half}] $spine_bottom [expr {$centre + $middle_half}] $spine_top {u_pass_m.*}
+fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.* u_rst_ctrl.u_rst_sync.q*1* u_rst_ctrl.u_reset_mux_west.*}
+# The order log's store and the egress merge's waiting queue share the middle fence. Both are register
+# arrays with few nets to the rest, so placement otherwise pushed them out into the repeater columns, 100
+# to 200 um from the dispatch and retire logic on the centre line.
+fence middle_stage [expr {$centre - $middle_half}] $spine_bottom [expr {$centre + $middle_half}] $spine_top {u_pass_m.* u_order_log.* u_egress_merge.waiting*}
 fence east_stage [expr {$die_width - $east_width}] $spine_bottom [expr {$die_width - $port_strip}] $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
