@@ -111,6 +111,10 @@ set_output_delay {*}$core 0 [get_ports scan_out]
 set_max_delay 5000 -from [get_ports scan_en]
 # The partitions' chains reach scan_out[71:8] through the top; those outputs carry data only in shift.
 set_max_delay 5000 -to [get_ports scan_out]
+# scan_in likewise carries data only in shift, into the top's chains and straight on to the partitions'
+# chain inputs, and the functional sign-off mode bounds it by the shift period. Held to the functional
+# period here, the wire to the partitions' pins failed setup at about -100 ps.
+set_max_delay 5000 -from [get_ports scan_in]
 
 # FABRIC AND CORE
 # cfg_sync passes requests and acknowledges through two-flop synchronizers and holds the transfer and snapshot
