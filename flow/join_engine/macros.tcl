@@ -159,11 +159,18 @@ proc fence {name x1 y1 x2 y2 patterns} {
 # fence and its pins is left open for them. Without it they were placed in the nearest repeater column,
 # about 80 um from their pins.
 set port_strip 1.62
-# The middle fence is about as wide as its stage needs, since the central logic around it is short of rows.
-set middle_half 12.0
+# The middle fence is about as wide as its stage and the registers below need, since the central logic
+# around it is short of rows.
+set middle_half 7.02
 fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.* u_rst_ctrl.u_rst_sync.q*1* u_rst_ctrl.u_reset_mux_west.*}
 # The order log's store and the egress merge's waiting queue share the middle fence. Both are register
 # arrays with few nets to the rest, so placement otherwise pushed them out into the repeater columns, 100
 # to 200 um from the dispatch and retire logic on the centre line.
 fence middle_stage [expr {$centre - $middle_half}] $spine_bottom [expr {$centre + $middle_half}] $spine_top {u_pass_m.* u_order_log.* u_egress_merge.waiting*}
 fence east_stage [expr {$die_width - $east_width}] $spine_bottom [expr {$die_width - $port_strip}] $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
+
+# The body stores of both ingress streams, six tuples each behind the two heads, are register arrays with
+# few nets as well and went into the west repeater columns. They stand under the ingress SRAMs, between
+# the SRAMs' read data and the merge.
+set store_height 16.2
+fence ingress_store $ingress_x $spine_bottom [expr {$ingress_x + $group_width}] [expr {$spine_bottom + $store_height}] {u_ingress_?.g_body*}
