@@ -15,4 +15,8 @@ place-engine-01     top      -1,194.3   n/a           n/a          reset bypass 
 place-engine-02     top      -438.5     -340,715      -1.6         fenced stages
 place-engine-03     top      -284.8     -78,071       -0.7         60.1%
 place-engine-04     top      -451.9     -186,737      -1.5         64,838, 64.2%
+place-engine-05     top      -216.0     -76,500       -3.4         63.3%
+place-engine-06     top      -298.5     -66,395       -2.8         (rounds of RTL work)
+place-engine-07     top      -203.8     -20,853       0.0          64.8%
+place-engine-08     top      -61.4      -6,019        0.0          64,767, 64.8%
 ==================  =======  =========  ============  ===========  ==============================
