@@ -24,7 +24,7 @@ all: place
 # A stage is redone when the content of its inputs changes, not their dates.
 $(BUILD)/stamps/%.synth.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) $(DESIGN_JSON_$*) tools/synth.tcl tools/flow.mk constraints/$*/flow.sdc | sha256sum > $@.new
+	@cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
