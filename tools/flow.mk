@@ -129,12 +129,16 @@ check-flow-$(1): $(BUILD)/$(1)/placed.stamp
 endef
 
 # EQUIVALENCE
-# The placed netlist against the RTL, with scan held off and the scan outputs taken off both.
+# The flow's last netlist against the RTL, with scan held off and the scan outputs taken off both; the placed
+# netlist can be checked the same way with equiv-placed-LEVEL.
 EQUIV_LIBS_join_partition = $(LIBS_SLOW_join_partition)
 EQUIV_LIBS_join_engine = $(LIBS_SLOW_join_engine)
 EQUIV_BOX_join_engine = join_partition
 
 define equiv_rule
-equiv-$(1): $(BUILD)/$(1)/placed.def
+equiv-$(1): $(BUILD)/$(1)/final.def
+	bash tools/equiv.sh $(1) $(1) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth/files.f "$(EQUIV_LIBS_$(1))" $(EQUIV_BOX_$(1))
+
+equiv-placed-$(1): $(BUILD)/$(1)/placed.def
 	bash tools/equiv.sh $(1) $(1) $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth/files.f "$(EQUIV_LIBS_$(1))" $(EQUIV_BOX_$(1))
 endef
