@@ -98,6 +98,20 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/routed.stamp
 	cp $(call ORFS_RESULTS,$(1))/6_final.sdc $(BUILD)/$(1)/final.sdc
 endef
 
+# ROUTED RESULT
+# Router DRC violations, and routed slack that the pending list does not name, fail the check. The fault
+# run plants one short in a copy of the DRC report and must fail.
+define route_check_rule
+route-check-$(1): $(BUILD)/$(1)/routed.stamp
+	bash tools/route_check.sh $(1)
+
+route-check-fault-$(1): $(BUILD)/$(1)/routed.stamp
+	@mkdir -p $(BUILD)/faults
+	printf 'violation type: Short\n\tsrcs: net:planted_a net:planted_b\n' > $(BUILD)/faults/$(1)_drc.rpt
+	! ROUTE_DRC=$(BUILD)/faults/$(1)_drc.rpt bash tools/route_check.sh $(1)
+	@echo "planted router DRC violation caught"
+endef
+
 # OWN CHECKS ON THE FLOW'S DATABASES
 CHECK_UTILIZATION_join_partition := 63
 CHECK_UTILIZATION_join_engine := 64
