@@ -212,12 +212,12 @@ it is in reset.
 
 The core registers have a synchronous reset because no ASAP7 scan flop has an
 asynchronous one. Under ``test_mode`` the reset pin drives the core directly,
-so that scan controls the reset. That selection (``reset_mux``) is built from
-an inverter and an AO22 cell, because synthesis had written a plain
-multiplexer with a redundant term that passed the pin with ``test_mode``
-low. Only control state is reset: valid bits, pointers, credit
-counters, state machines and counters. Wide data registers and SRAM contents
-are not.
+so that scan controls the reset. That selection (``reset_mux``, one for each
+copy of the synchronized reset) is built from an inverter and an AO22 cell,
+because synthesis had written a plain multiplexer with a redundant term that
+passed the pin with ``test_mode`` low. Only control state is reset: valid
+bits, pointers, credit counters, state machines and counters. Wide data
+registers and SRAM contents are not.
 
 Core reset alone
 ----------------
@@ -231,12 +231,19 @@ uses the reset values until software writes the registers again. AHB accesses
 that need the core get ERROR while it is in reset (``STATUS.core_in_reset``
 shows it).
 
-The synchronized reset is distributed as ``core_rst_n`` to the passing bus,
-the counters, the BIST controller and the core side of ``cfg_sync``, as
-``dp_rst_n`` one register later to the top's datapath, and as
-``part_rst_n[3:0]`` two registers after that to the partitions, one copy per
-partition. ``dp_rst_n`` is held low for at least 8 cycles after
-``core_rst_n`` rises or BIST stops. The partitions enter reset three cycles
+The synchronized reset is distributed as ``core_rst_n`` to the middle and
+east stages of the passing bus, the counters, the BIST controller and the core
+side of ``cfg_sync``, as ``dp_rst_n`` one register later to the top's
+datapath, and as ``part_rst_n[3:0]`` two registers after that to the
+partitions, one copy per partition. The west stage of the passing bus, about
+350 um from the synchronizer, takes ``core_rst_west_n``. That is a second
+copy of the synchronizer's output stage with its own ``reset_mux``, both
+placed at the west edge, because ``pass_w_ready`` is the AND of a register
+and the reset, and 350 um of reset wire did not fit in the port's budget.
+Both copies sample the first stage at the same edge, so they carry the same
+value in every cycle and the reset timing at the ports is that of a single
+copy (see Clock crossings for the one exception). ``dp_rst_n`` is held low
+for at least 8 cycles after ``core_rst_n`` rises or BIST stops. The partitions enter reset three cycles
 after the top's datapath (two stages in the top and one inside the
 partition), and a credit or result that they send in between must have left
 the boundary registers before dispatch and the egress merge restart. Without
@@ -245,8 +252,9 @@ also leave reset three cycles after the datapath, and a tuple needs at least
 7 cycles from the port to a partition pin, so nothing reaches a partition
 that is still in reset.
 
-The ports close as the reset reaches them. ``pass_w_ready`` and
-``pass_e_valid`` are low while ``core_rst_n`` is low. ``in_r_tready``,
+The ports close as the reset reaches them. ``pass_w_ready`` is low while
+``core_rst_west_n`` is low, and ``pass_e_valid`` while ``core_rst_n`` is low,
+which are the same cycles. ``in_r_tready``,
 ``in_s_tready`` and ``out_tvalid`` are low while ``dp_rst_n`` is low, that is
 from the third cycle of the reset until 10 cycles after ``rst_n`` rises at the
 pin (two synchronizer stages and the 8-cycle hold). Every ready signal is
@@ -639,7 +647,12 @@ its figures are estimates. The clock-to-output of ``fakeram_256x128`` is
 
 Clock gates and synchronizers are behind the ``clock_gate`` and ``sync_2ff``
 wrappers. Register groups with a common enable are gated, and every gate's
-test enable is ``scan_en``.
+test enable is ``scan_en``. ``sync_2ff`` takes two parameters: ``WIDTH``, the
+number of bits, and ``OUTPUTS`` (default 1), the number of copies of its
+second stage. The copies are concatenated on ``q``, copy 0 in the low
+``WIDTH`` bits, and each samples the first stage at the same edge. Only the
+core reset synchronizer has two, the second for the west stage of the
+passing bus.
 
 Floorplan
 =========
@@ -1023,13 +1036,24 @@ drop hold on it.
      - the rest of the BIST result
      - 20 ns
    * - ``rst_n`` pin
-     - core reset synchronizer
+     - core reset synchronizer, two copies of its second stage
      -
      - 640 ps
    * - ``trst_n`` pin
      - none (asynchronous clear)
      -
      - 10 ns
+
+The two copies of the core reset's second stage agree only if the first stage
+has settled before they sample it. A two-flop synchronizer settles within the
+slack of the path from its first stage to its second, and the path to the west
+copy is about 350 um long, so that copy has less time than the one in the
+centre. A copy that settles the other way moves the west stage's reset by one
+cycle at the start or the end of a reset. At the end this changes nothing,
+because a stage's ready register rises only in the cycle after its reset
+ends. At the start the west port can take one more word, which the reset then
+drops with the rest of the bus. The crossings check has not judged the copy
+yet, because it runs on the routed top.
 
 Port budgets
 ------------
