@@ -345,12 +345,21 @@ The top's units, in data-flow order:
   stream still merge at two tuples a cycle. With six, a stream that waited
   while the other ran ahead lost refill slots and later had a single head for
   its own run, and the merge took two tuples in only 93% of the workload's
-  cycles.
+  cycles. The merge tells each ingress how many heads it takes as a one-hot
+  pop (one or two). The ingress has its next heads, body pointers and fill
+  ready for each of the three outcomes before the pop arrives, so the pop
+  only selects one of them.
 * ``ts_merge`` takes up to two tuples a cycle in serial-number timestamp
   order, R first on a tie, and keeps the watermark. It applies the
   lone-stream rule, marks late tuples and produces the epoch tick. The order
   in which it merges the tuples is their sequence number, which the order
-  log keeps from then on, so no number travels with a tuple.
+  log keeps from then on, so no number travels with a tuple. The merge keeps
+  its own registered copy of ``MERGE_WAIT`` for the quiet-time compare, so
+  that the compare stays at the merge. The copy follows the used value one
+  cycle later. No tuple sees the lag, because a new value is applied only
+  while the engine is empty, and the first tuple taken after the apply
+  reaches the merge's heads in the cycle in which the quiet flags first
+  follow the new value.
 * ``key_hash`` is two seeded hash pipelines of two stages, one for each
   merged tuple, giving a partition (2 bits) and a bucket (7 bits).
 * ``dispatch`` writes up to two tuples a cycle into four 4-entry queues, one
@@ -359,6 +368,14 @@ The top's units, in data-flow order:
 * ``order_log`` holds the partition number of every tuple in flight, in
   sequence order, in four head registers and a 64-entry store. Dispatch
   writes up to two entries a cycle and the egress merge retires up to four.
+  Dispatch may write while at most 66 of the 68 entries are in use, and that
+  ready signal leaves a register. Writes enter the store only, so an entry
+  reaches the heads one cycle after its write at the earliest. That cycle is
+  hidden, because a tuple's completion record comes back from its partition
+  many cycles after its dispatch. The store is read as four banks by the
+  entry number's low two bits, so the four oldest entries lie one in each
+  bank. Each bank keeps a 16-bit one-hot row pointer that advances by at most
+  one row a cycle, and a two-bit read phase orders the four bank outputs.
 * ``egress_merge`` holds a completion FIFO and a result FIFO per partition.
   It examines four order-log entries a cycle and retires up to four tuples (a
   run of tuples without results plus at most one with results). Retired
@@ -376,8 +393,19 @@ The top's units, in data-flow order:
   ``cfg_clear`` and ``bist_start`` on the way out, ``evt_stall`` and the
   BIST status on the way in. Dispatch's output registers and the egress
   merge's input registers serve the data and credit ports.
-* ``ahb_regs`` (fabric), ``cfg_sync`` (fabric to core and back),
-  ``counters``, ``rst_ctrl``, ``mbist_ctrl`` (core) and ``jtag_tap`` (TCK).
+* ``counters`` keeps the six event counters and a copy of the watermark.
+  Each event counter is a low byte and a 24-bit high part, and a carry
+  register passes the byte's carry to the high part one cycle later, so that
+  no carry runs through 32 bits in one cycle. The count in any cycle is
+  {high + carry, low}. The low byte grows by at most four a cycle, so it
+  cannot carry again before the high part has taken the last carry.
+* ``cfg_sync`` passes configuration writes from the fabric to the core and
+  counter snapshots back. A snapshot takes the low byte, the high part and the
+  carry in one cycle, and ``cfg_sync`` adds the carry to the high part on the
+  way to the fabric. A counter read therefore returns the exact count of the
+  snapshot cycle, with the same wait states as a plain 32-bit counter.
+* ``ahb_regs`` (fabric), ``rst_ctrl``, ``mbist_ctrl`` (core) and ``jtag_tap``
+  (TCK).
 
 Partition units
 ---------------
@@ -1025,7 +1053,7 @@ drop hold on it.
      - 640 ps
    * - clk, hclk
      - acknowledges, ``core_in_reset``, ``bist_running``
-     - counter snapshot
+     - counter snapshot and its carry
      - 1000 ps
    * - tck, clk
      - BIST request, in ``mbist_ctrl``
@@ -1043,6 +1071,10 @@ drop hold on it.
      - none (asynchronous clear)
      -
      - 10 ns
+
+A counter snapshot's carry is added to its high part after the snapshot
+register, on the way to the AHB read data, so the addition is timed by the
+1000 ps bound of this crossing and not by the core's cycle.
 
 The two copies of the core reset's second stage agree only if the first stage
 has settled before they sample it. A two-flop synchronizer settles within the
