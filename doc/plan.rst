@@ -699,8 +699,10 @@ pins sit on the east edge.
    | SRAM row, 8 lane pairs      |  | SRAM row, 8 lane pairs      |
    | logic band           pins > |  | < pins           logic band |
    +-----------------------------+--+-----------------------------+
-   |W|    ingress SRAMs    merge, hash, dispatch,                 |E|
-   | |    passing-bus corridor   egress merge    egress SRAMs     | |
+   |W|    :   :    |ingress SRAMs|M|              |    :   :    |E|
+   | |    :   :    | merge, hash |M|  dispatch,   |    :   :    | |
+   | |    :   :    |             |M| egress merge |    :   :    | |
+   | |    :   :    | body stores |M| egress SRAMs |    :   :    | |
    +-----------------------------+--+-----------------------------+
    | logic band           pins > |  | < pins           logic band |
    | SRAM row, 8 lane pairs      |  | SRAM row, 8 lane pairs      |
@@ -708,7 +710,8 @@ pins sit on the east edge.
    +-----------------------------+--+-----------------------------+
    south: out_* within 60 um of the centre
 
-   W: first passing-bus stage    E: last stage, AHB, TAP, BIST, east pins
+   W: first passing-bus stage     M: middle stage, order log, waiting queue
+   E: last stage, AHB slave, TAP  :  repeater columns in the bus corridors
 
 Partition
 ---------
@@ -781,55 +784,118 @@ The die less four partitions leaves the top 280,081 - 227,873 = 52,208 um2.
 The plan counted about 4,100 um2 of cells and taps (30,000 cells at
 0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. The
 first synthesis gave 7,654 um2 of cells, which with the macros and about
-100 um2 of taps makes 10,000 um2. Used over the whole remaining area that
-would be 20%. The routing-only parts of the spine (the passing-bus corridors)
-and the two channels therefore carry hard placement blockages, and the
-remaining logic regions are sized so that the top's cells, taps and SRAMs
+100 um2 of taps makes 10,000 um2, and the latest placement (45,144
+synthesized cells) holds about 11,600 um2. Used over the whole remaining area
+that would be 22%. The routing-only parts of the spine (the passing-bus
+corridors) and the two channels therefore carry hard placement blockages, and
+the remaining logic regions are sized so that the top's cells, taps and SRAMs
 fill them at 64%. That is the top's free area, and the floorplan check
-measures utilization over it. The regions all take the spine's full height
-of 64.8 um:
+measures utilization over it. Every region takes the spine's full height of
+64.8 um. Positions count from the die's west edge, and the centre line is at
+x = 374.22 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 18 24 12 12 34
 
    * - Region
+     - x (um)
      - Width (um)
      - Area (um2)
      - Holds
-   * - centre
-     - 202.4
-     - 13,115
-     - merge, hash, dispatch, order log, egress merge, middle bus stage,
-       both SRAM groups
    * - west column
-     - 18.0
-     - 1,169
-     - west bus stage
-   * - east band
-     - 34.0
-     - 2,204
-     - east bus stage, AHB slave and TAP
+     - 0 to 11.988
+     - 11.988
+     - 777
+     - west bus stage and the west copy of the core reset
    * - repeater columns (4)
-     - 5.4 each
-     - 1,400
+     - centred on 92.88, 173.772, 572.994 and 652.212
+     - 2.16 each
+     - 560
      - repeaters that break each corridor into thirds
+   * - central region
+     - 254.664 to 493.776
+     - 239.112
+     - 15,494
+     - merge, hash, dispatch, order log, egress merge, middle bus stage,
+       control units, both SRAM groups
+   * - east band
+     - 731.43 to 748.44
+     - 17.01
+     - 1,102
+     - east bus stage, AHB slave and TAP
    * - **total**
      -
-     - **17,888**
+     - **276.75**
+     - **17,933**
      -
 
-The first placement with a central region of 220.3 um measured 60.1% over
-19,050 um2, about 11,450 um2 of content. The central region was narrowed to
-202.4 um so that the same content fills the regions at 64%. The bus
-stages, the AHB slave and the TAP are fenced to their regions, so that each
-hop of the bus is one repeated wire of about a third of the die.
+Nearly all of the top's content lies in the central region, so it is sized
+last. The edge regions are about as wide as their stages need and the
+repeater columns as wide as the bus's repeaters need (about 90 um2 a column),
+and the central region takes the rest of the area that 64% requires. With
+more of the free area at the edges and in wider columns, the central region
+had fewer rows than its cells needed, and placement moved the order log, the
+egress merge and the control logic into the repeater columns, 80 to 250 um
+from the loops they belong to. The latest placement measured 64.8% over
+17,933 um2, within the floorplan check's band of 62% to 66%.
 
-* Each group of four spine SRAMs is two facing pairs with a 6 um channel,
-  47.4 x 33.6 um. The ingress group hangs from the spine's north edge just
-  west of the north-west partition's pins, and the egress group stands on its
-  south edge just east of the south-east partition's pins, next to the south
-  channel where the results leave.
+Fences hold the units that must stand at a given place, and the register
+arrays that have few nets to the rest of the logic, which placement otherwise
+pushed into the repeater columns 100 to 200 um from their users. The bus
+stages, the AHB slave and the TAP keep their module borders through
+synthesis, so all of their cells land in their fences. Of the register
+arrays only the registers are fenced, and their logic is placed beside them.
+Heights count from the spine's south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Fence
+     - x (um)
+     - y (um)
+     - Holds
+   * - west stage
+     - 1.62 to 11.988
+     - 0 to 64.8
+     - ``u_pass_w``, the west copy of the synchronizer's output stage and its
+       ``reset_mux``
+   * - middle stage
+     - 367.2 to 381.24
+     - 0 to 64.8
+     - ``u_pass_m``, the order log's registers and the egress merge's waiting
+       queue
+   * - east stage
+     - 731.43 to 746.82
+     - 0 to 64.8
+     - ``u_pass_e``, ``u_ahb_regs`` and ``u_jtag_tap``
+   * - ingress stores
+     - 274.664 to 322.104
+     - 0 to 16.2
+     - the body stores of both ingress streams (six tuples each), under the
+       ingress SRAMs
+
+* The three stage fences put the bus's registers at the west edge, on the
+  centre line and at the east edge, so that each hop of the bus is one
+  repeated wire of about a third of the die.
+* Each edge fence stops 1.62 um short of its pins. The port buffers are added
+  after the fences and belong to none, and without this strip they were
+  placed in the nearest repeater column, about 80 um from their pins.
+* The middle fence is 14.04 um wide and holds its contents at about 66%, so
+  that the rows around the centre line are left to the merge, dispatch and
+  retire logic.
+* Each group of four spine SRAMs is two facing pairs with a 6 um channel and
+  2 um between the pairs, 47.44 x 33.6 um. The ingress group hangs 1 um
+  below the spine's north edge, 20 um in from the west end of the central
+  region (x = 274.664 to 322.104). The egress group stands 1 um above the
+  south edge, 20 um in from the east end (x = 426.336 to 473.776), 46 um east
+  of the south channel where the results leave. They lie under the pin strips
+  of the north-west and south-east partitions, whose pins are on M5 above the
+  SRAMs' blocked layers. Away from the centre line they leave it to the loops
+  that every tuple passes through, and 20 um in from the region's ends their
+  read logic stays inside it instead of spreading into the repeater column
+  beyond.
 * ``in_r_*`` enter within 80 um west of the centre line and ``in_s_*``
   within 80 um east of it, ``out_*`` leave within 60 um of it, and
   ``pass_w_*`` and the east-edge pins lie within the spine's height.
