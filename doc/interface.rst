@@ -350,7 +350,9 @@ request:
 * Let cycle i be the first cycle, no earlier than cycle 4, in which no tuple
   lies between the ingress and the egress. The transfer is applied at the end
   of cycle i + 1, one cycle after that first idle cycle. The written registers
-  take their new values at that edge and are used from cycle i + 2.
+  take their new values at that edge and are used from cycle i + 2. The merge
+  keeps its own copy of ``MERGE_WAIT``, which follows one cycle later and is
+  in effect before the first tuple taken after the apply reaches the merge.
 * Both ``tready`` rise in cycle i + 2, so the first tuple under the new
   configuration can be taken at the end of that cycle.
 * With the engine already empty, i is 4. The ports are then closed in cycles
@@ -580,7 +582,9 @@ AHB-Lite behaviour
   ``hclk`` cycles. A counter read that follows another waits for the previous
   handshake to return to idle, about 10 ``hclk`` cycles a read in all. Every
   counter is read at its own snapshot, so two counters read one after the
-  other may be some cycles apart.
+  other may be some cycles apart. The value returned is the exact count in
+  the ``clk`` cycle of the snapshot, including a carry into bit 8 that the
+  counter itself takes only in the next cycle.
 * Every access is a 32-bit word access. Other sizes are treated as word
   accesses with OKAY, and ``haddr[1:0]`` is ignored.
 * Unmapped addresses read as 0 and ignore writes, with OKAY. Writes to
