@@ -540,7 +540,9 @@ itself, and each row below is one further register stage of the RTL.
 The table holds when the first match is in row 2b. A first match in row 2b+1
 adds one cycle (20). A tuple that finds its ingress buffer in use, because
 the input has outrun the merge, adds two cycles for the buffer's write and
-read.
+read. The order log is not on this path. Without contention a tuple's entry
+is in the log's heads in the cycle after its write, several cycles before
+its completion record comes back from the partition.
 
 A tuple waits in the merge when it has the later timestamp and the other
 stream has nothing left in the engine. It is then merged under the
