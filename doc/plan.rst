@@ -358,8 +358,8 @@ The top's units, in data-flow order:
   that the compare stays at the merge. The copy follows the used value one
   cycle later. No tuple sees the lag, because a new value is applied only
   while the engine is empty, and the first tuple taken after the apply
-  reaches the merge's heads in the cycle in which the quiet flags first
-  follow the new value.
+  reaches the head registers that the merge compares in the cycle in which
+  the quiet flags first follow the new value.
 * ``key_hash`` is two seeded hash pipelines of two stages, one for each
   merged tuple, giving a partition (2 bits) and a bucket (7 bits).
 * ``dispatch`` writes up to two tuples a cycle into four 4-entry queues, one
