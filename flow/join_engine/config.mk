@@ -19,17 +19,17 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/join_engine/flow.sdc
 # FLOORPLAN
 # Two rows of partitions around the spine, channels between the copies (see the specification, Floorplan).
 # Heights are whole rows (0.27 um) and widths whole sites (0.054 um), so that the core is the die.
-export PART_WIDTH ?= 368.226
-export PART_HEIGHT ?= 154.71
+export PART_WIDTH ?= 389.286
+export PART_HEIGHT ?= 149.04
 export CHANNEL_WIDTH ?= 11.988
-export SPINE_HEIGHT ?= 64.8
+export SPINE_HEIGHT ?= 97.2
 DIE_WIDTH = $(shell awk "BEGIN {print 2 * $(PART_WIDTH) + $(CHANNEL_WIDTH)}")
 DIE_HEIGHT = $(shell awk "BEGIN {print 2 * $(PART_HEIGHT) + $(SPINE_HEIGHT)}")
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export LOGIC_CENTRE_HALF_WIDTH ?= 119.556
-export LOGIC_WEST_WIDTH ?= 11.988
-export LOGIC_EAST_WIDTH ?= 17.01
+export LOGIC_CENTRE_HALF_WIDTH ?= 79.704
+export LOGIC_WEST_WIDTH ?= 8.532
+export LOGIC_EAST_WIDTH ?= 11.88
 export LOGIC_COLUMN_WIDTH ?= 2.16
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_engine/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/join_engine/pins.tcl

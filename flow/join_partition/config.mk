@@ -20,8 +20,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/join_partition/flow.sdc
 # FLOORPLAN
 # Outline from the first synthesis: an SRAM row of eight lane pairs on the outer edge and a logic band on
 # the spine side (see the specification, Floorplan).
-export PART_WIDTH ?= 368.226
-export PART_HEIGHT ?= 154.71
+export PART_WIDTH ?= 389.286
+export PART_HEIGHT ?= 149.04
 export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
 export CORE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_partition/macros.tcl
