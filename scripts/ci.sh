@@ -48,14 +48,25 @@ step "four-state reset check" make xcheck
 step "four-state reset check on a planted fault" make xcheck-fault
 
 # FLOW AT FULL SIZE
-step "flow" make place
+# Both levels are routed; the top is placed and routed against the partition's routed views.
+step "flow to the routed partition" make build/join_partition/final.def
+step "partition views" make build/join_partition/views/join_partition.lef
+step "flow to the routed top" make build/join_engine/final.def
 for level in join_partition join_engine; do
   step "$level floorplan check" make "check-floorplan-$level"
   step "$level flow check" make "check-flow-$level"
   step "$level placed DEF" make "build/$level/placed.def"
   step "$level early sign-off" signoff_early "$level"
-  step "$level equivalence" make "equiv-$level"
+  step "$level routed result" make "route-check-$level"
+  step "$level routed result on a planted fault" make "route-check-fault-$level"
+  step "$level equivalence of the routed netlist" make "equiv-$level"
 done
+
+# SCAN AND BIST ON THE ROUTED NETLISTS
+final_netlists=(NETLIST_join_partition=build/join_partition/final.v NETLIST_join_engine=build/join_engine/final.v)
+step "scan flush" make scan-flush "${final_netlists[@]}"
+step "scan flush on planted faults" make scan-flush-fault "${final_netlists[@]}"
+step "RUNBIST on gates" make netlist-bist "${final_netlists[@]}"
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
