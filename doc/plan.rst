@@ -740,15 +740,15 @@ the partition holds 32,285 um2, which leaves 8,877 um2 for cells and taps, or
 0.137 um2 a cell at 65,000 cells.
 
 The 2:1 outline ties the partition's width to its height. With channels of
-12 um and a spine of 64.8 um (240 rows), 2W + 12 = 2(2H + 64.8), so
-W = 2H + 58.8 um, and the partition's content C of cells, taps and macros at
-63% fixes H through (2H + 58.8) H = C / 0.63. The flow sizes the partition
-in whole sites and rows. With the six-entry match buffer and the timing work
-the partition synthesizes to 67,438 cells and measured 66.6% in the earlier
-360.126 x 150.66 um outline, about 36,100 um2 of content. At 63% that needs
-57,300 um2, and the nearest outline on the rule is 368.226 x 154.71 um
-(56,968 um2), which holds 23,408 um2 of macros and 12,500 um2 of cells and
-taps. The SRAM row takes 347.5 um of the width.
+11.988 um and a spine of 97.2 um (360 rows), 2W + 11.988 = 2(2H + 97.2), so
+W = 2H + 91.206 um, and the partition's content C of cells, taps and macros
+at 63% fixes H through (2H + 91.206) H = C / 0.63. The flow sizes the
+partition in whole sites and rows. The partition synthesizes to 70,440 cells
+and measured 64.2% in the earlier 368.226 x 154.71 um outline, about
+36,570 um2 of content. At 63% that needs 58,050 um2, and the nearest outline
+on the rule is 389.286 x 149.04 um (58,018 um2), which holds 23,408 um2 of
+macros and 13,160 um2 of cells and taps. The SRAM row takes 347.5 um of the
+width and 84 um of the height, which leaves a logic band of 65 um.
 
 The partition's 546 pins lie on M5 along 98 um of edge, where every second
 M5 track gives 1,020 places, 54% used.
@@ -756,9 +756,10 @@ M5 track gives 1,020 places, 54% used.
 Die, spine and channels
 -----------------------
 
-The die is 2 x 368.226 + 11.988 = 748.44 um wide and 2 x 154.71 + 64.8 =
-374.22 um tall, twice as wide as tall. The first estimate was 714 x 357 um,
-with partitions of 351 x 146 um, 12 um channels and a 65 um spine.
+The die is 2 x 389.286 + 11.988 = 790.56 um wide and 2 x 149.04 + 97.2 =
+395.28 um tall, twice as wide as tall. The first estimate was 714 x 357 um,
+with partitions of 351 x 146 um, 12 um channels and a 65 um spine, and the
+outline of the trial netlist was 748.44 x 374.22 um with a 64.8 um spine.
 
 The spine's height is set by its horizontal tracks and by the pins on the
 east edge, not by its cells. Across the centre line run only the passing bus
@@ -767,7 +768,16 @@ east edge, not by its cells. Across the centre line run only the passing bus
 centre line and each pair of partitions is fed and merged beside its own
 pins. A 64.8 um spine has 1,350 M4 tracks (48 nm pitch) and 1,012 M6 tracks
 (64 nm), 2,362 in all. After power straps and a routability derate of 70%
-about 1,650 remain, and the crossing uses 68% of them. The east edge holds
+about 1,650 remain, and the crossing uses 68% of them.
+
+That count left out the central logic's own wiring, which also runs east and
+west in a region 65 um tall. The first global route of the top in the 64.8 um
+spine overflowed by about 118,000 tracks on M2, M4 and M6 over the central
+spine (7% of the die above capacity), whatever the width or density of the
+central region, while M3, M5 and M7 stayed near 20% used. The spine was
+therefore raised by half, to 97.2 um, which gives 2,025 M4 and 1,518 M6
+tracks, about 2,480 after straps and derate, and the crossing uses 46% of
+them. The east edge holds
 759 pins (514 of the passing bus, 93 of AHB-Lite, 145 of scan, 3 of the TAP
 and 4 clocks and resets). Every second M4 and M6 track of the spine gives
 1,181 places, 64% used.
@@ -782,19 +792,20 @@ their pins are placed between the M7 straps.
 Top logic regions
 -----------------
 
-The die less four partitions leaves the top 280,081 - 227,873 = 52,208 um2.
+The die less four partitions leaves the top 312,493 - 232,073 = 80,420 um2.
 The plan counted about 4,100 um2 of cells and taps (30,000 cells at
 0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. The
 first synthesis gave 7,654 um2 of cells, which with the macros and about
 100 um2 of taps makes 10,000 um2, and the latest placement (45,144
 synthesized cells) holds about 11,600 um2. Used over the whole remaining area
-that would be 22%. The routing-only parts of the spine (the passing-bus
+that would be 14%. The routing-only parts of the spine (the passing-bus
 corridors) and the two channels therefore carry hard placement blockages, and
 the remaining logic regions are sized so that the top's cells, taps and SRAMs
 fill them at 64%. That is the top's free area, and the floorplan check
 measures utilization over it. Every region takes the spine's full height of
-64.8 um. Positions count from the die's west edge, and the centre line is at
-x = 374.22 um.
+97.2 um, and when the spine was raised the regions kept their areas, with
+widths scaled by two thirds. Positions count from the die's west edge, and
+the centre line is at x = 395.28 um.
 
 .. list-table::
    :header-rows: 1
@@ -806,30 +817,30 @@ x = 374.22 um.
      - Area (um2)
      - Holds
    * - west column
-     - 0 to 11.988
-     - 11.988
-     - 777
+     - 0 to 8.532
+     - 8.532
+     - 829
      - west bus stage and the west copy of the core reset
    * - repeater columns (4)
-     - centred on 92.88, 173.772, 572.994 and 652.212
+     - centred on 110.862, 213.246, 576.234 and 677.43
      - 2.16 each
-     - 560
+     - 840
      - repeaters that break each corridor into thirds
    * - central region
-     - 254.664 to 493.776
-     - 239.112
+     - 315.576 to 474.984
+     - 159.408
      - 15,494
      - merge, hash, dispatch, order log, egress merge, middle bus stage,
        control units, both SRAM groups
    * - east band
-     - 731.43 to 748.44
-     - 17.01
-     - 1,102
+     - 778.68 to 790.56
+     - 11.88
+     - 1,155
      - east bus stage, AHB slave and TAP
    * - **total**
      -
-     - **276.75**
-     - **17,933**
+     - **188.46**
+     - **18,318**
      -
 
 Nearly all of the top's content lies in the central region, so it is sized
@@ -839,8 +850,8 @@ and the central region takes the rest of the area that 64% requires. With
 more of the free area at the edges and in wider columns, the central region
 had fewer rows than its cells needed, and placement moved the order log, the
 egress merge and the control logic into the repeater columns, 80 to 250 um
-from the loops they belong to. The latest placement measured 64.8% over
-17,933 um2, within the floorplan check's band of 62% to 66%.
+from the loops they belong to. In the 64.8 um spine the placement measured
+64.8% over 17,933 um2, within the floorplan check's band of 62% to 66%.
 
 Fences hold the units that must stand at a given place, and the register
 arrays that have few nets to the rest of the logic, which placement otherwise
@@ -859,21 +870,21 @@ Heights count from the spine's south edge.
      - y (um)
      - Holds
    * - west stage
-     - 1.62 to 11.988
-     - 0 to 64.8
+     - 1.62 to 8.532
+     - 0 to 97.2
      - ``u_pass_w``, the west copy of the synchronizer's output stage and its
        ``reset_mux``
    * - middle stage
-     - 367.2 to 381.24
-     - 0 to 64.8
+     - 388.26 to 402.3
+     - 0 to 97.2
      - ``u_pass_m``, the order log's registers and the egress merge's waiting
        queue
    * - east stage
-     - 731.43 to 746.82
-     - 0 to 64.8
+     - 778.68 to 788.94
+     - 0 to 97.2
      - ``u_pass_e``, ``u_ahb_regs`` and ``u_jtag_tap``
    * - ingress stores
-     - 274.664 to 322.104
+     - 335.576 to 383.016
      - 0 to 16.2
      - the body stores of both ingress streams (six tuples each), under the
        ingress SRAMs
@@ -890,8 +901,8 @@ Heights count from the spine's south edge.
 * Each group of four spine SRAMs is two facing pairs with a 6 um channel and
   2 um between the pairs, 47.44 x 33.6 um. The ingress group hangs 1 um
   below the spine's north edge, 20 um in from the west end of the central
-  region (x = 274.664 to 322.104). The egress group stands 1 um above the
-  south edge, 20 um in from the east end (x = 426.336 to 473.776), 46 um east
+  region (x = 335.576 to 383.016). The egress group stands 1 um above the
+  south edge, 20 um in from the east end (x = 407.544 to 454.984), 6 um east
   of the south channel where the results leave. They lie under the pin strips
   of the north-west and south-east partitions, whose pins are on M5 above the
   SRAMs' blocked layers. Away from the centre line they leave it to the loops
@@ -934,8 +945,8 @@ Power grid and IR drop
   M9 mesh over the whole outline fed from bumps on a 50 um grid with VDD and
   VSS alternating. M8 reaches the partitions' M6 pins through M7 vias. VDD
   bumps stand in the columns x = 25 + 100k um and VSS bumps in
-  x = 75 + 100k um, in rows y = 25 + 50j um. On the 748.44 x 374.22 um die
-  that is 15 columns of 7 rows, 56 VDD and 49 VSS bumps. M9 carries a strap
+  x = 75 + 100k um, in rows y = 25 + 50j um. On the 790.56 x 395.28 um die
+  that is 16 columns of 8 rows, 64 VDD and 64 VSS bumps. M9 carries a strap
   under every bump column, M8 and M9 straps are 2 um wide on a 20 um pitch,
   and M7 straps on a 10.8 um pitch join M8 to the partitions' M6. The IR
   analysis feeds each bump at three points 7 um apart along its M9 strap.
