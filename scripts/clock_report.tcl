@@ -240,9 +240,10 @@ foreach clock $clocks {
     lappend lines [format "%-6s %-8s %-5s %-10s %6d pins see no edge of the clock in this mode" $name $mode $corner unclocked $unclocked]
   }
 
-  # Skew between registers that share a path
+  # Skew between registers that share a path. A partition's timing view holds the latency of its own tree,
+  # which would otherwise read as skew at its clock pin.
   foreach side {setup hold} {
-    with_output_to_variable text [list report_clock_skew -$side -clocks $clock -digits 2]
+    with_output_to_variable text [list report_clock_skew -$side -clocks $clock -include_internal_latency -digits 2]
     set skew ""
     regexp -line "^\\s*(-?\[0-9.\]+) $side skew\\s*$" $text -> skew
     if {$skew eq ""} {
@@ -252,7 +253,7 @@ foreach clock $clocks {
         lappend lines [format "%-6s %-8s %-5s %-10s no register pairs" $name $mode $corner "$side-skew"]
       }
     } else {
-      lappend lines [format "%-6s %-8s %-5s %-10s %6.1f ps between launch and capture, with uncertainty and CRPR" \
+      lappend lines [format "%-6s %-8s %-5s %-10s %6.1f ps between launch and capture, with uncertainty, CRPR and latency inside macros" \
         $name $mode $corner "$side-skew" $skew]
     }
   }
