@@ -1522,6 +1522,71 @@ module join_engine_tb;
     end
   endtask
 
+  // LATE HEAD AHEAD OF AN EPOCH CROSSING
+  // The late stream floods partition 0 at the watermark just below a boundary, so that its next three
+  // tuples queue behind the flood: one across the boundary, one late, and one after the other stream's
+  // waiting tuple, which lies across the next boundary. The late one is merged at once, and the waiting
+  // tuple right after it needs a tick of its own.
+  task automatic late_then_crossing(bit late_stream, logic [31:0] boundary, logic [31:0] late_key,
+                                    int payload_base, output logic [127:0] late_tuple);
+    key_source keys;
+    logic [31:0] mark;
+    keys = new(model.seed, payload_base);
+    mark = boundary - 32'h10;
+    offer(late_stream, make_tuple(keys.fresh(0), mark, 0, payload_base));
+    drain();
+    for (int i = 0; i < 40; i++) begin
+      offer(late_stream, make_tuple(keys.fresh(0), mark, 0, payload_base + 1 + i));
+    end
+    late_tuple = make_tuple(late_key, mark - 32'h4, 0, payload_base + 42);
+    offer(late_stream, make_tuple(keys.fresh(3), boundary + 32'h100, 0, payload_base + 41));
+    offer(late_stream, late_tuple);
+    offer(late_stream, make_tuple(keys.fresh(3), boundary + 32'h4000_0020, 0, payload_base + 43));
+    offer(!late_stream, make_tuple(keys.fresh(2), boundary + 32'h4000_0010, 0, payload_base + 44), cycle + 16);
+    drain();
+  endtask
+
+  // Two such crossings make a whole lap for the first late entry, which sees three ticks before the
+  // other stream probes it again at nearly the same timestamp. It must be gone by then.
+  task automatic late_epoch_lap(bit late_stream, int payload_base);
+    key_source keys;
+    logic [31:0] boundary;
+    logic [31:0] ts;
+    logic [31:0] late_key;
+    logic [127:0] first_late;
+    logic [127:0] second_late;
+    int ticks_before;
+    int late_before;
+    int results_before;
+    int step;
+    keys = new(model.seed, payload_base);
+
+    // Up to just below the boundary two quarters on, in steps below a quarter
+    boundary = {model.watermark[31:30], 30'h0} + 32'h8000_0000;
+    ts = model.watermark;
+    step = 0;
+    while (32'(boundary - 32'h10 - ts) > 32'h3000_0000) begin
+      ts += 32'h3000_0000;
+      offer(late_stream, make_tuple(keys.any(), ts, 0, payload_base + step));
+      step++;
+    end
+    drain();
+
+    late_key = keys.fresh(1);
+    ticks_before = model.tick_count;
+    late_before = model.late_count;
+    late_then_crossing(late_stream, boundary, late_key, payload_base + 32'h1000, first_late);
+    late_then_crossing(late_stream, boundary + 32'h8000_0000, keys.fresh(1), payload_base + 32'h2000, second_late);
+    if (model.tick_count - ticks_before != 4) fail($sformatf("model gives %0d ticks over the lap", model.tick_count - ticks_before));
+    if (model.late_count - late_before != 2) fail("model does not take the late heads as late");
+
+    results_before = model.expected.size();
+    offer(!late_stream, make_tuple(late_key, first_late[63:32] + 32'h2, 0, payload_base + 32'h3000));
+    drain();
+    if (model.expected.size() != results_before) fail("model matches a late entry three ticks old");
+    expect_read(ADDR_CNT_LATE, 32'(model.late_count), "late heads ahead of epoch crossings");
+  endtask
+
   // LATE TUPLES AND TIMESTAMP WRAP
   task automatic test_late_wrap();
     key_source keys;
@@ -1601,6 +1666,11 @@ module join_engine_tb;
     note($sformatf("%0d results pair tuples on both sides of the wrap, %0d ticks", straddling, model.tick_count));
     result_mix("wrap", first_merged);
     check_counters("after the wrap");
+
+    // Late heads of each stream ahead of a tuple that crosses an epoch
+    late_epoch_lap(1, 32'h6900_0000);
+    late_epoch_lap(0, 32'h6A00_0000);
+    check_counters("after the late laps");
   endtask
 
   // REVIEW CASES
