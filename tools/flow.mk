@@ -100,7 +100,7 @@ endef
 
 # ROUTED RESULT
 # Router DRC violations, and routed slack that the pending list does not name, fail the check. The fault
-# run plants one short in a copy of the DRC report and must fail.
+# run plants one short in a copy of the DRC report, reads an empty pending list, and must fail.
 define route_check_rule
 route-check-$(1): $(BUILD)/$(1)/routed.stamp
 	bash tools/route_check.sh $(1)
@@ -108,7 +108,8 @@ route-check-$(1): $(BUILD)/$(1)/routed.stamp
 route-check-fault-$(1): $(BUILD)/$(1)/routed.stamp
 	@mkdir -p $(BUILD)/faults
 	printf 'violation type: Short\n\tsrcs: net:planted_a net:planted_b\n' > $(BUILD)/faults/$(1)_drc.rpt
-	! ROUTE_DRC=$(BUILD)/faults/$(1)_drc.rpt bash tools/route_check.sh $(1)
+	: > $(BUILD)/faults/empty_pending
+	! ROUTE_DRC=$(BUILD)/faults/$(1)_drc.rpt ROUTE_PENDING=$(BUILD)/faults/empty_pending bash tools/route_check.sh $(1)
 	@echo "planted router DRC violation caught"
 endef
 
