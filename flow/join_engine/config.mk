@@ -59,3 +59,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
 
 # CLOCK TREE AND ROUTING
 include $(PROJECT_DIR)/flow/common/route.mk
+
+# TOP ROUTING
+# Global route ends with overflow in the central spine, so it is accepted and left to the detailed router,
+# whose remaining violations the route check and sign-off report. Repair on global-route parasitics is left
+# out: with the detours of the overflow it saw 9,653 long wires, added 36,000 buffers and then could not
+# legalize them. The routed repair after detailed routing takes its place.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/join_engine/final_report.tcl
