@@ -12,6 +12,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/join_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/join_partition_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/join_partition.gds
 
 # CONSTRAINTS
 export SDC_FILE = $(PROJECT_DIR)/constraints/join_engine/flow.sdc
