@@ -90,7 +90,13 @@ runs/images/%-placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(PROJECT_DIR)/$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.png
+runs/images/%-routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(PROJECT_DIR)/$@ PICTURE_ROUTING=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
+
+pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.png \
+	runs/images/join_partition-routed.png runs/images/join_engine-routed.png
 
 # SIGN-OFF
 # Each level is built from the committed files and judged by one whole sign-off run at a time; the project's

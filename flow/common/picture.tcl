@@ -6,7 +6,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# Routed pictures keep the metal so that the wiring and its crowding show.
+set routing [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
 save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Layers/* false} \
+  -display_option [list Layers/* [expr {$routing ? "true" : "false"}]] \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_FILE)
