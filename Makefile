@@ -18,7 +18,8 @@ include tools/sta.mk
 
 .PHONY: all synth place model ci pictures clean FORCE
 
-all: place
+.DEFAULT_GOAL := all
+all: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates.

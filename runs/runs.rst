@@ -23,6 +23,8 @@ place-engine-06     top    placement     -298.5     -66,395       -2.8       n/a
 place-engine-07     top    placement     -203.8     -20,853       0.0        n/a         n/a     64.8%
 place-engine-08     top    placement     -61.4      -6,019        0.0        n/a         n/a     64,767, 64.8%
 route-engine-01     top    global route  -89.2 (a)  -12,619 (a)   -54.1 (a)  117,802     n/a     64.8%, failed
+route-engine-02     top    sign-off      (b)        (b)           (b)        10,609      2,676   71,630, 63.7%
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
+(b) from the whole sign-off run top-r1, in runs/route-engine-02.rst.
