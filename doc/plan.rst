@@ -923,11 +923,22 @@ Clocking
 * ``clk`` enters at the north edge centre and runs down the north channel to
   the spine's centre. From there the top's tree reaches the four partitions'
   clock pins at the inner corners, the top's registers and the passing-bus
-  registers about 374 um away at the west and east edges.
+  registers about 395 um away at the west and east edges.
 * Each partition builds its own tree from its clock pin, with the SRAMs'
-  clock pins on the register tree. The top's tree is balanced against the
-  insertion delay that the partitions' timing views give, so that boundary
-  registers on both sides see about the same clock.
+  clock pins on the register tree. The SRAM clock pins are taken off before
+  the tree is built and each SRAM then gets a clock buffer beside its pin,
+  fed from the net above the nearest register leaf, so that it is clocked
+  with its registers. A first trial that hung the SRAMs straight on the
+  nearest leaf net clocked lane 7's SRAMs 80 ps late. The routed partition
+  has register insertion of 317 to 373 ps and 55.5 ps of skew at SS.
+* The top's tree is balanced against the insertion delay that the
+  partitions' timing views give, so that boundary registers on both sides
+  see about the same clock. In the routed top the partitions' clock pins
+  arrive at 176 to 203 ps and the top's registers at 477 to 572 ps (SS).
+* Clock estimates use M5 wire values in every step, since the trees are
+  routed on the upper layers. Timing repair after the tree reads the
+  constraints again with the tree built, because the port budgets count from
+  the registers' mean arrival.
 * ``hclk`` and ``tck`` enter on the east edge and feed small trees at the east
   end of the spine.
 * Clock gates are placed next to the registers they drive. Their test enable
