@@ -46,7 +46,9 @@ def reconnect(text, instance, pin, net):
     if statement is None:
         sys.exit(f"no instance {instance}")
     connection = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(([^()]*)\)")
-    edited, count = connection.subn(f".{pin}({escaped(net)})", statement.group(0), count=1)
+    # The net name may start with an escape, so it is inserted as plain text, not as a template.
+    replacement = f".{pin}({escaped(net)})"
+    edited, count = connection.subn(lambda match: replacement, statement.group(0), count=1)
     if count != 1:
         sys.exit(f"instance {instance} has no pin {pin}")
     return text[:statement.start()] + edited + text[statement.end():]
