@@ -37,3 +37,19 @@ Also tried, not kept: the SRAM groups 8 um from the region's ends (2,325 violati
 21.6 um (1,998), and a detailed-route time limit of 1,500 s (2,401). The placement of the reshaped spine has
 not had its own round: one key_hash inverter sits in a repeater column 105 um from its registers (-590.1 ps),
 and dispatch to partition 2 and the middle stage miss by up to -246.6 ps.
+
+Whole sign-off run ``top-r1`` (``--record``, figures in runs/signoff.csv): SIGNOFF FAIL. Passed: lock, size,
+design, bench, coverage, mutants, goals, and (with their pending rows since removed) equivalence, RTL,
+structure, placement, macros, grid, antenna, power, corners, parasitics, SDC, constraints, exceptions and
+levels. Open in signoff/pending:
+
+::
+
+    fail setup/func/SS: -0.35677 ns, u_key_hash.g_lane[1].tuple1_q[94] to u_key_hash.g_lane[1].tuple2_q[94]; 1432 of 36803 endpoints miss
+    fail hold/func/FF: -0.064013 ns, u_dispatch.g_queue[0].g_entry[0].message_q[126] to u_part_ctrl_0.band_q[11]/SI; 5080 of 36720 endpoints miss
+    fail slew/func/SS: 688 pins over; worst u_rst_ctrl.u_reset_mux_west.u_mux/A1 2.727 ns (at most 0.32)
+    fail reset/rst_n: stage 1 of 2 (u_rst_ctrl.u_rst_sync.meta) must feed one flip-flop of its own clock and nothing else
+    fail port_skew/func/SS/clk: 0.03688 ns (at most 0.032); 5 of 2600 port registers over
+    fail shorts: 174 shorts: VDD to VSS to _14332_ to _14358_ ...
+    error drop/VDD: power.sources: ['M9', 25.0, 18.0] lies on no wire of VDD
+    fail synth/test=workload: part_inq.sv:148: Assertion failed in ...u_u_partition_2.u_inq.a_select_one_hot

@@ -20,7 +20,7 @@ Figures below come from commit `2f61e0b` unless a row names another.
 | first result latency | 24 cycles | 22 (a 25-cycle case is open, see below) | top bench, latency run (RTL) |
 | RUNBIST | < 50,000 cycles | 10,423 (RTL), passes on the routed netlists | top bench; `make netlist-bist` |
 | partition sign-off | SIGNOFF PASS | PASS: setup +6.7 ps, hold +6.8 ps, IR 0.62%, 0 DRC | run part-r4, runs/route-partition-03.rst |
-| top sign-off | SIGNOFF PASS | **FAIL**: setup -356.8 ps and hold -72.8 ps at SS, 688 slew misses, crossings, gate-level bench, IR feed points; equivalence, bench, coverage, power pass | run top-r1, runs/route-engine-02.rst |
+| top sign-off | SIGNOFF PASS | **FAIL**: setup -356.8 ps and hold -72.8 ps at SS, 688 slew misses, routing, DRC and LVS, port skew, crossings, gate-level bench, IR feed points; equivalence, RTL, bench, coverage, mutants, power, SDC pass | run top-r1, runs/route-engine-02.rst |
 | top router DRC | 0 | **2,676 report entries** (463 shorts, 2 opens) | runs/route-engine-02.rst |
 | top setup at SS, placed | >= -32 ps (milestone) | **-590.1 ps** in the 97.2 um spine (-61.4 ps in the 64.8 um spine, which did not route) | runs/place-engine-08.rst, route-engine-01/02 |
 | utilization at floorplan | 63% partition, 64% top regions | 63.0%, 63.7% | routed floorplan check |
@@ -44,8 +44,10 @@ Figures below come from commit `2f61e0b` unless a row names another.
   (the west copy of the core reset added for `pass_w_ready`), which the crossings check rejects, and the wire
   to the west copy is unbuffered (2.7 ns of slew). The gate-level bench of the synthesized top trips
   `part_inq`'s one-hot select assertion in every run; not yet traced. The top's M9 straps start 33 um above
-  the die edge, so the IR feed points of the bottom bump row lie on no wire. The whole run was still in its
-  DRC, LVS and clock groups when this record was written; their rows stay open in signoff/pending.
+  the die edge, so the IR feed points of the bottom bump row lie on no wire. LVS finds 174 shorts among the
+  router's violations, one of them VDD to VSS on M5 in the east corridor, and port skew is 36.9 ps against
+  32 ps on five ingress port registers. Power is 964 mW with the four partitions (figures in
+  runs/signoff.csv).
 - **Four-state reset check on the top netlist** (`make netlist-xcheck`): case 3, `trst_n` alone after power-up,
   leaves `in_r_tready` and `in_s_tready` unknown, because the unknown TAP state reaches the BIST running flag
   and the reset hold counter; the RTL passes all eight cases. Listed as a miss.
