@@ -12,7 +12,11 @@ design review is doc/design_review.rst.
 run records in runs/route-partition-03.rst and runs/signoff.csv). `join_engine` is routed with the four
 partition copies, but its detailed route does not close: 2,676 entries remain in the router's DRC report in
 the central spine, and its whole sign-off run fails; every miss stands in signoff/pending. RTL is not frozen.
-Figures below come from commit `2f61e0b` unless a row names another.
+The partition's figures come from its layout at commit `1da5bba` (run part-r4), the top's from its layout at
+`1601848` (run top-r1); the run records under runs/ name each figure's run. The last full `.ci/run`, in a clean
+clone at `d78945a`, passed 22 steps and failed two (the partition's placed-slack check, whose row was then
+listed, and a crash in the synchronizer fault script, then fixed); those two steps passed when re-run in the
+clone at `75e604a`, and the whole script was not run again after that.
 
 | target | limit | measured | source |
 |---|---|---|---|
