@@ -6,15 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND CHANNEL GRID, BUMP MESH
 # M8 and M9 cover the whole outline. The M9 straps put a VDD strap under every VDD bump column (x = 25 um
-# + 100 um k) and a VSS strap under every VSS column (x = 75 um + 100 um k) of the 50 um bump grid.
+# + 100 um k) and a VSS strap under every VSS column (x = 75 um + 100 um k) of the 50 um bump grid. Both
+# layers run to the die edge, because the bump rows nearest the edges feed them there.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.84
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 24.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 24.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 24.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 24.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
