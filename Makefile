@@ -15,6 +15,7 @@ include tools/flow.mk
 include tools/xcheck.mk
 include tools/netlist_sim.mk
 include tools/sta.mk
+include tools/views.mk
 
 .PHONY: all synth place model ci pictures clean FORCE
 
@@ -63,6 +64,9 @@ synth: $(BUILD)/join_partition/synth/synth.v $(BUILD)/join_engine/synth/synth.v
 
 place: $(BUILD)/join_partition/placed.stamp $(BUILD)/join_engine/placed.stamp
 
+.PHONY: views
+views: $(addprefix views-,$(VIEWS_LEVELS))
+
 ci:
 	bash scripts/ci.sh
 
@@ -86,18 +90,30 @@ PICTURE_LEFS_join_partition := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(AS
 PICTURE_LEFS_join_engine := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(ASAP7_LEF)/fakeregfile_128x64.lef $(BUILD)/join_partition/views/join_partition.lef
 
-runs/images/%-placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
+PICTURE_UNITS_join_engine := 'u_ingress_r*' 'u_ingress_s*' 'u_dispatch*' 'u_egress_merge*' 'u_pass_w*' 'u_pass_m*' \
+	'u_pass_e*' 'u_order_log*' 'u_key_hash*' 'u_ts_merge*' 'u_ahb_regs*' 'u_jtag_tap*'
+PICTURE_UNITS_join_partition := 'u_lane*' 'u_win*' 'u_inq*' 'u_res*' 'u_match*' 'u_bist*'
+PICTURE_BLOCK_join_engine := --block-def $(BUILD)/join_partition/placed.def
+CONGESTION_REPORT_join_engine := $(BUILD)/join_engine/orfs/reports/asap7/join_engine/base/congestion.rpt
+
+runs/images/%-placed.png: $(BUILD)/%/placed.def flow/common/picture_layout.py
 	@mkdir -p $(@D)
-	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(PROJECT_DIR)/$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	$(PYTHON_EXE) flow/common/picture_layout.py --def $< --lef $(PICTURE_LEFS_$*) $(PICTURE_BLOCK_$*) \
+	  --units $(PICTURE_UNITS_$*) --title "$* placed" --out $(PROJECT_DIR)/$@ > $(BUILD)/$*/picture.log 2>&1
+
+runs/images/join_engine-congestion.png: $(BUILD)/join_engine/final.def flow/common/picture_layout.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/common/picture_layout.py --def $< --lef $(PICTURE_LEFS_join_engine) \
+	  --block-def $(BUILD)/join_partition/final.def --congestion $(CONGESTION_REPORT_join_engine) \
+	  --title "join_engine global-route overflow" --out $(PROJECT_DIR)/$@ > $(BUILD)/join_engine/picture_congestion.log 2>&1
 
 runs/images/%-routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(PROJECT_DIR)/$@ PICTURE_ROUTING=1 \
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(PROJECT_DIR)/$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
 
 pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.png \
-	runs/images/join_partition-routed.png runs/images/join_engine-routed.png
+	runs/images/join_partition-routed.png runs/images/join_engine-routed.png runs/images/join_engine-congestion.png
 
 # SIGN-OFF
 # Each level is built from the committed files and judged by one whole sign-off run at a time; the project's

@@ -1,4 +1,3 @@
-# Layout picture of a level from its DEF, with the metal layers hidden so that macros and cells show.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(PICTURE_LEFS) {
@@ -6,9 +5,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Routed pictures keep the metal so that the wiring and its crowding show.
-set routing [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
+# ROUTED VIEW
+# The M8 and M9 straps cover the whole outline, so the supply nets are hidden to let the signal wiring show.
 save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option [list Layers/* [expr {$routing ? "true" : "false"}]] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_FILE)

@@ -17,6 +17,10 @@ if {[file exists $::env(VIEW_SPEF)]} {
 # The top adds its own source latency, so the view must not hold one.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
+
+# ABSTRACT
 # Layers are closed over the inside of the block, and kept as drawn within 2 um of its edge so that the top's
-# router can reach the pins.
-write_abstract_lef -edge_detail 2 $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+# router can reach the pins. The abstract does not depend on the corner, so a second session may skip it.
+if {![info exists ::env(VIEW_ABSTRACT)] || $::env(VIEW_ABSTRACT)} {
+  write_abstract_lef -edge_detail 2 $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+}

@@ -1,0 +1,216 @@
+==============================
+Stream-join engine: test notes
+==============================
+
+The engine is tested through its own pins. Every register outside the TAP is a scan flop on one of 72
+chains, with ports ``scan_in[71:0]``, ``scan_out[71:0]`` and ``scan_en`` on the east edge, and an IEEE
+1149.1 TAP on the same edge selects scan and starts the memory BIST. There is no boundary scan, since the pad
+ring owns it. The BIST procedure has notes of its own.
+
+The figures below come from the routed netlists of runs ``part-r4`` and ``top-r1``.
+
+TAP
+===
+
+The TAP has a 4-bit instruction register and three data registers. Instructions and data are shifted in and
+out least significant bit first. Capture-IR loads 0b0001. The current instruction and its decodes
+(``test_mode`` and the BIST request) change on the falling edge of ``tck`` in Update-IR, and Test-Logic-Reset
+makes IDCODE current. ``jtag_tdo`` changes on the falling edge and is driven low outside Shift-IR and
+Shift-DR. ``trst_n`` clears the TAP asynchronously and needs no ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 26 50
+
+   * - Code
+     - Instruction
+     - Data register
+     - Effect
+   * - 0x1
+     - IDCODE
+     - IDCODE, 32 bits
+     - none, the reset instruction
+   * - 0x2
+     - INTSCAN
+     - BYPASS, 1 bit
+     - ``test_mode`` is 1 while it is current
+   * - 0x3
+     - RUNBIST
+     - BIST result, 9 bits
+     - runs the memory BIST while it is current
+   * - all others
+     - BYPASS
+     - BYPASS, 1 bit
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 48
+
+   * - Data register
+     - Length
+     - Captures
+     - Bits
+   * - IDCODE
+     - 32
+     - 0x1000_1001
+     - [31:28] version 1, [27:12] part number 0x0001, [11:1] manufacturer 0, [0] 1
+   * - BYPASS
+     - 1
+     - 0
+     -
+   * - BIST result
+     - 9
+     - the result, or 0 until ``done`` has crossed into ``tck``
+     - [0] ``done``, [1] ``fail``, [8:2] first failing macro, as the BIST notes give them
+
+The TAP's 59 flops are not scanned, because they hold ``test_mode``.
+
+Scan chains
+===========
+
+Chains 0 to 7 belong to the top. Chain 8 + 16i + k is chain k of partition ``u_partition_i``, and it runs
+from the top's pin straight to the partition's own scan pins and back, through repeaters only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - Chains
+     - Where
+     - Flops
+     - Clock
+     - Lockup latch
+   * - 0 to 2, 4 to 6
+     - top
+     - 2,188
+     - ``clk``
+     - none
+   * - 3
+     - top
+     - 2,189
+     - ``clk``
+     - none
+   * - 7
+     - top
+     - 2,189
+     - ``clk``, then ``hclk``
+     - ``scan_lockup_7`` after flop 1,916
+   * - 8 + 16i to 22 + 16i
+     - ``u_partition_i``, chains 0 to 14
+     - 1,433
+     - ``clk``
+     - none
+   * - 23 + 16i
+     - ``u_partition_i``, chain 15
+     - 1,434
+     - ``clk``
+     - none
+
+That is 109,222 scan flops, 17,506 in the top and 22,929 in each partition. The chains were cut to equal
+lengths along the placement, and each is within 0.07% of its level's mean length, against the 5% allowed.
+
+Only chain 7 crosses between clock trees. It takes the top's 1,916 remaining ``clk`` flops and then all 273
+``hclk`` flops, with the lockup latch (``DLLx1_ASAP7_75t_L``, on ``clk``, transparent while ``clk`` is low)
+between them. Partition chains stay in their own tree.
+
+Every scan flop shifts through its inverting output. A chain whose length is odd therefore delivers each bit
+inverted, and the chain order file gives the inversion at every flop.
+
+INTSCAN
+=======
+
+Entry, from any state, with ``trst_n`` high:
+
+1. five ``tck`` cycles with ``jtag_tms`` high, or a ``trst_n`` pulse of 40 ns, to Test-Logic-Reset;
+2. ``jtag_tms`` 0, 1, 1, 0, 0 on five rising edges, through Run-Test/Idle, Select-DR-Scan and
+   Select-IR-Scan to Capture-IR and Shift-IR;
+3. ``jtag_tdi`` 0, 1, 0, 0 on four edges, with ``jtag_tms`` 0, 0, 0, 1, which shifts in 0x2 and ends in
+   Exit1-IR;
+4. ``jtag_tms`` 1 to Update-IR, where ``test_mode`` rises on the falling edge, then 0 to Run-Test/Idle;
+5. ``tck`` stopped low.
+
+``test_mode`` then holds, and it connects ``rst_n`` straight to the core registers, past the reset
+synchronizer, so that the patterns control the core reset. ``trst_n`` must stay high and ``tck`` stopped
+until the patterns are done.
+
+Exit is five ``tck`` cycles with ``jtag_tms`` high, a ``trst_n`` pulse, or any other instruction through
+Update-IR. ``test_mode`` falls at once, and the core is then in whatever state the last pattern left, so
+``rst_n`` and ``hresetn`` must be applied for their minimum lengths (the specification, section Resets)
+before functional use.
+
+Shift and capture
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - Phase
+     - Clocks
+     - ``scan_en``
+     - Constraints
+   * - shift
+     - ``clk`` and ``hclk`` in phase from one tester clock, 5 ns
+     - 1
+     - ``shift``: ``test_mode`` 1, ``scan_en`` 1, 40% of the period outside on the scan ports
+   * - capture
+     - ``clk`` at 640 ps, ``hclk`` at 1000 ps, at speed
+     - 0
+     - ``capture``: ``test_mode`` 1, ``scan_en`` 0, functional port budgets
+
+* A load takes as many shifts as the longest chain, 2,189, which is about 10.9 us at 5 ns. The unload of one
+  pattern overlaps the load of the next.
+* ``scan_en`` is the test enable of every clock gate as well, so in shift every gate is open, and in
+  capture the gates follow their functional enables. It reaches the flops through a buffer tree. It must
+  fall one shift period ahead of the first capture edge, which is how the ``shift`` constraints time it.
+* ``rst_n`` and ``hresetn`` reach the registers through functional logic only, so they act in capture and
+  have no effect while the chains shift. The scan flush simulation holds them high. ``tck`` stays stopped.
+* The SRAMs are not on the chains.
+
+In run ``top-r1`` shift setup has 1,706.8 ps of slack at SS, but shift hold misses by 179.6 ps at SS and
+132.4 ps at FF, and capture setup misses by 356.8 ps at SS, as in the functional mode. Both are open items of
+the top's sign-off. A hold miss does not change with the shift period, so patterns may fail on the top's
+chains until it is closed. The partition closes both modes (``part-r4``: shift hold +21.5 ps at SS, +6.8 ps
+at FF, capture setup +6.7 ps at SS).
+
+Chain order file
+================
+
+``make views`` writes the order of every chain of a level to ``build/LEVEL/handoff/LEVEL.chains``, from the
+final netlist. The top's file holds all 72 chains, with the partitions' flops under their instance names
+(``u_partition_2/...``), and the partition's file its own 16. Each line is one element, in shift order from
+``scan_in`` to ``scan_out``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Content
+   * - ``chain``
+     - chain number, the index of its ``scan_in`` and ``scan_out`` pins
+   * - ``position``
+     - 0 for ``scan_in``, the flop's place counted from ``scan_in`` (1 is the flop next to it), the number
+       of flops ahead of a lockup latch, or length + 1 for ``scan_out``
+   * - ``kind``
+     - ``scan_in``, ``flop``, ``lockup`` or ``scan_out``
+   * - ``name``
+     - pin or instance name
+   * - ``cell``
+     - library cell
+   * - ``clock``
+     - clock port that reaches the element through the tree and its clock gates
+   * - ``inversion``
+     - 1 when the element's input holds the ``scan_in`` bit inverted
+
+After a load of L shifts, the flop at position p holds the bit shifted in at shift L - p + 1, inverted when
+its inversion is 1. On unload, the flop's value reaches ``scan_out`` inverted when its inversion and that of
+the ``scan_out`` line differ.
+
+The file is written only when every chain traces from its ``scan_in`` to its ``scan_out`` without a break or
+a branch, every crossing between trees has its lockup latch, every scan flop lies on a chain and takes
+``scan_en``, the partition chains pass straight through the top, and each level's chains are within 5% of
+their mean. Otherwise ``scripts/chain_order.py`` names the fault and writes nothing. One scan flop's scan
+input tied low in a copy of the partition's netlist (``make views-fault``) gave
+``chain 13: broken after 663 flops`` and no file.
