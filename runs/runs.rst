@@ -24,7 +24,9 @@ place-engine-07     top    placement     -203.8     -20,853       0.0        n/a
 place-engine-08     top    placement     -61.4      -6,019        0.0        n/a         n/a     64,767, 64.8%
 route-engine-01     top    global route  -89.2 (a)  -12,619 (a)   -54.1 (a)  117,802     n/a     64.8%, failed
 route-engine-02     top    sign-off      (b)        (b)           (b)        10,609      2,676   71,630, 63.7%
+place-engine-09     top    global route  (c)        (c)           n/a        10,609 (c)  n/a     five floorplan attempts
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
 (b) from the whole sign-off run top-r1, in runs/route-engine-02.rst.
+(c) best of five attempts is the reference floorplan of route-engine-02; the others are in runs/place-engine-09.rst.
