@@ -1,3 +1,8 @@
+# SCAN CHAINS BY LEAF
+if {[info exists ::env(SCAN_ORDER_BY_LEAF)] && $::env(SCAN_ORDER_BY_LEAF)} {
+  source $::env(PROJECT_DIR)/flow/common/scan_restitch_cts.tcl
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest
 # ungated leaf buffer of the tree it came from. Its clock then arrives with the registers' rather than
@@ -85,8 +90,18 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# NEW CHAIN WIRES
+# A restitched chain hop between two subtrees, and a chain end back to its port, can be a long wire that
+# placement never buffered.
+if {[info exists ::env(SCAN_ORDER_BY_LEAF)] && $::env(SCAN_ORDER_BY_LEAF)} {
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR AFTER THE TREE
-# Scan shift paths between neighbouring leaves need many small hold buffers, more than the default share.
+# Where the chains keep their placement order, shift paths between neighbouring leaves need many small hold
+# buffers, more than the default share.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -25,3 +25,31 @@ proc clock_source {net} {
   }
   return ""
 }
+
+# A synchronizer's first stage must not end a chain, because scan_out would then read a metastable bit.
+proc is_first_stage {inst} {
+  return [regexp {meta} [$inst getName]]
+}
+
+# Chains are cut into equal lengths along the order, and a cut moves on past a synchronizer's first stage.
+proc chain_end {ordered chain chains} {
+  set total [llength $ordered]
+  set end [expr {($chain + 1) * $total / $chains}]
+  while {$end < $total && [is_first_stage [lindex $ordered [expr {$end - 1}]]]} {
+    incr end
+  }
+  return $end
+}
+
+# The latch is clocked with the flop before it and passes that flop's bit on half a cycle later.
+proc lockup_latch {block chain previous_net previous_inst} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] "scan_lockup_${chain}"]
+  [$latch findITerm D] connect $previous_net
+  [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+  set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+  [$latch findITerm Q] connect $latch_net
+  set location [$previous_inst getLocation]
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  return $latch_net
+}

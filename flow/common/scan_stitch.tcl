@@ -3,7 +3,6 @@
 # so that neighbours in a chain are neighbours on the die. Chain i runs from scan_in[i] to scan_out[i].
 # Where a chain passes from one clock tree to the next (in SCAN_CLOCKS order), a lockup latch on the
 # earlier clock holds the last bit for half a cycle, so shift hold across the trees does not depend on skew.
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set chains $::env(SCAN_CHAINS)
@@ -49,11 +48,6 @@ if {$total < $chains} {
   error "only $total scan flops for $chains chains"
 }
 
-# A synchronizer's first stage must not end a chain, because scan_out would then read a metastable bit.
-proc is_first_stage {inst} {
-  return [regexp {meta} [$inst getName]]
-}
-
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -70,10 +64,7 @@ proc port_net {block name} {
 set lockups 0
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set end [expr {($chain + 1) * $total / $chains}]
-  while {$end < $total && [is_first_stage [lindex $ordered [expr {$end - 1}]]]} {
-    incr end
-  }
+  set end [chain_end $ordered $chain $chains]
   set port_index [expr {$first_chain + $chain}]
   set previous_net [port_net $block "scan_in\[$port_index\]"]
   set previous_clock ""
@@ -81,15 +72,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set inst [lindex $ordered $index]
     set clock [lindex $clock_of $index]
     if {$previous_clock ne "" && $clock ne $previous_clock} {
-      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_${chain}"]
-      [$latch findITerm D] connect $previous_net
-      [$latch findITerm CLK] connect [[[lindex $ordered [expr {$index - 1}]] findITerm CLK] getNet]
-      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-      [$latch findITerm Q] connect $latch_net
-      set location [[lindex $ordered [expr {$index - 1}]] getLocation]
-      $latch setLocation [lindex $location 0] [lindex $location 1]
-      $latch setPlacementStatus PLACED
-      set previous_net $latch_net
+      set previous_net [lockup_latch $block $chain $previous_net [lindex $ordered [expr {$index - 1}]]]
       incr lockups
     }
     set si [$inst findITerm SI]

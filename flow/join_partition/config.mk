@@ -42,6 +42,9 @@ export SCAN_CLOCKS = clk
 export SCAN_CHAINS = 16
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# After the tree is built the chains are stitched again in the order of its leaves, because shift hold
+# between flops on different leaves called for about one hold buffer per flop.
+export SCAN_ORDER_BY_LEAF = 1
 
 # WIRE ESTIMATES
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
