@@ -594,7 +594,7 @@ AHB-Lite behaviour
   high, then both high). Such a write changes no register. A counter read
   that is waiting when the core enters reset also ends with ERROR.
   ``STATUS.core_in_reset`` follows the core reset through synchronizers, so
-  an access within about four ``hclk`` cycles of the start of a core reset
+  an access within about five ``hclk`` cycles of the start of a core reset
   may still be taken.
 * During ``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` OKAY,
   and the shadow registers return to their reset values. An address phase in
@@ -614,7 +614,8 @@ Resets at the ports
        configuration are lost or reset. ``pass_w_ready`` and
        ``pass_e_valid`` are low while the synchronized reset lasts, and
        ``in_*_tready`` and ``out_tvalid`` until the datapath hold ends at
-       least 8 cycles later. The shadow registers keep their values, so they
+       least 8 cycles later. The reset reaches the core three ``clk``
+       cycles after the pin. The shadow registers keep their values, so they
        may read back other values than the engine uses until they are
        written again. A transfer in the first cycle in which a ready signal
        rises again is taken.
@@ -633,6 +634,66 @@ Resets at the ports
        in flight are lost, the windows are emptied and the watermark returns
        to 0. The input ports and ``out`` refuse transfers, while the passing
        bus, the counters, the used configuration and AHB reads keep working.
+
+The control outputs after each reset alone, once it has ended and settled,
+are given below. "Low" means low until the logic behind the port is ready
+again, and "kept" means that the reset does not act on the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Output
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+     - ``trst_n`` alone
+   * - ``in_r_tready``, ``in_s_tready``
+     - low from the fourth cycle of the reset until 11 cycles after it ends
+     - kept
+     - kept, or low until 11 cycles after BIST stops if it was running
+   * - ``out_tvalid``
+     - low from the fifth cycle of the reset until a new result
+     - kept
+     - kept, or low until a new result if BIST was running
+   * - ``pass_w_ready``
+     - low from the third cycle of the reset until 4 cycles after it ends
+     - kept
+     - kept
+   * - ``pass_e_valid``
+     - low from the fourth cycle of the reset until a new word
+     - kept
+     - kept
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - kept (accesses that need the core get ERROR)
+     - high and OKAY from the first ``hclk`` edge that sees the reset
+     - kept
+   * - ``jtag_tdo``
+     - kept
+     - kept
+     - low from the falling edge of ``trst_n``
+
+Power-up
+--------
+
+The core registers have no asynchronous reset, so after power-up the outputs
+of the core domain (``in_r_tready``, ``in_s_tready``, ``out_tvalid``,
+``pass_w_ready`` and ``pass_e_valid``) are undefined until ``rst_n`` has been
+low for 5 ``clk`` cycles with ``clk`` running, and low from then on while
+``rst_n`` stays low. The count is the distribution of the reset: two
+synchronizer stages and the centre and west copies reach ``pass_w_ready`` at
+the third edge, ``dp_rst_n`` closes the input ports and the passing bus's
+valid registers clear at the fourth, and the output register of ``out``
+clears at the fifth. A receiver must ignore ``out_tvalid`` and
+``pass_e_valid`` in those first cycles. The power-up reset is the same
+16-cycle reset as at any other time, which covers the 5 cycles.
+
+The TAP's state, and with it ``test_mode`` and the BIST request, is undefined
+until the first ``trst_n``. A core reset that ends before then may start a
+BIST run, which closes the stream ports until ``trst_n`` or a TAP reset
+through ``jtag_tms`` stops it. We therefore promise the stream ports after
+power-up only once ``trst_n`` has been applied before the end of the first
+``rst_n``, or together with it. ``hresetn`` must be applied once as well
+before the AHB outputs are defined.
 
 The minimum lengths of the resets are given in the specification, section
 Resets.

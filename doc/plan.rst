@@ -197,7 +197,7 @@ it is in reset.
      - Minimum length
    * - ``rst_n``
      - core
-     - asynchronous at the pin, two-flop synchronizer in ``rst_ctrl``
+     - asynchronous at the pin, two-flop synchronizer and one more register in ``rst_ctrl``
        (bypassed by ``test_mode``), then synchronous in every core register
      - 16 ``clk`` cycles with ``clk`` running
    * - ``hresetn``
@@ -231,52 +231,68 @@ uses the reset values until software writes the registers again. AHB accesses
 that need the core get ERROR while it is in reset (``STATUS.core_in_reset``
 shows it).
 
-The synchronized reset is distributed as ``core_rst_n`` to the middle and
-east stages of the passing bus, the counters, the BIST controller and the core
-side of ``cfg_sync``, as ``dp_rst_n`` one register later to the top's
-datapath, and as ``part_rst_n[3:0]`` two registers after that to the
-partitions, one copy per partition. The west stage of the passing bus, about
-350 um from the synchronizer, takes ``core_rst_west_n``. That is a second
-copy of the synchronizer's output stage with its own ``reset_mux``, both
-placed at the west edge, because ``pass_w_ready`` is the AND of a register
-and the reset, and 350 um of reset wire did not fit in the port's budget.
-Both copies sample the first stage at the same edge, so they carry the same
-value in every cycle and the reset timing at the ports is that of a single
-copy (see Clock crossings for the one exception). ``dp_rst_n`` is held low
-for at least 8 cycles after ``core_rst_n`` rises or BIST stops. The partitions enter reset three cycles
-after the top's datapath (two stages in the top and one inside the
-partition), and a credit or result that they send in between must have left
-the boundary registers before dispatch and the egress merge restart. Without
-the hold, a one-cycle reset left the top one credit over. The partitions
-also leave reset three cycles after the datapath, and a tuple needs at least
-7 cycles from the port to a partition pin, so nothing reaches a partition
-that is still in reset.
+The synchronizer has one output stage. Two registers behind it sample that
+stage at the same edge and drive the core through their own ``reset_mux``
+cells: one in the centre, which gives ``core_rst_n``, and one placed at the
+west edge (``west_rst_q``), which gives ``core_rst_west_n`` to the west stage
+of the passing bus, about 350 um away. That copy sits at the west edge because
+``pass_w_ready`` is the AND of a register and the reset, and 350 um of reset
+wire did not fit in the port's budget. The path from the synchronizer to the
+west copy is an ordinary one-cycle path, so both copies carry the same value
+in every cycle and the reset timing at the ports is that of a single copy.
 
-The ports close as the reset reaches them. ``pass_w_ready`` is low while
-``core_rst_west_n`` is low, and ``pass_e_valid`` while ``core_rst_n`` is low,
-which are the same cycles. ``in_r_tready``,
-``in_s_tready`` and ``out_tvalid`` are low while ``dp_rst_n`` is low, that is
-from the third cycle of the reset until 10 cycles after ``rst_n`` rises at the
-pin (two synchronizer stages and the 8-cycle hold). Every ready signal is
-the AND of a register and the registered reset, so no transfer is taken in
-the first cycle of a reset.
+``core_rst_n`` goes to the middle and east stages of the passing bus, the
+counters, the BIST controller and the core side of ``cfg_sync``. It is then
+distributed as ``dp_rst_n`` one register later to the top's datapath, and as
+``part_rst_n[3:0]`` two registers after that to the partitions, one copy per
+partition. Counted in ``clk`` edges that see ``rst_n`` low, ``core_rst_n`` falls after
+the third, ``dp_rst_n`` after the fourth, the partition pins after the sixth
+and the partitions' registered reset after the seventh.
+``dp_rst_n`` is held low for at least 8 cycles after ``core_rst_n`` rises or
+BIST stops. The partitions enter reset three cycles after the top's datapath
+(two stages in the top and one inside the partition), and a credit or result
+that they send in between must have left the boundary registers before
+dispatch and the egress merge restart. Without the hold, a one-cycle reset
+left the top one credit over. The partitions also leave reset three cycles
+after the datapath, and a tuple needs at least 7 cycles from the port to a
+partition pin, so nothing reaches a partition that is still in reset. The
+third stage moves all of these by the same cycle, so these relations hold as
+before.
+
+The ports close as the reset reaches them. ``core_rst_west_n`` and
+``core_rst_n`` are low in the same cycles, from the third cycle of the reset
+until 3 cycles after ``rst_n`` rises at the pin. ``pass_w_ready`` is low
+while ``core_rst_west_n`` is low and one cycle longer, because the west
+stage's ready register is cleared by the reset and sets in the cycle after
+it: it rises 4 cycles after ``rst_n`` rises. ``pass_e_valid`` is low from the
+fourth cycle of the reset until a new word arrives. ``in_r_tready``, ``in_s_tready`` and
+``out_tvalid`` are low while ``dp_rst_n`` is low, that is from the fourth cycle
+of the reset until 11 cycles after ``rst_n`` rises at the pin (three stages to
+``core_rst_n`` and the 8-cycle hold). Every ready
+signal is the AND of a register and the registered reset, so no transfer is
+taken in the first cycle of a reset.
 
 The length of ``rst_n`` does not matter to the pipelines, because the
 datapath hold clears them whatever it is. Its minimum is set by the two
 crossings that must see it:
 
-* the synchronizer must take it at two edges, 2 cycles;
+* the synchronizer must take it at two edges, 2 cycles (the third stage
+  only delays it);
 * ``STATUS.core_in_reset`` is registered once and crosses into ``hclk``
   through two stages. It must be seen there for at least one ``hclk`` cycle,
   so that an AHB access during the reset gets ERROR instead of racing it.
   That is one ``clk`` cycle and three ``hclk`` periods (3,640 ps), 6 ``clk``
   cycles.
 
-That makes 8 cycles, and we specify 16 ``clk`` cycles (10.24 ns), twice as
-many, for margin on the asynchronous assertion and release. A configuration transfer or counter snapshot that
-is open when the reset comes is finished after it, because the core side of
-both handshakes restarts from idle and the fabric side still holds its
-request.
+That makes 8 cycles. We specify 16 ``clk`` cycles (10.24 ns), twice as many,
+for margin on the asynchronous assertion and release. The added register
+stage does not change this, because it delays the start and the end of the
+reset alike and no crossing sees it shorter. The datapath and the partitions
+are cleared by the hold whatever the length, and the power-up reset needs
+more, as the interface specification says. A configuration transfer or counter
+snapshot that is open when the reset comes is finished after it, because the
+core side of both handshakes restarts from idle and the fabric side still
+holds its request.
 
 A partition alone needs its ``rst_n`` low for 2 cycles, because it registers
 the reset once and resets its boundary registers from the pin. The top holds
@@ -524,9 +540,9 @@ itself, and each row below is one further register stage of the RTL.
    * - top input register and result FIFO
      - ``egress_merge``
      - 2
-   * - egress input and prefetch registers (buffer bypassed)
+   * - egress input register (buffer and prefetch registers bypassed)
      - ``egress``
-     - 2
+     - 1
    * - output register
      - ``egress``
      - 1
@@ -535,12 +551,19 @@ itself, and each row below is one further register stage of the RTL.
      - 1
    * - **total**
      -
-     - **19**
+     - **18**
 
 The table holds when the first match is in row 2b. A first match in row 2b+1
-adds one cycle (20). A tuple that finds its ingress buffer in use, because
-the input has outrun the merge, adds two cycles for the buffer's write and
-read. The order log is not on this path. Without contention a tuple's entry
+adds one cycle (19). A result that finds the egress prefetch registers empty
+goes from the input register straight into the output register. It is still
+written into a prefetch register and popped from it in the same cycle, so the
+prefetch enables do not see ``out_tready``, and the only added logic is a
+2:1 select in front of the output register's data, a path that starts and
+ends at registers. Before that bypass every result spent a cycle in a
+prefetch register, and the last row of the table below reached 25 cycles.
+
+A tuple that finds its ingress buffer in use, because the input has outrun
+the merge, adds two cycles for the buffer's write and read. The order log is not on this path. Without contention a tuple's entry
 is in the log's heads in the cycle after its write, several cycles before
 its completion record comes back from the partition.
 
@@ -563,46 +586,38 @@ value of ``MERGE_WAIT`` (4):
      - First match in row 2b+1
    * - four or more cycles before, or none since reset
      - 0
+     - 18
      - 19
-     - 20
    * - one cycle before
      - 3
+     - 21
      - 22
-     - 23
    * - in the same cycle, with an earlier timestamp
      - 4
+     - 22
      - 23
-     - 24
    * - one cycle after, with an earlier timestamp
      - 5
+     - 23
      - 24
-     - 25
 
 An R tuple with an equal timestamp counts as earlier, because R goes first on
 a tie. Each cycle of ``MERGE_WAIT`` above 4 adds one cycle to the waits of
-the last three rows. Two streams whose last tuples arrive in the same cycle
-therefore stay within the requirement, at 23 cycles, or 24 with the first
-match in row 2b+1.
+the last three rows. At the reset value every row stays within the
+requirement, and the worst case, 24 cycles, is a tuple whose other stream's
+last tuple arrives one cycle after it with an earlier timestamp and whose
+first match is in row 2b+1.
 
-The last row is an open item. When the other stream's last tuple has an
-earlier timestamp and arrives one cycle after the tuple, the merge must wait
-for it and then for the quiet time that it starts, and the first result
-comes after 25 cycles if the first match is in row 2b+1. Each further tuple
-of that kind that follows within ``MERGE_WAIT`` + 1 cycles of the one before
-starts the quiet time again: with three of them five cycles apart the first
-result came after 34 cycles. A ``MERGE_WAIT`` of 3 brings the last row to 23
-and 24 cycles, at the price of one cycle less for a straggler of the other
-stream before it counts as late, but it does not bound such a run of
-tuples. Either the requirement is to be read for tuples that no tuple of the
-other stream with an earlier timestamp follows, or the merge must change.
-Neither is decided, and the RTL and the benches are unchanged.
+Each further tuple of that kind that follows within ``MERGE_WAIT`` + 1 cycles
+of the one before starts the quiet time again, so a run of them is not
+bounded by the table. Before the egress bypass, three of them five cycles
+apart gave 34 cycles. Whether the requirement covers such runs is still an
+open item, and the merge is unchanged for them.
 
-The top bench's ``latency`` run measures 20 cycles with both streams flowing
-at full rate, 19 at half rate and 22 with the other stream idle (its last
-handshake one cycle before the tuple), and reports the worst of them, 22, as
-``first_result_cycles``. It does not cover the last two rows of the table
-above, which were measured in a separate simulation of the RTL together with
-the other rows, the row 2b+1 figures and the ``MERGE_WAIT`` of 3.
+The top bench's ``latency`` run measures the first result with both streams
+flowing at full rate, at half rate, with the other stream idle, and with the
+other stream's last tuple one cycle after the tuple with an earlier
+timestamp. It reports the worst of them as ``first_result_cycles``.
 
 Throughput
 ----------
@@ -677,12 +692,8 @@ its figures are estimates. The clock-to-output of ``fakeram_256x128`` is
 
 Clock gates and synchronizers are behind the ``clock_gate`` and ``sync_2ff``
 wrappers. Register groups with a common enable are gated, and every gate's
-test enable is ``scan_en``. ``sync_2ff`` takes two parameters: ``WIDTH``, the
-number of bits, and ``OUTPUTS`` (default 1), the number of copies of its
-second stage. The copies are concatenated on ``q``, copy 0 in the low
-``WIDTH`` bits, and each samples the first stage at the same edge. Only the
-core reset synchronizer has two, the second for the west stage of the
-passing bus.
+test enable is ``scan_en``. ``sync_2ff`` takes one parameter, ``WIDTH``, and
+its first stage feeds exactly one second stage.
 
 Floorplan
 =========
@@ -793,73 +804,80 @@ Top logic regions
 -----------------
 
 The die less four partitions leaves the top 312,493 - 232,073 = 80,420 um2.
-The plan counted about 4,100 um2 of cells and taps (30,000 cells at
-0.137 um2) and 2,247 um2 of macros (8 x 280.9 um2), 6,350 um2 in all. The
-first synthesis gave 7,654 um2 of cells, which with the macros and about
-100 um2 of taps makes 10,000 um2, and the latest placement (45,144
-synthesized cells) holds about 11,600 um2. Used over the whole remaining area
-that would be 14%. The routing-only parts of the spine (the passing-bus
-corridors) and the two channels therefore carry hard placement blockages, and
-the remaining logic regions are sized so that the top's cells, taps and SRAMs
-fill them at 64%. That is the top's free area, and the floorplan check
-measures utilization over it. Every region takes the spine's full height of
-97.2 um, and when the spine was raised the regions kept their areas, with
-widths scaled by two thirds. Positions count from the die's west edge, and
-the centre line is at x = 395.28 um.
+The first synthesis with the units' borders kept gave 9,377 um2 of cells and
+taps, and with the eight SRAMs (8 x 280.9 um2) the top holds 11,624 um2 at the
+floorplan. Used over the whole remaining area that would be 14%. The
+routing-only parts of the spine (the passing-bus corridors), the two
+partition channels and the SRAMs' pin channels therefore carry hard
+placement blockages, and the logic regions are sized so that the top's cells,
+taps and SRAMs fill them at 64% at the floorplan (the floorplan check's band
+is 62% to 66%). Positions count from the die's west edge, heights from the
+spine's south edge, and the centre line is at x = 395.28 um.
+
+The SRAMs sit in two bays in the corridors, beyond the partitions' pin fields
+(x = 297 to 493 um), and not in the central region. Every vertical cut through
+the central region is crossed by 2,200 to 2,500 east-west nets: the passing
+bus, the pin fields' wires to the centre and the central logic's own. An SRAM
+closes M1 to M4 over a third of the spine's height, and with the two groups in
+the central region the global route overflowed by 10,609 tracks, 88% of it in
+the groups' columns. In a bay the only other east-west wires are the passing
+bus's 512, which have M6 over the SRAMs and M2 to M6 beside them. The units
+that the SRAMs serve stand in their bays with them: the ingress buffers of
+both streams with the timestamp merge that pops them in the same cycle, and
+the egress buffer. Synthesis keeps the borders of ``ingress``, ``egress`` and
+``ts_merge`` so that their fences hold all of their cells. With the merge
+outside the bay, the pop loop ran twice across 130 um and missed by 276 ps at
+placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 12 12 34
+   :widths: 18 24 16 12 30
 
    * - Region
      - x (um)
-     - Width (um)
+     - y (um)
      - Area (um2)
      - Holds
    * - west column
      - 0 to 8.532
-     - 8.532
+     - 0 to 97.2
      - 829
      - west bus stage and the west copy of the core reset
    * - repeater columns (4)
-     - centred on 110.862, 213.246, 576.234 and 677.43
-     - 2.16 each
+     - 2.16 wide, at the corridors' thirds, moved beside a bay where they
+       would fall in it
+     - 0 to 97.2
      - 840
      - repeaters that break each corridor into thirds
+   * - ingress bay
+     - 233.1 to 298.54
+     - 21.6 to 97.2
+     - 4,947
+     - ingress SRAMs (under the north edge), ``u_ingress_r``,
+       ``u_ingress_s``, ``u_ts_merge``
    * - central region
-     - 315.576 to 474.984
-     - 159.408
-     - 15,494
-     - merge, hash, dispatch, order log, egress merge, middle bus stage,
-       control units, both SRAM groups
+     - 347.76 to 442.8
+     - 0 to 97.2
+     - 9,238
+     - key hash, dispatch, order log, egress merge, middle bus stage,
+       control units
+   * - egress bay
+     - 490.86 to 556.3
+     - 0 to 54.0
+     - 3,534
+     - egress SRAMs (on the south edge), ``u_egress``
    * - east band
      - 778.68 to 790.56
-     - 11.88
+     - 0 to 97.2
      - 1,155
      - east bus stage, AHB slave and TAP
-   * - **total**
-     -
-     - **188.46**
-     - **18,318**
-     -
 
-Nearly all of the top's content lies in the central region, so it is sized
-last. The edge regions are about as wide as their stages need and the
-repeater columns as wide as the bus's repeaters need (about 90 um2 a column),
-and the central region takes the rest of the area that 64% requires. With
-more of the free area at the edges and in wider columns, the central region
-had fewer rows than its cells needed, and placement moved the order log, the
-egress merge and the control logic into the repeater columns, 80 to 250 um
-from the loops they belong to. In the 64.8 um spine the placement measured
-64.8% over 17,933 um2, within the floorplan check's band of 62% to 66%.
+The SRAMs' pin channels (4 x 7 x 33.6 um in each bay) are blocked, so the
+regions' placeable area is 18,661 um2, and the floorplan check measured 62.0%.
 
 Fences hold the units that must stand at a given place, and the register
 arrays that have few nets to the rest of the logic, which placement otherwise
-pushed into the repeater columns 100 to 200 um from their users. The bus
-stages, the AHB slave and the TAP keep their module borders through
-synthesis, so all of their cells land in their fences. Of the register
-arrays only the registers are fenced, and their logic is placed beside them.
-Heights count from the spine's south edge.
+pushed into the repeater columns 100 to 200 um from their users.
 
 .. list-table::
    :header-rows: 1
@@ -872,8 +890,7 @@ Heights count from the spine's south edge.
    * - west stage
      - 1.62 to 8.532
      - 0 to 97.2
-     - ``u_pass_w``, the west copy of the synchronizer's output stage and its
-       ``reset_mux``
+     - ``u_pass_w``, the west copy of the core reset and its ``reset_mux``
    * - middle stage
      - 388.26 to 402.3
      - 0 to 97.2
@@ -883,11 +900,14 @@ Heights count from the spine's south edge.
      - 778.68 to 788.94
      - 0 to 97.2
      - ``u_pass_e``, ``u_ahb_regs`` and ``u_jtag_tap``
-   * - ingress stores
-     - 335.576 to 383.016
-     - 0 to 16.2
-     - the body stores of both ingress streams (six tuples each), under the
-       ingress SRAMs
+   * - ingress bay
+     - as the region
+     - 21.6 to 97.2
+     - every cell of ``u_ingress_r``, ``u_ingress_s`` and ``u_ts_merge``
+   * - egress bay
+     - as the region
+     - 0 to 54.0
+     - every cell of ``u_egress``
 
 * The three stage fences put the bus's registers at the west edge, on the
   centre line and at the east edge, so that each hop of the bus is one
@@ -895,23 +915,19 @@ Heights count from the spine's south edge.
 * Each edge fence stops 1.62 um short of its pins. The port buffers are added
   after the fences and belong to none, and without this strip they were
   placed in the nearest repeater column, about 80 um from their pins.
-* The middle fence is 14.04 um wide and holds its contents at about 66%, so
-  that the rows around the centre line are left to the merge, dispatch and
-  retire logic.
-* Each group of four spine SRAMs is two facing pairs with a 6 um channel and
-  2 um between the pairs, 47.44 x 33.6 um. The ingress group hangs 1 um
-  below the spine's north edge, 20 um in from the west end of the central
-  region (x = 335.576 to 383.016). The egress group stands 1 um above the
-  south edge, 20 um in from the east end (x = 407.544 to 454.984), 6 um east
-  of the south channel where the results leave. They lie under the pin strips
-  of the north-west and south-east partitions, whose pins are on M5 above the
-  SRAMs' blocked layers. Away from the centre line they leave it to the loops
-  that every tuple passes through, and 20 um in from the region's ends their
-  read logic stays inside it instead of spreading into the repeater column
-  beyond.
-* ``in_r_*`` enter within 80 um west of the centre line and ``in_s_*``
-  within 80 um east of it, ``out_*`` leave within 60 um of it, and
-  ``pass_w_*`` and the east-edge pins lie within the spine's height.
+* Each group of four SRAMs stands in one orientation, every macro with a 7 um
+  channel of its own on its pin side, 61.44 x 33.6 um, as the partition's
+  queue SRAMs do. Facing pairs across a 6 um channel left about 1,000 M4
+  violations against the macros' supply pins.
+* The detailed placer keeps cells that belong to no fence out of every fence,
+  and the buffers that repair adds belong to none. Before each detailed
+  placement a buffer that repair dropped inside a fence joins it, so that the
+  passing bus's repeaters can stand in the bays.
+* ``in_r_*`` and ``in_s_*`` enter over the ingress bay, R west of S, one pin
+  every four M7 tracks. ``out_*`` leave under the egress bay, one pin every
+  eight tracks, because at four the router's drops to M6 at the die edge broke
+  the cut spacing. ``pass_w_*`` and the east-edge pins lie within the spine's
+  height.
 
 Partitions route up to M6 and the top up to M7. The sizes above follow the
 synthesis and placement of the RTL so far. They are recomputed whenever the
@@ -1154,7 +1170,7 @@ drop hold on it.
      - the rest of the BIST result
      - 20 ns
    * - ``rst_n`` pin
-     - core reset synchronizer, two copies of its second stage
+     - core reset synchronizer, then a register in two copies (centre and west)
      -
      - 640 ps
    * - ``trst_n`` pin
@@ -1166,16 +1182,9 @@ A counter snapshot's carry is added to its high part after the snapshot
 register, on the way to the AHB read data, so the addition is timed by the
 1000 ps bound of this crossing and not by the core's cycle.
 
-The two copies of the core reset's second stage agree only if the first stage
-has settled before they sample it. A two-flop synchronizer settles within the
-slack of the path from its first stage to its second, and the path to the west
-copy is about 350 um long, so that copy has less time than the one in the
-centre. A copy that settles the other way moves the west stage's reset by one
-cycle at the start or the end of a reset. At the end this changes nothing,
-because a stage's ready register rises only in the cycle after its reset
-ends. At the start the west port can take one more word, which the reset then
-drops with the rest of the bus. The crossings check has not judged the copy
-yet, because it runs on the routed top.
+The two copies of the core reset sample the synchronizer's output stage, not
+its first stage, so the path to the west copy is timed as a normal one-cycle
+path and both copies agree in every cycle.
 
 Port budgets
 ------------
@@ -1394,8 +1403,9 @@ Top bench
      - uniform random keys, throughput reported and not held to two
    * - ``latency``
      - first result without contention with both streams flowing at full and
-       at half rate, and with the other stream idle, once long silent and once
-       with its last handshake one cycle before the tuple
+       at half rate, with the other stream idle, once long silent and once
+       with its last handshake one cycle before the tuple, and with the other
+       stream's last tuple one cycle after it with an earlier timestamp
        (``first_result_cycles``, the worst of them)
    * - ``pass``
      - passing bus with random valid and ready, three cycles, nothing lost

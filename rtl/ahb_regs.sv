@@ -193,7 +193,19 @@ module ahb_regs (
   assign hrdata = hrdata_q;
 
   // ASSERTIONS
-  error_two_cycles: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  error_two_cycles: assert property (@(posedge hclk) disable iff (!reset_seen || hresetn !== 1'b1)
     hresp_q && !hreadyout_q |=> hresp_q && hreadyout_q);
+`endif
 
 endmodule

@@ -343,10 +343,30 @@ module cfg_sync (
   end
 
   // ASSERTIONS
-  transfer_stable: assert property (@(posedge hclk) disable iff (hresetn !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic fabric_reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0) begin
+      fabric_reset_seen <= 1'b1;
+    end
+  end
+
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  transfer_stable: assert property (@(posedge hclk) disable iff (!fabric_reset_seen || hresetn !== 1'b1)
     cfg_req_q && $past(cfg_req_q) |-> $stable(transfer_seed_q) && $stable(transfer_mask_q));
 
-  snapshot_stable: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  snapshot_stable: assert property (@(posedge clk) disable iff (!core_reset_seen || core_rst_n !== 1'b1)
     snap_ack_q |-> $stable(snapshot_q));
+`endif
 
 endmodule

@@ -183,11 +183,23 @@ module dispatch (
     end
 
     // INVARIANTS
-    credit_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+    // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+    // the assertions start only once the reset has been low at a clock edge.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    credit_within_limit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       credit[p] <= 4'(INQ_DEPTH));
 
-    send_only_with_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    send_only_with_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       disp_valid[p] |-> (count[p] != 3'd0));
+`endif
   end
 
   assign idle = (count == '0) & ~|disp_valid;

@@ -51,10 +51,12 @@ module egress (
   logic [PREFETCH-1:0][255:0] prefetch_data;
   logic [PREFETCH-1:0]        prefetch_clk;
   logic [PREFETCH-1:0]        prefetch_fill;   // thermometer of the occupancy
+  logic [PREFETCH-1:0]        prefetch_fill_pushed;
   logic [PREFETCH-1:0]        prefetch_fill_popped;
   logic [PREFETCH-1:0]        head_ptr;        // one-hot
   logic [PREFETCH-1:0]        tail_ptr;        // one-hot
   logic                       bypass;
+  logic                       direct;          // bypass into the output register
   logic                       push;
   logic                       pop;
   logic [255:0]               push_data;
@@ -150,7 +152,11 @@ module egress (
   end
 
   // OUTPUT REGISTER
-  assign pop = prefetch_fill[0] & (~out_tvalid | out_tready);
+  // A result that finds the prefetch registers empty is also loaded straight into the output register. It is
+  // still written into its prefetch register and popped from it in the same cycle, so that out_tready stays
+  // off the prefetch enables.
+  assign direct = bypass & ~prefetch_fill[0];
+  assign pop = (prefetch_fill[0] | direct) & (~out_tvalid | out_tready);
 
   clock_gate u_output_gate (
     .clk     (clk),
@@ -160,10 +166,11 @@ module egress (
   );
 
   always_ff @(posedge output_clk) begin
-    out_tdata <= head_data;
+    out_tdata <= prefetch_fill[0] ? head_data : input_data;
   end
 
   // CONTROL
+  assign prefetch_fill_pushed = push ? {prefetch_fill[PREFETCH-2:0], 1'b1} : prefetch_fill;
   assign prefetch_fill_popped = prefetch_fill >> pop;
 
   always_ff @(posedge clk) begin
@@ -187,11 +194,10 @@ module egress (
       backlog_count <= backlog_count_next;
       read_pending <= buffer_read;
 
+      prefetch_fill <= prefetch_fill_pushed >> pop;
+
       if (push) begin
-        prefetch_fill <= {prefetch_fill_popped[PREFETCH-2:0], 1'b1};
         tail_ptr <= {tail_ptr[PREFETCH-2:0], tail_ptr[PREFETCH-1]};
-      end else begin
-        prefetch_fill <= prefetch_fill_popped;
       end
 
       if (pop) begin
@@ -204,10 +210,22 @@ module egress (
   end
 
   // INVARIANTS
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
 
-  prefetch_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  prefetch_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(push && prefetch_fill_popped[PREFETCH-1]));
+`endif
 
 endmodule

@@ -152,8 +152,20 @@ module egress_merge (
       end
     end
 
-    result_fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+    // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+    // the assertions start only once the reset has been low at a clock edge.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    result_fifo_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       !(res_valid_q[p] && !res_pop[p] && res_count[p] == 3'(RES_FIFO_DEPTH)));
+`endif
   end
 
   // RECORD OF EACH HEAD
@@ -288,8 +300,18 @@ module egress_merge (
       end
     end
 
-    completion_fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    completion_fifo_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       !(done_valid_q[p] && fill_shifted[DONE_FIFO_DEPTH-1]));
+`endif
   end
 
   // FORWARDING
@@ -348,7 +370,17 @@ module egress_merge (
   assign idle = ~forward_active & ~log_head_valid[0];
 
   // INVARIANTS
-  waiting_only_behind_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  waiting_only_behind_active: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (waiting_fill != '0) |-> forward_active);
+`endif
 
 endmodule

@@ -310,16 +310,28 @@ module ingress (
   end
 
   // INVARIANTS
-  pop_within_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_within_heads: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (pop != 2'b11) && (!pop[1] || head_fill[1]) && (!pop[0] || head_fill[0]));
 
-  body_only_behind_full_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  body_only_behind_full_heads: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     body_fill[0] |-> head_fill[1]);
 
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(buffer_write && backlog_count == 8'(BUFFER_DEPTH)));
 
-  body_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  body_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(outcome_to_body[kept] && body_fill[BODY-1] && outcome_taken[kept] == 2'd0));
+`endif
 
 endmodule

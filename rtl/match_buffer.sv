@@ -201,19 +201,31 @@ module match_buffer #(
     end
   end
 
-  a_grant_one_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_grant_one_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     grant |-> $onehot(grant_entry));
 
-  a_clear_not_on_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_clear_not_on_load: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     (match_clear & {LANES{cmp_entry}}) == '0);
 
-  a_load_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_load_free_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     (match_q & {LANES{cmp_entry | count_entry}}) == '0);
 
-  a_counted_entry_youngest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_counted_entry_youngest: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     counted_youngest);
 
-  a_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_count_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     done_push |-> done_count <= COUNT_W'(2 * LANES));
+`endif
 
 endmodule

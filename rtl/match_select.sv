@@ -170,10 +170,22 @@ module match_select #(
   end
 
   // ASSERTIONS
-  a_one_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_oldest: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     $onehot0(oldest));
 
-  a_one_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_one_lane: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     select_valid |-> $onehot(select_lane[0]));
+`endif
 
 endmodule

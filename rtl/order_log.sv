@@ -231,16 +231,28 @@ module order_log (
   assign log_head_position = head_position;
 
   // INVARIANTS
-  retire_within_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  retire_within_heads: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (log_retire <= 3'd4) && ((log_retire == 3'd0) || head_fill[2'(log_retire - 3'd1)]));
 
-  no_write_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_write_when_full: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(log_write != 2'b00 && !log_ready));
 
-  used_matches_heads_and_store: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  used_matches_heads_and_store: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     used == 7'(head_count) + store_count);
 
-  store_short_behind_open_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  store_short_behind_open_heads: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !head_fill[HEADS-1] |-> (store_count <= 7'd2));
+`endif
 
 endmodule

@@ -139,14 +139,26 @@ module part_inq (
   end
 
   // ASSERTIONS
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     in_valid |-> !occupied[DEPTH-1]);
 
-  a_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_pop_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     pop |-> head_valid);
 
-  a_select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_select_one_hot: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     $onehot(read_select[0]) && read_select[1] == read_select[0] && read_select[2] == read_select[0] &&
     read_select[3] == read_select[0] && read_select[4] == read_select[0]);
+`endif
 
 endmodule

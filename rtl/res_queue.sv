@@ -220,19 +220,31 @@ module res_queue (
   end
 
   // ASSERTIONS
-  a_queue_not_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_queue_not_full: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     write |-> count != 7'(DEPTH));
 
-  a_result_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_result_credit_limit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     res_credits <= 3'(RES_CREDITS));
 
-  a_done_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_done_credit_limit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     done_credits <= 3'(DONE_CREDITS));
 
-  a_done_fifo_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_done_fifo_limit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     done_fill <= done_held);
 
-  a_released_no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_released_no_wrap: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     done_send |-> 8'(released) + 8'(release_add) + 8'(done_send_count) < 8'd128);
+`endif
 
 endmodule

@@ -15,7 +15,9 @@ module rst_ctrl (
 
   localparam int DP_HOLD = 8;
 
-  logic [1:0] rst_sync_n;               // centre and west copies
+  logic       rst_sync_n;
+  logic       centre_rst_q;
+  logic       west_rst_q;               // placed at the west edge
   logic [2:0] hold_q;
   logic       dp_rst_q;
   logic [3:0] part_stage_q;
@@ -23,30 +25,35 @@ module rst_ctrl (
   logic       in_reset_q;
 
   // RESET SYNCHRONIZER
-  // The flops have no asynchronous clear, so rst_n takes effect only while clk runs. The second copy of the
-  // output stage is placed at the west edge, where pass_w_ready needs the reset early in the cycle, and
-  // keeps the same timing as the copy in the centre.
+  // The flops have no asynchronous clear, so rst_n takes effect only while clk runs.
   sync_2ff #(
-    .WIDTH   (1),
-    .OUTPUTS (2)
+    .WIDTH (1)
   ) u_rst_sync (
     .clk (clk),
     .d   (rst_n),
     .q   (rst_sync_n)
   );
 
+  // CORE RESET COPIES
+  // Two registers sample the settled synchronizer output at the same edge, one in the centre and one at the
+  // west edge, where pass_w_ready needs the reset early in the cycle. Synthesis must not merge them.
+  always_ff @(posedge clk) begin
+    centre_rst_q <= rst_sync_n;
+    west_rst_q <= rst_sync_n;
+  end
+
   // Scan drives the reset straight from the pin.
   reset_mux u_reset_mux (
     .test_mode  (test_mode),
     .pin_rst_n  (rst_n),
-    .sync_rst_n (rst_sync_n[0]),
+    .sync_rst_n (centre_rst_q),
     .rst_n      (core_rst_n)
   );
 
   reset_mux u_reset_mux_west (
     .test_mode  (test_mode),
     .pin_rst_n  (rst_n),
-    .sync_rst_n (rst_sync_n[1]),
+    .sync_rst_n (west_rst_q),
     .rst_n      (core_rst_west_n)
   );
 

@@ -296,7 +296,19 @@ module ts_merge (
   assign idle = ~|merge_valid;
 
   // INVARIANTS
-  tick_has_lane1_tuple: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  tick_has_lane1_tuple: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     merge_tick |-> (merge_valid == 2'b11));
+`endif
 
 endmodule

@@ -380,16 +380,28 @@ module win_ctrl #(
   end
 
   // ASSERTIONS
-  a_tick_not_in_first_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Power-up state, and the reset registers that feed this unit, are arbitrary until a reset has acted, so
+  // the assertions start only once the reset has been low at a clock edge.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_tick_not_in_first_cycle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(tick & fresh));
 
-  a_tick_apart_from_update: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_tick_apart_from_update: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !(tick_q & table_update));
 
-  a_clear_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_clear_when_idle: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     clear_q |-> !busy);
 
-  a_pointer_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+  a_pointer_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || port_rst_n !== 1'b1)
     fresh |-> int'(pointer_lane) < LANES);
+`endif
 
 endmodule
