@@ -11,9 +11,17 @@ module join_engine_tb;
   localparam int RST_N_CYCLES = 16;
   localparam int HRESETN_CYCLES = 8;
   localparam real TRST_N_NS = 40.0;
-  localparam int QUIET_AFTER_ASSERT = 5;    // rst_n samples low before the ports must be shut
-  localparam int QUIET_AFTER_RELEASE = 2;   // synchronizer stages after rst_n rises
-  localparam int HOLD_AFTER_RELEASE = 10;   // the datapath hold keeps the stream ports shut 8 cycles more
+  // Port windows of rst_n, in cycles of the reset (the first edge that samples rst_n low closes cycle 1) and in
+  // cycles after it ends (the first edge that samples rst_n high closes cycle 1)
+  localparam int POWER_UP_CYCLES = 5;       // rst_n low before any core output is defined
+  localparam int RESET_STAGES = 3;          // synchronizer and its extra register, bypassed under INTSCAN
+  localparam int PASS_W_SHUT = 3;           // pass_w_ready low from this cycle of the reset
+  localparam int PASS_E_SHUT = 4;           // pass_e_valid low from this cycle until a new word
+  localparam int TREADY_SHUT = 4;           // in_*_tready
+  localparam int OUT_SHUT = 5;              // out_tvalid, until a new result
+  localparam int PASS_W_OPEN = 4;           // pass_w_ready low until this many cycles after the reset
+  localparam int HOLD_AFTER_RELEASE = 11;   // in_*_tready low until this many cycles after the reset
+  localparam int QUIET_AFTER_ASSERT = 6;    // every port shut, and the segment ends
   localparam int APPLY_GAP = 8;             // handshake gap that marks an applied write
   localparam int APPLY_BOUND = 400;         // core cycles from a write to cfg_pending low
   localparam int AHB_WAIT_BOUND = 64;
@@ -185,12 +193,15 @@ module join_engine_tb;
   result_t      prev_out_data;
   bit           quiet_now;
   bit           held_now;
+  bit           out_shut;
+  bit           west_shut;
+  bit           east_shut;
   int           rst_low_samples;
   int           rst_high_samples;
   bit           started;
+  bit           powered;                 // rst_n has been low long enough for the outputs to be defined
   bit           bench_drives;            // off while random inputs stand in
-  int           quiet_release;           // INTSCAN takes the synchronizer out of the core reset
-  int           hold_release;
+  int           reset_shift;             // INTSCAN takes the synchronizer out of the core reset
 
   // Passing bus
   int           pass_valid_percent;
@@ -335,10 +346,16 @@ module join_engine_tb;
       rst_low_samples = 0;
       rst_high_samples++;
     end
-    quiet_now = started && (rst_low_samples >= QUIET_AFTER_ASSERT ||
-                            (rst_high_samples > 0 && rst_high_samples <= quiet_release));
-    held_now = started && (rst_low_samples >= QUIET_AFTER_ASSERT ||
-                           (rst_high_samples > 0 && rst_high_samples <= hold_release));
+    if (rst_low_samples > POWER_UP_CYCLES) powered = 1;
+    west_shut = powered && (rst_low_samples > PASS_W_SHUT - reset_shift ||
+                            (rst_high_samples > 0 && rst_high_samples <= PASS_W_OPEN - reset_shift));
+    east_shut = powered && (rst_low_samples > PASS_E_SHUT - reset_shift ||
+                            (rst_high_samples > 0 && rst_high_samples <= PASS_W_OPEN + PASS_LATENCY - reset_shift));
+    held_now = powered && (rst_low_samples > TREADY_SHUT - reset_shift ||
+                           (rst_high_samples > 0 && rst_high_samples <= HOLD_AFTER_RELEASE - reset_shift));
+    out_shut = powered && (rst_low_samples > OUT_SHUT - reset_shift ||
+                           (rst_high_samples > 0 && rst_high_samples <= HOLD_AFTER_RELEASE - reset_shift));
+    quiet_now = west_shut || east_shut;
 
     r_take = in_r_tvalid && in_r_tready === 1'b1;
     s_take = in_s_tvalid && in_s_tready === 1'b1;
@@ -346,15 +363,27 @@ module join_engine_tb;
     pass_in_take = pass_w_valid && pass_w_ready === 1'b1;
     pass_out_take = pass_e_valid === 1'b1 && pass_e_ready;
 
-    // Ports shut in reset
-    if (held_now) begin
-      if (in_r_tready !== 1'b0 || in_s_tready !== 1'b0) fail($sformatf("input tready not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
-      if (out_tvalid !== 1'b0) fail($sformatf("out_tvalid not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    // The outputs hold their power-up state until the first reset has reached them
+    if (!powered) begin
+      r_take = 0;
+      s_take = 0;
+      out_take = 0;
     end
-    if (quiet_now) begin
-      if (pass_w_ready !== 1'b0) fail($sformatf("pass_w_ready not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
-      if (pass_e_valid !== 1'b0) fail($sformatf("pass_e_valid not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
-    end else if (started && rst_n === 1'b1) begin
+
+    // Ports shut in reset
+    if (held_now && (in_r_tready !== 1'b0 || in_s_tready !== 1'b0)) begin
+      fail($sformatf("input tready not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    end
+    if (out_shut && out_tvalid !== 1'b0) begin
+      fail($sformatf("out_tvalid not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    end
+    if (west_shut && pass_w_ready !== 1'b0) begin
+      fail($sformatf("pass_w_ready not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    end
+    if (east_shut && pass_e_valid !== 1'b0) begin
+      fail($sformatf("pass_e_valid not low in reset (rst_n samples low %0d, high %0d)", rst_low_samples, rst_high_samples));
+    end
+    if (!held_now && !quiet_now && !out_shut && powered && rst_n === 1'b1) begin
       if ($isunknown({in_r_tready, in_s_tready, out_tvalid, pass_w_ready, pass_e_valid})) begin
         fail("unknown handshake signal out of reset");
       end
@@ -404,7 +433,7 @@ module join_engine_tb;
       if (out_tvalid !== 1'b1) fail("out_tvalid fell before the handshake");
       else if (out_tdata !== prev_out_data) fail("out_tdata changed before the handshake");
     end
-    prev_out_stall = out_tvalid === 1'b1 && !out_tready;
+    prev_out_stall = powered && out_tvalid === 1'b1 && !out_tready;
     prev_out_data = out_tdata;
 
     // Passing bus
@@ -435,7 +464,7 @@ module join_engine_tb;
     if (pass_prev_stall && !quiet_now && rst_n === 1'b1) begin
       if (pass_e_valid !== 1'b1 || pass_e_data !== pass_prev_data) fail("pass_e word changed before the handshake");
     end
-    pass_prev_stall = pass_e_valid === 1'b1 && !pass_e_ready;
+    pass_prev_stall = powered && pass_e_valid === 1'b1 && !pass_e_ready;
     pass_prev_data = pass_e_data;
 
     // NEXT INPUTS
@@ -948,6 +977,7 @@ module join_engine_tb;
     longint worst_both;
     longint worst_half;
     longint worst_idle;
+    longint worst_after;
     longint start;
     longint latency;
     int base;
@@ -1028,7 +1058,52 @@ module join_engine_tb;
     end
     note($sformatf("latency with the other stream idle: %0d cycles", worst_idle));
 
+    // Other stream's last tuple one cycle after the probe with an earlier timestamp, so that the merge waits
+    // for it and then for the quiet time that it starts. Fillers move the bucket's pointer so that the stored
+    // match lies in row 2b for the first four probes and in row 2b+1 for the last four.
+    worst_after = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [1:0] partition;
+      logic [6:0] bucket;
+      logic [31:0] probe_key;
+      bit upper_row;
+      longint at;
+      int probe;
+      int slot;
+      part_model target;
+      partition = 2'(i % 4);
+      bucket = 7'(40 + 3 * i);
+      upper_row = i >= 4;
+      probe_key = placed_key(partition, bucket, 7'(96 + i));
+      target = model.part[partition];
+      slot = target.pointer[part_model_pkg::BUCKETS + bucket];
+      for (int filler = 0; (slot >= MODEL_LANES) != upper_row; filler++) begin
+        offer(1, make_tuple(placed_key(partition, bucket, 7'(64 + filler)), ts, 0, 32'hA700_0000 + 32 * i + filler));
+        ts++;
+        slot = (slot + 1) % (2 * MODEL_LANES);
+      end
+      offer(1, make_tuple(probe_key, ts, 0, 32'hA800_0000 + i));
+      ts++;
+      drain();
+      core_cycles(40);
+      at = cycle + 2;
+      probe = accepted[0] + offers_r.size();
+      offer(0, make_tuple(probe_key, ts + 1, 0, 32'hA900_0000 + i), at);
+      offer(1, make_tuple(keys.any(), ts, 0, 32'hAA00_0000 + i), at + 1);
+      ts += 2;
+      drain();
+      latency = first_latency(0, probe);
+      if (latency < 0) fail($sformatf("latency probe R %0d has no result", probe));
+      else begin
+        note($sformatf("latency with the other stream's last tuple one cycle later and earlier, first match in row 2b%s: %0d cycles",
+                       upper_row ? "+1" : "", latency));
+        if (latency > worst_after) worst_after = latency;
+      end
+    end
+    note($sformatf("latency with the other stream's last tuple one cycle later and earlier: %0d cycles", worst_after));
+
     latency = (worst_both > worst_idle) ? worst_both : worst_idle;
+    if (worst_after > latency) latency = worst_after;
     $display("FIGURE first_result_cycles %0d", latency);
     if (latency > 24) fail($sformatf("first result after %0d cycles", latency));
   endtask
@@ -1061,6 +1136,53 @@ module join_engine_tb;
     if (pass_sent != pass_received) fail("passing bus sent and received counts differ");
     note($sformatf("passing bus: %0d words", pass_received));
     check_counters("after the passing bus");
+
+    pass_reset_case();
+    check_counters("after rst_n on the passing bus");
+  endtask
+
+  // rst_n alone at its minimum length, with a word offered in every cycle and pass_e always ready. Both ends
+  // must shut and open at exactly their edges, so that a west stage one cycle out of step with the others
+  // fails here, and the word taken in the first open cycle must leave pass_e three cycles later.
+  task automatic pass_reset_case();
+    logic [511:0] first_word;
+    pass_exact = 0;
+    pass_ready_percent = 100;
+    pass_valid_percent = 100;
+    core_cycles(20);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    for (int n = 1; n <= RST_N_CYCLES + PASS_W_OPEN + PASS_LATENCY + 3; n++) begin
+      int after;
+      bit west_open;
+      bit east_shut;
+      @(posedge clk);
+      after = n - RST_N_CYCLES;
+      west_open = (n <= PASS_W_SHUT) || (after > PASS_W_OPEN);
+      east_shut = (n > PASS_E_SHUT) && (after <= PASS_W_OPEN + PASS_LATENCY);
+      if (pass_w_valid !== 1'b1) fail($sformatf("bench offers no passing-bus word at edge %0d of the reset case", n));
+      if (pass_w_ready !== west_open) begin
+        fail($sformatf("pass_w_ready %b at %s edge %0d of rst_n, expected %b", pass_w_ready,
+                       (after > 0) ? "the high" : "the low", (after > 0) ? after : n, west_open));
+      end
+      if (east_shut && pass_e_valid !== 1'b0) begin
+        fail($sformatf("pass_e_valid %b at %s edge %0d of rst_n, expected 0", pass_e_valid,
+                       (after > 0) ? "the high" : "the low", (after > 0) ? after : n));
+      end
+      if (n == PASS_E_SHUT && pass_e_valid !== 1'b1) fail("pass_e_valid low before the reset reaches the east stage");
+      if (after == PASS_W_OPEN + 1) first_word = pass_w_data;
+      if (after == PASS_W_OPEN + 1 + PASS_LATENCY) begin
+        if (pass_e_valid !== 1'b1) fail("word taken in the first open cycle is not on pass_e three cycles later");
+        else if (pass_e_data !== first_word) fail("pass_e carries another word than the one taken in the first open cycle");
+      end
+      if (n == RST_N_CYCLES) begin
+        @(negedge clk);
+        rst_n <= 1'b1;
+      end
+    end
+    pass_valid_percent = 0;
+    core_cycles(20);
+    if (pass_expected.size() != 0) fail($sformatf("%0d passing-bus words lost after the reset", pass_expected.size()));
   endtask
 
   // RUNBIST
@@ -1122,6 +1244,40 @@ module join_engine_tb;
     // Traffic after BIST
     traffic_burst(600, 32'h0000_4000, 32'h3000_0000);
     check_counters("after BIST");
+  endtask
+
+  // The run names macro models stuck at 1 in bit 0 (+sram_fault) and the number that RUNBIST must report
+  // (+fail_macro). The whole register is checked, while RUNBIST stays current and after it is left.
+  task automatic test_bist_fault();
+    int expected_macro;
+    logic [8:0] expected;
+    logic [8:0] result;
+    logic [31:0] status;
+    logic [63:0] value;
+    longint cycles_taken;
+
+    if (!$value$plusargs("fail_macro=%d", expected_macro) || !$test$plusargs("sram_fault=")) begin
+      fail("bist_fault needs +sram_fault and +fail_macro");
+      return;
+    end
+    expected = {7'(expected_macro), 2'b11};
+
+    tap_reset();
+    tap_instruction(IR_RUNBIST);
+    tap_dr(9, 64'h0, value);
+    if (value[0] !== 1'b0) fail("BIST result reads done at the start of a run");
+    bist_wait(result, cycles_taken);
+    if (result !== expected) begin
+      fail($sformatf("RUNBIST with a stuck macro gave done %b fail %b macro %0d, expected macro %0d",
+                     result[0], result[1], result[8:2], expected_macro));
+    end
+    tap_dr(9, 64'h0, value);
+    if (value[8:0] !== result) fail("BIST result changed after done");
+    tap_instruction(IR_IDCODE);
+    core_cycles(20);
+    read_status(status);
+    if (status[2] !== 1'b0) fail("STATUS.bist_running high after RUNBIST was left");
+    note($sformatf("RUNBIST reported macro %0d after %0d cycles", result[8:2], cycles_taken));
   endtask
 
   task automatic traffic_burst(int count, logic [31:0] ts_base, int payload_base, longint not_before = 0);
@@ -1387,6 +1543,7 @@ module join_engine_tb;
     int outcome;
 
     // Random start state, then all resets together
+    powered = 0;
     rst_n = 1'b1;
     hresetn = 1'b1;
     trst_n = 1'b1;
@@ -1860,19 +2017,17 @@ module join_engine_tb;
     tap_empty_dr();
     check_idcode("after an empty Capture-DR");
 
-    // INTSCAN takes the two synchronizer stages out of the core reset, so the passing bus shuts two edges sooner
+    // INTSCAN takes the synchronizer stages out of the core reset, so the passing bus shuts that many edges sooner
     pass_ready_after_reset(functional_edges);
     tap_instruction(IR_INTSCAN);
     check_bypass("INTSCAN");
-    quiet_release = 1;
-    hold_release = HOLD_AFTER_RELEASE - 2;
+    reset_shift = RESET_STAGES;
     pass_ready_after_reset(scan_edges);
-    if (scan_edges != functional_edges - 2) begin
+    if (scan_edges != functional_edges - RESET_STAGES) begin
       fail($sformatf("pass_w_ready fell %0d edges into rst_n under INTSCAN and %0d without", scan_edges, functional_edges));
     end
     tap_instruction(IR_IDCODE);
-    quiet_release = QUIET_AFTER_RELEASE;
-    hold_release = HOLD_AFTER_RELEASE;
+    reset_shift = 0;
     check_idcode("after INTSCAN");
     pass_ready_after_reset(scan_edges);
     if (scan_edges != functional_edges) fail($sformatf("pass_w_ready fell %0d edges into rst_n after INTSCAN", scan_edges));
@@ -2042,6 +2197,44 @@ module join_engine_tb;
     if (model.expected.size() - results_before != 8 * 16) fail("model keeps more or less than sixteen slots a bucket");
   endtask
 
+  // After rst_n the core uses seed 0, whatever the shadow holds, and a seed write is compared with that. A write
+  // of 0 keeps the windows. A write that sets bit 29 alone clears them, and every key then moves to the
+  // partition and bucket of the new seed.
+  task automatic seed_after_reset(logic [31:0] ts_base, int payload_base);
+    key_source keys;
+    logic [31:0] key;
+    logic [31:0] seed;
+    int results_before;
+    seed = 32'h2000_0000;
+    core_reset();
+    core_cycles(HOLD_AFTER_RELEASE + 4);
+
+    keys = new(32'h0, payload_base);
+    key = keys.any();
+    offer(0, make_tuple(key, ts_base, 0, payload_base));
+    drain();
+    config_idle(ADDR_SEED, 32'h0);
+    results_before = model.expected.size();
+    offer(1, make_tuple(key, ts_base + 1, 0, payload_base + 1));
+    drain();
+    if (model.expected.size() != results_before + 1) fail("model clears the windows at a write of the seed in use");
+
+    config_idle(ADDR_SEED, seed);
+    results_before = model.expected.size();
+    offer(1, make_tuple(key, ts_base + 2, 0, payload_base + 2));
+    drain();
+    if (model.expected.size() != results_before) fail("model keeps the windows across a change of seed bit 29");
+
+    keys = new(seed, payload_base + 16);
+    for (int i = 0; i < 8; i++) begin
+      key = keys.fresh(2'(i));
+      offer(i % 2, make_tuple(key, ts_base + 16 + 2 * i, 0, payload_base + 16 + 2 * i));
+      offer(!(i % 2), make_tuple(key, ts_base + 17 + 2 * i, 0, payload_base + 17 + 2 * i));
+    end
+    drain();
+    limit_pairs(ts_base + 32'h100, payload_base + 32);
+  endtask
+
   // Seed writes under traffic of several lengths, so that each is applied after a different wait
   task automatic seed_overflows();
     workload load;
@@ -2086,6 +2279,7 @@ module join_engine_tb;
     test_tap_walks();
     test_window_clip();
     test_config_writes();
+    seed_after_reset(32'h0400_0000, 32'h8A00_0000);
     seed_overflows();
 
     config_idle(ADDR_MERGE_WAIT, 32'd200);
@@ -2203,6 +2397,28 @@ module join_engine_tb;
     end
   endtask
 
+  // Each partition in turn gets a stored tuple just below a multiple of 2^28 and a probe just above it, so that
+  // the watermarks of the two differ in most bits, up to the top half of the timestamp circle. The probe must
+  // use its own watermark for the expiry test. A mix with an older message of the input queue, or a
+  // watermark of 0, would place the bound past the stored entry.
+  task automatic watermark_steps(int payload_base);
+    key_source keys;
+    int results_before;
+    keys = new(model.seed, payload_base);
+    results_before = model.expected.size();
+    for (int p = 0; p < 12; p++) begin
+      logic [31:0] key;
+      logic [31:0] step;
+      key = keys.fresh(2'(p));
+      step = 32'h1000_0000 * (p + 1);
+      offer(1, make_tuple(key, step - 32'h1, 0, payload_base + 2 * p));
+      drain(4000, 0);
+      offer(0, make_tuple(key, step + 32'h1, 0, payload_base + 2 * p + 1));
+      drain();
+    end
+    if (model.expected.size() - results_before != 12) fail("model does not pair the tuples around the watermark steps");
+  endtask
+
   task automatic test_boundaries();
     workload load;
     logic [11:0] moving [4];
@@ -2253,6 +2469,8 @@ module join_engine_tb;
     ready_percent = 50;
     drain(8000);
     ready_percent = 100;
+
+    watermark_steps(32'h9A00_0000);
     check_counters("after the boundaries");
   endtask
 
@@ -2264,16 +2482,56 @@ module join_engine_tb;
     $fatal(1, "watchdog");
   end
 
+  task automatic run_test(string name);
+    note({"test ", name});
+    case (name)
+      "workload": test_workload();
+      "uniform": test_uniform();
+      "latency": test_latency();
+      "pass": test_pass();
+      "bist": test_bist();
+      "bist_traffic": test_bist_traffic();
+      "bist_fault": test_bist_fault();
+      "ahb": test_ahb();
+      "resets": test_resets();
+      "late_wrap": test_late_wrap();
+      "review": test_review();
+      "control": test_control();
+      "boundaries": test_boundaries();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // MAIN
+  string tests [$];
+  int    first;
+
   initial begin
     model = new();
     errors = 0;
     printed = 0;
     cycle = 0;
     started = 0;
+    powered = 0;
+    rst_low_samples = 0;
+    rst_high_samples = 0;
+    quiet_now = 0;
+    held_now = 0;
+    out_shut = 0;
+    west_shut = 0;
+    east_shut = 0;
+    prev_out_stall = 0;
+    pass_prev_stall = 0;
+    checked = 0;
+    results_total = 0;
+    accepted = '{0, 0};
+    accepted_total = '{0, 0};
+    refused_total = '{0, 0};
+    pass_sent = 0;
+    pass_received = 0;
+    pass_total = 0;
     bench_drives = 1;
-    quiet_release = QUIET_AFTER_RELEASE;
-    hold_release = HOLD_AFTER_RELEASE;
+    reset_shift = 0;
     tap_idle = 0;
     ready_percent = 100;
     out_excused = 0;
@@ -2284,7 +2542,7 @@ module join_engine_tb;
     last_handshake = 0;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
     in_r_tvalid = 1'b0;
     in_s_tvalid = 1'b0;
     in_r_tdata = '0;
@@ -2308,26 +2566,38 @@ module join_engine_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
 
-    if (test_name != "resets") begin
-      reset_all();
-      start_checking();
+    // trst_n starts high, so that the TAP's asynchronous clear sees a falling edge
+    #0.1;
+
+    // Several tests in one run, separated by commas, each from all three resets and a new model
+    tests = '{};
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     end
 
-    case (test_name)
-      "workload": test_workload();
-      "uniform": test_uniform();
-      "latency": test_latency();
-      "pass": test_pass();
-      "bist": test_bist();
-      "bist_traffic": test_bist_traffic();
-      "ahb": test_ahb();
-      "resets": test_resets();
-      "late_wrap": test_late_wrap();
-      "review": test_review();
-      "control": test_control();
-      "boundaries": test_boundaries();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_offers();
+        core_cycles(100);
+        model = new();
+        alternative = null;
+        pending_writes.delete();
+        ready_percent = 100;
+        pass_valid_percent = 0;
+        pass_ready_percent = 100;
+        pass_exact = 0;
+        core_cycles(20);
+      end
+      if (tests[i] != "resets") begin
+        reset_all();
+        start_checking();
+      end
+      run_test(tests[i]);
+    end
 
     if (lost_results > 0) note($sformatf("%0d results dropped by resets, as allowed", lost_results));
     if (errors > 0) begin

@@ -153,11 +153,17 @@ module reset_xcheck_tb;
 
     assign test_mode = u_engine.u_jtag_tap.test_mode;
 
+    // With trst_n held back, the core's reset ends while the TAP is still in its power-up state, which may
+    // request BIST. Whether a run starts is then unknown, and so are the datapath and its hold after trst_n
+    // stops it. The specification promises the stream ports only after the first rst_n has ended with the
+    // TAP reset, so this case leaves them out and checks the rest.
+    localparam bit STREAM_PORTS = (c != TAP_AFTER_POWER_UP);
+
     function automatic string unknown_outputs();
       string names = "";
-      if ($isunknown(in_r_tready)) names = {names, " in_r_tready"};
-      if ($isunknown(in_s_tready)) names = {names, " in_s_tready"};
-      if ($isunknown(out_tvalid)) names = {names, " out_tvalid"};
+      if (STREAM_PORTS && $isunknown(in_r_tready)) names = {names, " in_r_tready"};
+      if (STREAM_PORTS && $isunknown(in_s_tready)) names = {names, " in_s_tready"};
+      if (STREAM_PORTS && $isunknown(out_tvalid)) names = {names, " out_tvalid"};
       if ($isunknown(pass_w_ready)) names = {names, " pass_w_ready"};
       if ($isunknown(pass_e_valid)) names = {names, " pass_e_valid"};
       if ($isunknown(ahb_hreadyout)) names = {names, " ahb_hreadyout"};
