@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/fence_members.tcl
+
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead of their registers. Their
 # clock pins are taken off here and hung on the nearest register leaf after the tree is built.

@@ -28,10 +28,15 @@ DIE_WIDTH = $(shell awk "BEGIN {print 2 * $(PART_WIDTH) + $(CHANNEL_WIDTH)}")
 DIE_HEIGHT = $(shell awk "BEGIN {print 2 * $(PART_HEIGHT) + $(SPINE_HEIGHT)}")
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export LOGIC_CENTRE_HALF_WIDTH ?= 79.704
+export LOGIC_CENTRE_HALF_WIDTH ?= 47.52
 export LOGIC_WEST_WIDTH ?= 8.532
 export LOGIC_EAST_WIDTH ?= 11.88
 export LOGIC_COLUMN_WIDTH ?= 2.16
+# The SRAM bays stand in the passing-bus corridors, beyond the partitions' pin fields.
+export INGRESS_BAY_HEIGHT ?= 75.6
+export EGRESS_BAY_HEIGHT ?= 54.0
+export INGRESS_BAY_X ?= 233.1
+export EGRESS_BAY_X ?= 490.86
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/join_engine/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/join_engine/pins.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/join_engine/pdn.tcl
@@ -40,6 +45,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/fence_members.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -50,6 +56,7 @@ export SCAN_CLOCKS = clk hclk
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_ORDER_BY_LEAF = 1
 
 # PINS
 export IO_PLACER_H = M4 M6
@@ -62,10 +69,8 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
 include $(PROJECT_DIR)/flow/common/route.mk
 
 # TOP ROUTING
-# Global route ends with overflow in the central spine, so it is accepted and left to the detailed router,
-# whose remaining violations the route check and sign-off report. Repair on global-route parasitics is left
-# out: with the detours of the overflow it saw 9,653 long wires, added 36,000 buffers and then could not
-# legalize them. The routed repair after detailed routing takes its place.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair on global-route parasitics is left out. At the top it inserted 54,123 buffers in 27,351 nets, most
+# for wires over the partitions that placement had already judged (RSZ-9976), and the result could not be
+# legalized (DPL-0036). The routed repair after detailed routing takes its place.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/join_engine/final_report.tcl

@@ -51,24 +51,29 @@ place_macro -macro_name u_partition_2 -location [list 0 0] -orientation MX
 place_macro -macro_name u_partition_3 -location [list [expr {$part_width + $channel}] 0] -orientation R180
 
 # SPINE SRAMS
-# Each group of four is two facing pairs. The ingress group hangs from the spine's top edge in the west
-# part of the central region, and the egress group stands on its bottom edge in the east part, so that the
-# centre line is left to the merge, dispatch, order log and retire logic that every loop passes through.
-# Each group stands a little in from the region's end, because its read logic, placed against the end,
-# spread into the repeater column beyond it. Partition pins above them are on M5, over the SRAMs' blocked
-# layers.
+# Each group of four, 61.44 x 33.6 um, stands in a bay of its own in the passing-bus corridor,
+# beyond the partitions' pin fields: the ingress group hangs from the spine's north edge west of the
+# centre, under the tuple pins, and the egress group stands on the south edge east of it, over the result
+# pins. In the central region an SRAM took M1 to M4 over a third of the spine's height, where every column
+# already carries 2,200 to 2,500 east-west nets, and the global route overflowed beside both groups. In a
+# bay the only other east-west wires are the passing bus's.
 set sram_width 8.36
 set sram_height 33.6
-set pair_channel 6.0
-set group_width [expr {4 * $sram_width + 2 * $pair_channel + 2.0}]
+set pin_channel 7.0
+set group_width [expr {4 * ($pin_channel + $sram_width)}]
 
+# All four face the same way, each with a channel of its own for its pins, as the partition's queue SRAMs
+# do. Facing pairs across a 6 um channel left 1,000 M4 violations against the macros' supply pins.
+# The pin channels carry wires only.
 proc place_group {names x0 y0} {
   set sram_width 8.36
-  set pair_channel 6.0
-  set offsets [list 0.0 [expr {$sram_width + $pair_channel}] [expr {2 * $sram_width + $pair_channel + 2.0}] [expr {3 * $sram_width + 2 * $pair_channel + 2.0}]]
-  set orientations {MY R0 MY R0}
-  foreach name $names offset $offsets orientation $orientations {
-    place_macro -macro_name $name -location [list [expr {$x0 + $offset}] $y0] -orientation $orientation
+  set sram_height 33.6
+  set pin_channel 7.0
+  set x [expr {$x0 + $pin_channel}]
+  foreach name $names {
+    place_macro -macro_name $name -location [list $x $y0] -orientation R0
+    block_area [expr {$x - $pin_channel}] $y0 $x [expr {$y0 + $sram_height}]
+    set x [expr {$x + $sram_width + $pin_channel}]
   }
 }
 
@@ -90,11 +95,16 @@ foreach inst [$block getInsts] {
 if {[llength $ingress] != 4 || [llength $egress] != 4} {
   error "expected four ingress and four egress SRAMs"
 }
-set group_inset 20.0
-set ingress_x [expr {$centre - $::env(LOGIC_CENTRE_HALF_WIDTH) + $group_inset}]
-set egress_x [expr {$centre + $::env(LOGIC_CENTRE_HALF_WIDTH) - $group_inset - $group_width}]
-place_group [lsort -dictionary $ingress] $ingress_x [expr {$spine_top - $sram_height - 1.0}]
-place_group [lsort -dictionary $egress] $egress_x [expr {$spine_bottom + 1.0}]
+
+# A bay is its group with 2 um of rows at each side, and is as tall from its edge as the unit's logic
+# needs at about 65%.
+set bay_margin 2.0
+set bay_width [expr {$group_width + 2 * $bay_margin}]
+set ingress_bay_x $::env(INGRESS_BAY_X)
+set egress_bay_x $::env(EGRESS_BAY_X)
+set ingress_y [expr {$spine_top - $sram_height - 1.0}]
+place_group [lsort -dictionary $ingress] [expr {$ingress_bay_x + $bay_margin}] $ingress_y
+place_group [lsort -dictionary $egress] [expr {$egress_bay_x + $bay_margin}] [expr {$spine_bottom + 1.0}]
 
 # CHANNELS
 # The channels between the copies carry wires only.
@@ -102,11 +112,12 @@ block_area $part_width 0 [expr {$part_width + $channel}] $part_height
 block_area $part_width $spine_top [expr {$part_width + $channel}] $die_height
 
 # SPINE LOGIC REGIONS
-# The top's cells fill three regions of the spine: a central one around the centre line (merge, hash,
-# dispatch, egress merge and both SRAM groups), a column at the west edge for the passing bus's first
-# stage, and a band at the east edge for its last stage, the AHB, TAP and BIST logic. The rest of the spine
-# is the passing-bus corridor and carries wires only, so hard blockages keep cells out and the regions
-# fill to the planned utilization.
+# The top's cells fill five regions of the spine: a central one around the centre line (merge, hash,
+# dispatch, order log, egress merge and the middle bus stage), the two SRAM bays, a column at the west edge
+# for the passing bus's first stage, and a band at the east edge for its last stage, the AHB, TAP and BIST
+# logic. The rest of the spine is the passing-bus corridor and carries wires only, so hard blockages keep
+# cells out and the regions fill to the planned utilization. In a bay's span the blockage covers only the
+# height that the bay leaves.
 set centre_half $::env(LOGIC_CENTRE_HALF_WIDTH)
 set west_width $::env(LOGIC_WEST_WIDTH)
 set east_width $::env(LOGIC_EAST_WIDTH)
@@ -114,16 +125,51 @@ set east_width $::env(LOGIC_EAST_WIDTH)
 # are kept about as narrow as the bus's repeaters need, because placement filled wider ones with central
 # logic and then ran loops between them and the centre.
 set column $::env(LOGIC_COLUMN_WIDTH)
+set ingress_bay_bottom [expr {$spine_top - $::env(INGRESS_BAY_HEIGHT)}]
+set egress_bay_top [expr {$spine_bottom + $::env(EGRESS_BAY_HEIGHT)}]
+set bays [list $ingress_bay_x [expr {$ingress_bay_x + $bay_width}] $spine_top \
+  $egress_bay_x [expr {$egress_bay_x + $bay_width}] $spine_bottom]
 foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$centre + $centre_half}] [expr {$die_width - $east_width}]] {
   set third [expr {($right - $left) / 3.0}]
   set edges [list $left]
   foreach step {1 2} {
     set middle [expr {round(($left + $step * $third) / 0.054) * 0.054}]
+    # A column that would fall in a bay moves to the bay's nearer side, since the bay's fence keeps
+    # repeaters out.
+    foreach {bay_left bay_right bay_edge} $bays {
+      if {$middle + $column / 2.0 > $bay_left && $middle - $column / 2.0 < $bay_right} {
+        if {$middle - $bay_left < $bay_right - $middle} {
+          set middle [expr {floor(($bay_left - $column / 2.0 - 0.054) / 0.054) * 0.054}]
+        } else {
+          set middle [expr {ceil(($bay_right + $column / 2.0 + 0.054) / 0.054) * 0.054}]
+        }
+      }
+    }
     lappend edges [expr {$middle - $column / 2.0}] [expr {$middle + $column / 2.0}]
   }
   lappend edges $right
   foreach {x1 x2} $edges {
-    block_area $x1 $spine_bottom $x2 $spine_top
+    # Where a bay overlaps a blocked stretch, the blockage there covers only the height that the bay
+    # leaves.
+    foreach {bay_left bay_right bay_edge} $bays {
+      set left [expr {max($x1, $bay_left)}]
+      set right [expr {min($x2, $bay_right)}]
+      if {$left >= $right} {
+        continue
+      }
+      if {$bay_edge == $spine_top} {
+        block_area $left $spine_bottom $right $ingress_bay_bottom
+      } else {
+        block_area $left $egress_bay_top $right $spine_top
+      }
+      if {$left > $x1} {
+        block_area $x1 $spine_bottom $left $spine_top
+      }
+      set x1 $right
+    }
+    if {$x1 < $x2} {
+      block_area $x1 $spine_bottom $x2 $spine_top
+    }
   }
 }
 
@@ -131,9 +177,8 @@ foreach {left right} [list $west_width [expr {$centre - $centre_half}] [expr {$c
 # The passing bus's registers stand at the west edge, on the centre line and at the east edge, so that each
 # hop is one repeated wire of about a third of the die. The AHB slave and the TAP join the east stage by
 # their pins. Synthesis keeps these modules' borders, so every cell of theirs carries the instance's name
-# and lands in its fence. The west stage also holds its own copy of the core reset, the synchronizer's
-# second output stage and its test-mode select, since pass_w_ready leaves through that reset. The database
-# keeps the index of a register's name escaped, so the pattern for q[1] steps over the brackets.
+# and lands in its fence. The west stage also holds its own copy of the core reset, the register after the
+# synchronizer and its test-mode select, since pass_w_ready leaves through that reset.
 proc fence {name x1 y1 x2 y2 patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -142,6 +187,9 @@ proc fence {name x1 y1 x2 y2 patterns} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -162,15 +210,14 @@ set port_strip 1.62
 # The middle fence is about as wide as its stage and the registers below need, since the central logic
 # around it is short of rows.
 set middle_half 7.02
-fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.* u_rst_ctrl.u_rst_sync.q*1* u_rst_ctrl.u_reset_mux_west.*}
+fence west_stage $port_strip $spine_bottom $west_width $spine_top {u_pass_w.* u_rst_ctrl.west_rst_q* u_rst_ctrl.u_reset_mux_west.*}
 # The order log's store and the egress merge's waiting queue share the middle fence. Both are register
 # arrays with few nets to the rest, so placement otherwise pushed them out into the repeater columns, 100
 # to 200 um from the dispatch and retire logic on the centre line.
 fence middle_stage [expr {$centre - $middle_half}] $spine_bottom [expr {$centre + $middle_half}] $spine_top {u_pass_m.* u_order_log.* u_egress_merge.waiting*}
 fence east_stage [expr {$die_width - $east_width}] $spine_bottom [expr {$die_width - $port_strip}] $spine_top {u_pass_e.* u_ahb_regs.* u_jtag_tap.*}
 
-# The body stores of both ingress streams, six tuples each behind the two heads, are register arrays with
-# few nets as well and went into the west repeater columns. They stand under the ingress SRAMs, between
-# the SRAMs' read data and the merge.
-set store_height 16.2
-fence ingress_store $ingress_x $spine_bottom [expr {$ingress_x + $group_width}] [expr {$spine_bottom + $store_height}] {u_ingress_?.g_body*}
+# The ingress units, with the merge that pops them in the same cycle, and the egress unit keep to their
+# bays.
+fence ingress_bay $ingress_bay_x $ingress_bay_bottom [expr {$ingress_bay_x + $bay_width}] $spine_top {u_ingress_r.* u_ingress_s.* u_ts_merge.*}
+fence egress_bay $egress_bay_x $spine_bottom [expr {$egress_bay_x + $bay_width}] $egress_bay_top {u_egress.*}

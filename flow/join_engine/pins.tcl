@@ -37,13 +37,24 @@ proc place_row {names y x_start step} {
 }
 
 # NORTH
-# Tuples enter beside the centre line and run down over the north partitions on M7 to the ingress buffers.
-place_row {clk rst_n} $die_height [expr {$centre - 0.256}] 0.256
-place_row [ports $block in_r_*] $die_height [expr {$centre - 1.0}] -0.256
-place_row [ports $block in_s_*] $die_height [expr {$centre + 1.0}] 0.256
+# Tuples enter over the ingress bay, R west of S, and run down over the north-west partition on M7. The
+# clock and reset enter beside the centre line. A row of pins, one every four tracks, spans about 1.25
+# steps a pin with the straps stepped over.
+set group_centre [expr {2.0 + 4 * (7.0 + 8.36) / 2.0}]
+set ingress_centre [expr {$::env(INGRESS_BAY_X) + $group_centre}]
+set egress_centre [expr {$::env(EGRESS_BAY_X) + $group_centre}]
+set step 0.256
+place_row {clk rst_n} $die_height [expr {$centre - $step}] $step
+set in_r [ports $block in_r_*]
+place_row $in_r $die_height [expr {$ingress_centre - 1.25 * $step * [llength $in_r]}] $step
+place_row [ports $block in_s_*] $die_height $ingress_centre $step
 
 # SOUTH
-place_row [ports $block out_*] 0.0 [expr {$centre - 40.0}] 0.256
+# Results leave under the egress bay, one pin every eight tracks. At four, the router's drops from the pins
+# to M6 broke the cut spacing at the edge.
+set out [ports $block out_*]
+set out_step [expr {2 * $step}]
+place_row $out 0.0 [expr {$egress_centre - 1.25 * $out_step * [llength $out] / 2.0}] $out_step
 
 # WEST AND EAST
 # The passing bus enters and leaves within the spine; the fabric, test and scan pins share the east edge.
