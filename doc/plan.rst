@@ -998,7 +998,47 @@ Scan
 The design has full scan. ASAP7 scan flops (``SDFH`` cells) are swapped in
 after the floorplan, and the chains are stitched by placement after global
 placement, cut into chains of equal length along a serpentine through the
-placed flops so that neighbours in a chain are neighbours on the die.
+placed flops so that neighbours in a chain are neighbours on the die. Once
+the clock tree is built, the chains are stitched again in the order of a
+depth-first walk of each clock's tree, so that neighbours in a chain share a
+leaf buffer wherever they can, and cut into the same equal lengths.
+
+The second stitch is there for shift hold. Between flops on two leaves the
+clock paths part above the leaves, and the 5% derate on the parted length
+took more hold slack than the direct QN-to-SI path has (about 31 ps of
+clock-to-QN against the SI hold time and 8 ps of uncertainty). In the
+partition 81% of the placement-ordered hops joined two leaves, and 16,575 of
+its 22,104 hold buffers drove SI pins. After the second stitch 1,642 hops join
+two leaves. The partition's cells after the tree, by kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - Cells after the tree
+     - placement order
+     - leaf order
+   * - synthesized
+     - 69,388
+     - 69,226
+   * - taps and end caps
+     - 8,105
+     - 8,105
+   * - clock tree
+     - 2,023
+     - 2,023
+   * - hold buffers
+     - 22,104
+     - 5,777
+   * - other repair
+     - 9,811
+     - 8,330
+   * - total
+     - 111,431
+     - 93,461
+
+The remaining hold buffers are on functional paths (D and SRAM pins), about
+as many as before. The top's chains are stitched again the same way.
 
 * 16 chains per partition and 8 in the top, each within 5% of its level's
   mean length. Top chains use ``scan_in[7:0]`` and ``scan_out[7:0]``, and

@@ -107,8 +107,9 @@ from the top's pin straight to the partition's own scan pins and back, through r
      - ``clk``
      - none
 
-That is 109,222 scan flops, 17,506 in the top and 22,929 in each partition. The chains were cut to equal
-lengths along the placement, and each is within 0.07% of its level's mean length, against the 5% allowed.
+That is 109,222 scan flops, 17,506 in the top and 22,929 in each partition. The chains are cut to equal
+lengths in the order of each clock tree's leaves, and each is within 0.07% of its level's mean length,
+against the 5% allowed.
 
 Only chain 7 crosses between clock trees. It takes the top's 1,916 remaining ``clk`` flops and then all 273
 ``hclk`` flops, with the lockup latch (``DLLx1_ASAP7_75t_L``, on ``clk``, transparent while ``clk`` is low)
