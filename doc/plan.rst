@@ -929,9 +929,9 @@ pushed into the repeater columns 100 to 200 um from their users.
   the cut spacing. ``pass_w_*`` and the east-edge pins lie within the spine's
   height.
 
-Partitions route up to M6 and the top up to M7. The sizes above follow the
-synthesis and placement of the RTL so far. They are recomputed whenever the
-cell count moves, and the outline joins the limits at RTL freeze.
+Partitions route up to M6 and the top up to M7. The outline is in the limits
+as a goal on die area: at most 312,500 um2 for the top (790.56 x 395.28 um)
+and 58,020 um2 for the partition (389.286 x 149.04 um).
 
 Clocking
 ========
@@ -1326,6 +1326,12 @@ the configuration apply. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``
 and prints ``FIGURE name value`` lines for the figures that sign-off reads.
 The benches run in the simulator and in Verilator, each run under a
 watchdog.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``840dec6``. Every later change to ``rtl/`` needs
+a reason from a report, a review or a failing test, written in its commit.
 
 Partition bench
 ---------------
