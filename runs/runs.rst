@@ -25,8 +25,10 @@ place-engine-08     top    placement     -61.4      -6,019        0.0        n/a
 route-engine-01     top    global route  -89.2 (a)  -12,619 (a)   -54.1 (a)  117,802     n/a     64.8%, failed
 route-engine-02     top    sign-off      (b)        (b)           (b)        10,609      2,676   71,630, 63.7%
 place-engine-09     top    global route  (c)        (c)           n/a        10,609 (c)  n/a     five floorplan attempts
+place-engine-10     top    route (d)     -102.0     -29,853       -41.3      8           287     SRAM bays, 50.5%
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
 (b) from the whole sign-off run top-r1, in runs/route-engine-02.rst.
+(d) a trial at the RTL before the freeze, router figures after its routed repair; runs/place-engine-10.rst.
 (c) best of five attempts is the reference floorplan of route-engine-02; the others are in runs/place-engine-09.rst.
