@@ -706,22 +706,22 @@ pins sit on the east edge.
 
 ::
 
-   north: in_r_* and in_s_* within 80 um of the centre, clk and rst_n at it
+   north: in_r_* and in_s_* over the ingress bay, clk and rst_n at the centre
    +-----------------------------+--+-----------------------------+
    | u_partition_0 (R0)          |ch| u_partition_1 (MY)          |
    | SRAM row, 8 lane pairs      |  | SRAM row, 8 lane pairs      |
    | logic band           pins > |  | < pins           logic band |
    +-----------------------------+--+-----------------------------+
-   |W|    :   :    |ingress SRAMs|M|              |    :   :    |E|
-   | |    :   :    | merge, hash |M|  dispatch,   |    :   :    | |
-   | |    :   :    |             |M| egress merge |    :   :    | |
-   | |    :   :    | body stores |M| egress SRAMs |    :   :    | |
+   |W|    :    :|SRAMs  |  merge,  |M|  dispatch,  |       |:    :|E|
+   | |    :    :|ingress|  hash,   |M| egress merge|       |:    :| |
+   | |    :    :|ts_mrg |  order   |M|             |egress |:    :| |
+   | |    :    :|       |  log     |M|             |SRAMs  |:    :| |
    +-----------------------------+--+-----------------------------+
    | logic band           pins > |  | < pins           logic band |
    | SRAM row, 8 lane pairs      |  | SRAM row, 8 lane pairs      |
    | u_partition_2 (MX)          |ch| u_partition_3 (R180)        |
    +-----------------------------+--+-----------------------------+
-   south: out_* within 60 um of the centre
+   south: out_* under the egress bay
 
    W: first passing-bus stage     M: middle stage, order log, waiting queue
    E: last stage, AHB slave, TAP  :  repeater columns in the bus corridors
@@ -795,10 +795,13 @@ and 4 clocks and resets). Every second M4 and M6 track of the spine gives
 
 The two vertical channels between the partitions are 11.988 um wide (222
 sites), the most within the 12 um that the requirements allow. A channel has
-249 M5 and 187 M7 tracks, about 300 after the derate. The south channel
-carries the 258 output wires. The 262 ingress wires come down over the north
-partitions on M7, which is free over a partition except at power vias, and
-their pins are placed between the M7 straps.
+249 M5 and 187 M7 tracks, about 300 after the derate, and carry no bus of
+their own. The 262 ingress wires come down over the north-west partition and
+the 258 output wires over the south-east partition on M7, which is free over
+a partition except at power vias, and their pins are placed between the M7
+straps. The output row (one pin every eight tracks) spans about 165 um,
+centred under the egress bay, and the ingress rows (every four) about 83 um
+over the ingress bay, so both reach beyond their bays by up to 50 um.
 
 Top logic regions
 -----------------
@@ -810,8 +813,8 @@ floorplan. Used over the whole remaining area that would be 14%. The
 routing-only parts of the spine (the passing-bus corridors), the two
 partition channels and the SRAMs' pin channels therefore carry hard
 placement blockages, and the logic regions are sized so that the top's cells,
-taps and SRAMs fill them at 64% at the floorplan (the floorplan check's band
-is 62% to 66%). Positions count from the die's west edge, heights from the
+taps and SRAMs fill them at 64% at the floorplan, within the floorplan
+check's band of 62% to 66%. Positions count from the die's west edge, heights from the
 spine's south edge, and the centre line is at x = 395.28 um.
 
 The SRAMs sit in two bays in the corridors, beyond the partitions' pin fields
@@ -911,7 +914,7 @@ pushed into the repeater columns 100 to 200 um from their users.
 
 * The three stage fences put the bus's registers at the west edge, on the
   centre line and at the east edge, so that each hop of the bus is one
-  repeated wire of about a third of the die.
+  repeated wire of 380 to 394 um, half the die.
 * Each edge fence stops 1.62 um short of its pins. The port buffers are added
   after the fences and belong to none, and without this strip they were
   placed in the nearest repeater column, about 80 um from their pins.
