@@ -196,3 +196,78 @@ runs are on the RTL.
        transfer) and ``+test=resets`` (``rst_n`` in each core cycle of
        a transfer), both passing. The write is applied whole or dropped
        whole, never mixed.
+
+Review of the SRAM bays
+=======================
+
+Moving the SRAMs and their units out of the central region into bays in the
+corridors changed the floorplan, so the changed plan was reviewed again by a
+reviewer with only the requirements and the plan. Its cases and what became
+of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - One ``dp_rst_n`` register feeds the reset terms of the stream ports
+       in both bays. The two wires add up to 557.6 um wherever it stands,
+       which cannot fit both port budgets.
+     - high
+     - None needed. ``in_*_tready`` leaves two registers inside the ingress
+       unit (the ready register and ``open_q``, loaded from ``open_next``),
+       and ``out_tvalid`` is a register of the egress unit, so ``dp_rst_n``
+       reaches both as a register input with a whole cycle, not as a term at
+       the port.
+     - Top sign-off ``top-r2``, slack. Its misses at these ports are the
+       port wires of case 21, not the reset.
+   * - 19
+     - The ingress pop loop runs through the merge and back in one cycle and
+       is not shown to close in the bay.
+     - high
+     - Open. The routed top misses on the loop by 215.5 ps, of which 231 ps
+       is clock skew inside the bay (the launching head register is clocked
+       at 697 ps, the capturing fill register at 466 ps) on a 609 ps data
+       path. A bound of 64 ps on the tree's skew changed nothing, because
+       the tree builder reports the tree as balanced.
+     - Top sign-off ``top-r2``, slack, listed in signoff/pending.
+   * - 20
+     - The pin rows are wider than their bays: 258 result pins at eight
+       tracks span 132 um plus straps over a 65.44 um bay.
+     - low
+     - The plan now gives each row's span (about 165 um and 83 um) and its
+       overhang beyond the bay, on M7 over the partition.
+     - Routed floorplan check (pin sides) and the router's DRC report.
+   * - 21
+     - The SRAMs stand on the pin side of each bay, so every port wire crosses
+       149 um of partition and 33.6 um of macro unbuffered, which exceeds
+       the output budget of ``out_*`` and the input budget of ``out_tready``.
+     - medium
+     - Open. A trial with each group on the bay's inner edge stopped in the
+       clock-tree step (the chain restitch found no scan flop behind
+       ``scan_in[1]``) and was not traced further.
+     - Top sign-off ``top-r2``, slack, listed in signoff/pending.
+   * - 22
+     - The bays overlap the partitions' pin fields by 1.3 to 8.4 um, so
+       about 40 partition pins land over the SRAM groups.
+     - low
+     - None. Those pins reach the spine on M5 over the macros, as they did
+       over the central groups before.
+     - Router DRC report of the routed top.
+   * - 23
+     - The floorplan measures 62.0%, not the 64% that the plan states.
+     - low
+     - The plan gives the measured figure, which lies in the check's band of
+       62% to 66%.
+     - Floorplan check at the floorplan.
+   * - 24
+     - The plan's floorplan picture, the south channel's text and the hop
+       lengths still described the central SRAM groups.
+     - low
+     - Corrected in the plan.
+     - This review.
