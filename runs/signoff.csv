@@ -20,7 +20,7 @@ join_partition,bench_part_bist_cycles,2566
 join_partition,bench_part_done_cycles,7
 join_partition,bench_part_first_result_cycles,8
 join_partition,bench_part_tuples_per_cycle,0.5
-join_partition,cell_area_um2,16649.5
+join_partition,cell_area_um2,14678.3
 join_partition,core_area_um2,58019.2
 join_partition,die_area_um2,58019.2
 join_partition,excepted_endpoints,192
@@ -32,4 +32,4 @@ join_partition,power_mw,214.939
 join_partition,setup_slack_ns,0.006702
 join_partition,synth_cells,70420
 join_partition,timed_endpoints,195986
-join_partition,wire_length_um,931026
+join_partition,wire_length_um,893126
