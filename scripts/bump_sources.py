@@ -1,5 +1,6 @@
 """Writes the top's IR-drop feed points: the 50 um bump grid, VDD and VSS in alternate columns, each bump fed
-at three points 7 um apart along its M9 strap.
+at three points 7 um apart along its M9 strap. The columns stand on the straps' centre lines, which the
+grid puts at x = 24 um + 10 um k.
 
 Usage: python3 scripts/bump_sources.py DIE_WIDTH DIE_HEIGHT > signoff/join_engine.power.toml
 """
@@ -7,7 +8,7 @@ import sys
 
 width, height = (float(value) for value in sys.argv[1:3])
 pitch = 50.0
-columns = [pitch / 2 + pitch * index for index in range(int((width - pitch / 2) // pitch) + 1)]
+columns = [pitch / 2 - 1.0 + pitch * index for index in range(int((width - pitch / 2) // pitch) + 1)]
 rows = [pitch / 2 + pitch * index for index in range(int((height - pitch / 2) // pitch) + 1)]
 columns = [x for x in columns if x + 8.0 <= width]
 rows = [y for y in rows if y + 8.0 <= height]
