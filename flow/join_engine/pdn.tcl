@@ -5,8 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND CHANNEL GRID, BUMP MESH
-# M8 and M9 cover the whole outline. The M9 straps put a VDD strap under every VDD bump column (x = 24 um
-# + 100 um k) and a VSS strap under every VSS column (x = 74 um + 100 um k) of the 50 um bump grid. Both
+# M8 and M9 cover the whole outline. The M9 straps put a VSS strap under every VSS bump column (x = 24 um
+# + 100 um k) and a VDD strap under every VDD column (x = 74 um + 100 um k) of the 50 um bump grid. Both
 # layers run to the die edge, because the bump rows nearest the edges feed them there.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
