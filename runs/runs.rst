@@ -14,6 +14,7 @@ place-partition-04  part   placement     -10.5      -26           -0.6       n/a
 route-partition-01  part   sign-off      -21.8      -25           met        0           0       68.7%
 route-partition-02  part   sign-off      +12.5      0             +8.9       0           0       70%
 route-partition-03  part   sign-off      +6.7       0             +6.8       0           0       121,042, 69% (63.0%)
+route-partition-04  part   sign-off      +18.5      0             +9.3       0           0       87,270, 66% (63.0%)
 place-engine-01     top    placement     -1,194.3   n/a           n/a        n/a         n/a     reset bypass
 place-engine-02     top    placement     -438.5     -340,715      -1.6       n/a         n/a     fenced stages
 place-engine-03     top    placement     -284.8     -78,071       -0.7       n/a         n/a     60.1%
@@ -26,9 +27,10 @@ route-engine-01     top    global route  -89.2 (a)  -12,619 (a)   -54.1 (a)  117
 route-engine-02     top    sign-off      (b)        (b)           (b)        10,609      2,676   71,630, 63.7%
 place-engine-09     top    global route  (c)        (c)           n/a        10,609 (c)  n/a     five floorplan attempts
 place-engine-10     top    route (d)     -102.0     -29,853       -41.3      8           287     SRAM bays, 50.5%
+route-engine-03     top    sign-off      -210.0     -87,280       -0.8       32          297     74,129, 62.2%
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
 (b) from the whole sign-off run top-r1, in runs/route-engine-02.rst.
-(d) a trial at the RTL before the freeze, router figures after its routed repair; runs/place-engine-10.rst.
 (c) best of five attempts is the reference floorplan of route-engine-02; the others are in runs/place-engine-09.rst.
+(d) a trial at the RTL before the freeze, router figures after its routed repair; runs/place-engine-10.rst.
