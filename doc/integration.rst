@@ -7,9 +7,11 @@ own top logic, eight spine SRAMs and four copies of the hardened ``join_partitio
 on the chip, once per port. Ports, formats and ordering are in the interface specification, and the design
 itself in the specification.
 
-The block is not signed off yet. The figures below come from the routed layouts of sign-off runs ``part-r4``
-(partition) and ``top-r1`` (top). The top's layout still has router violations in the central spine, so its
-timing and extraction figures are estimates, and all of them will be replaced by those of the release run.
+The block is not signed off yet. The pin positions below are those of the routed layout of sign-off run
+``top-r2``. The timing, clock and power figures further down come from the earlier runs ``part-r4``
+(partition) and ``top-r1`` (top), whose top floorplan had the SRAMs in the central region, and are not yet
+renewed for the present layout; its own figures are in the run records (runs/route-engine-03.rst), and all
+of them will be replaced by those of the release run.
 
 Pins
 ====
@@ -32,7 +34,7 @@ at x = 395.28 um.
      - ``in_r_*``
      - 130
      - M7
-     - x = 353.0 to 394.3
+     - x = 224.2 to 265.4
    * - north
      - ``clk``, ``rst_n``
      - 2
@@ -42,17 +44,17 @@ at x = 395.28 um.
      - ``in_s_*``
      - 130
      - M7
-     - x = 396.3 to 437.5
+     - x = 265.8 to 307.3
    * - south
      - ``out_*``
      - 258
      - M7
-     - x = 355.3 to 437.7
+     - x = 441.0 to 604.4
    * - west
      - ``pass_w_*``
      - 514
      - M4, M6
-     - y = 150.5 to 244.6
+     - y = 150.6 to 244.8
    * - east
      - ``pass_e_*``
      - 514
@@ -93,7 +95,7 @@ The block has one supply pair, VDD and VSS, timed at 0.63 V at the slow corner. 
 the whole outline, with straps 2 um wide on a 20 um pitch, fed from bumps on a 50 um grid. VDD and VSS
 alternate.
 
-* VDD bumps stand in the columns x = 25 + 100k um and VSS bumps in x = 75 + 100k um, in the rows
+* VSS bumps stand in the columns x = 24 + 100k um and VDD bumps in x = 74 + 100k um, in the rows
   y = 25 + 50j um, which makes 16 columns of 8 rows, 64 VDD and 64 VSS bumps on the block. An M9 strap lies
   under every bump column, so the chip's bump map must use exactly this grid over the block.
 * M7 straps on a 10.8 um pitch join M8 to the partitions' M6 straps. Rails are M1 and M2 inside the block.
@@ -104,9 +106,11 @@ The static IR drop limit of 3% at 1.25 times the sustained workload's power is s
 1.0% for a partition and 2.0% for the top, which is 0.8% (5.0 mV) and 1.6% (10.1 mV) at the workload's own
 power. The levels take the whole budget between them, so the chip must deliver the supply at the bumps, and
 the drop in the package and the bump connections is outside it. Run ``part-r4`` measured 0.62% on VDD and
-0.61% on VSS in a partition. The top's drop has not been measured: in run ``top-r1`` the analysis stopped
-because the feed points of the bottom bump row lie below the end of the M9 straps. Sign-off gave 964 mW for
-the engine with its four partitions (``top-r1``) and 214.9 mW for one partition (``part-r4``).
+0.61% on VSS in a partition. The top, with the feed points on the straps' centre lines, measured 10.26% on
+VDD and 9.55% on VSS (run ``top-r2-ir2``), all of it inside the partitions, far over its share. This is an
+open item of the block: the path from the top's M7 straps into the partitions' M6 grid is not yet
+analysed, and the bump grid may still change with its fix. Sign-off gave 963 mW for the engine with its
+four partitions (``top-r2``) and 214.4 mW for one partition (``part-r5``).
 
 Clocks
 ======
