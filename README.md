@@ -8,60 +8,56 @@ design review is doc/design_review.rst.
 
 ![routed top](runs/images/join_engine-routed.png)
 
-**Not signed off.** `join_partition` is routed at full size and passes a whole sign-off run (SIGNOFF PASS,
-run records in runs/route-partition-03.rst and runs/signoff.csv). `join_engine` is routed with the four
-partition copies, but its detailed route does not close: 2,676 entries remain in the router's DRC report in
-the central spine, and its whole sign-off run fails; every miss stands in signoff/pending. RTL is not frozen.
-The partition's figures come from its layout at commit `1da5bba` (run part-r4), the top's from its layout at
-`1601848` (run top-r1); the run records under runs/ name each figure's run. The last full `.ci/run`, in a clean
-clone at `d78945a`, passed 22 steps and failed two (the partition's placed-slack check, whose row was then
-listed, and a crash in the synchronizer fault script, then fixed); those two steps passed when re-run in the
-clone at `75e604a`, and the whole script was not run again after that.
+**Not signed off; release 1.0 is not made.** RTL is frozen at `840dec6`. `join_partition` passes every check
+of its whole sign-off run `part-r5` except the comparison with the recorded figures, which the run's own
+improvement moved (renewed in `part-r5-rec`); a second whole run `part-r6` is recorded in runs/signoff.csv
+if it finished before this landing (see runs/route-partition-04.rst). `join_engine` now routes with 297 router
+violations in its SRAM-bay floorplan and fails its whole sign-off run `top-r2` on setup, port skew, IR drop,
+routing, DRC and LVS; every miss stands in signoff/pending with its figure. The top's figures come from its
+layout at `b458049` (flow at `e5cb3cf`), the partition's from `9ea58ce`. The last full `.ci/run`, in a clean
+clone at `5c2b981`, passed all 24 steps in 3,794 s (63 minutes, while a sign-off run used the same machine); the
+commits after it change records, documents, the pending list and the top's IR feed points.
 
-| target | limit | measured | source |
+| target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput | 2.0 tuples a cycle | 2.000 | top bench, workload run (RTL) |
-| first result latency | 24 cycles | 22 (a 25-cycle case is open, see below) | top bench, latency run (RTL) |
-| RUNBIST | < 50,000 cycles | 10,423 (RTL), passes on the routed netlists | top bench; `make netlist-bist` |
-| partition sign-off | SIGNOFF PASS | PASS: setup +6.7 ps, hold +6.8 ps, IR 0.62%, 0 DRC | run part-r4, runs/route-partition-03.rst |
-| top sign-off | SIGNOFF PASS | **FAIL**: setup -356.8 ps and hold -72.8 ps at SS, 688 slew misses, routing, DRC and LVS, port skew, crossings, gate-level bench, IR feed points; equivalence, RTL, bench, coverage, mutants, power, SDC pass | run top-r1, runs/route-engine-02.rst |
-| top router DRC | 0 | **2,676 report entries** (463 shorts, 2 opens) | runs/route-engine-02.rst |
-| top setup at SS, placed | >= -32 ps (milestone) | **-590.1 ps** in the 97.2 um spine (-61.4 ps in the 64.8 um spine, which did not route) | runs/place-engine-08.rst, route-engine-01/02 |
-| utilization at floorplan | 63% partition, 64% top regions | 63.0%, 63.7% | routed floorplan check |
-| SLVT share | <= 28% | 7.8% partition, 11.6% top (routed) | routed floorplan check |
+| sustained throughput | 2.0 tuples a cycle | 2.000 | top bench, workload (RTL), so-bench-int2 |
+| first result latency | 24 cycles | 24 (worst case, with the straggler corner) | top bench, latency (RTL) |
+| RUNBIST | < 50,000 cycles | 10,423 (RTL); passes on the routed netlists, result 001 | top bench; `make netlist-bist` |
+| partition sign-off | SIGNOFF PASS | all checks pass but record (setup +18.5 ps, hold +9.3 ps, IR 0.62%, 0 DRC) | part-r5, runs/route-partition-04.rst |
+| top sign-off | SIGNOFF PASS | **FAIL**: setup -210.0 ps SS, hold -0.8 ps FF, shift output hold -231.4 ps, port skew 109.4 ps (32), 6 slew pins, IR 10.26% (1.6%), 297 router violations, 10 LVS shorts; crossings, gate-level bench, equivalence, bench, coverage, mutants (93%), power pass | top-r2, top-r2-ir2, runs/route-engine-03.rst |
+| top global route | no overflow | 32 tracks over, without accepting congestion (was 10,609) | top-r2 layout |
+| top setup at SS, placed | >= -32 ps | about -94 ps (trial of the bay floorplan) | runs/place-engine-10.rst |
+| utilization at floorplan | 63% partition, 64% top regions | 63.0%, 62.2% | routed floorplan check |
+| SLVT share | <= 28% | 11.1% partition, 9.0% top | routed floorplan check |
 | scan chains within 5% of mean | 16 and 8 chains | 0.07%, 0.03%; flush passes through all 72 chains | `make scan-flush` on the routed netlists |
-| register clock skew | | 55.5 ps partition, 94.8 ps top (SS) | `make clock-report-LEVEL` |
-| mutants, coverage | signoff bars | pass at both levels (top 27 of 30), coverage 100% with listed exclusions | signoff --only mutants,coverage |
-| equivalence of the routed netlists | equal | equal at both levels (scan held off) | `make equiv-join_partition`; sign-off equiv, top-r1 |
+| four-state reset check | no unknown control output | passes all 8 cases on the top netlist | `make netlist-xcheck` |
+| partition hold buffers | | 7,112 in the layout (30,880 before the leaf-order restitch) | part-r5 |
+| flat timing | met | setup -222.7 ps SS (-63.2 ps across the boundary), hold -46.7 ps FF, shift hold -221.3 ps | `make flat-timing` |
 
 ## Open items
 
-- **Top routing.** The first global route of the 64.8 um spine overflowed by 117,802 tracks on the
-  horizontal layers, so the spine was raised to 97.2 um and the partitions reshaped to 389.286 x 149.04 um,
-  keeping the 2:1 outline (runs/route-engine-01.rst). Overflow fell to about 10,600 tracks, all where the two
-  channels cross the middle bus stage and beside the ingress SRAM group; the detailed route keeps 2,676 report
-  entries there, and the routed repair does not run on a route that does not close. Next: move the middle
-  stage and the order log off the channel axis.
-- **Top placement.** The reshaped spine has not had its own placement round: -590.1 ps at SS from one key_hash
-  inverter placed in a repeater column, and to -246.6 ps on dispatch to partition 2 and the middle bus stage.
-- **Top sign-off misses (run top-r1).** The reset synchronizer's first stage feeds both of its output stages
-  (the west copy of the core reset added for `pass_w_ready`), which the crossings check rejects, and the wire
-  to the west copy is unbuffered (2.7 ns of slew). The gate-level bench of the synthesized top trips
-  `part_inq`'s one-hot select assertion in every run; not yet traced. The top's M9 straps start 33 um above
-  the die edge, so the IR feed points of the bottom bump row lie on no wire. LVS finds 174 shorts among the
-  router's violations, one of them VDD to VSS on M5 in the east corridor, and port skew is 36.9 ps against
-  32 ps on five ingress port registers. Power is 964 mW with the four partitions (figures in
-  runs/signoff.csv).
-- **Four-state reset check on the top netlist** (`make netlist-xcheck`): case 3, `trst_n` alone after power-up,
-  leaves `in_r_tready` and `in_s_tready` unknown, because the unknown TAP state reaches the BIST running flag
-  and the reset hold counter; the RTL passes all eight cases. Listed as a miss.
-- **Latency corner.** When the other stream's last tuple arrives one cycle later with an earlier timestamp,
-  the first result can leave after 25 cycles (doc/plan.rst, latency); the bench does not cover the case, and
-  the requirement's 24 cycles is not met there.
-- **Flat timing** across the hierarchy (`make flat-timing`) reads the top's extraction, which is kept despite
-  the router's shorts and opens, so its figures are estimates until the top routes clean.
-- Mutant survivors 11, 22, 25, 92 and 107 (top) have no test yet.
-- RTL freeze is not declared, since the top's routing and placement may still call for RTL changes.
+- **Top timing.** The registers of the top are clocked between 482 and 694 ps. In the ingress bay the pop
+  loop launches at 697 ps and captures at 466 ps, and misses by 210 ps; the same spread puts 2,406 of 2,600
+  port registers outside the 32 ps port skew. A bound on the tree builder's skew changed nothing; the gated
+  branches of the bay's units need balancing by hand or clock gates cloned to the leaves. The port paths
+  cross a partition unbuffered and then the SRAM group (design review, case 21): pass_e and out output
+  setup, out_tready to the output clock gate, rst_n to pass_w_ready in capture. The shift hold at
+  scan_out[7] (-231 ps) is still open.
+- **Top IR drop**: 10.26% / 9.55% inside the partitions (limit 1.6% for the top's share). The path from the
+  top's M7 straps into the partitions' M6 grid has not been analysed.
+- **Top routing, DRC, LVS**: 297 router violations at the last SRAM of each bay's group and at the port
+  pins' drops to M6; 10 LVS shorts among them, one VDD to signal; the deck's markers are of the same
+  classes as before (141,780).
+- **Floorplan goal**: the top's global route keeps 32 tracks of overflow and the router 297 violations; of the
+  floorplan attempts (runs/place-engine-09.rst and -10.rst) the SRAM bays are the first that route nearly
+  clean. Repair on global-route parasitics stays off (it inserted 54,123 buffers that could not be legalized).
+- Mutant 11 of the top survives: it only rewrites a value already held, inside partition 0's longer BIST run.
+- The specification's BIST cycle count (10,246) differs from the count derived from the RTL in doc/bist.rst
+  (10,279 from the request to done); the bench measures 10,423 from the TAP. Not reconciled.
+- The bench's fault patch tests/faults/west_reset_early.patch (the west reset copy one cycle early) has not
+  been run against the bench.
+- Release 1.0 is not made: no `make signoff` from a clean checkout has been run at
+  this commit.
 
 ## Tools
 
@@ -78,4 +74,7 @@ tools, their versions and the step each runs are in tools/README.rst. `make mode
 - `make ci` (what `.ci/run` calls): function sign-off with coverage and mutants, the four-state reset check and
   its planted fault, both levels through detailed routing, the floorplan, flow and routed-result checks with
   their fault runs, the early sign-off, equivalence of the routed netlists, scan flush and RUNBIST on gates.
+- `make views`: the hand-off views of both levels into build/LEVEL/handoff/ (GDS with the partitions
+  merged, abstract LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF per corner, the
+  SDC of each mode, and the scan-chain order); `make views-fault` shows its checks failing on planted faults.
 - `make model`, `make xcheck`, `make pictures`.
