@@ -54,8 +54,9 @@ commits after it change records, documents, the pending list and the top's IR fe
 - Mutant 11 of the top survives: it only rewrites a value already held, inside partition 0's longer BIST run.
 - The specification's BIST cycle count (10,246) differs from the count derived from the RTL in doc/bist.rst
   (10,279 from the request to done); the bench measures 10,423 from the TAP. Not reconciled.
-- The bench's fault patch tests/faults/west_reset_early.patch (the west reset copy one cycle early) has not
-  been run against the bench.
+- The bench's fault patch tests/faults/west_reset_early.patch (the west reset copy one cycle early) was run
+  once by hand on a copy of the tree: every run of the bench failed ("pass_w_ready not low in reset"). No
+  make target runs it.
 - Release 1.0 is not made: no `make signoff` from a clean checkout has been run at
   this commit.
 
