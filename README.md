@@ -43,8 +43,9 @@ commits after it change records, documents, the pending list and the top's IR fe
   cross a partition unbuffered and then the SRAM group (design review, case 21): pass_e and out output
   setup, out_tready to the output clock gate, rst_n to pass_w_ready in capture. The shift hold at
   scan_out[7] (-231 ps) is still open.
-- **Top IR drop**: 10.26% / 9.55% inside the partitions (limit 1.6% for the top's share). The path from the
-  top's M7 straps into the partitions' M6 grid has not been analysed.
+- **Top IR drop**: 10.26% / 9.55% inside the partitions (limit 1.6% for the top's share), not yet analysed.
+  The M8 and M9 straps are at the layers' 2 um maximum width on a 20 um pitch, so a denser mesh is the
+  first candidate; wider straps were tried and refused by the grid generator (PDN-0107, 2 um maximum).
 - **Top routing, DRC, LVS**: 297 router violations at the last SRAM of each bay's group and at the port
   pins' drops to M6; 10 LVS shorts among them, one VDD to signal; the deck's markers are of the same
   classes as before (141,780).
