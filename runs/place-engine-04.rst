@@ -16,4 +16,4 @@ of the centre line, west 18.036 um, east 34.02 um), placed against the views of 
 Between netlists the retire and merge loops moved by 300 to 800 ps, because the central region runs at about 80%
 of its rows and cells spill into the repeater columns. A trial that rebalanced the regions, blocked the columns
 partially and fenced the port buffers placed at -1287.9 ps and was taken back. The placed netlist is proved equal
-to the RTL. The top does not meet the milestone's -32 ps; this is listed in signoff/pending.
+to the RTL. The top does not meet the -32 ps aim for placement; this is listed in signoff/pending.
