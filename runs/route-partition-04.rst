@@ -17,7 +17,8 @@ the scan chains in clock-tree leaf order after the tree is built.
 
 Every check passed except ``record``, which compares the run's main figures with runs/signoff.csv. Cell
 area fell by 12% and wire length by 4% with the 15,000 hold buffers that the partition no longer needs, so
-the recorded figures were renewed (run ``part-r5-rec``, placement and routing only).
+the recorded figures were renewed (run ``part-r5-rec``, placement and routing only). A second whole run,
+``part-r6``, on the same layout then gave SIGNOFF PASS, with record passing 19 of 19.
 
 ==============================  ================  ================
 figure                          part-r4           part-r5

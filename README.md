@@ -8,10 +8,7 @@ design review is doc/design_review.rst.
 
 ![routed top](runs/images/join_engine-routed.png)
 
-**Not signed off; release 1.0 is not made.** RTL is frozen at `840dec6`. `join_partition` passes every check
-of its whole sign-off run `part-r5` except the comparison with the recorded figures, which the run's own
-improvement moved (renewed in `part-r5-rec`); a second whole run `part-r6` is recorded in runs/signoff.csv
-if it finished before this landing (see runs/route-partition-04.rst). `join_engine` now routes with 297 router
+**Not signed off; release 1.0 is not made.** RTL is frozen at `840dec6`. `join_partition` is signed off: its whole sign-off run `part-r6` at `c30e070` gives SIGNOFF PASS (runs/route-partition-04.rst). `join_engine` now routes with 297 router
 violations in its SRAM-bay floorplan and fails its whole sign-off run `top-r2` on setup, port skew, IR drop,
 routing, DRC and LVS; every miss stands in signoff/pending with its figure. The top's figures come from its
 layout at `b458049` (flow at `e5cb3cf`), the partition's from `9ea58ce`. The last full `.ci/run`, in a clean
@@ -23,7 +20,7 @@ commits after it change records, documents, the pending list and the top's IR fe
 | sustained throughput | 2.0 tuples a cycle | 2.000 | top bench, workload (RTL), so-bench-int2 |
 | first result latency | 24 cycles | 24 (worst case, with the straggler corner) | top bench, latency (RTL) |
 | RUNBIST | < 50,000 cycles | 10,423 (RTL); passes on the routed netlists, result 001 | top bench; `make netlist-bist` |
-| partition sign-off | SIGNOFF PASS | all checks pass but record (setup +18.5 ps, hold +9.3 ps, IR 0.62%, 0 DRC) | part-r5, runs/route-partition-04.rst |
+| partition sign-off | SIGNOFF PASS | **PASS**: setup +18.5 ps, hold +9.3 ps, IR 0.62%, 0 DRC | part-r6 (figures of part-r5, same layout), runs/route-partition-04.rst |
 | top sign-off | SIGNOFF PASS | **FAIL**: setup -210.0 ps SS, hold -0.8 ps FF, shift output hold -231.4 ps, port skew 109.4 ps (32), 6 slew pins, IR 10.26% (1.6%), 297 router violations, 10 LVS shorts; crossings, gate-level bench, equivalence, bench, coverage, mutants (93%), power pass | top-r2, top-r2-ir2, runs/route-engine-03.rst |
 | top global route | no overflow | 32 tracks over, without accepting congestion (was 10,609) | top-r2 layout |
 | top setup at SS, placed | >= -32 ps | about -94 ps (trial of the bay floorplan) | runs/place-engine-10.rst |
