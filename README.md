@@ -8,7 +8,7 @@ design review is doc/design_review.rst.
 
 ![routed top](runs/images/join_engine-routed.png)
 
-**Not signed off; release 1.0 is not made.** RTL is frozen at `840dec6`. `join_partition` is signed off: its whole sign-off run `part-r6` at `c30e070` gives SIGNOFF PASS (runs/route-partition-04.rst). `join_engine` now routes with 297 router
+**Not signed off; release 1.0 is not made.** RTL is frozen at `840dec6`. `join_partition` is signed off: its whole sign-off run `part-r6` at `50d3cb9` gives SIGNOFF PASS (runs/route-partition-04.rst). `join_engine` now routes with 297 router
 violations in its SRAM-bay floorplan and fails its whole sign-off run `top-r2` on setup, port skew, IR drop,
 routing, DRC and LVS; every miss stands in signoff/pending with its figure. The top's figures come from its
 layout at `b458049` (flow at `e5cb3cf`), the partition's from `9ea58ce`. The last full `.ci/run`, in a clean
