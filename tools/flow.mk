@@ -27,8 +27,12 @@ endef
 # The stock flow's steps run on the router named here, from the synthesized netlist. Its make is told that
 # the netlist is old, so a new netlist clears the stock flow's results, and the flow starts again.
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+# The routed repair and the top's final extraction use the router's own commands, so their hooks stand here.
+ORFS_HOOKS_join_partition = POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/route_eco.tcl
+ORFS_HOOKS_join_engine = POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/tools/route_eco.tcl \
+	PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/tools/join_engine_final_report.tcl
 ORFS_MAKE = env OPENROAD_EXE=$(PNR_TOOL_EXE) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(FLOW_CORES) \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk $(ORFS_HOOKS_$(1)) \
 	WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$(1)/orfs \
 	-o $(PROJECT_DIR)/$(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(PROJECT_DIR)/$(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 
