@@ -6,10 +6,11 @@ SHELL := /bin/bash
 DESIGN_JSON_join_partition := designs/join_partition.json
 DESIGN_JSON_join_engine := design.json
 
-ROUTE_FILES := flow/common/route.mk $(wildcard flow/common/*_cts.tcl flow/common/route_*.tcl flow/common/eco_*.tcl)
+ROUTE_FILES := flow/common/route.mk tools/route_eco.tcl $(wildcard flow/common/*_cts.tcl)
 VIEW_FILES := flow/common/write_views.tcl flow/common/picture.tcl
 FLOW_FILES_join_partition := $(filter-out $(ROUTE_FILES) $(VIEW_FILES),$(wildcard flow/join_partition/* flow/common/*)) constraints/join_partition/flow.sdc
-FLOW_FILES_join_engine := $(filter-out $(ROUTE_FILES) $(VIEW_FILES),$(wildcard flow/join_engine/* flow/common/*)) constraints/join_engine/flow.sdc
+FLOW_FILES_join_engine := $(filter-out $(ROUTE_FILES) $(VIEW_FILES),$(wildcard flow/join_engine/* flow/common/*)) constraints/join_engine/flow.sdc \
+	tools/join_engine_final_report.tcl
 
 include tools/flow.mk
 include tools/xcheck.mk

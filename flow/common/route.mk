@@ -13,4 +13,3 @@ export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.5
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_eco.tcl

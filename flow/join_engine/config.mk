@@ -77,4 +77,3 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/join_engine/post_cts.tcl
 # for wires over the partitions that placement had already judged (RSZ-9976), and the result could not be
 # legalized (DPL-0036). The routed repair after detailed routing takes its place.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/join_engine/final_report.tcl
