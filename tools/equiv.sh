@@ -39,7 +39,7 @@ python3 "$project/scripts/drop_port.py" "$netlist" "$top" scan_out > "$work/in/n
 lib_list=$(printf "'%s', " $libs)
 clock_list="['clk']"
 extra=""
-if [ "$level" = join_engine ]; then
+if [ "$top" = join_engine ]; then
   clock_list="['clk', 'hclk', 'tck']"
   extra="control_rule: off"
 fi
@@ -56,7 +56,7 @@ coarse_cells: true
 clock: $clock_list
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
-hints: ['$(readlink -f build)/$level/synth/stages']
+hints: ['$(readlink -f build)/$top/synth/stages']
 budget_wall_s: 1500
 threads: 8
 report_json: report.json

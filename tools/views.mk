@@ -5,6 +5,15 @@ VIEWS_MODES := func shift capture mbist
 VIEWS_THREADS ?= 2
 HANDOFF = $(BUILD)/$(1)/handoff
 
+# SOURCES
+# Release 1.0 with its ECO: the partition as the flow leaves it, the top from the ECO's database.
+VIEWS_SOURCE_join_partition = $(BUILD)/join_partition
+VIEWS_SOURCE_join_engine = $(BUILD)/join_engine_eco
+VIEWS_DB_join_partition = $(call ORFS_RESULTS,join_partition)/6_final.odb
+VIEWS_DB_join_engine = $(BUILD)/join_engine_eco/eco.odb
+VIEWS_GDS_join_partition = $(BUILD)/join_partition/final.gds
+VIEWS_GDS_join_engine = $(BUILD)/join_engine_eco/final.gds
+
 # LIBERTY BY CORNER
 # The top's timing views take the partition's own hand-off views.
 VIEWS_LIBS_ss_join_partition = $(PARTITION_VIEW_LIBS_SS)
@@ -28,32 +37,32 @@ VIEWS_CHAIN_OPTIONS_join_engine = --top join_engine --chains 8 --partition-netli
 VIEWS_CHAIN_INPUTS_join_engine = $(BUILD)/join_partition/final.v
 
 # $(1) level, $(2) corner, $(3) 1 to write the abstract in this session
-views_session = grep -v set_driving_cell $(BUILD)/$(1)/final.sdc > $(call HANDOFF,$(1))/views_$(2).sdc; \
-	VIEW_LIBS="$(VIEWS_LIBS_$(2)_$(1))" VIEW_DB=$(call ORFS_RESULTS,$(1))/6_final.odb VIEW_SDC=$(call HANDOFF,$(1))/views_$(2).sdc \
-	VIEW_SPEF=$(BUILD)/$(1)/final.spef VIEW_DIR=$(call HANDOFF,$(1)) VIEW_NAME=$(1) VIEW_CORNER=$(2) VIEW_ABSTRACT=$(3) \
+views_session = grep -v set_driving_cell $(VIEWS_SOURCE_$(1))/final.sdc > $(call HANDOFF,$(1))/views_$(2).sdc; \
+	VIEW_LIBS="$(VIEWS_LIBS_$(2)_$(1))" VIEW_DB=$(VIEWS_DB_$(1)) VIEW_SDC=$(call HANDOFF,$(1))/views_$(2).sdc \
+	VIEW_SPEF=$(VIEWS_SOURCE_$(1))/final.spef VIEW_DIR=$(call HANDOFF,$(1)) VIEW_NAME=$(1) VIEW_CORNER=$(2) VIEW_ABSTRACT=$(3) \
 	$(PNR_TOOL_EXE) -threads $(VIEWS_THREADS) -exit flow/common/write_views.tcl > $(call HANDOFF,$(1))/views_$(2).log 2>&1 \
 	|| { tail -20 $(call HANDOFF,$(1))/views_$(2).log; exit 1; }; \
 	test -s $(call HANDOFF,$(1))/$(1)_$(2).lib
 
 # $(1) level
 define views_rule
-$(call HANDOFF,$(1))/$(1)_ss.lib $(call HANDOFF,$(1))/$(1).lef &: $(BUILD)/$(1)/final.def flow/common/write_views.tcl $(VIEWS_INPUTS_$(1))
+$(call HANDOFF,$(1))/$(1)_ss.lib $(call HANDOFF,$(1))/$(1).lef &: $(VIEWS_SOURCE_$(1))/final.def flow/common/write_views.tcl $(VIEWS_INPUTS_$(1))
 	@mkdir -p $(call HANDOFF,$(1))
 	$(call views_session,$(1),ss,1)
 	test -s $(call HANDOFF,$(1))/$(1).lef
 
-$(call HANDOFF,$(1))/$(1)_ff.lib: $(BUILD)/$(1)/final.def flow/common/write_views.tcl $(VIEWS_INPUTS_$(1))
+$(call HANDOFF,$(1))/$(1)_ff.lib: $(VIEWS_SOURCE_$(1))/final.def flow/common/write_views.tcl $(VIEWS_INPUTS_$(1))
 	@mkdir -p $(call HANDOFF,$(1))
 	$(call views_session,$(1),ff,0)
 
 # The kit's extraction rules hold one corner, so both files carry the same extraction under each corner's name.
 $(call HANDOFF,$(1))/$(1).gds $(call HANDOFF,$(1))/$(1).v $(call HANDOFF,$(1))/$(1)_ss.spef $(call HANDOFF,$(1))/$(1)_ff.spef &: \
-  $(BUILD)/$(1)/final.def
+  $(VIEWS_SOURCE_$(1))/final.def $(VIEWS_GDS_$(1))
 	@mkdir -p $(call HANDOFF,$(1))
-	cp $(BUILD)/$(1)/final.gds $(call HANDOFF,$(1))/$(1).gds
-	cp $(BUILD)/$(1)/final.v $(call HANDOFF,$(1))/$(1).v
-	cp $(BUILD)/$(1)/final.spef $(call HANDOFF,$(1))/$(1)_ss.spef
-	cp $(BUILD)/$(1)/final.spef $(call HANDOFF,$(1))/$(1)_ff.spef
+	cp $(VIEWS_GDS_$(1)) $(call HANDOFF,$(1))/$(1).gds
+	cp $(VIEWS_SOURCE_$(1))/final.v $(call HANDOFF,$(1))/$(1).v
+	cp $(VIEWS_SOURCE_$(1))/final.spef $(call HANDOFF,$(1))/$(1)_ss.spef
+	cp $(VIEWS_SOURCE_$(1))/final.spef $(call HANDOFF,$(1))/$(1)_ff.spef
 
 # The mode files source their neighbours and the sign-off command's helper, so the folder is copied whole.
 $(call HANDOFF,$(1))/sdc/func.sdc: $(wildcard constraints/$(1)/*.sdc)
@@ -68,9 +77,9 @@ $(call HANDOFF,$(1))/pins.txt: $(call HANDOFF,$(1))/$(1).lef scripts/check_views
 	tail -1 $$@
 
 # The order file is written only when every chain traces and balances.
-$(call HANDOFF,$(1))/$(1).chains: $(BUILD)/$(1)/final.def $(VIEWS_CHAIN_INPUTS_$(1)) $(NETSIM_CHAIN_CELLS) scripts/chain_order.py scripts/chain_report.py
+$(call HANDOFF,$(1))/$(1).chains: $(VIEWS_SOURCE_$(1))/final.def $(VIEWS_CHAIN_INPUTS_$(1)) $(NETSIM_CHAIN_CELLS) scripts/chain_order.py scripts/chain_report.py
 	@mkdir -p $(call HANDOFF,$(1))
-	$(PYTHON) scripts/chain_order.py $(BUILD)/$(1)/final.v $(VIEWS_CHAIN_OPTIONS_$(1)) --cells $(NETSIM_CHAIN_CELLS) \
+	$(PYTHON) scripts/chain_order.py $(VIEWS_SOURCE_$(1))/final.v $(VIEWS_CHAIN_OPTIONS_$(1)) --cells $(NETSIM_CHAIN_CELLS) \
 	  --output $$@ > $(call HANDOFF,$(1))/chains.log || { cat $(call HANDOFF,$(1))/chains.log; exit 1; }
 	tail -1 $(call HANDOFF,$(1))/chains.log
 

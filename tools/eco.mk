@@ -1,0 +1,38 @@
+# ECO ON RELEASE 1.0
+# Release 1.0's routed databases are rebuilt by the flow as before. The ECO is eco/join_engine/eco.tcl on the
+# top's database, in one session of the router, and its GDS is streamed from its DEF with the partition's GDS
+# merged in. The SRAM models have no layout and stay empty cells, as in the flow's GDS.
+ECO_CORES ?= 8
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ECO_LAYER_MAP := $(ASAP7_PLATFORM)/KLayout/asap7.lyt
+ECO_CELL_GDS := $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+ECO_CELL_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO_FILL_CELLS := $(foreach flavour,L SL,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+# TOP
+$(BUILD)/join_engine_eco/final.def: $(BUILD)/join_engine/routed.stamp $(BUILD)/join_partition/views/join_partition.lef \
+  eco/join_engine/eco.tcl flow/common/corners.tcl
+	@mkdir -p $(@D)
+	env PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(ASAP7_PLATFORM) LIBS_SLOW="$(LIBS_SLOW_join_engine)" LIBS_FAST="$(LIBS_FAST_join_engine)" \
+	  ECO_START_DB=$(call ORFS_RESULTS,join_engine)/6_final.odb ECO_START_SDC=$(call ORFS_RESULTS,join_engine)/6_final.sdc \
+	  ECO_START_SPEF=$(call ORFS_RESULTS,join_engine)/6_final.spef ECO_DIR=$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
+	  $(PNR_TOOL_EXE) -threads $(ECO_CORES) -exit eco/join_engine/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	test -s $(@D)/final.v
+
+$(BUILD)/join_engine_eco/final.gds: $(BUILD)/join_engine_eco/final.def $(BUILD)/join_partition/views/join_partition.lef scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --lef $(ECO_CELL_LEFS) $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef \
+	  $(BUILD)/join_partition/views/join_partition.lef --gds $(ECO_CELL_GDS) $(BUILD)/join_partition/views/join_partition.gds \
+	  --empty 'fake*' --layer-map $(ECO_LAYER_MAP) --top join_engine --out $@ > $(@D)/stream.log 2>&1 \
+	  || { tail -20 $(@D)/stream.log; exit 1; }
+
+.PHONY: eco
+eco: $(BUILD)/join_engine_eco/final.gds
+
+# The ECO's netlist is proved against the RTL as the flow's is.
+.PHONY: equiv-join_engine_eco
+equiv-join_engine_eco: $(BUILD)/join_engine_eco/final.def
+	bash tools/equiv.sh join_engine_eco join_engine $(BUILD)/join_engine_eco/final.v $(BUILD)/join_engine/synth/files.f \
+	  "$(EQUIV_LIBS_join_engine)" $(EQUIV_BOX_join_engine)
