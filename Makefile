@@ -17,6 +17,7 @@ include tools/xcheck.mk
 include tools/netlist_sim.mk
 include tools/sta.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: all synth place model ci pictures clean FORCE
 
@@ -120,12 +121,16 @@ pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.p
 # Each level is built from the committed files and judged by one whole sign-off run at a time; the project's
 # own checks then run on the final netlists and databases. Every step runs, and the target fails at the end
 # if any step failed.
-SIGNOFF_LEVELS := join_partition join_engine
+SIGNOFF_LEVELS := join_partition join_engine_eco
 PROJECT_CHECKS := scan-flush netlist-xcheck netlist-bist flat-timing clock-report-join_partition clock-report-join_engine \
 	check-floorplan-routed-join_partition check-floorplan-routed-join_engine ir-figures
-FINAL_NETLISTS := NETLIST_join_partition=$(BUILD)/join_partition/final.v NETLIST_join_engine=$(BUILD)/join_engine/final.v
+# The project's checks read the ECO's top; the partition is release 1.0's.
+ECO_TOP := $(BUILD)/join_engine_eco
+FINAL_NETLISTS := NETLIST_join_partition=$(BUILD)/join_partition/final.v NETLIST_join_engine=$(ECO_TOP)/final.v \
+	STA_DB_join_engine=$(ECO_TOP)/eco.odb STA_NETLIST_join_engine=$(ECO_TOP)/final.v STA_SPEF_join_engine=$(ECO_TOP)/final.spef \
+	CHECK_DB_join_engine=$(ECO_TOP)/eco.odb
 
-.PHONY: signoff project-checks ir-figures ir-figures-fault $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff project-checks ir-figures ir-figures-fault $(addprefix signoff-,join_partition join_engine join_engine_eco)
 
 signoff-join_partition: $(BUILD)/join_partition/final.def
 	signoff run signoff/join_partition.toml --out $(BUILD)/signoff/join_partition
@@ -133,7 +138,11 @@ signoff-join_partition: $(BUILD)/join_partition/final.def
 signoff-join_engine: $(BUILD)/join_engine/final.def $(BUILD)/join_partition/views/join_partition.lef
 	signoff run signoff/join_engine.toml --out $(BUILD)/signoff/join_engine
 
-project-checks: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
+# Release 1.0's top with its ECO
+signoff-join_engine_eco: $(BUILD)/join_engine_eco/final.gds
+	signoff run signoff/join_engine_eco.toml --out $(BUILD)/signoff/join_engine_eco
+
+project-checks: $(BUILD)/join_partition/final.def $(BUILD)/join_engine_eco/final.def
 	@status=0; \
 	for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { status=1; echo "failed: $$target"; }; \
@@ -145,7 +154,7 @@ project-checks: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
 # limits at 1x and the requirements' 3% (shared as 1.0% and 3.0% whole) at 1.25 times that power. The fault
 # run reads a copy of the partition's report with its drop raised past its share, and must fail.
 IR_REPORTS = join_partition=$(BUILD)/signoff/join_partition/report.json,signoff/join_partition.limits.toml \
-	join_engine=$(BUILD)/signoff/join_engine/report.json,signoff/join_engine.limits.toml
+	join_engine=$(BUILD)/signoff/join_engine_eco/report.json,signoff/join_engine.limits.toml
 
 ir-figures:
 	$(PYTHON) scripts/ir_figures.py $(IR_REPORTS) | tee $(BUILD)/ir_figures.txt

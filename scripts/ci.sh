@@ -59,11 +59,15 @@ for level in join_partition join_engine; do
   step "$level early sign-off" signoff_early "$level"
   step "$level routed result" make "route-check-$level"
   step "$level routed result on a planted fault" make "route-check-fault-$level"
-  step "$level equivalence of the routed netlist" make "equiv-$level"
 done
+step "join_partition equivalence of the routed netlist" make equiv-join_partition
 
-# SCAN AND BIST ON THE ROUTED NETLISTS
-final_netlists=(NETLIST_join_partition=build/join_partition/final.v NETLIST_join_engine=build/join_engine/final.v)
+# ECO ON THE ROUTED TOP
+step "top ECO" make eco
+step "join_engine equivalence of the ECO's netlist" make equiv-join_engine_eco
+
+# SCAN AND BIST ON THE FINAL NETLISTS
+final_netlists=(NETLIST_join_partition=build/join_partition/final.v NETLIST_join_engine=build/join_engine_eco/final.v)
 step "scan flush" make scan-flush "${final_netlists[@]}"
 step "scan flush on planted faults" make scan-flush-fault "${final_netlists[@]}"
 step "RUNBIST on gates" make netlist-bist "${final_netlists[@]}"

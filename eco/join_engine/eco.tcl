@@ -1,0 +1,357 @@
+# RELEASE 1.0'S ROUTED TOP
+source $::env(PROJECT_DIR)/flow/common/corners.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(ECO_START_SPEF)
+read_spef -corner fast $::env(ECO_START_SPEF)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# QUERIES
+proc um {value} {
+  return [expr {round($value * 1000)}]
+}
+
+proc inst {name} {
+  set found [$::block findInst $name]
+  if {$found eq "NULL"} { error "eco: no instance $name" }
+  return $found
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "BUF*" $master] || [string match "HB*" $master]}]
+}
+
+proc driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+proc loads {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend found $term }
+  }
+  return $found
+}
+
+# Buffers that feed an input pin one after another, each driving nothing else, nearest the pin first
+proc buffer_chain {term} {
+  set chain {}
+  set net [$term getNet]
+  while {[llength [loads $net]] == 1 && [llength [$net getBTerms]] == 0} {
+    set source [driver $net]
+    if {$source eq "" || ![is_buffer $source]} break
+    lappend chain [$source getName]
+    set net [[$source findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc remove_chain {names} {
+  if {[llength $names] > 0} { remove_buffers {*}$names }
+}
+
+# Repeaters are asked for at the spine's repeater columns (x = 125, 250, 351, 430, 510, 558, 663 and 775 um),
+# since the legalizer takes buffers there.
+proc repeater {cell pins x y name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]
+  return [get_full_name $inst]
+}
+
+# PORT PINS
+# A tuple or result pin whose track runs within 0.35 um of the next M7 supply strap can't be left on M7 for
+# the length of the partition, and the router dropped to the partition's M6 strap there (shorts). Such a pin
+# moves three tracks west and its west neighbour two, so that the order along the edge stays.
+proc move_pin {name dx} {
+  set bterm [$::block findBTerm $name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + $dx}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 1.0} -force_to_die_boundary
+  set wire [[$bterm getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  if {[[$box getTechLayer] getName] ne "M7"} continue
+  lappend edge_pins [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMin]}] [$bterm getName]]
+}
+set edge_pins [lsort -real -index 0 $edge_pins]
+set moves {}
+for {set i 0} {$i < [llength $edge_pins]} {incr i} {
+  lassign [lindex $edge_pins $i] x_min x_max y name
+  set strap [expr {2.0 + 10.8 * ceil(($x_max - 2.0) / 10.8)}]
+  if {$strap - $x_max >= 0.35} continue
+  lappend moves $name -0.192
+  lassign [lindex $edge_pins [expr {$i - 1}]] west_min west_max west_y west_name
+  if {$west_y == $y && $x_min - $west_max < 0.3} { lappend moves $west_name -0.128 }
+}
+foreach {name dx} $moves {
+  move_pin $name $dx
+}
+puts "moved [expr {[llength $moves] / 2}] port pins"
+
+# TEST MODE REPEATERS
+# test_mode runs from the TAP at the east edge to both reset selects. The flow holds it constant by case
+# analysis, so repair left the 777 um wire without a buffer. A repeater in each column keeps its slew under
+# the limit in every mode.
+set west_loads {u_rst_ctrl.u_reset_mux_west.u_select/A u_rst_ctrl.u_reset_mux_west.u_mux/A1}
+set centre_loads {u_rst_ctrl.u_reset_mux.u_select/A u_rst_ctrl.u_reset_mux.u_mux/A1}
+set repeater_y 205.0
+set step 0
+foreach x {663 558 510} {
+  repeater BUFx4_ASAP7_75t_L [concat $west_loads $centre_loads] $x $repeater_y eco_test_mode_$step
+  incr step
+}
+foreach x {430 351 250 125} {
+  repeater BUFx4_ASAP7_75t_L $west_loads $x $repeater_y eco_test_mode_$step
+  incr step
+}
+
+# PORT BUFFERS
+# An input that reaches logic with no buffer gets one in the spine below or above its pin (in release 1.0 two
+# tuple inputs, where the flow's hold cells took the buffer's place).
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach term [loads $net] {
+    if {![is_buffer [$term getInst]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2000.0, 151.0), 244.0)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] -buffer_name eco_port -net_name eco_port
+  puts "buffered input [$bterm getName]"
+}
+
+# RESULT OUTPUT DETOUR
+# out_tdata[132] ran from its register at x = 491 um west to its port buffer at 431 um and back east through
+# five repeaters to the pin at 525 um. The repeaters go, and the port buffer moves above the pin.
+set port_net [[$block findBTerm {out_tdata[132]}] getNet]
+set repeaters {}
+set source [driver $port_net]
+while {[is_buffer $source]} {
+  lappend repeaters $source
+  set source [driver [[$source findITerm A] getNet]]
+}
+set port_buffer [lindex $repeaters end]
+remove_chain [lmap repeater [lrange $repeaters 0 end-1] {$repeater getName}]
+replace_cell [get_cells [$port_buffer getName]] BUFx12f_ASAP7_75t_SL
+$port_buffer setLocation [um 524.88] [um 150.66]
+
+# CAPTURE-MODE RESET PATHS
+# Under test_mode the core reset comes from rst_n through the reset selects, and must reach pass_w_ready and
+# the ingress registers within one core period. The flow holds test_mode constant and never saw these paths.
+# The west select is fed by a new chain of strong repeaters from the reset input's first buffer.
+set west_select [$block findITerm u_rst_ctrl.u_reset_mux_west.u_mux/A2]
+remove_chain [buffer_chain $west_select]
+set reset_fanout [driver [$west_select getNet]]
+set reset_input [[lindex [loads [[$block findBTerm rst_n] getNet]] 0] getInst]
+set reset_output [driver [[$block findBTerm pass_w_ready] getNet]]
+set west_repeaters {}
+foreach x {351 250 125} {
+  lappend west_repeaters [repeater BUFx12f_ASAP7_75t_SL {u_rst_ctrl.u_reset_mux_west.u_mux/A2} $x 210.06 eco_west_reset]
+}
+# The chain's first repeater takes the reset straight from the input buffer, one stage earlier.
+set chain_input [[$block findInst [lindex $west_repeaters 0]] findITerm A]
+$chain_input disconnect
+$chain_input connect [[$reset_input findITerm Y] getNet]
+# The flow keeps the pass_w_ready path's cells from hold repair by dont_touch, which stays on after resizing.
+proc resize {name master} {
+  set inst [inst $name]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells $name] $master
+  $inst setDoNotTouch $kept
+}
+resize [$reset_input getName] BUFx6f_ASAP7_75t_SL
+resize [$reset_fanout getName] BUFx6f_ASAP7_75t_SL
+resize u_rst_ctrl.u_reset_mux_west.u_mux AO22x2_ASAP7_75t_SL
+resize [[driver [[$reset_output findITerm A] getNet]] getName] AND2x4_ASAP7_75t_SL
+resize [$reset_output getName] BUFx4f_ASAP7_75t_SL
+
+# The core reset joins the configuration handshake in one gate of u_cfg_sync, which stands in the east stage with
+# the synchronizer, so the reset to the ingress ran east and back west. A copy of that gate in the centre now
+# drives the ingress side, and the original keeps its local load.
+proc source_through_buffers {net} {
+  set source [driver $net]
+  while {$source ne "" && [is_buffer $source]} {
+    set source [driver [[$source findITerm A] getNet]]
+  }
+  return $source
+}
+set centre_select [inst u_rst_ctrl.u_reset_mux.u_mux]
+set gates {}
+foreach candidate [$block getInsts] {
+  if {![string match "u_cfg_sync.*" [$candidate getName]] || [[$candidate getMaster] isSequential]} continue
+  foreach term [$candidate getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [source_through_buffers [$term getNet]] eq $centre_select} {
+      lappend gates $candidate
+      break
+    }
+  }
+}
+# Of those, one drives logic outside the synchronizer: the ingress side.
+proc loads_through_buffers {net} {
+  set found {}
+  foreach term [loads $net] {
+    if {[is_buffer [$term getInst]]} {
+      set found [concat $found [loads_through_buffers [[output_term [$term getInst]] getNet]]]
+    } else {
+      lappend found $term
+    }
+  }
+  return $found
+}
+set crossing {}
+foreach gate $gates {
+  foreach term [loads_through_buffers [[output_term $gate] getNet]] {
+    if {![string match "u_cfg_sync.*" [[$term getInst] getName]]} { lappend crossing $gate; break }
+  }
+}
+if {[llength $crossing] != 1} { error "eco: [llength $crossing] configuration gates pass the core reset out, expected one" }
+set original [lindex $crossing 0]
+foreach term [$original getITerms] {
+  if {[$term isInputSignal] && [source_through_buffers [$term getNet]] eq $centre_select} { set reset_term [[$term getMTerm] getName] }
+}
+puts "core reset joins the configuration handshake at [$original getName]/$reset_term"
+set copy [odb::dbInst_create $block [$original getMaster] eco_cfg_sync_reset_gate]
+set other_terms {}
+foreach term [$original getITerms] {
+  set name [[$term getMTerm] getName]
+  if {[$term isInputSignal] && $name ne $reset_term} {
+    [$copy findITerm $name] connect [$term getNet]
+    lappend other_terms $name
+  }
+}
+set centre_reset [[$block findITerm u_rst_ctrl.u_reset_mux.u_mux/Y] getNet]
+set first_load [[lindex [loads $centre_reset] 0] getInst]
+if {[llength [loads $centre_reset]] == 1 && [is_buffer $first_load]} {
+  set centre_reset [[$first_load findITerm Y] getNet]
+}
+[$copy findITerm $reset_term] connect $centre_reset
+set west_net [odb::dbNet_create $block eco_cfg_sync_reset]
+[output_term $copy] connect $west_net
+$copy setLocation [um 440] [um 201.69]
+$copy setPlacementStatus PLACED
+# The original's output passes local buffers to a branch point, then one chain of repeaters runs west.
+set net [[output_term $original] getNet]
+while {[llength [loads $net]] == 1 && [is_buffer [[lindex [loads $net] 0] getInst]]} {
+  set net [[[[lindex [loads $net] 0] getInst] findITerm Y] getNet]
+}
+set west_load ""
+foreach term [loads $net] {
+  lassign [$term getAvgXY] found x y
+  if {[is_buffer [$term getInst]] && ($west_load eq "" || $x < $west_x)} { set west_load $term; set west_x $x }
+}
+set west_chain {}
+while {[is_buffer [$west_load getInst]] && [llength [loads [[[$west_load getInst] findITerm Y] getNet]]] == 1} {
+  lappend west_chain [[$west_load getInst] getName]
+  set west_load [lindex [loads [[[$west_load getInst] findITerm Y] getNet]] 0]
+}
+set ingress_inst [$west_load getInst]
+set ingress_term [[$west_load getMTerm] getName]
+remove_chain $west_chain
+set ingress_pin [$ingress_inst findITerm $ingress_term]
+$ingress_pin disconnect
+$ingress_pin connect $west_net
+puts "reset gate copy drives [$ingress_inst getName]/$ingress_term, [llength $west_chain] repeaters removed"
+foreach term $other_terms {
+  foreach x {775 663 558 510} {
+    repeater BUFx6f_ASAP7_75t_SL [list eco_cfg_sync_reset_gate/$term] $x 198.0 eco_cfg_sync
+  }
+}
+
+# PARTITION SCAN OUTPUTS
+# A partition's scan output drives the wire to the next chain's input through the top with the partition's
+# own driver, which already carries the partition's inner wire. A buffer at the partition's edge takes the
+# wire wherever a load lies more than 5 um off.
+foreach part [$block getInsts] {
+  if {![[$part getMaster] isBlock] || ![string match "u_partition_*" [$part getName]]} continue
+  foreach term [$part getITerms] {
+    if {![string match "scan_out*" [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    lassign [$term getAvgXY] found x y
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $term} continue
+      lassign [$load getAvgXY] found load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > 5000} { set far 1 }
+    }
+    if {!$far} continue
+    set inside_y [expr {$y > 197640 ? $y - 1500 : $y + 1500}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] -location [list [expr {$x / 1000.0}] [expr {$inside_y / 1000.0}]] \
+      -buffer_name eco_scan_out -net_name eco_scan_out
+  }
+}
+
+# PORT REGISTERS' CLOCK
+# The west stage's port registers and the r ingress's tuple registers are clocked about 35 ps ahead of the
+# port registers' mean at SS, over the 32 ps bound. One buffer after each of their branch points delays them.
+proc branch_after_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[string match "ICG*" [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set delayed_nets {}
+foreach flop [get_cells {u_pass_w.read_select* u_pass_w.entry_valid* u_pass_w.read_ptr* u_pass_w.write_ptr* u_pass_w.ready_q*}] {
+  lappend delayed_nets [[[inst [get_full_name $flop]] findITerm CLK] getNet]
+}
+set tuple_clock [[[inst {u_ingress_r.input_tuple[0]$_DFF_P_}] findITerm CLK] getNet]
+foreach net [concat [lsort -unique $delayed_nets] [list [branch_after_gate $tuple_clock]]] {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name eco_port_clock -net_name eco_port_clock
+}
+# out_tvalid's branch arrives about 30 ps after the output registers' at FF. Its clock is taken from the
+# branch's input, one buffer earlier.
+set valid_clock [[inst {u_egress.out_tvalid$_SDFF_PP0_}] findITerm CLK]
+set leaf_driver [[[$valid_clock getNet] getFirstOutput] getInst]
+set earlier_net [[$leaf_driver findITerm A] getNet]
+$valid_clock disconnect
+$valid_clock connect $earlier_net
+
+# HOLD
+# The delayed port registers take their inputs' hold cells back in step.
+repair_timing -hold -hold_margin 5 -skip_cell_moves
+
+# PLACEMENT
+detailed_placement
+check_placement
+
+# ROUTING
+global_route -end_incremental -allow_congestion
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/route_drc.rpt
+filler_placement [list {*}$::env(FILL_CELLS)]
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# OUTPUTS
+write_db $::env(ECO_DIR)/eco.odb
+write_def $::env(ECO_DIR)/final.def
+write_verilog $::env(ECO_DIR)/final.v
+write_sdc $::env(ECO_DIR)/final.sdc
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/final.spef
+report_worst_slack -max
+report_worst_slack -min
