@@ -25,10 +25,12 @@ include tools/eco.mk
 all: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
 
 # CONTENT STAMPS
-# A stage is redone when the content of its inputs changes, not their dates.
+# A stage is redone when the content of its inputs changes, not their dates. Synthesis also hashes the list
+# of modules that it keeps whole.
 $(BUILD)/stamps/%.synth.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc | sha256sum > $@.new
+	@{ cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc; \
+	  echo "$(SYNTH_KEEP_MODULES_$*)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
