@@ -12,7 +12,8 @@ ECO_FILL_CELLS := $(foreach flavour,L SL,$(addsuffix $(flavour),FILLERxp5_ASAP7_
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 # TOP
-$(BUILD)/join_engine_eco/final.def: $(BUILD)/join_engine/routed.stamp $(BUILD)/join_partition/views/join_partition.lef \
+# The flow's final DEF is the start that the ECO's sign-off holds the ECO to, so it is made first.
+$(BUILD)/join_engine_eco/final.def: $(BUILD)/join_engine/final.def $(BUILD)/join_partition/views/join_partition.lef \
   eco/join_engine/eco.tcl flow/common/corners.tcl
 	@mkdir -p $(@D)
 	env PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(ASAP7_PLATFORM) LIBS_SLOW="$(LIBS_SLOW_join_engine)" LIBS_FAST="$(LIBS_FAST_join_engine)" \
