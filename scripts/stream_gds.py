@@ -1,6 +1,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -68,11 +69,19 @@ def unmapped_layers(layout, source):
 
 
 # DEF
-# Macros are read as empty placeholders, so every cell's layout comes from GDS.
+# The reader draws each macro from its LEF, so that placements of a rotated or mirrored macro take its size,
+# and the drawn shapes are then cleared.
 options = reader_options(args.lef)
-options.lefdef_config.macro_resolution_mode = 2
+options.lefdef_config.macro_resolution_mode = 1
 layout = db.Layout()
 layout.read(args.def_file, options)
+macro_names = set()
+for path in args.lef[1:]:
+    with open(path) as lef_file:
+        macro_names.update(re.findall(r"^MACRO\s+(\S+)", lef_file.read(), re.M))
+for cell in layout.each_cell():
+    if cell.name in macro_names:
+        cell.clear()
 if args.top not in [cell.name for cell in layout.top_cells()]:
     sys.exit(f"stream_gds: error: {args.def_file} does not define the design {args.top}")
 unmapped_layers(layout, args.def_file)
