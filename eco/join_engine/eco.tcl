@@ -322,13 +322,19 @@ set tuple_clock [[[inst {u_ingress_r.input_tuple[0]$_DFF_P_}] findITerm CLK] get
 foreach net [concat [lsort -unique $delayed_nets] [list [branch_after_gate $tuple_clock]]] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name eco_port_clock -net_name eco_port_clock
 }
-# out_tvalid's branch arrives about 30 ps after the output registers' at FF. Its clock is taken from the
-# branch's input, one buffer earlier.
-set valid_clock [[inst {u_egress.out_tvalid$_SDFF_PP0_}] findITerm CLK]
-set leaf_driver [[[$valid_clock getNet] getFirstOutput] getInst]
-set earlier_net [[$leaf_driver findITerm A] getNet]
-$valid_clock disconnect
-$valid_clock connect $earlier_net
+# At FF the branches of out_tvalid and prefetch_fill arrive about 33 ps after the port registers' mean. Each
+# such leaf buffer takes its input from one level higher in the tree.
+set late_leaves {}
+foreach flop {u_egress.out_tvalid$_SDFF_PP0_ u_egress.prefetch_fill[1]$_SDFF_PP0_} {
+  lappend late_leaves [driver [[[inst $flop] findITerm CLK] getNet]]
+}
+foreach leaf [lsort -unique $late_leaves] {
+  set parent [driver [[$leaf findITerm A] getNet]]
+  if {![is_buffer $parent]} { error "eco: leaf [$leaf getName] has no buffer above it" }
+  set leaf_input [$leaf findITerm A]
+  $leaf_input disconnect
+  $leaf_input connect [[$parent findITerm A] getNet]
+}
 
 # HOLD
 # The delayed port registers take their inputs' hold cells back in step.
@@ -349,7 +355,18 @@ global_connect
 # OUTPUTS
 write_db $::env(ECO_DIR)/eco.odb
 write_def $::env(ECO_DIR)/final.def
-write_verilog $::env(ECO_DIR)/final.v
+# The netlist leaves out the cells that have no signal pins (taps, fill and decap), as the flow's does.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} { set signal 1 }
+    }
+    if {!$signal} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(ECO_DIR)/final.v
 write_sdc $::env(ECO_DIR)/final.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_DIR)/final.spef
