@@ -322,18 +322,15 @@ set tuple_clock [[[inst {u_ingress_r.input_tuple[0]$_DFF_P_}] findITerm CLK] get
 foreach net [concat [lsort -unique $delayed_nets] [list [branch_after_gate $tuple_clock]]] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name eco_port_clock -net_name eco_port_clock
 }
-# At FF the branches of out_tvalid and prefetch_fill arrive about 33 ps after the port registers' mean. Each
-# such leaf buffer takes its input from one level higher in the tree.
+# At FF the leaves of out_tvalid and prefetch_fill arrive about 33 ps after the port registers' mean. A
+# stronger leaf buffer takes 4 ps off at FF and 8 ps at SS, where those inputs from out_tready have little
+# to spare. Taking the leaves one level higher in the tree (30 ps earlier at SS) broke them by 98 ps.
 set late_leaves {}
 foreach flop {u_egress.out_tvalid$_SDFF_PP0_ u_egress.prefetch_fill[1]$_SDFF_PP0_} {
-  lappend late_leaves [driver [[[inst $flop] findITerm CLK] getNet]]
+  lappend late_leaves [[driver [[[inst $flop] findITerm CLK] getNet]] getName]
 }
 foreach leaf [lsort -unique $late_leaves] {
-  set parent [driver [[$leaf findITerm A] getNet]]
-  if {![is_buffer $parent]} { error "eco: leaf [$leaf getName] has no buffer above it" }
-  set leaf_input [$leaf findITerm A]
-  $leaf_input disconnect
-  $leaf_input connect [[$parent findITerm A] getNet]
+  replace_cell [get_cells $leaf] BUFx16f_ASAP7_75t_L
 }
 
 # HOLD
