@@ -17,6 +17,11 @@ parser.add_argument("--layer-map", required=True, help="KLayout technology (.lyt
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
+# The reader looks for LEF files from the DEF's folder, so every path is made absolute.
+args.lef = [os.path.abspath(path) for path in args.lef]
+for path in args.lef + [args.def_file] + args.gds:
+    if not os.path.isfile(path):
+        sys.exit(f"stream_gds: error: {path} is missing")
 errors = []
 
 # LAYER MAP AND GRID
