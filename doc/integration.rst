@@ -8,8 +8,11 @@ on the chip, once per port. Ports, formats and ordering are in the interface spe
 itself in the specification.
 
 The block is not signed off: release 1.0 (commit ``cac992e``, run ``rel-1.0``) signs off the partition and
-fails the top on the items listed in the README. The pins, timing, clock and power figures below are those
-of that run's layout unless a figure names another run.
+fails the top, and the ECO on its top (runs ``eco-1`` to ``eco-4``) leaves setup in func and the IR drop
+open, as the README lists. The views that ``make views`` writes come from the ECO's top. The timing, clock
+and power figures below are those of release 1.0's layout unless a figure names another run. The ECO changed
+the clock branches of some port registers (runs/eco-engine-01.rst), and those clock figures were not
+measured again for this document.
 
 Pins
 ====
@@ -17,7 +20,9 @@ Pins
 Every signal pin lies on the edge that the specification, section Floorplan, gives it. North and south pins
 are on M7, and east and west pins alternate between M4 and M6. Heights count from the south edge of the
 block, and the spine that holds the east and west pins runs from y = 149.04 to 246.24 um. The centre line is
-at x = 395.28 um.
+at x = 395.28 um. The ECO on release 1.0 moved 18 north and south pins 0.128 or 0.192 um west along their
+edge, away from the M7 straps, with the order unchanged. The LEF that ``make views`` writes gives every pin's
+place.
 
 .. list-table::
    :header-rows: 1

@@ -946,8 +946,11 @@ pushed into the repeater columns 100 to 200 um from their users.
   every four M7 tracks. The north and south pins run 1 um into the die along
   their track. ``out_*`` leave under the egress bay, one pin every
   eight tracks, because at four the router's drops to M6 at the die edge broke
-  the cut spacing. ``pass_w_*`` and the east-edge pins lie within the spine's
-  height.
+  the cut spacing. A pin keeps at least 0.35 um from the next M7 strap to its
+  east: nearer, its wire can't run beside the 0.544 um strap for the
+  partition's length, and the router dropped to the partition's M6 strap.
+  Release 1.0 placed 12 pins nearer, and its ECO moves them (below).
+  ``pass_w_*`` and the east-edge pins lie within the spine's height.
 
 Partitions route up to M6 and the top up to M7. The outline is in the limits
 as a goal on die area: at most 312,500 um2 for the top (790.56 x 395.28 um)
@@ -1366,6 +1369,27 @@ egress output register's clock gate reported by run top-r3-t: a load enable
 in place of the gate (``eceb262``). On the layout it moved the miss to the
 256 register inputs, and ``8c9208f`` reverted it, so ``rtl/`` is again as at
 ``840dec6`` (runs/route-engine-04.rst).
+
+ECO on release 1.0
+------------------
+
+Release 1.0 is rebuilt by make from its own scripts, and the top's later
+changes are an ECO on its routed database (``eco/join_engine/eco.tcl``, run by
+``make eco``). The ECO finds every object by query, since only RTL names are
+stable across synthesis runs, and changes no RTL. It moves the 12 port pins
+that stood within 0.35 um of an M7 strap (three tracks west, with their west
+neighbours two), buffers the test_mode wire and the bare tuple inputs, gives
+the capture-mode reset its own paths to pass_w_ready and to the ingress (a
+copy of the configuration gate that the core reset passes, in the centre),
+buffers the partitions' scan outputs at their edge, removes one output's
+detour, delays the early port registers' clock branches by one buffer and gives
+the two late egress leaves a stronger buffer, so that the port registers' clock
+arrivals lie within 32 ps of their mean.
+Sign-off judges it with ``signoff/join_engine_eco.toml``, the top's limits
+and a ``[frozen]`` table against release 1.0's top: ports, logic (only
+buffers, sizes and one copied gate), pin order and outline are unchanged.
+The views and the project's checks read the ECO's top. The record is
+runs/eco-engine-01.rst.
 
 Partition bench
 ---------------

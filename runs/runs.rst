@@ -31,6 +31,10 @@ route-engine-03     top    sign-off      -210.0     -87,280       -0.8       32 
 route-engine-04     top    route (e)     -90.1      -11,780       +5.1       25          37      trials r3 to r9
 release-1.0         top    sign-off      -142.0     (f)           +1.5       25          28      65,397, 62.6%
 release-1.0         part   sign-off      +18.5      0             +9.3       0           0       87,270, 63.0%
+eco-engine-01       top    ECO (g)       -75.7      -6,748        +7.6       n/a         0       trials r2 to r9
+eco-1               part   sign-off      +18.5      0             +9.3       0           0       as release-1.0
+eco-1               top    sign-off      -75.7      -6,740        +7.9       n/a         0       first ECO (h)
+eco-3, eco-4        top    sign-off (i)  -75.8      -6,748        +8.5       n/a         0       final ECO, LVS clean
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -39,3 +43,6 @@ release-1.0         part   sign-off      +18.5      0             +9.3       0  
 (d) a trial at the RTL before the freeze, router figures after its routed repair; runs/place-engine-10.rst.
 (e) trial r8 of runs/route-engine-04.rst, router's extraction after the routed repair.
 (f) -6.74 ns in func at SS (283 endpoints, -75.7 ps worst); the worst setup, -142.0 ps, is rst_n to pass_w_ready in capture.
+(g) on release 1.0's routed database, sign-off's slack and electrical checks on each trial (runs/eco-engine-01.rst).
+(h) LVS and DRC of eco-1 read a GDS with three partitions out of place.
+(i) eco-3: database and netlist checks; eco-4: LVS, DRC and clocks on the GDS streamed again.

@@ -8,61 +8,82 @@ design review is doc/design_review.rst.
 
 ![routed top](runs/images/join_engine-routed.png)
 
-**Release 1.0 is recorded and is not signed off.** Release 1.0 is commit `cac992e`: one `make signoff` from a clean
-checkout of it (run `rel-1.0`, 6,233 s, runs/release-1.0.rst) gives SIGNOFF PASS for `join_partition` and SIGNOFF
-FAIL for `join_engine`, whose open classes stand in signoff/pending with their figures. Every figure below
-comes from that run unless its row says otherwise. RTL is frozen at `840dec6`; one change since was made and
-reverted, so `rtl/` is as frozen. The later commits change records and documents only. One full `.ci/run` in a
-clean clone at `5eb4d5a` (release 1.0's design, with its renewed record) passed all 24 steps in 2,114 s
-(35 minutes, against an aim of 30).
+**Release 1.0 and its ECO are not signed off.** Release 1.0 is commit `cac992e` (run `rel-1.0`,
+runs/release-1.0.rst): SIGNOFF PASS for `join_partition`, SIGNOFF FAIL for `join_engine`. Later changes to the
+top are an ECO on release 1.0's routed database (`eco/join_engine/eco.tcl`, `make eco`, runs/eco-engine-01.rst),
+judged by `signoff/join_engine_eco.toml` with a `[frozen]` table against release 1.0's top. `make signoff` now
+signs off the partition and the ECO's top. The ECO closes the top's routing, LVS shorts, slew, port buffers,
+port skew and the capture-mode reset paths. Setup in func (-75.8 ps) and the static IR drop (4.26%) stay open,
+with two DRC classes: one that sign-off judges wrongly at the top ('tool:' row), and 46 M4 spacing markers in
+the partitions' layout. RTL is frozen at `840dec6` and unchanged.
+
+The figures below come from these runs (runs/eco-engine-01.rst):
+
+- `eco-1`: one `make signoff` from a clean checkout of `2e0ef43`. It rebuilt release 1.0's top database bit for
+  bit and gave SIGNOFF PASS for the partition. Two make faults that it found were fixed (`0c5bb12`, the
+  frozen check's start file; `910dadc` and `c0e86b7`, the GDS stream's macro placement), and the ECO was changed
+  twice (`2eae220`, `4c76743`).
+- `eco-3`: the checks that read the final ECO's database and netlist (`4c76743`): frozen, equivalence, RTL,
+  parasitics, electrical, routing, slack.
+- `eco-4`: the checks that read its GDS or its clock tree, on the GDS of `c0e86b7`: LVS, DRC, clocks.
+- Project checks at `4c76743` in the clean clone. Checks on the RTL, the bench and power (bench, coverage,
+  mutants, gate-level bench, power, IR, crossings) come from `eco-1`; the later ECO changes touched only clock
+  leaves and the netlist's cell list.
+
+One full `.ci/run` in a clean clone at `4c76743`, with an empty HOME, passed all 25 steps in 2,781 s (46 minutes,
+against an aim of 30; sign-off runs shared the machine). The later commits change the GDS stream, which no
+CI step reads, and the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput | 2.0 tuples a cycle | 2.000 | rel-1.0, bench (RTL) |
-| first result latency | 24 cycles | 24 (worst case, with the straggler corner) | rel-1.0, bench (RTL) |
-| RUNBIST | < 50,000 cycles | 10,423 (bench, RTL); passes on the final netlists, result 001 | rel-1.0, `make netlist-bist` |
-| partition sign-off | SIGNOFF PASS | **PASS**: setup +18.5 ps, hold +9.3 ps, IR 0.62%, 0 DRC, 214.4 mW | rel-1.0 |
-| top sign-off | SIGNOFF PASS | **FAIL**: setup -75.7 ps func SS (capture -142.0 ps from rst_n), hold met, port skew 36.7 ps (32), 16 slew pins, IR 4.26% (1.6%), 28 router violations, 7 LVS shorts, DRC classes beyond a stock block's; crossings, gate-level bench, equivalence, bench, coverage, mutants (93%), power (961 mW) pass | rel-1.0 |
-| top global route | no overflow | 25 tracks over, without accepting congestion | rel-1.0 layout |
+| sustained throughput | 2.0 tuples a cycle | 2.000 | eco-1, bench (RTL) |
+| first result latency | 24 cycles | 24 (worst case, with the straggler corner) | eco-1, bench (RTL) |
+| RUNBIST | < 50,000 cycles | 10,423 (bench, RTL); passes on the final netlists, result 001 | eco-1, `make netlist-bist` at `4c76743` |
+| partition sign-off | SIGNOFF PASS | **PASS**: setup +18.5 ps, hold +9.3 ps, IR 0.62%, 0 DRC, 214.4 mW | eco-1 (as rel-1.0) |
+| top sign-off (ECO) | SIGNOFF PASS | **FAIL**: setup -75.8 ps in func, capture and mbist at SS (283 endpoints, 6.75 ns), IR 4.26% / 3.91% (1.6%), DRC classes 'M4 vertical width' (sign-off's fault, 'tool:') and M4 spacing (46); routing (0 violations), LVS, electrical, port skew (31.2 ps FF, 28.8 ps SS), clock slew (29.6 ps), hold (+7.9 ps), crossings, equivalence, frozen, bench, coverage, mutants, gate-level bench, power (961.1 mW) pass | eco-1, eco-3, eco-4 |
+| top global route | no overflow | 25 tracks over in the flow, without accepting congestion (the ECO reroutes incrementally) | rel-1.0 layout |
 | top setup at SS, placed | >= -32 ps | not measured again (about -94 ps in the earlier bay floorplan) | runs/place-engine-10.rst |
-| static IR drop, 1.25x workload | 3% per rail | partition 0.77% / 0.76% (share 1.0%); top read flat 5.32% / 4.89% | rel-1.0, `make ir-figures` |
-| utilization at floorplan | 63% partition, 64% top regions | 63.0%, 62.6% | rel-1.0, routed floorplan check |
-| SLVT share | <= 28% | 11.1% partition, 11.6% top | rel-1.0, routed floorplan check |
-| scan chains within 5% of mean | 16 and 8 chains | 0.07%, 0.03%; flush passes through all 72 chains | rel-1.0, `make scan-flush` |
-| four-state reset check | no unknown control output | passes all 8 cases on the top netlist | rel-1.0, `make netlist-xcheck` |
-| flat timing | met | setup -90.1 ps SS (+95.2 ps across the boundary), capture -137.4 ps, mbist -96.5 ps, hold +3.6 ps FF (mbist -0.6 ps), shift met | rel-1.0, `make flat-timing` |
+| static IR drop, 1.25x workload | 3% per rail | partition 0.77% / 0.76% (share 1.0%); top read flat 5.32% / 4.89% | eco-1, `make ir-figures` |
+| utilization at floorplan | 63% partition, 64% top regions | 63.0%, 62.6% | routed floorplan check at `4c76743` |
+| SLVT share | <= 28% | 11.1% partition, 11.5% top | routed floorplan check at `4c76743` |
+| scan chains within 5% of mean | 16 and 8 chains | 0.07%, 0.03%; flush passes through all 72 chains | `make scan-flush` at `4c76743` |
+| four-state reset check | no unknown control output | passes all 8 cases on the top netlist | `make netlist-xcheck` at `4c76743` |
+| flat timing | met | setup -90.1 ps SS in func and capture, -96.3 ps in mbist (+95.1 ps across the boundary), hold +3.4 ps, shift met | `make flat-timing` at `4c76743` |
 
 ## Open items
 
-- **Top timing.** Setup misses at SS by 75.7 ps in u_order_log's head-position logic, by 69.0 ps from
-  out_tready to the egress output register's clock gate (the gate's clock leads the registers' by the depth of
-  the tree behind it; two RTL changes tried did not help, runs/route-engine-04.rst), by up to 54.0 ps on the
-  ingress pop loop and by 5.8 ps at out_tdata (283 endpoints, 6.74 ns in all). In capture rst_n misses its one-period bound by 142.0 ps to pass_w_ready and
-  by 98.5 ps to the ingress registers: the core reset runs from the centre through the configuration
-  synchronizer, which now stands in the east stage. Port skew is 36.7 ps at SS against 32 ps (the west
-  stage's registers 37 ps ahead of the mean). Attempts: a bound on the tree's skew (no effect), clock gates
-  copied by the tree builder (none copied), the fences taken off before the tree (-210.0 to -75.7 ps, kept),
-  a load enable and eight gates for the output register (both reverted), runs/route-engine-04.rst.
-- **Slew.** test_mode's wire from the TAP at the east edge to the west reset select has no buffer (2.759 ns):
-  the flow's constraints hold test_mode constant and repair leaves constant nets alone. Leaving it free in
-  the flow timed test_mode's own register into every core register and was not kept; buffering that wire
-  by a step of the flow is the next candidate.
+- **Top setup.** 75.8 ps at SS in u_order_log's head-position logic, 68.5 ps from out_tready to the egress
+  output register's clock gate, up to 54.0 ps on the ingress pop loop (283 endpoints, 6.75 ns in all; func,
+  and the same paths in capture and mbist). The paths are logic depth and the clock tree's skew between the
+  registers; a repair on the ECO's database gained nothing, and useful skew has no room (the capture
+  registers' own outputs miss too). Attempts: a bound on the tree's skew (no effect), clock gates copied by
+  the tree builder (none copied), the fences taken off before the tree (-210.0 to -75.7 ps, kept), a load
+  enable and eight gates for the output register (both reverted), routed repair on the ECO (no move kept).
+  The next step is in the RTL, which is frozen.
 - **Top IR drop**: 4.26% / 3.91% at a partition's node (limit 1.6%), from 10.26% before the M8 and M9 mesh
-  was made as dense as the layers' rules allow. The top is read flat, so its figure includes the partitions'
-  own 0.62%; the plan's split of the 3% (1.0% and 2.0% at 1.25x) would allow 2.4% at 1x for the whole.
-  Both bars are missed. Attempts: feed points on the straps' centre lines, 8 um straps (refused by the grid
-  generator, 2 um maximum), straps 2 um wide every 6 um with 16 um bump pads (kept).
-- **Top routing, LVS, DRC**: the router leaves 28 violations at the north and south port pins, where it
-  reaches some M7 pins from M6 over the partition's edge supply strap; the 7 LVS shorts are among them. The
-  deck finds 'M5 may not bend' (108,934) and 'M4 vertical width' (28,850) markers, classes a stock block does
-  not have, not yet traced to their shapes. Attempts on the router's count: the SRAM bays (2,321 to 297),
-  the SRAMs' pitch on the strap grid and 1 um pins (537 to 29 on a trial, 28 in release 1.0), M6 closed along
-  the edges (worse, not kept). No attempt has been made on the two DRC classes yet.
-- **Own checks**: the top's clock report fails because one tree net has no parasitics in the final SPEF;
-  flat timing and the IR figures fail as above.
+  was made as dense as the layers' rules allow. The partitions draw 214 mW each on 58,020 um2 (3.7 W/mm2),
+  and their feed through M9 and M8 from bumps 50 um apart sets the drop. The top is read flat, so its figure
+  includes the partitions' own 0.62%; the plan's split of the 3% (1.0% and 2.0% at 1.25x) would allow 2.4% at
+  1x for the whole. Both bars are missed. Attempts: feed points on the straps' centre lines, 8 um straps
+  (refused by the grid generator, 2 um maximum), straps 2 um wide every 6 um with 16 um bump pads (kept).
+- **DRC at the top** (runs/drc-engine-01.rst): 'M5 may not bend' is gone; the flow's GDS merge had put the
+  partition's wider via into the top's via cell of the same name. 'M4 vertical width' (29,071 markers) stands
+  in signoff/pending as a fault of the command: sign-off draws the SRAMs' pins when it judges the partition,
+  not inside the partition's GDS at the top, where the partition's via landings then stand alone. M4 spacing
+  (46 markers) is a real fault of the partitions' layout: M4 line ends 34 nm from another net's via, in
+  windows that the partition's sampled deck run did not draw; it needs the partition's next layout. The
+  deck runs on a fifth of the windows at each level, so more of that kind may stand unseen.
+- The project's views check (`scripts/check_views.py gds`) counts the partitions in the top's GDS but not
+  their places: it passed the GDS in which the stream had put three partitions out of place.
+- **Own checks**: the top's clock report fails because the tree builder left one leaf buffer
+  (clkbuf_leaf_106_clk) driving nothing, so its net has no parasitics; flat timing and the IR figures fail as
+  above.
 - **Floorplan goal**: global route keeps 25 tracks of overflow; repair on global-route parasitics stays off
   (it inserted 54,123 buffers that could not be legalized); placed setup at SS is not measured again.
-- Mutant 11 of the top survives: it only rewrites a value already held, inside partition 0's longer BIST run.
+- Mutants 11 and 22 of the top survive (93.3%, as in release 1.0): 11 only rewrites a value already held,
+  inside partition 0's longer BIST run; 22 inverts bit 29 of the seed that the configuration synchronizer
+  carries into the core (rtl/cfg_sync.sv, the launch load), and no case of the bench yet tells that bit
+  apart. Neither has a better test yet.
 - The bench's fault patch tests/faults/west_reset_early.patch (the west reset copy one cycle early) was run
   once by hand on a copy of the tree: every run of the bench failed ("pass_w_ready not low in reset"). No
   make target runs it.
