@@ -99,14 +99,17 @@ tools, their versions and the step each runs are in tools/README.rst. `make mode
 
 - `make build/LEVEL/final.def`: a level from RTL to its routed layout, netlist, parasitics and GDS (the top
   builds the partition and its views first). build/ may be a link to a cache folder.
-- `make signoff`: a whole sign-off run of each level, one at a time, then the project's own checks on the final
-  netlists (scan flush, four-state reset check, RUNBIST on gates, flat timing, clock reports, routed floorplan
+- `make eco`: the ECO on release 1.0's routed top, into build/join_engine_eco/ (database, DEF, netlist, SPEF,
+  SDC and the GDS with the partitions merged).
+- `make signoff`: a whole sign-off run of the partition and of the ECO's top, one at a time, then the project's
+  own checks on the final netlists (scan flush, four-state reset check, RUNBIST on gates, flat timing, clock reports, routed floorplan
   checks, and both levels' static IR drop at 1x and 1.25x the workload's power, `make ir-figures`). It runs
   every step and fails at the end if any failed.
 - `make ci` (what `.ci/run` calls): function sign-off with coverage and mutants, the four-state reset check and
   its planted fault, both levels through detailed routing, the floorplan, flow and routed-result checks with
-  their fault runs, the early sign-off, equivalence of the routed netlists, scan flush and RUNBIST on gates.
-- `make views`: the hand-off views of both levels into build/LEVEL/handoff/ (GDS with the partitions
+  their fault runs, the early sign-off, the ECO on the routed top, equivalence of the partition's routed netlist
+  and of the ECO's, scan flush and RUNBIST on gates.
+- `make views`: the hand-off views of the partition and of the ECO's top into build/LEVEL/handoff/ (GDS with the partitions
   merged, abstract LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF per corner, the
   SDC of each mode, and the scan-chain order); `make views-fault` shows its checks failing on planted faults.
 - `make model`, `make xcheck`, `make pictures`.
