@@ -40,7 +40,7 @@ CI step reads, and the records.
 | first result latency | 24 cycles | 24 (worst case, with the straggler corner) | eco-1, bench (RTL) |
 | RUNBIST | < 50,000 cycles | 10,423 (bench, RTL); passes on the final netlists, result 001 | eco-1, `make netlist-bist` at `4c76743` |
 | partition sign-off | SIGNOFF PASS | **PASS**: setup +18.5 ps, hold +9.3 ps, IR 0.62%, 0 DRC, 214.4 mW | eco-1 (as rel-1.0) |
-| top sign-off (ECO) | SIGNOFF PASS | **FAIL**: setup -75.8 ps in func, capture and mbist at SS (283 endpoints, 6.75 ns), IR 4.26% / 3.91% (1.6%), DRC classes 'M4 vertical width' (sign-off's fault, 'tool:') and M4 spacing (46); routing (0 violations), LVS, electrical, port skew (31.2 ps FF, 28.8 ps SS), clock slew (29.6 ps), hold (+7.9 ps), crossings, equivalence, frozen, bench, coverage, mutants, gate-level bench, power (961.1 mW) pass | eco-1, eco-3, eco-4 |
+| top sign-off (ECO) | SIGNOFF PASS | **FAIL**: setup -75.8 ps in func, capture and mbist at SS (283 endpoints, 6.75 ns), IR 4.26% / 3.91% (1.6%), DRC classes 'M4 vertical width' (sign-off's fault, 'tool:') and M4 spacing (46); routing (0 violations), LVS, electrical, port skew (31.2 ps FF, 28.8 ps SS), clock slew (29.6 ps), hold (+8.5 ps), crossings, equivalence, frozen, bench, coverage, mutants, gate-level bench, power (961.1 mW) pass | eco-1, eco-3, eco-4 |
 | top global route | no overflow | 25 tracks over in the flow, without accepting congestion (the ECO reroutes incrementally) | rel-1.0 layout |
 | top setup at SS, placed | >= -32 ps | not measured again (about -94 ps in the earlier bay floorplan) | runs/place-engine-10.rst |
 | static IR drop, 1.25x workload | 3% per rail | partition 0.77% / 0.76% (share 1.0%); top read flat 5.32% / 4.89% | eco-1, `make ir-figures` |
