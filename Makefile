@@ -123,16 +123,17 @@ pictures: runs/images/join_partition-placed.png runs/images/join_engine-placed.p
 # Each level is built from the committed files and judged by one whole sign-off run at a time; the project's
 # own checks then run on the final netlists and databases. Every step runs, and the target fails at the end
 # if any step failed.
-SIGNOFF_LEVELS := join_partition join_engine_eco
+SIGNOFF_LEVELS := join_partition_eco join_engine_eco
 PROJECT_CHECKS := scan-flush netlist-xcheck netlist-bist flat-timing clock-report-join_partition clock-report-join_engine \
 	check-floorplan-routed-join_partition check-floorplan-routed-join_engine ir-figures
-# The project's checks read the ECO's top; the partition is release 1.0's.
+# The project's checks read both levels' ECOs. The partition's changes only supply vias, so its database checks
+# read release 1.0's partition.
 ECO_TOP := $(BUILD)/join_engine_eco
-FINAL_NETLISTS := NETLIST_join_partition=$(BUILD)/join_partition/final.v NETLIST_join_engine=$(ECO_TOP)/final.v \
+FINAL_NETLISTS := NETLIST_join_partition=$(BUILD)/join_partition_eco/final.v NETLIST_join_engine=$(ECO_TOP)/final.v \
 	STA_DB_join_engine=$(ECO_TOP)/eco.odb STA_NETLIST_join_engine=$(ECO_TOP)/final.v STA_SPEF_join_engine=$(ECO_TOP)/final.spef \
 	CHECK_DB_join_engine=$(ECO_TOP)/eco.odb
 
-.PHONY: signoff project-checks ir-figures ir-figures-fault $(addprefix signoff-,join_partition join_engine join_engine_eco)
+.PHONY: signoff project-checks ir-figures ir-figures-fault $(addprefix signoff-,join_partition join_engine join_partition_eco join_engine_eco)
 
 signoff-join_partition: $(BUILD)/join_partition/final.def
 	signoff run signoff/join_partition.toml --out $(BUILD)/signoff/join_partition
@@ -140,11 +141,14 @@ signoff-join_partition: $(BUILD)/join_partition/final.def
 signoff-join_engine: $(BUILD)/join_engine/final.def $(BUILD)/join_partition/views/join_partition.lef
 	signoff run signoff/join_engine.toml --out $(BUILD)/signoff/join_engine
 
-# Release 1.0's top with its ECO
+# Release 1.0 with its ECOs
+signoff-join_partition_eco: $(BUILD)/join_partition_eco/views/join_partition.lef
+	signoff run signoff/join_partition_eco.toml --out $(BUILD)/signoff/join_partition_eco
+
 signoff-join_engine_eco: $(BUILD)/join_engine_eco/final.gds
 	signoff run signoff/join_engine_eco.toml --out $(BUILD)/signoff/join_engine_eco
 
-project-checks: $(BUILD)/join_partition/final.def $(BUILD)/join_engine_eco/final.def
+project-checks: $(BUILD)/join_partition_eco/final.def $(BUILD)/join_engine_eco/final.def
 	@status=0; \
 	for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_NETLISTS) || { status=1; echo "failed: $$target"; }; \
@@ -155,7 +159,7 @@ project-checks: $(BUILD)/join_partition/final.def $(BUILD)/join_engine_eco/final
 # Both levels' drops at the sustained workload's power, from the last whole sign-off run of each, against the
 # limits at 1x and the requirements' 3% (shared as 1.0% and 3.0% whole) at 1.25 times that power. The fault
 # run reads a copy of the partition's report with its drop raised past its share, and must fail.
-IR_REPORTS = join_partition=$(BUILD)/signoff/join_partition/report.json,signoff/join_partition.limits.toml \
+IR_REPORTS = join_partition=$(BUILD)/signoff/join_partition_eco/report.json,signoff/join_partition.limits.toml \
 	join_engine=$(BUILD)/signoff/join_engine_eco/report.json,signoff/join_engine.limits.toml
 
 ir-figures:
@@ -165,7 +169,7 @@ ir-figures-fault:
 	@mkdir -p $(BUILD)/faults
 	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); \
 	  r['checks']['ir']['items'] = [dict(i, text='0.9 % (planted)') for i in r['checks']['ir']['items']]; \
-	  json.dump(r, open(sys.argv[2], 'w'))" $(BUILD)/signoff/join_partition/report.json $(BUILD)/faults/ir_report.json
+	  json.dump(r, open(sys.argv[2], 'w'))" $(BUILD)/signoff/join_partition_eco/report.json $(BUILD)/faults/ir_report.json
 	! $(PYTHON) scripts/ir_figures.py join_partition=$(BUILD)/faults/ir_report.json,signoff/join_partition.limits.toml
 	@echo "planted IR drop over the partition's share caught"
 

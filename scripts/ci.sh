@@ -62,12 +62,12 @@ for level in join_partition join_engine; do
 done
 step "join_partition equivalence of the routed netlist" make equiv-join_partition
 
-# ECO ON THE ROUTED TOP
-step "top ECO" make eco
+# ECO ON THE ROUTED LEVELS
+step "partition and top ECO" make eco
 step "join_engine equivalence of the ECO's netlist" make equiv-join_engine_eco
 
 # SCAN AND BIST ON THE FINAL NETLISTS
-final_netlists=(NETLIST_join_partition=build/join_partition/final.v NETLIST_join_engine=build/join_engine_eco/final.v)
+final_netlists=(NETLIST_join_partition=build/join_partition_eco/final.v NETLIST_join_engine=build/join_engine_eco/final.v)
 step "scan flush" make scan-flush "${final_netlists[@]}"
 step "scan flush on planted faults" make scan-flush-fault "${final_netlists[@]}"
 step "RUNBIST on gates" make netlist-bist "${final_netlists[@]}"

@@ -4,7 +4,7 @@ design = "design.json"
 [vars]
 start = "build/join_engine"
 layout = "build/join_engine_eco"
-partition_views = "build/join_partition/views"
+partition_views = "build/join_partition_eco/views"
 
 [files]
 synth = "$start/synth/synth.v"
