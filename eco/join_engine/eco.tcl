@@ -344,6 +344,44 @@ check_placement
 # ROUTING
 global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/route_drc.rpt
+# DANGLING BUFFERS
+# The tree builder left a leaf buffer that drives nothing, whose net then has no parasitics. It goes once the
+# routing is done, since taking it out before routing turned the router's result at the port pins from clean
+# to 42 violations. Its input net is routed again alone, and its place is filled with plain fill cells, which
+# have no M1 inside, before the decaps go in.
+global_route -start_incremental -allow_congestion
+set dangling {}
+set rerouted {}
+set plain_fill [[ord::get_db] findMaster FILLER_ASAP7_75t_L]
+foreach candidate [$block getInsts] {
+  if {![is_buffer $candidate]} continue
+  set net [[output_term $candidate] getNet]
+  if {$net ne "NULL" && ([llength [loads $net]] > 0 || [llength [$net getBTerms]] > 0)} continue
+  set name [$candidate getName]
+  lappend dangling $name
+  set box [$candidate getBBox]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  set y_min [$box yMin]
+  set orient [$candidate getOrient]
+  set input_net [[$candidate findITerm A] getNet]
+  odb::dbInst_destroy $candidate
+  if {[$input_net getWire] ne "NULL"} { odb::dbWire_destroy [$input_net getWire] }
+  lappend rerouted [$input_net getName]
+  if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  set step [$plain_fill getWidth]
+  set count 0
+  for {set x $x_min} {$x + $step <= $x_max} {incr x $step} {
+    set fill [odb::dbInst_create $block $plain_fill eco_fill_${name}_$count]
+    $fill setOrient $orient
+    $fill setLocation $x $y_min
+    $fill setPlacementStatus FIRM
+    incr count
+  }
+}
+puts "removed [llength $dangling] buffers that drive nothing: $dangling"
+global_route -end_incremental -allow_congestion
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/route_drc_dangling.rpt
 filler_placement [list {*}$::env(FILL_CELLS)]
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
