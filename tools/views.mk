@@ -6,12 +6,12 @@ VIEWS_THREADS ?= 2
 HANDOFF = $(BUILD)/$(1)/handoff
 
 # SOURCES
-# Release 1.0 with its ECO: the partition as the flow leaves it, the top from the ECO's database.
-VIEWS_SOURCE_join_partition = $(BUILD)/join_partition
+# Release 1.0 with its ECOs: each level from its ECO's database.
+VIEWS_SOURCE_join_partition = $(BUILD)/join_partition_eco
 VIEWS_SOURCE_join_engine = $(BUILD)/join_engine_eco
-VIEWS_DB_join_partition = $(call ORFS_RESULTS,join_partition)/6_final.odb
+VIEWS_DB_join_partition = $(BUILD)/join_partition_eco/eco.odb
 VIEWS_DB_join_engine = $(BUILD)/join_engine_eco/eco.odb
-VIEWS_GDS_join_partition = $(BUILD)/join_partition/final.gds
+VIEWS_GDS_join_partition = $(BUILD)/join_partition_eco/final.gds
 VIEWS_GDS_join_engine = $(BUILD)/join_engine_eco/final.gds
 
 # LIBERTY BY CORNER
@@ -32,9 +32,9 @@ VIEWS_SIDES_join_engine = --side north 'clk rst_n in_r_* in_s_*' --side south 'o
 
 # SCAN CHAINS
 VIEWS_CHAIN_OPTIONS_join_partition = --top join_partition --chains 16
-VIEWS_CHAIN_OPTIONS_join_engine = --top join_engine --chains 8 --partition-netlist $(BUILD)/join_partition/final.v \
+VIEWS_CHAIN_OPTIONS_join_engine = --top join_engine --chains 8 --partition-netlist $(BUILD)/join_partition_eco/final.v \
 	--partition u_partition_0 8 16 --partition u_partition_1 24 16 --partition u_partition_2 40 16 --partition u_partition_3 56 16
-VIEWS_CHAIN_INPUTS_join_engine = $(BUILD)/join_partition/final.v
+VIEWS_CHAIN_INPUTS_join_engine = $(BUILD)/join_partition_eco/final.v
 
 # $(1) level, $(2) corner, $(3) 1 to write the abstract in this session
 views_session = grep -v set_driving_cell $(VIEWS_SOURCE_$(1))/final.sdc > $(call HANDOFF,$(1))/views_$(2).sdc; \
@@ -107,7 +107,7 @@ VIEWS_FAULT := $(BUILD)/faults/views
 VIEWS_FAULT_PIN := in_r_tdata[0]
 VIEWS_FAULT_FLOP := g_lane[5].u_lane.band_high_q[3]$$_DFF_P_
 views-fault: $(call HANDOFF,join_engine)/join_engine.lef $(call HANDOFF,join_engine)/join_engine.gds \
-  $(BUILD)/join_partition/final.def $(NETSIM_CHAIN_CELLS)
+  $(BUILD)/join_partition_eco/final.def $(NETSIM_CHAIN_CELLS)
 	@mkdir -p $(VIEWS_FAULT)
 	$(PYTHON_EXE) scripts/check_views.py move-pin $< $(VIEWS_FAULT)/join_engine.lef '$(VIEWS_FAULT_PIN)' south
 	! $(PYTHON_EXE) scripts/check_views.py lef $(VIEWS_FAULT)/join_engine.lef $(VIEWS_SIDES_join_engine) > $(VIEWS_FAULT)/pins.txt
@@ -117,7 +117,7 @@ views-fault: $(call HANDOFF,join_engine)/join_engine.lef $(call HANDOFF,join_eng
 	  > $(VIEWS_FAULT)/merge.txt
 	grep 'FAIL join_partition is empty' $(VIEWS_FAULT)/merge.txt
 	rm -f $(VIEWS_FAULT)/join_engine.gds
-	$(PYTHON) tests/faults/tie_pin.py $(BUILD)/join_partition/final.v $(VIEWS_FAULT)/join_partition.v '$(VIEWS_FAULT_FLOP)' SI 0
+	$(PYTHON) tests/faults/tie_pin.py $(BUILD)/join_partition_eco/final.v $(VIEWS_FAULT)/join_partition.v '$(VIEWS_FAULT_FLOP)' SI 0
 	! $(PYTHON) scripts/chain_order.py $(VIEWS_FAULT)/join_partition.v $(VIEWS_CHAIN_OPTIONS_join_partition) \
 	  --cells $(NETSIM_CHAIN_CELLS) --output $(VIEWS_FAULT)/join_partition.chains > $(VIEWS_FAULT)/chains.log
 	grep 'CHAIN ORDER ERROR chain [0-9]*: broken' $(VIEWS_FAULT)/chains.log
