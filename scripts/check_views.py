@@ -146,6 +146,58 @@ def move_pin(arguments):
 
 
 # MERGED GDS
+# DEF orientation as a rotation in quarter turns and a mirror at the x axis ahead of it
+ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FS": (0, True), "FE": (1, True), "FN": (2, True), "FW": (3, True)}
+
+
+def read_def_placements(path, master):
+    found = {}
+    units = 1000.0
+    pattern = re.compile(r"-\s+(\S+)\s+" + re.escape(master) + r"\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        placed = pattern.search(line)
+        if placed:
+            name, x, y, orientation = placed.groups()
+            found[name] = (int(x) / units, int(y) / units, orientation)
+    return found
+
+
+# The instance's box and the image of one point off every axis of symmetry, as the DEF places the LEF outline
+def expected_place(db, x, y, orientation, width, height):
+    rotation, mirror = ORIENTATIONS[orientation]
+    turn = db.DTrans(rotation, mirror, 0, 0)
+    box = turn * db.DBox(0, 0, width, height)
+    trans = db.DTrans(db.DVector(x - box.left, y - box.bottom)) * turn
+    return trans * db.DBox(0, 0, width, height), trans * db.DPoint(0.25 * width, 0.125 * height)
+
+
+def check_places(db, layout, top, name, arguments, failures):
+    width, height = read_lef(arguments.lef)["size"]
+    wanted = read_def_placements(arguments.def_file, name)
+    instances = [instance for instance in top.each_inst() if instance.cell.name == name]
+    if not wanted:
+        failures.append(f"the DEF places no {name}")
+    for index, instance in enumerate(instances):
+        trans = instance.dcplx_trans
+        box = trans * db.DBox(0, 0, width, height)
+        point = trans * db.DPoint(0.25 * width, 0.125 * height)
+        match = None
+        for inst_name, (x, y, orientation) in wanted.items():
+            want_box, want_point = expected_place(db, x, y, orientation, width, height)
+            if box.to_s() == want_box.to_s() and point.distance(want_point) < 1e-3:
+                match = inst_name
+        if match is None:
+            failures.append(f"copy {index} of {name} at {box} matches no placement in {arguments.def_file}")
+        else:
+            print(f"GDS {name}: {match} at {box} {wanted[match][2]} as the DEF places it")
+            del wanted[match]
+    for inst_name in wanted:
+        failures.append(f"{inst_name} of the DEF has no copy of {name} in its place")
+
+
 def check_gds(arguments):
     import klayout.db as db
 
@@ -173,6 +225,8 @@ def check_gds(arguments):
             failures.append(f"{name} is empty in {arguments.gds}")
         if placed != int(copies):
             failures.append(f"{arguments.top} places {placed} copies of {name}, expected {copies}")
+        if arguments.def_file:
+            check_places(db, layout, top, name, arguments, failures)
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
     if empty:
         print(f"GDS empty cells: {', '.join(empty)}")
@@ -197,6 +251,22 @@ def empty_cell(arguments):
     return 0
 
 
+# A mirrored copy moved by its own width, as a stream that misses the block's outline places it
+def shift_block(arguments):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.cell(arguments.top)
+    for instance in top.each_inst():
+        if instance.cell.name == arguments.cell and instance.dcplx_trans.is_mirror():
+            instance.dcplx_trans = db.DCplxTrans(db.DVector(arguments.dx, 0)) * instance.dcplx_trans
+            layout.write(arguments.copy)
+            print(f"a mirrored {arguments.cell} moved by {arguments.dx} um in {arguments.copy}")
+            return 0
+    sys.exit(f"no mirrored {arguments.cell} in {arguments.gds}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -213,10 +283,18 @@ def main():
     gds.add_argument("gds")
     gds.add_argument("--top", required=True)
     gds.add_argument("--block", nargs=2, action="append", default=[], metavar=("CELL", "COPIES"))
+    gds.add_argument("--def", dest="def_file", help="the top's DEF, whose placements the copies must match")
+    gds.add_argument("--lef", help="the block's LEF, for its outline")
     empty = commands.add_parser("empty-cell")
     empty.add_argument("gds")
     empty.add_argument("copy")
     empty.add_argument("cell")
+    shift = commands.add_parser("shift-block")
+    shift.add_argument("gds")
+    shift.add_argument("copy")
+    shift.add_argument("--top", required=True)
+    shift.add_argument("cell")
+    shift.add_argument("dx", type=float)
     arguments = parser.parse_args()
     if arguments.command == "lef":
         for side, _ in arguments.side:
@@ -227,6 +305,10 @@ def main():
         return move_pin(arguments)
     if arguments.command == "empty-cell":
         return empty_cell(arguments)
+    if arguments.command == "shift-block":
+        return shift_block(arguments)
+    if arguments.def_file and not arguments.lef:
+        parser.error("--def needs --lef")
     return check_gds(arguments)
 
 
