@@ -90,8 +90,12 @@ endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_rule,$(level))))
 
 # The partitions' cells must be in the top's GDS, not only their names.
-$(call HANDOFF,join_engine)/merge.txt: $(call HANDOFF,join_engine)/join_engine.gds scripts/check_views.py
-	$(PYTHON_EXE) scripts/check_views.py gds $< --top join_engine --block join_partition 4 > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+# Each copy must stand where the top's DEF places it.
+VIEWS_MERGE_PLACES := --def $(VIEWS_SOURCE_join_engine)/final.def --lef $(call HANDOFF,join_partition)/join_partition.lef
+$(call HANDOFF,join_engine)/merge.txt: $(call HANDOFF,join_engine)/join_engine.gds $(call HANDOFF,join_partition)/join_partition.lef \
+  scripts/check_views.py
+	$(PYTHON_EXE) scripts/check_views.py gds $< --top join_engine --block join_partition 4 $(VIEWS_MERGE_PLACES) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
@@ -101,13 +105,13 @@ views-join_engine: $(call HANDOFF,join_engine)/merge.txt
 
 # PLANTED FAULTS
 # One tuple pin of the top moved to the south edge must fail the side check, the partition's cell emptied in a
-# copy of the top's GDS must fail the merge check, and one scan flop's SI tied low must break its chain in
-# the order file.
+# copy of the top's GDS must fail the merge check, as must a mirrored copy moved by its width, and one scan
+# flop's SI tied low must break its chain in the order file.
 VIEWS_FAULT := $(BUILD)/faults/views
 VIEWS_FAULT_PIN := in_r_tdata[0]
 VIEWS_FAULT_FLOP := g_lane[5].u_lane.band_high_q[3]$$_DFF_P_
 views-fault: $(call HANDOFF,join_engine)/join_engine.lef $(call HANDOFF,join_engine)/join_engine.gds \
-  $(BUILD)/join_partition_eco/final.def $(NETSIM_CHAIN_CELLS)
+  $(call HANDOFF,join_partition)/join_partition.lef $(BUILD)/join_partition_eco/final.def $(NETSIM_CHAIN_CELLS)
 	@mkdir -p $(VIEWS_FAULT)
 	$(PYTHON_EXE) scripts/check_views.py move-pin $< $(VIEWS_FAULT)/join_engine.lef '$(VIEWS_FAULT_PIN)' south
 	! $(PYTHON_EXE) scripts/check_views.py lef $(VIEWS_FAULT)/join_engine.lef $(VIEWS_SIDES_join_engine) > $(VIEWS_FAULT)/pins.txt
@@ -116,10 +120,15 @@ views-fault: $(call HANDOFF,join_engine)/join_engine.lef $(call HANDOFF,join_eng
 	! $(PYTHON_EXE) scripts/check_views.py gds $(VIEWS_FAULT)/join_engine.gds --top join_engine --block join_partition 4 \
 	  > $(VIEWS_FAULT)/merge.txt
 	grep 'FAIL join_partition is empty' $(VIEWS_FAULT)/merge.txt
+	$(PYTHON_EXE) scripts/check_views.py shift-block $(call HANDOFF,join_engine)/join_engine.gds $(VIEWS_FAULT)/join_engine.gds \
+	  --top join_engine join_partition -389.286
+	! $(PYTHON_EXE) scripts/check_views.py gds $(VIEWS_FAULT)/join_engine.gds --top join_engine --block join_partition 4 \
+	  $(VIEWS_MERGE_PLACES) > $(VIEWS_FAULT)/places.txt
+	grep 'FAIL u_partition_[0-9] of the DEF has no copy of join_partition in its place' $(VIEWS_FAULT)/places.txt
 	rm -f $(VIEWS_FAULT)/join_engine.gds
 	$(PYTHON) tests/faults/tie_pin.py $(BUILD)/join_partition_eco/final.v $(VIEWS_FAULT)/join_partition.v '$(VIEWS_FAULT_FLOP)' SI 0
 	! $(PYTHON) scripts/chain_order.py $(VIEWS_FAULT)/join_partition.v $(VIEWS_CHAIN_OPTIONS_join_partition) \
 	  --cells $(NETSIM_CHAIN_CELLS) --output $(VIEWS_FAULT)/join_partition.chains > $(VIEWS_FAULT)/chains.log
 	grep 'CHAIN ORDER ERROR chain [0-9]*: broken' $(VIEWS_FAULT)/chains.log
 	test ! -e $(VIEWS_FAULT)/join_partition.chains
-	@echo "views-fault: moved pin, empty partition and broken chain caught"
+	@echo "views-fault: moved pin, empty partition, misplaced partition and broken chain caught"
