@@ -50,3 +50,20 @@ join_partition,setup_slack_ns,0.006702
 join_partition,synth_cells,70420
 join_partition,timed_endpoints,195986
 join_partition,wire_length_um,893126
+join_partition_eco,bench_part_bist_cycles,2566
+join_partition_eco,bench_part_done_cycles,7
+join_partition_eco,bench_part_first_result_cycles,8
+join_partition_eco,bench_part_tuples_per_cycle,0.5
+join_partition_eco,cell_area_um2,14678.3
+join_partition_eco,core_area_um2,58019.2
+join_partition_eco,die_area_um2,58019.2
+join_partition_eco,excepted_endpoints,192
+join_partition_eco,exceptions,18
+join_partition_eco,hold_slack_ns,0.009278
+join_partition_eco,max_delays_ns,5
+join_partition_eco,period_ns,0.64
+join_partition_eco,power_mw,214.401
+join_partition_eco,setup_slack_ns,0.018452
+join_partition_eco,synth_cells,70420
+join_partition_eco,timed_endpoints,195986
+join_partition_eco,wire_length_um,893126
