@@ -202,6 +202,7 @@ module join_engine_tb;
   bit           powered;                 // rst_n has been low long enough for the outputs to be defined
   bit           bench_drives;            // off while random inputs stand in
   int           reset_shift;             // INTSCAN takes the synchronizer out of the core reset
+  realtime      last_clk_rise;
 
   // Passing bus
   int           pass_valid_percent;
@@ -338,6 +339,7 @@ module join_engine_tb;
     bit pass_out_take;
 
     cycle++;
+    last_clk_rise = $realtime;
     if (rst_n === 1'b0) begin
       rst_low_samples++;
       rst_high_samples = 0;
@@ -2180,10 +2182,13 @@ module join_engine_tb;
     int results_before;
     results_before = model.expected.size();
     for (int p = 0; p < 4; p++) begin
+      logic [6:0] first_bucket;
       for (int w = 0; w < 2; w++) begin
         logic [6:0] bucket;
         logic [31:0] ts;
-        bucket = 7'($urandom_range(0, 127));
+        // The second window's inserts would probe the first window's keys in a shared bucket
+        do bucket = 7'($urandom_range(0, 127)); while (w == 1 && bucket == first_bucket);
+        first_bucket = bucket;
         ts = ts_base + 64 * (2 * p + w);
         for (int i = 0; i < 17; i++) begin
           offer(w, make_tuple(placed_key(2'(p), bucket, 7'(16 + i)), ts + i, 0, payload_base + 64 * (2 * p + w) + i));
@@ -2257,6 +2262,72 @@ module join_engine_tb;
     config_idle(ADDR_SEED, 32'h0);
   endtask
 
+  // SEED WRITES AT EVERY CLOCK PHASE
+  // Sixteen hclk periods are 25 clk periods, so the falling hclk edges visit each sixteenth of the clk period
+  // in turn. A write started in each sixteenth is launched at another phase against clk, and the core takes
+  // it a different number of hclk edges after its launch.
+  task automatic seed_write_at(logic [31:0] seed, int phase);
+    int waited;
+    int sixteenth;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+      sixteenth = int'($floor(($realtime - last_clk_rise) * 16.0 / clk_period));
+    end while (sixteenth != phase && waited < 64);
+    if (sixteenth != phase) fail($sformatf("no falling hclk edge in sixteenth %0d of the clk period", phase));
+    config_idle(ADDR_SEED, seed);
+  endtask
+
+  // At each phase a seed change must clear an entry whose key it leaves in place (key bit pairs 9 and 25 up to
+  // 15 and 31 cancel in the low nine hash bits), and a rewrite of that seed must keep a later entry where it
+  // was stored.
+  task automatic seed_phases(logic [31:0] ts_base, int payload_base);
+    key_source keys;
+    logic [31:0] seed;
+    keys = new(model.seed, payload_base);
+    seed = model.seed;
+    for (int phase = 0; phase < 16; phase++) begin
+      logic [31:0] key;
+      logic [31:0] ts;
+      int payload;
+      longint results_before;
+      ts = ts_base + 32'h10 * phase;
+      payload = payload_base + 4 * phase;
+
+      // Change
+      key = keys.fresh(2'(phase));
+      offer(0, make_tuple(key, ts, 0, payload));
+      drain();
+      seed ^= 32'h0200_0200 << (phase % 7);
+      if (key_partition(key, seed) != key_partition(key, model.seed) || key_bucket(key, seed) != key_bucket(key, model.seed)) begin
+        fail("seed change moves the key, so it cannot show the clear");
+      end
+      seed_write_at(seed, phase);
+      results_before = results_total;
+      offer(1, make_tuple(key, ts + 1, 0, payload + 1));
+      drain();
+      if (results_total != results_before) begin
+        fail($sformatf("seed change to %h started in sixteenth %0d of the clk period left a stored entry", seed, phase));
+        return;
+      end
+
+      // Rewrite
+      key = keys.fresh(2'(phase + 1));
+      offer(0, make_tuple(key, ts + 2, 0, payload + 2));
+      drain();
+      seed_write_at(seed, phase);
+      results_before = results_total;
+      offer(1, make_tuple(key, ts + 3, 0, payload + 3));
+      drain();
+      if (results_total != results_before + 1) begin
+        fail($sformatf("seed rewrite of %h started in sixteenth %0d of the clk period gave %0d results, expected 1", seed, phase,
+                       results_total - results_before));
+        return;
+      end
+    end
+  endtask
+
   // A write waits for tuples that the lone-stream rule holds in an ingress
   task automatic held_stream_write(bit held, logic [31:0] ts, int payload_base);
     key_source keys;
@@ -2286,6 +2357,7 @@ module join_engine_tb;
     held_stream_write(1, 32'h0600_0000, 32'h8500_0000);
     held_stream_write(0, 32'h0600_1000, 32'h8600_0000);
     config_idle(ADDR_MERGE_WAIT, 32'd4);
+    seed_phases(32'h0700_0000, 32'h8B00_0000);
     check_counters("after the control walks");
   endtask
 
@@ -2532,6 +2604,7 @@ module join_engine_tb;
     pass_total = 0;
     bench_drives = 1;
     reset_shift = 0;
+    last_clk_rise = 0.0;
     tap_idle = 0;
     ready_percent = 100;
     out_excused = 0;
