@@ -1384,12 +1384,23 @@ copy of the configuration gate that the core reset passes, in the centre),
 buffers the partitions' scan outputs at their edge, removes one output's
 detour, delays the early port registers' clock branches by one buffer and gives
 the two late egress leaves a stronger buffer, so that the port registers' clock
-arrivals lie within 32 ps of their mean.
+arrivals lie within 32 ps of their mean. After detailed routing it removes
+the one leaf buffer of the tree that drives nothing, routes its input net
+again alone and fills its place with plain fill cells.
 Sign-off judges it with ``signoff/join_engine_eco.toml``, the top's limits
 and a ``[frozen]`` table against release 1.0's top: ports, logic (only
 buffers, sizes and one copied gate), pin order and outline are unchanged.
 The views and the project's checks read the ECO's top. The record is
 runs/eco-engine-01.rst.
+
+The partition has an ECO of its own (``eco/join_partition/eco.tcl``). It
+removes the SRAM grid's supply vias whose M4 landing stands within 40 nm of
+a signal wire's end on the same track, 34 vias at the west edge of one SRAM,
+as long as each supply stripe keeps another via to M5. Cells, signal wires
+and parasitics are unchanged, and ``signoff/join_partition_eco.toml`` holds
+it to release 1.0's partition on every layer but M4, V4 and M5. Its views
+are written anew from its database, and the top's GDS merges it
+(runs/eco-partition-01.rst).
 
 Partition bench
 ---------------
@@ -1540,8 +1551,10 @@ Top bench
        keeps the windows and a seed change that clears them, writes collected
        while a transfer is open, each register alone with pairs around its
        limits, seed writes applied under traffic of four lengths with a
-       bucket overfilled in each partition and window, and a write while the
-       lone-stream rule holds tuples
+       bucket overfilled in each partition and window, a write while the
+       lone-stream rule holds tuples, and a seed change and a rewrite of the
+       new seed started in each sixteenth of the ``clk`` period, so that the
+       transfer is launched at every phase against ``clk``
    * - ``boundaries``
      - two slots of every bucket of every partition filled right after reset,
        late heads at and below even and odd watermarks (``CNT_LATE``), the

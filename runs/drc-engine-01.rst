@@ -59,6 +59,14 @@ begins at 372.412 um, 34 nm away. The router's rules allow that gap and the deck
 of the partition's layout, not of sign-off: the partition's own run draws a fifth of its windows and did
 not draw these. It stays open for the partition's next layout.
 
+After the partition's ECO
+-------------------------
+
+The partition's ECO (runs/eco-partition-01.rst) took the 34 supply vias off that SRAM edge. Run final-1, one
+``make signoff`` from a clean checkout of ``3bd20e5``, drew the same 640 windows of the top: M4.S.2 is gone,
+and M4.W.3 stands at 29,071 markers, as it did when the 'tool:' row was tried again with sign-off 1.6d on the
+earlier GDS (run eco-5).
+
 Not checked
 -----------
 

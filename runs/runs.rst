@@ -35,6 +35,10 @@ eco-engine-01       top    ECO (g)       -75.7      -6,748        +7.6       n/a
 eco-1               part   sign-off      +18.5      0             +9.3       0           0       as release-1.0
 eco-1               top    sign-off      -75.7      -6,740        +7.9       n/a         0       first ECO (h)
 eco-3, eco-4        top    sign-off (i)  -75.8      -6,748        +8.5       n/a         0       final ECO, LVS clean
+eco-5               top    DRC only (j)  n/a        n/a           n/a        n/a         n/a     sign-off 1.6d
+eco-partition-01    part   ECO (k)       +18.5      0             +9.3       n/a         0       34 supply vias off
+final-1             part   sign-off      +18.5      0             +9.3       0           0       as release-1.0 (l)
+final-1             top    sign-off      -75.8      -6,748        +8.0       n/a         0       both ECOs (m)
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -46,3 +50,8 @@ eco-3, eco-4        top    sign-off (i)  -75.8      -6,748        +8.5       n/a
 (g) on release 1.0's routed database, sign-off's slack and electrical checks on each trial (runs/eco-engine-01.rst).
 (h) LVS and DRC of eco-1 read a GDS with three partitions out of place.
 (i) eco-3: database and netlist checks; eco-4: LVS, DRC and clocks on the GDS streamed again.
+(j) the 'tool:' DRC row tried again on the GDS of eco-4: the same two classes (M4 vertical width 29,071, M4 spacing 46).
+(k) supply vias only; timing is the partition's as routed (runs/eco-partition-01.rst).
+(l) one ``make signoff`` from a clean checkout of ``3bd20e5``, 80.5 minutes; every check passed but the record, which
+    had no row yet for the new configuration; the row came from a ``--record`` run on the same build.
+(m) same run; M4 spacing gone and the top's clock report passes; open: setup, IR and the 'tool:' DRC row.
