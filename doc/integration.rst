@@ -8,8 +8,9 @@ on the chip, once per port. Ports, formats and ordering are in the interface spe
 itself in the specification.
 
 The block is not signed off: release 1.0 (commit ``cac992e``, run ``rel-1.0``) signs off the partition and
-fails the top, and the ECO on its top (runs ``eco-1`` to ``eco-4``) leaves setup in func and the IR drop
-open, as the README lists. The views that ``make views`` writes come from the ECO's top. The timing, clock
+fails the top, and the ECOs on both levels (runs ``eco-1`` to ``final-2``) leave setup in func and the IR drop
+open, as the README lists. The views that ``make views`` writes come from the ECOs' databases. The partition's
+ECO removes 34 supply vias only, so its abstract and timing views equal release 1.0's. The timing, clock
 and power figures below are those of release 1.0's layout unless a figure names another run. The ECO changed
 the clock branches of some port registers (runs/eco-engine-01.rst), and those clock figures were not
 measured again for this document.

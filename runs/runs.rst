@@ -39,6 +39,8 @@ eco-5               top    DRC only (j)  n/a        n/a           n/a        n/a
 eco-partition-01    part   ECO (k)       +18.5      0             +9.3       n/a         0       34 supply vias off
 final-1             part   sign-off      +18.5      0             +9.3       0           0       as release-1.0 (l)
 final-1             top    sign-off      -75.8      -6,748        +8.0       n/a         0       both ECOs (m)
+final-2             part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (n)
+final-2             top    sign-off      -75.8      -6,748        +8.0       n/a         0       SIGNOFF OPEN (n)
 ==================  =====  ============  =========  ============  =========  ==========  ======  =====================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -55,3 +57,5 @@ final-1             top    sign-off      -75.8      -6,748        +8.0       n/a
 (l) one ``make signoff`` from a clean checkout of ``3bd20e5``, 80.5 minutes; every check passed but the record, which
     had no row yet for the new configuration; the row came from a ``--record`` run on the same build.
 (m) same run; M4 spacing gone and the top's clock report passes; open: setup, IR and the 'tool:' DRC row.
+(n) one ``make signoff`` from a clean checkout of ``8b9b918``, 84.3 minutes, the same layouts as final-1
+    (runs/final-2.rst).
