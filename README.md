@@ -74,8 +74,13 @@ minutes, against an aim of 30; run `final-2`'s sign-off shared the machine).
   partition's ECO. The deck runs on a fifth of the windows at each level, so faults of that kind may stand
   in windows not drawn.
 - **Own checks**: flat timing fails on the top's setup, and the IR figures on the top's drop, as above.
-- **Floorplan goal**: global route keeps 25 tracks of overflow; repair on global-route parasitics stays off
-  (it inserted 54,123 buffers that could not be legalized); placed setup at SS is not measured again.
+- **Floorplan goal**: global route keeps 25 tracks of overflow without accepting congestion (the goal is none);
+  repair on global-route parasitics stays off (it inserted 54,123 buffers that could not be legalized);
+  placed setup at SS was about -94 ps in the SRAM-bay floorplan (goal -32 ps) and is not measured again.
+  Attempts: five floorplans with the SRAMs in the central region, the best 10,609 tracks over
+  (runs/place-engine-09.rst), then the SRAMs with their units in bays in the corridors, 8 to 32 tracks over,
+  kept (runs/place-engine-10.rst, runs/route-engine-04.rst). Where the last 25 tracks lie was not traced
+  again for release 1.0.
 - Mutant 11 of the top survives (mutants pass, as in release 1.0). It compares the top's March element
   with 7 in place of 5, so the top's sequencer adds a read and a write of 0 to the last element, after every
   word already holds 0. No port shows it: the run still ends inside partition 0's longer March, so the cycle
