@@ -41,7 +41,7 @@ minutes, against an aim of 30; run `final-2`'s sign-off shared the machine).
 | top sign-off (ECO) | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: setup -75.8 ps in func, capture and mbist at SS (283 endpoints, 6.75 ns), IR 4.26% / 3.91% (1.6%), DRC class 'M4 vertical width' (sign-off's fault, 'tool:'); routing (0 violations), LVS, electrical, port skew, clock slew, hold (+8.0 ps), crossings, equivalence, frozen, levels, bench, coverage, mutants, gate-level bench, power (961.1 mW) pass | final-2 |
 | top global route | no overflow | 25 tracks over in the flow, without accepting congestion (the ECO reroutes incrementally) | rel-1.0 layout |
 | top setup at SS, placed | >= -32 ps | not measured again (about -94 ps in the earlier bay floorplan) | runs/place-engine-10.rst |
-| static IR drop, 1.25x workload | 3% per rail | partition 0.77% / 0.76% (share 1.0%); top read flat 5.32% / 4.89% | final-2, `make ir-figures` |
+| static IR drop, 1.25x workload | 3% per rail | partition 0.77% / 0.76% (share 1.0%); top 5.32% / 4.89% (share 2.0%) | final-2, `make ir-figures` |
 | utilization at floorplan | 63% partition, 64% top regions | 63.0%, 62.6% | final-2, routed floorplan check |
 | SLVT share | <= 28% | 11.1% partition, 11.5% top | final-2, routed floorplan check |
 | scan chains within 5% of mean | 16 and 8 chains | 0.07%, 0.03%; flush passes through all 72 chains | final-2, `make scan-flush` |
@@ -63,10 +63,14 @@ minutes, against an aim of 30; run `final-2`'s sign-off shared the machine).
   RTL change and a new release.
 - **Top IR drop**: 4.26% / 3.91% at a partition's node (limit 1.6%), from 10.26% before the M8 and M9 mesh
   was made as dense as the layers' rules allow. The partitions draw 214 mW each on 58,020 um2 (3.7 W/mm2),
-  and their feed through M9 and M8 from bumps 50 um apart sets the drop. The top is read flat, so its figure
-  includes the partitions' own 0.62%; the plan's split of the 3% (1.0% and 2.0% at 1.25x) would allow 2.4% at
-  1x for the whole. Both bars are missed. Attempts: feed points on the straps' centre lines, 8 um straps
-  (refused by the grid generator, 2 um maximum), straps 2 um wide every 6 um with 16 um bump pads (kept).
+  and their feed through M9 and M8 from bumps 50 um apart sets most of the drop. Sign-off reads each partition
+  as one block whose power enters at its M6 supply pins (the voltage file holds one node a partition, at its
+  centre), so the partition's own 0.62% comes on top; the plan's split of the 3% is 1.0% and 2.0% at 1.25x.
+  In that analysis each pin's current enters on the partition's centre line, and the partition's M6 straps
+  carry it the last few um sideways (up to 6 mA a segment), which a partition drawing along its straps would
+  not; that share was not measured. Both bars are missed. Attempts: feed points on the straps' centre lines,
+  8 um straps (refused by the grid generator, 2 um maximum), straps 2 um wide every 6 um with 16 um bump pads
+  (kept).
 - **DRC at the top** (runs/drc-engine-01.rst): 'M4 vertical width' (29,071 markers) stands in signoff/pending
   as a fault of the command: sign-off draws the SRAMs' pins when it judges the partition, not inside the
   partition's GDS at the top, where the partition's via landings then stand alone. It was tried again with
