@@ -4,8 +4,8 @@ times it, from the reports of the last whole sign-off run of each level.
 Sign-off measures the drop at the power of the sustained join workload (two tuples a cycle, run on the final
 netlist). Static drop is linear in current, so the drop at 1.25 times that power is 1.25 times the measured
 one. The requirements allow 3% per rail at 1.25 times; the plan gives the partition 1.0% of it and the top
-2.0%. The top's run reads the partitions flat, so its figure is the whole drop and is held against 3%; the
-partition's is held against its 1.0%. At 1x each level is held against its limit. Any missing report,
+2.0%. The top's run reads each partition as one block fed at its supply pins, so the two drops add: each
+level is held against its share, and their sum against the 3%. At 1x each level is held against its limit. Any missing report,
 figure or rail, or a workload below its rate (two tuples a cycle into the engine,
 half a tuple a cycle into each partition), fails.
 
@@ -16,7 +16,8 @@ import re
 import sys
 import tomllib
 
-SHARE_AT_125 = {"join_partition": 1.0, "join_engine": 3.0}
+SHARE_AT_125 = {"join_partition": 1.0, "join_engine": 2.0}
+WHOLE_AT_125 = 3.0
 # The workload's rate at each level: two tuples a cycle into the engine, half a tuple a cycle into each of
 # its four partitions.
 RATE = {"join_engine": ("bench_tuples_per_cycle", 2.0), "join_partition": ("bench_part_tuples_per_cycle", 0.5)}
@@ -24,6 +25,7 @@ SCALE = 1.25
 RAILS = ("VDD", "VSS")
 
 failed = False
+scaled_drops = {}
 print("%-16s %-5s %9s %9s %7s %9s %7s %s" % ("level", "rail", "power mW", "drop 1x", "limit", "drop 1.25x", "bar", "verdict"))
 for argument in sys.argv[1:]:
     level, files = argument.split("=", 1)
@@ -52,9 +54,19 @@ for argument in sys.argv[1:]:
             continue
         drop = float(match.group(1))
         scaled = drop * SCALE
+        scaled_drops[(level, rail)] = scaled
         bar = SHARE_AT_125[level]
         ok = drop <= limit and scaled <= bar
         failed |= not ok
         print("%-16s %-5s %9.1f %8.3f%% %6.1f%% %9.3f%% %6.1f%% %s" % (level, rail, power, drop, limit, scaled, bar, "pass" if ok else "FAIL"))
+levels = sorted({level for level, _ in scaled_drops})
+if len(levels) > 1:
+    for rail in RAILS:
+        if not all((level, rail) in scaled_drops for level in levels):
+            continue
+        whole = sum(scaled_drops[(level, rail)] for level in levels)
+        ok = whole <= WHOLE_AT_125
+        failed |= not ok
+        print("%-16s %-5s %9s %9s %7s %9.3f%% %6.1f%% %s" % ("both levels", rail, "", "", "", whole, WHOLE_AT_125, "pass" if ok else "FAIL"))
 print("IR FIGURES %s" % ("FAIL" if failed else "PASS"))
 sys.exit(1 if failed else 0)
