@@ -37,7 +37,8 @@ routed floorplan checks, both levels     pass (63.0% / 62.6%, SLVT 11.1% / 11.5%
 flat timing                              fail: setup -90.1 ps SS in func and capture, -96.3 ps in mbist; hold
                                          +3.3 ps; across the boundary +95.1 ps
 IR figures                               fail: top 4.26% / 3.91% at 1x, 5.32% / 4.89% at 1.25x; partition
-                                         0.62% / 0.61% at 1x, 0.77% / 0.76% at 1.25x
+                                         0.62% / 0.61% at 1x, 0.77% / 0.76% at 1.25x; the script at
+                                         ``8b10e82`` adds both levels on these reports: 6.09% / 5.65%
 =======================================  ====================================================================
 
 CI
