@@ -29,8 +29,10 @@ on its build wrote (`66b851e`).
 change no input of the flow or the ECOs): every view was written, the pin sides and the four partition
 copies' places in the merged GDS passed, and each planted fault was caught.
 
-One full `.ci/run` in a clean clone of `8b9b918`, with an empty HOME, passed all 25 steps in 2,421 s (40
-minutes, against an aim of 30; run `final-2`'s sign-off shared the machine).
+One full `.ci/run` in a clean clone of `70b44bb`, with an empty HOME and the machine to itself, passed all
+25 steps in 1,928 s (32 minutes, against an aim of 30); the join_engine function step with its mutants is
+the longest. One at `8b9b918`, beside run `final-2`'s sign-off, passed all 25 in 2,421 s. The commits after
+`70b44bb` change records, documents and the IR figures script, which CI does not run.
 
 | target | limit | measured | run |
 |---|---|---|---|
