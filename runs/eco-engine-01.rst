@@ -115,3 +115,23 @@ eco-4    LVS, DRC and clocks, final ECO             n/a         n/a        31.2 
 
 Not checked again on the final ECO: bench, coverage, mutants, gate-level bench, power, IR and crossings,
 which come from eco-1; the later changes touched clock leaves and the netlist's list of cells only.
+
+Dangling leaf buffer
+--------------------
+
+The top's clock report failed on ``clkbuf_leaf_106_clk``, a leaf buffer of the tree that drives nothing, so
+its net has no parasitics. Three trials ran the ECO on release 1.0's database with 8 threads:
+
+=============================================================  ======================================
+trial                                                          result
+=============================================================  ======================================
+buffer and its output net removed before routing               42 router violations at the port pins
+                                                               (the same ECO without it: none)
+removed after routing, the routed stub of its input left       router clean; sign-off's routing check:
+                                                               M1 minimum area at the old input pin
+removed after routing, input net routed again alone, plain     router clean in 4 rounds; sign-off's
+fill cells in its place                                        routing and frozen checks pass (kept)
+=============================================================  ======================================
+
+Runs final-1 and final-2 confirm the kept form: the top's clock report passes, and routing, LVS and DRC show
+nothing new.
