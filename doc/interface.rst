@@ -207,8 +207,7 @@ Stream ports
 
 The stream ports follow AXI4-Stream with ``tdata``, ``tvalid`` and
 ``tready`` only. There is no TLAST, TKEEP or TUSER. Every output leaves a
-register, with two exceptions: the ready signals are an AND of registers,
-and ``out_tdata`` is one of three registers selected by registers. Once
+register, except the ready signals, which are an AND of registers. Once
 ``out_tvalid`` is high, it and ``out_tdata`` hold until the handshake.
 ``out_tready`` reaches registers only, each through one select.
 

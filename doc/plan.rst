@@ -452,13 +452,17 @@ The top's units, in data-flow order:
   keep flowing during a long result run.
 * ``egress`` is a 128-deep buffer on four ``fakeregfile_128x64`` macros,
   bypassed while empty, three prefetch registers and the AXI4-Stream master.
-  The head prefetch register drives ``out_tdata`` through a select whose
-  controls are 16 copies of the one-hot head pointer, each steering 16 bits,
-  and ``out_tvalid`` is the first fill register. ``out_tready`` thus reaches
-  only the fill and pointer registers, each through one select, and no clock
-  gate. With fewer than three prefetch registers the buffer could not
-  deliver one result a cycle, because the read-ahead must judge room before
-  ``out_tready`` is known.
+  The first prefetch register is the head register, which drives
+  ``out_tdata`` with no logic after it, and ``out_tvalid`` is the first fill
+  register. The other two form a queue with one-hot head and tail pointers.
+  A result goes into the head register when that is empty or taken and the
+  queue is empty, and into the queue's tail entry otherwise. The tail entry is
+  written on every push, so its clock gate does not wait for ``out_tready``,
+  and the tail pointer moves on only when the entry is kept. ``out_tready``
+  thus reaches the head register's hold select, the fill and pointer
+  registers, each through one select, and no clock gate. With fewer than
+  three prefetch registers the buffer could not deliver one result a cycle,
+  because the read-ahead must judge room before ``out_tready`` is known.
 * ``pass_stage`` (west, middle, east) carries the passing bus.
 * ``part_ctrl_regs`` (one per partition) holds the top's boundary registers
   of the partition's slow signals: ``cfg_window``, ``cfg_band``,
@@ -599,7 +603,7 @@ itself, and each row below is one further register stage of the RTL.
    * - egress input register (buffer bypassed)
      - ``egress``
      - 1
-   * - head prefetch register, which drives ``out_tdata``
+   * - head register, which drives ``out_tdata``
      - ``egress``
      - 1
    * - output handshake
@@ -611,8 +615,7 @@ itself, and each row below is one further register stage of the RTL.
 
 The table holds when the first match is in row 2b. A first match in row 2b+1
 adds one cycle (19). A result that finds the egress prefetch registers empty
-is offered at the port from the prefetch register that it is written into,
-which takes the place of the former output register in the table.
+is written into the head register and offered at the port from there.
 
 A tuple that finds its ingress buffer in use, because the input has outrun
 the merge, adds three cycles for the buffer's write, its read and the read

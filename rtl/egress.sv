@@ -26,9 +26,8 @@ module egress (
 );
 
   localparam int PREFETCH = 3;
+  localparam int QUEUE = PREFETCH - 1;
   localparam int BUFFER_DEPTH = 128;
-  localparam int SELECT_COPIES = 16;
-  localparam int SLICE = 256 / SELECT_COPIES;
 
   // INPUT REGISTER
   logic                       accept;
@@ -50,16 +49,22 @@ module egress (
   logic [255:0]               buffer_rdata;
 
   // PREFETCH REGISTERS
-  logic [PREFETCH-1:0][255:0] prefetch_data;
-  logic [PREFETCH-1:0]        prefetch_clk;
-  logic [PREFETCH-1:0]        prefetch_fill;   // thermometer of the occupancy
+  logic [PREFETCH-1:0]        prefetch_fill;   // thermometer of the occupancy, head register included
   logic [PREFETCH-1:0]        prefetch_fill_pushed;
   logic [PREFETCH-1:0]        prefetch_fill_popped;
   logic [PREFETCH-1:0]        fill_if_taken;   // after this cycle, if out_tready is high
-  logic [SELECT_COPIES-1:0][PREFETCH-1:0] select_if_taken;
-  logic [SELECT_COPIES-1:0][PREFETCH-1:0] head_select;  // one-hot, copies of the head pointer
-  logic [PREFETCH-1:0]        tail_ptr;        // one-hot
-  logic                       bypass;
+  logic [QUEUE-1:0][255:0]    queue_data;
+  logic [QUEUE-1:0]           queue_clk;
+  logic [QUEUE-1:0]           queue_head;      // one-hot
+  logic [QUEUE-1:0]           queue_head_if_taken;
+  logic [QUEUE-1:0]           queue_tail;      // one-hot
+  logic [QUEUE-1:0]           queue_tail_if_taken;
+  logic [QUEUE-1:0]           queue_tail_if_held;
+  logic                       queue_any;
+  logic [255:0]               queue_head_data;
+  logic [255:0]               head_next;
+  logic [255:0]               head_if_held;
+  logic [255:0]               head_data;
   logic                       push;
   logic                       pop;
   logic [255:0]               push_data;
@@ -123,38 +128,48 @@ module egress (
   end
 
   // PREFETCH WRITE
+  // A result goes straight into the head register when that is free or taken and no older one waits, and
+  // into the queue otherwise. The queue's tail entry is written on every push, so that its clock gates do
+  // not wait for out_tready; the tail moves on only when the entry is kept.
   assign push = bypass | read_pending;
   assign push_data = read_pending ? buffer_rdata : input_data;
 
-  for (genvar i = 0; i < PREFETCH; i++) begin : g_prefetch
-    clock_gate u_prefetch_gate (
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    clock_gate u_queue_gate (
       .clk     (clk),
-      .en      (push & tail_ptr[i]),
+      .en      (push & queue_tail[i]),
       .test_en (scan_en),
-      .gclk    (prefetch_clk[i])
+      .gclk    (queue_clk[i])
     );
 
     logic [255:0] data_q;
 
-    always_ff @(posedge prefetch_clk[i]) begin
+    always_ff @(posedge queue_clk[i]) begin
       data_q <= push_data;
     end
 
-    assign prefetch_data[i] = data_q;
+    assign queue_data[i] = data_q;
   end
 
-  // OUTPUT SELECT
-  // The head prefetch register drives out_tdata through a select of registers, so that out_tready reaches
-  // only the fill and pointer registers and no clock gate. Each copy of the head pointer selects one slice.
   always_comb begin
-    out_tdata = '0;
-    for (int c = 0; c < SELECT_COPIES; c++) begin
-      for (int i = 0; i < PREFETCH; i++) begin
-        out_tdata[c*SLICE +: SLICE] = out_tdata[c*SLICE +: SLICE] | (prefetch_data[i][c*SLICE +: SLICE] & {SLICE{head_select[c][i]}});
-      end
+    queue_head_data = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      queue_head_data = queue_head_data | (queue_data[i] & {256{queue_head[i]}});
     end
   end
 
+  // HEAD REGISTER
+  // The head register drives out_tdata with no logic after it. out_tready selects between two values
+  // prepared from registers, and reaches no clock gate.
+  assign queue_any = prefetch_fill[1];
+  assign head_next = queue_any ? queue_head_data : push_data;
+  assign head_if_held = prefetch_fill[0] ? head_data : head_next;
+
+  always_ff @(posedge clk) begin
+    head_data <= out_tready ? head_next : head_if_held;
+  end
+
+  assign out_tdata = head_data;
   assign out_tvalid = prefetch_fill[0];
   assign pop = prefetch_fill[0] & out_tready;
 
@@ -165,9 +180,9 @@ module egress (
   assign prefetch_fill_popped = prefetch_fill >> pop;
   assign fill_if_taken = prefetch_fill_pushed >> prefetch_fill[0];
 
-  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select_next
-    assign select_if_taken[c] = prefetch_fill[0] ? {head_select[c][PREFETCH-2:0], head_select[c][PREFETCH-1]} : head_select[c];
-  end
+  assign queue_head_if_taken = queue_any ? {queue_head[QUEUE-2:0], queue_head[QUEUE-1]} : queue_head;
+  assign queue_tail_if_taken = (push & queue_any) ? {queue_tail[QUEUE-2:0], queue_tail[QUEUE-1]} : queue_tail;
+  assign queue_tail_if_held = (push & prefetch_fill[0]) ? {queue_tail[QUEUE-2:0], queue_tail[QUEUE-1]} : queue_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,8 +193,8 @@ module egress (
       backlog_count <= '0;
       read_pending <= 1'b0;
       prefetch_fill <= '0;
-      head_select <= {SELECT_COPIES{PREFETCH'(1)}};
-      tail_ptr <= PREFETCH'(1);
+      queue_head <= QUEUE'(1);
+      queue_tail <= QUEUE'(1);
       evt_out <= 1'b0;
     end else begin
       result_ready <= ready_next;
@@ -190,11 +205,8 @@ module egress (
       read_pending <= buffer_read;
 
       prefetch_fill <= out_tready ? fill_if_taken : prefetch_fill_pushed;
-      head_select <= out_tready ? select_if_taken : head_select;
-
-      if (push) begin
-        tail_ptr <= {tail_ptr[PREFETCH-2:0], tail_ptr[PREFETCH-1]};
-      end
+      queue_head <= out_tready ? queue_head_if_taken : queue_head;
+      queue_tail <= out_tready ? queue_tail_if_taken : queue_tail_if_held;
 
       evt_out <= pop;
     end
@@ -217,6 +229,10 @@ module egress (
 
   prefetch_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(push && prefetch_fill_popped[PREFETCH-1]));
+
+  // The queue's tail entry is written on every push, so a push must find it free.
+  push_finds_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(push && prefetch_fill[PREFETCH-1]));
 `endif
 
 endmodule
