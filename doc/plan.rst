@@ -1494,7 +1494,7 @@ each corridor let repair buffer them. Each stage holds two entries, so that
 its ready leaves a register, and a word passes through exactly one register
 in each stage. Each stage keeps 16 copies of its read pointer, each steering
 32 output bits, so that its output is one gate after a flop. The egress
-output is built the same way from its prefetch registers. The merge works
+output leaves its head register with no logic after it. The merge works
 out both of its picks in parallel from registered compare flags and two-bit
 epoch compares, and the compares for the next cycle's flags start from
 registers. The hash takes two stages. SLVT cells are at most 28% of the cells

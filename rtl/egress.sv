@@ -65,6 +65,7 @@ module egress (
   logic [255:0]               head_next;
   logic [255:0]               head_if_held;
   logic [255:0]               head_data;
+  logic                       bypass;
   logic                       push;
   logic                       pop;
   logic [255:0]               push_data;
