@@ -1749,9 +1749,10 @@ Top bench
        ERROR with ``rst_n`` held
    * - ``resets``
      - a random start state, each reset alone in mid-traffic at its minimum
-       length with a transfer in the first cycle after it, all together,
-       ``rst_n`` and ``hresetn`` in each cycle of a configuration transfer
-       and of a counter snapshot
+       length with a transfer in the first cycle after it, ``rst_n`` four
+       times with the output stopped and results in the egress head register,
+       queue and buffer, all together, ``rst_n`` and ``hresetn`` in each cycle
+       of a configuration transfer and of a counter snapshot
    * - ``late_wrap``
      - late tuples, the watermark up to the wrap, a workload across the wrap
        with pairs on both sides

@@ -1573,6 +1573,28 @@ module join_engine_tb;
     note($sformatf("%0d results lost to rst_n", lost_results));
     check_counters("after rst_n in traffic");
 
+    // rst_n with the output stopped, so that it meets results in the egress head register, queue and buffer
+    // and tuples in the ingress buffers. Zero to three cycles of release before the stop leave the egress
+    // queue pointers at either entry, and half the cycles ready after the reset use the queue again.
+    for (int k = 0; k < 4; k++) begin
+      load.build(3000, 32'h0000_4000 + 32'h1000 * k, model.seed, 32'h5180_0000 + 32'h1_0000 * k);
+      offer_all(load.r_tuples, load.s_tuples);
+      core_cycles(200);
+      ready_percent = 0;
+      core_cycles(300);
+      ready_percent = 100;
+      core_cycles(k);
+      ready_percent = 0;
+      core_cycles(8);
+      core_reset();
+      core_cycles(HOLD_AFTER_RELEASE);
+      ready_percent = 50;
+      core_cycles(1000);
+      ready_percent = 100;
+      drain(8000);
+      check_counters($sformatf("after rst_n with the output stopped, %0d cycles released", k));
+    end
+
     // hresetn alone in mid-traffic, with a write and a read in its first cycle after
     load.build(3000, 32'h0001_0000, 32'h0, 32'h5200_0000);
     offer_all(load.r_tuples, load.s_tuples);
