@@ -473,3 +473,199 @@ merge's registered flags and quiet compare add no stage.
      - none
      - Top bench (every run in so-review-1) with the assertion
        ``bank_registers_hold_the_oldest_entries``, and the order log model.
+
+Review of the egress head register
+==================================
+
+Sign-off's worst top setup paths ran from ``out_tready`` into the 16 head
+select copies, which also steered ``out_tdata`` (run record Top setup 05).
+The egress was therefore changed: the first prefetch register is now a head
+register that drives ``out_tdata`` with no logic after it, and the other two
+form a queue with one-hot head and tail pointers. The queue's tail entry is
+written on every push, and the tail pointer moves only when the entry is
+kept. We reviewed the change against the specification (sections Top units,
+Latency and RTL freeze, and the interface specification, section Stream
+ports), by reading the egress and with the top bench at ``+period_ns=0.64``:
+the twelve items of the bench list, ``+test=latency`` and
+``+test=late_wrap,backlog`` at seeds 1 and 3, and ``+test=resets`` at seeds 1
+to 4. Every item passed except ``+test=late_wrap,backlog``, which still fails
+its known check (1.9996 tuples a cycle). The fill, pointer and backlog states
+below were counted with a monitor bound into the egress for this review. The
+monitor is not kept.
+
+The control logic is the same as before. ``prefetch_fill``, the read-ahead
+and the bypass rule are unchanged, and the head register, its fill bit and
+the queue take the roles of the former three registers. The faults we found
+are a one-cycle bubble that was already there, a lost declaration and two
+stale paragraphs of the plan. The reset case was not reached by any run, so
+the resets run now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 18 28 7 21
+
+   * - No.
+     - Case
+     - Expected
+     - Found
+     - Severity
+     - Test or run
+   * - 36
+     - First result, worst case of case 25, with the egress empty.
+     - At most 24 cycles.
+     - 24. With ``prefetch_fill`` at 0 the result leaves the egress input
+       register at the next edge through ``head_next`` (the queue is empty,
+       so ``push_data``) into the head register, whose fill bit is
+       ``out_tvalid``. It is offered one edge later. That is one stage each,
+       as before. The run's figures (19, 18, 21, 23 and 24) equal those of the
+       RTL before the change.
+     - none
+     - ``+test=latency``, seeds 1 and 3.
+   * - 37
+     - ``out_tready`` high, then low for single cycles at random, with
+       results arriving.
+     - One result in every ready cycle while one is held.
+     - Yes. A pop with the queue empty loads the push into the head register,
+       and a pop with a queued entry loads the queue's head entry and moves
+       the head pointer. No run drives a strictly alternating
+       ``out_tready``. Random ready at 50% and 60% gives alternating
+       stretches.
+     - none
+     - ``+test=workload`` (2.000), ``+test=uniform`` (60% ready) and
+       ``+test=boundaries`` (50% ready), seeds 1 and 3.
+   * - 38
+     - ``out_tready`` low for many cycles while results arrive, then high
+       with the 128-deep buffer holding a backlog.
+     - The buffer fills and the inputs refuse. After the release, one result
+       leaves a cycle until the backlog is gone.
+     - The fill stops at 0b111 with both queue pointers on one entry. At the
+       release edge r the head takes the queue's head entry. At r+1 the last
+       queued entry moves up and a read is issued. From r+2 every cycle pops
+       and pushes the read register. Across 405 to 459 releases a seed we
+       counted no cycle with ``out_tready`` high, ``out_tvalid`` low and a
+       result in the buffer. The backlog run has one such cycle, at the end
+       of its backlog (case 39).
+     - none
+     - ``+test=boundaries`` (2,000 cycles stopped, then 50% ready), seeds 1
+       to 3. ``+test=late_wrap,backlog``, seed 1 (385 cycles at one result a
+       cycle after the release).
+   * - 39
+     - The backlog drains while results still arrive. In cycle c the last
+       buffered result is in the read register (``read_pending``), the
+       count is 0, and a new result is in the egress input register.
+     - One result a cycle.
+     - ``backlog_none`` counts ``read_pending``, so the new result is written
+       into the buffer, and no read is issued because the count is 0. At c+1
+       the head is popped without a push, and at c+2 ``out_tvalid`` is low
+       with ``out_tready`` high and the new result in the read register. It
+       is offered at c+3. The trace is the same on the RTL before this change.
+       One cycle of latency is lost each time a backlog ends. No rate is
+       lost, because a backlog ends only when results arrive at less than one
+       a cycle. Fix: none in this change.
+     - low
+     - ``+test=late_wrap,backlog``, seeds 1 and 2 (the bench's first cycle
+       without a result waiting, 385 cycles after the release at seed 1).
+       Not seen at seed 3.
+   * - 40
+     - ``out_tvalid`` high and ``out_tready`` low, with a push in that cycle
+       and with a push in the cycle of the pop.
+     - ``out_tvalid`` and ``out_tdata`` hold until the handshake
+       (interface specification, section Stream ports).
+     - They hold. With ``prefetch_fill[0]`` set and ``out_tready`` low, the
+       head register reloads itself and the fill only grows. A push then goes
+       into the queue's tail entry, and ``queue_tail_if_held`` moves the
+       tail. With a pop in the same cycle, the head takes the queued entry
+       if there is one, and otherwise the push. A hold select without its
+       fill term, planted for this review, fails both runs with ``out_tdata
+       changed before the handshake``.
+     - none
+     - ``+test=boundaries`` and ``+test=uniform``, seeds 1 and 3 (stability
+       checked in every stalled cycle).
+   * - 41
+     - A push with the head register empty and the queue not. A push with
+       ``prefetch_fill`` at 0b011, with and without a pop. The queue full.
+     - The first cannot occur. Otherwise each result is kept once, in order.
+     - ``prefetch_fill`` is a thermometer: a push shifts a 1 in at bit 0 and
+       a pop shifts it right. Bit 1 (``queue_any``) therefore implies bit 0,
+       so the first case has no state. At 0b011 without a pop the push goes
+       into the entry after the queue's head, and the fill becomes 0b111.
+       With a pop the head takes the queued entry, the push goes into the
+       other entry, both pointers move and the fill stays 0b011. When the
+       queue is full both pointers name one entry and no push comes, because
+       the bypass needs ``prefetch_fill[2]`` low and a read needs room for
+       the reads in flight. Each of these, with both pointer positions, is
+       reached. Planted faults in ``queue_tail_if_held``,
+       ``queue_tail_if_taken`` and ``queue_any`` fail both runs.
+     - none
+     - ``+test=boundaries`` and ``+test=uniform``, seeds 1 to 3, with the
+       assertions ``push_finds_room`` and ``prefetch_never_overflows``.
+   * - 42
+     - ``rst_n`` in mid-traffic with results in the head register, the queue
+       and the buffer.
+     - The specification, section Resets: ``out_tvalid`` low from the fifth
+       cycle of the reset, the egress empty and no stale result after it.
+     - ``prefetch_fill``, both queue pointers (to the same entry), the count,
+       the addresses and ``read_pending`` are reset by ``dp_rst_n``. The head
+       and queue data are read only behind fill bits, and the tail entry is
+       written before it is read. No run had reset the core with
+       ``out_tready`` low, so no run reached this case. Fix: the resets run
+       now resets four times with the output stopped. It fails on a planted
+       fault, the fill and pointer reset taken only while ``out_tready`` is
+       high, which passed the twelve items of the bench list before. A reset
+       with exactly one queued entry (pointers on different entries) is still
+       not reached.
+     - none in the RTL
+     - ``+test=resets``, seeds 1 to 4. The resets meet the egress at 0b111
+       with a backlog and pointers on either entry, and the ingress buffers
+       holding up to 31 tuples, which also covers the open point of case 32.
+   * - 43
+     - RUNBIST, in mid-traffic and alone, with the egress SRAMs under March.
+     - No result, push or clock-gate event in the egress while BIST runs.
+     - The egress is held in reset. ``input_valid`` and ``read_pending`` are
+       0, so no push occurs and the queue gates stay closed. The head
+       register is clocked on every edge and reloads the unchanged input
+       register, so its clock runs and its data does not change. March reads
+       reach ``push_data`` only through ``read_pending``.
+     - none
+     - ``+test=bist``, ``+test=bist_traffic +bist_aborts`` and the egress
+       fault item of the bench list, seeds 1 and 3.
+   * - 44
+     - ``scan_en`` high, for shift and in functional use.
+     - Every flop of the egress shifts. No mode depends on the queue gates'
+       enables.
+     - ``scan_en`` opens both queue gates, as it opened the three former
+       prefetch gates. The head register is on the ungated clock and shifts
+       without a gate. With ``scan_en`` high in functional use both queue
+       entries load ``push_data`` on every edge, as before, and the head
+       register is not affected.
+     - none
+     - Not covered by any run. The top bench never raises ``scan_en``. The
+       scan shift simulation runs only on the final netlists and was not run
+       for this review.
+   * - 45
+     - The declaration of ``bypass`` was deleted with the select copies.
+     - Every net declared.
+     - ``bypass`` is now an implicit one-bit net with the same function.
+       Lint with every warning on reports it at its assignment, and
+       elaboration with the default net type set to none fails with
+       ``bypass is not declared``. Fix: declare it again.
+     - low
+     - Lint of the egress, not part of any run.
+   * - 46
+     - The plan's text on the egress output.
+     - The plan describes the RTL.
+     - In the specification, section Port budgets still says that the egress
+       output is built like the passing bus's, from copies of a read pointer.
+       Section RTL freeze still says that the egress drives ``out_tdata``
+       through registered head selects, and that the top's RTL changed once
+       after the freeze. Fix: state the head register in both sections, and
+       add this change with its reason to the freeze record.
+     - low
+     - This review.
+
+Not checked: timing. ``out_tready`` now reaches 256 head register selects
+as well as the fill and pointer registers, against 48 select copies before,
+and a buffer read now reaches the head register through three more selects.
+The 256 head register flops on the ungated clock add clock power, and they
+become port registers under the port skew bound. These are for the next
+flow run.
