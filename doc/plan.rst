@@ -1118,12 +1118,15 @@ one net in alternate columns form a 100 x 50 um lattice and leave about
 5.9 mV in the mesh; the checkerboard gives each net a square lattice of
 70.7 um, turned by 45 degrees, and about 4.6 mV.
 
-Each bump lands on a 20 um square pad, joined to every M9 strap of its net
+Each bump lands on a 30 um square pad, joined to every M9 strap of its net
 that lies wholly under it. The straps of one net repeat every 6 um and are
 2 um wide, so a pad of 6n + 2 um holds at least n of them wherever it falls:
-20 um holds three of each net at every grid point and leaves 30 um between
-neighbouring pads. The IR analysis feeds each of those straps at five points
-4 um apart along the pad.
+30 um holds four of each net at every grid point and leaves 20 um between
+neighbouring pads. The IR analysis feeds each of those straps at seven points
+4 um apart along the pad. Because M9 is thin, the current crowds into the
+straps under a pad, and the pad's size sets much of the drop near a bump.
+With 20 um pads the top's worst SRAM read 2.32% on VSS and its worst cell
+1.72%, with 30 um pads 2.10% and 1.50% (runs/ir-engine-05.rst).
 
 M7 straps
 ---------

@@ -2,23 +2,23 @@
 
 Bumps stand on a 50 um grid in a checkerboard of VDD and VSS: columns x = 24 + 50i um, rows y = 25 + 50j um,
 VSS where i + j is even and VDD where it is odd, so every column and every row holds both nets. Each bump
-lands on a pad of 20 um square, centred on its grid point, which joins every M9 strap of its own net that
+lands on a pad of 30 um square, centred on its grid point, which joins every M9 strap of its own net that
 lies wholly under it. The mesh (flow/join_engine/pdn.tcl) puts 2 um VDD straps on centre lines x = 3.5 + 6k um
-and VSS straps on x = 6.5 + 6k um, so three straps of each net lie under every pad. A feed point is a 2 um
-square on a strap's centre line: five of them, 4 um apart, cover 18 of the pad's 20 um along each strap.
+and VSS straps on x = 6.5 + 6k um, so at least four straps of each net lie under every pad. A feed point is a
+2 um square on a strap's centre line: seven of them, 4 um apart, cover 26 of the pad's 30 um along each strap.
 
 Usage: python3 scripts/bump_sources.py DIE_WIDTH DIE_HEIGHT > signoff/join_engine.power.toml
 """
 import sys
 
 BUMP_PITCH = 50.0
-PAD = 20.0
+PAD = 30.0
 STRAP_PITCH = 6.0
 STRAP_WIDTH = 2.0
 STRAP_CENTRE = {"VDD": 3.5, "VSS": 6.5}
 CHECKER_PARITY = {"VSS": 0, "VDD": 1}
-ALONG = (-8.0, -4.0, 0.0, 4.0, 8.0)
-MIN_STRAPS = 3
+ALONG = (-12.0, -8.0, -4.0, 0.0, 4.0, 8.0, 12.0)
+MIN_STRAPS = 4
 
 width, height = (float(value) for value in sys.argv[1:3])
 columns = [BUMP_PITCH / 2 - 1.0 + BUMP_PITCH * index for index in range(int((width - BUMP_PITCH / 2) // BUMP_PITCH) + 1)]
