@@ -188,6 +188,10 @@ module join_engine_tb;
   write_t       pending_writes [$];
 
   int           ready_percent;
+  bit           ready_plan [$];          // out_tready for the next cycles, ahead of ready_percent
+  bit           out_record;              // log out_tready and the output handshake in every cycle
+  bit           ready_log [$];
+  bit           take_log [$];
   bit           out_excused;             // a datapath reset may drop out_tvalid
   bit           prev_out_stall;
   result_t      prev_out_data;
@@ -436,6 +440,10 @@ module join_engine_tb;
       else if (out_tdata !== prev_out_data) fail("out_tdata changed before the handshake");
     end
     prev_out_stall = powered && out_tvalid === 1'b1 && !out_tready;
+    if (out_record) begin
+      ready_log.push_back(out_tready);
+      take_log.push_back(out_take);
+    end
     prev_out_data = out_tdata;
 
     // Passing bus
@@ -483,7 +491,8 @@ module join_engine_tb;
       end else begin
         in_s_tvalid <= 1'b0;
       end
-      out_tready <= ($urandom_range(0, 99) < ready_percent);
+      if (ready_plan.size() > 0) out_tready <= ready_plan.pop_front();
+      else out_tready <= ($urandom_range(0, 99) < ready_percent);
 
       if (pass_in_take || !pass_w_valid) begin
         if ($urandom_range(0, 99) < pass_valid_percent) begin
@@ -2546,6 +2555,150 @@ module join_engine_tb;
     check_counters("after the boundaries");
   endtask
 
+  // EGRESS DELIVERY
+  // Sixteen S entries of one key in each partition, so that every R probe gives sixteen results. A burst of
+  // eight probes gives 128 results, one for each entry of the egress buffer.
+  localparam int BURST_PROBES = 8;
+  localparam int BURST_RESULTS = 16 * BURST_PROBES;
+
+  task automatic result_burst(logic [31:0] key [4], logic [31:0] ts, int payload_base);
+    for (int i = 0; i < BURST_PROBES; i++) offer(0, make_tuple(key[i % 4], ts + i, 0, payload_base + i));
+  endtask
+
+  // Exit cycle of each result and out_tready in each cycle, counted from the burst's first result. out_tready
+  // follows the plan from the cycle after the first result.
+  task automatic planned_burst(logic [31:0] key [4], logic [31:0] ts, int payload_base, bit plan [$],
+                               output longint exits [$], output bit ready [$]);
+    int first;
+    int waited;
+    int start;
+    first = observed.size();
+    ready_log.delete();
+    take_log.delete();
+    out_record = 1;
+    result_burst(key, ts, payload_base);
+    waited = 0;
+    while (observed.size() == first && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    ready_plan = plan;
+    drain();
+    ready_plan.delete();
+    out_record = 0;
+
+    exits.delete();
+    ready.delete();
+    start = -1;
+    foreach (take_log[t]) begin
+      if (start < 0 && take_log[t]) start = t;
+      if (start >= 0) begin
+        ready.push_back(ready_log[t]);
+        if (take_log[t]) exits.push_back(t - start);
+      end
+    end
+    if (exits.size() != BURST_RESULTS) begin
+      fail($sformatf("egress: burst at %h gave %0d results, expected %0d", ts, exits.size(), BURST_RESULTS));
+    end
+  endtask
+
+  // A result may leave no later than from an output that sends one waiting result in every ready cycle, with
+  // each result ready to leave when it left in the burst without stalls. Either every result or the last alone
+  // is held to that, and the first one late is returned with its bound.
+  function automatic int late_result(longint reference [$], longint exits [$], bit ready [$], bit every,
+                                     output longint bound);
+    bound = -1;
+    for (int i = 0; i < exits.size() && i < reference.size(); i++) begin
+      bound = (reference[i] > bound + 1) ? reference[i] : bound + 1;
+      while (bound < ready.size() && !ready[bound]) bound++;
+      if ((every || i == exits.size() - 1) && exits[i] > bound) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void stall_plan(int lead, int length, int gap, int count, ref bit plan [$]);
+    plan.delete();
+    repeat (lead) plan.push_back(1'b1);
+    repeat (count) begin
+      repeat (length) plan.push_back(1'b0);
+      repeat (gap) plan.push_back(1'b1);
+    end
+  endfunction
+
+  // While its buffer is empty the egress is a queue of three with no latency of its own, so with single stalls
+  // far apart every result leaves by the bound above. A result that arrives while the last buffered one is
+  // being read goes through the buffer and can leave a cycle past the bound, so the denser shapes are held to
+  // it at the burst's end only. A burst that waits whole in the egress leaves in consecutive cycles.
+  task automatic test_egress();
+    key_source keys;
+    logic [31:0] key [4];
+    logic [31:0] ts;
+    int payload;
+    int first;
+    int late;
+    longint bound;
+    longint reference [$];
+    longint exits [$];
+    bit ready [$];
+    bit plan [$];
+    bit every;
+
+    keys = new(model.seed, 32'hC000_0000);
+    ts = 32'h0000_0100;
+    payload = 32'hC000_0000;
+    foreach (key[p]) begin
+      key[p] = keys.fresh(2'(p));
+      for (int i = 0; i < 16; i++) offer(1, make_tuple(key[p], ts + 16 * p + i, 0, payload + 16 * p + i));
+    end
+    drain();
+
+    // Burst with the output ready throughout
+    plan.delete();
+    planned_burst(key, ts + 32'h100, payload + 32'h100, plan, reference, ready);
+    if (reference.size() == BURST_RESULTS) begin
+      note($sformatf("egress: %0d results in %0d cycles with the output ready", BURST_RESULTS,
+                     reference[BURST_RESULTS - 1] + 1));
+    end
+
+    // Single stalls far enough apart that the buffer stays empty, denser stalls, pairs, and one long stop
+    for (int shape = 0; shape < 4; shape++) begin
+      case (shape)
+        0: stall_plan(3, 1, 7, 12, plan);
+        1: stall_plan(10, 1, 2, 24, plan);
+        2: stall_plan(5, 2, 9, 8, plan);
+        default: stall_plan(20, 40, 1, 1, plan);
+      endcase
+      every = shape == 0;
+      planned_burst(key, ts + 32'h200 + 32'h40 * shape, payload + 32'h200 + 32'h40 * shape, plan, exits, ready);
+      late = late_result(reference, exits, ready, every, bound);
+      if (late >= 0) begin
+        fail($sformatf("egress: stall shape %0d, result %0d of the burst left %0d cycles after the first, bound %0d",
+                       shape, late, exits[late], bound));
+      end
+    end
+
+    // Whole burst held in the egress, then taken in every cycle
+    ready_percent = 0;
+    first = observed.size();
+    result_burst(key, ts + 32'h400, payload + 32'h400);
+    core_cycles(600);
+    if (out_tvalid !== 1'b1) fail("egress: no result offered with a burst waiting");
+    ready_percent = 100;
+    drain();
+    if (observed.size() - first != BURST_RESULTS) begin
+      fail($sformatf("egress: held burst gave %0d results, expected %0d", observed.size() - first, BURST_RESULTS));
+    end else begin
+      for (int i = first + 1; i < observed.size(); i++) begin
+        if (observed[i].cycle != observed[i - 1].cycle + 1) begin
+          fail($sformatf("egress: held burst's result %0d left %0d cycles after the one before", i - first,
+                         observed[i].cycle - observed[i - 1].cycle));
+          break;
+        end
+      end
+    end
+    check_counters("after the egress bursts");
+  endtask
+
   // BACKLOG IN THE INGRESS BUFFERS
   // Output stopped until both ports have closed, then taken in every cycle. The ingress buffers are full at the
   // release, so every cycle that the engine loses after it shows at the ports.
@@ -2801,6 +2954,7 @@ module join_engine_tb;
       "control": test_control();
       "boundaries": test_boundaries();
       "backlog": test_backlog();
+      "egress": test_egress();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -2838,6 +2992,7 @@ module join_engine_tb;
     last_clk_rise = 0.0;
     tap_idle = 0;
     ready_percent = 100;
+    out_record = 0;
     out_excused = 0;
     pass_valid_percent = 0;
     pass_ready_percent = 100;
@@ -2900,6 +3055,7 @@ module join_engine_tb;
         alternative = null;
         pending_writes.delete();
         ready_percent = 100;
+        ready_plan.delete();
         pass_valid_percent = 0;
         pass_ready_percent = 100;
         pass_exact = 0;
