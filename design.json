@@ -53,7 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=uniform",
+      "+test=uniform,egress",
       "+test=bist_fault,latency +sram_fault=u_egress.g_macro[2] +fail_macro=86",
       "+test=bist_fault,pass +sram_fault=u_partition_0.g_lane[2].u_lane.u_ram_s +fail_macro=5",
       "+test=bist",
