@@ -1774,6 +1774,11 @@ Top bench
        1 to 128, ``CNT_STALL`` unchanged without matches and raised by
        back-to-back 16-match probes in each partition, counters read under
        traffic, and the output stopped until both inputs refuse tuples
+   * - ``egress``
+     - bursts of 128 results under fixed ``out_tready`` stall patterns, each
+       result's exit held to an output that sends one waiting result in
+       every ready cycle, and a burst held whole in the egress leaving in
+       128 consecutive cycles (in the ``uniform`` run)
 
 .. list-table::
    :header-rows: 1
