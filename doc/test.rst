@@ -522,3 +522,8 @@ mutants of the former egress and passes on it. Five hand mutants still pass ever
 one of the ready thresholds by one, which leaves the buffer an entry short and changes no result, and no
 port figure states the engine's total capacity. The fifth drops the reset of ``result_ready``, whose
 stale value meets no result, since the egress merge shares the datapath reset.
+
+With the test in the list, sign-off's bench, coverage and mutants pass (run so-bcm2, against so-bcm before
+it): 17 of 17 bench items, lines 1,717 of 1,717 and branches 709 of 710, and 29 of 30 and 19 of 20 mutants
+caught in both runs. The draw is the same, and its two survivors lie outside the egress (``ts_merge`` and
+``part_bist``). The twelve runs take 31.1 s in Verilator, against 30.0 s before.
