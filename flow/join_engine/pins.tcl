@@ -56,8 +56,11 @@ place_row [ports $block in_s_*] $die_height $ingress_centre $step
 
 # SOUTH
 # Results leave under the egress bay, one pin every eight tracks. At four, the router's drops from the pins
-# to M6 broke the cut spacing at the edge.
-set out [ports $block out_*]
+# to M6 broke the cut spacing at the edge. The handshake pins stand in the middle of the row, right under
+# the egress control registers: out_tready reaches the head register's 256 selects and must climb over the
+# south-east partition, so a pin at the row's end cost its input path about 80 um of wire.
+set data [ports $block out_tdata*]
+set out [concat [lrange $data 0 127] [list out_tready out_tvalid] [lrange $data 128 end]]
 set out_step [expr {2 * $step}]
 place_row $out 0.0 [expr {$egress_centre - 1.25 * $out_step * [llength $out] / 2.0}] $out_step
 
