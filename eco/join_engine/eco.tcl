@@ -299,8 +299,11 @@ foreach part [$block getInsts] {
 }
 
 # PORT REGISTERS' CLOCK
-# The west stage's port registers and the r ingress's tuple registers are clocked about 35 ps ahead of the
-# port registers' mean at SS, over the 32 ps bound. One buffer after each of their branch points delays them.
+# Port registers must be clocked within 32 ps of the mean clock arrival at SS. The west stage's control
+# registers and the r ingress's tuple registers have come out about 35 ps ahead of it in some builds and
+# 15 ps after it in others. A group whose mean arrival lies more than 25 ps ahead gets one buffer after
+# each of its branch points; a delayed group that is already on time runs late and costs its paths into
+# the merge. Arrivals here are late arrivals with the SDC's 5% derate, so the margin is scaled with it.
 proc branch_after_gate {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -309,14 +312,36 @@ proc branch_after_gate {net} {
     set net [[$inst findITerm A] getNet]
   }
 }
-set delayed_nets {}
-foreach flop [get_cells {u_pass_w.read_select* u_pass_w.entry_valid* u_pass_w.read_ptr* u_pass_w.write_ptr* u_pass_w.ready_q*}] {
-  lappend delayed_nets [[[inst [get_full_name $flop]] findITerm CLK] getNet]
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
-set tuple_clock [[[inst {u_ingress_r.input_tuple[0]$_DFF_P_}] findITerm CLK] getNet]
-foreach net [concat [lsort -unique $delayed_nets] [list [branch_after_gate $tuple_clock]]] {
+set register_mean [mean_arrival [all_registers -clock [get_clocks clk] -clock_pins]]
+set early_limit [expr {-25.0 * 1.05}]
+
+set pass_w_pins [get_pins {u_pass_w.read_select*/CLK u_pass_w.entry_valid*/CLK u_pass_w.read_ptr*/CLK u_pass_w.write_ptr*/CLK u_pass_w.ready_q*/CLK}]
+set tuple_pins [get_pins {u_ingress_r.input_tuple*/CLK}]
+set delayed_nets {}
+foreach {group pins} [list "west stage control" $pass_w_pins "r ingress tuple" $tuple_pins] {
+  set offset [expr {[mean_arrival $pins] - $register_mean}]
+  puts [format "port registers' clock: %s %+.1f ps from the mean" $group $offset]
+  if {$offset >= $early_limit} continue
+  if {$group eq "r ingress tuple"} {
+    lappend delayed_nets [branch_after_gate [[[inst {u_ingress_r.input_tuple[0]$_DFF_P_}] findITerm CLK] getNet]]
+    continue
+  }
+  foreach pin $pins {
+    lappend delayed_nets [[[inst [file dirname [get_full_name $pin]]] findITerm CLK] getNet]
+  }
+}
+foreach net [lsort -unique $delayed_nets] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name eco_port_clock -net_name eco_port_clock
 }
+puts "port registers' clock: [llength [lsort -unique $delayed_nets]] branches delayed"
+
 # At FF the leaves of out_tvalid and prefetch_fill arrive about 33 ps after the port registers' mean. A
 # stronger leaf buffer takes 4 ps off at FF and 8 ps at SS, where those inputs from out_tready have little
 # to spare. Taking the leaves one level higher in the tree (30 ps earlier at SS) broke them by 98 ps.
