@@ -1568,12 +1568,18 @@ routed worse (runs/place-partition-05.rst). Every later change to ``rtl/``
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
-The top's RTL changed once after that freeze, for a failing test: the
-bench's backlog run lost port cycles in steady state while the ingress
-buffers held a backlog, since the read register added in ``c3a185f`` took
-one of the eight prefetch registers' places. The ingress now has ten
-(section Top units). The RTL is frozen again at the commit that made this
-change, named in the release record.
+The top's RTL changed twice after that freeze. The first change was for a
+failing test: the bench's backlog run lost port cycles in steady state while
+the ingress buffers held a backlog, since the read register added in
+``c3a185f`` took one of the eight prefetch registers' places. The ingress now
+has ten (section Top units, frozen again at ``4b0916a``). The second was for
+sign-off's worst setup paths of release 1.1's second build, which ran from
+``out_tready`` into the egress head select copies while the same copies
+steered ``out_tdata``, so the input path, the copies' clock-to-output and the
+output path shared one period (runs/setup-engine-05.rst). The first prefetch
+register is now a head register that drives ``out_tdata`` with no logic
+after it (section Top units, runs/setup-engine-06.rst). The RTL is frozen
+again at the commit that made this change, named in the release record.
 
 ECO stages
 ----------
