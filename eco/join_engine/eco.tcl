@@ -342,6 +342,30 @@ foreach net [lsort -unique $delayed_nets] {
 }
 puts "port registers' clock: [llength [lsort -unique $delayed_nets]] branches delayed"
 
+# HEAD REGISTER CLOCK
+# out_tready reaches the head register's 256 selects with about 255 ps of its 320 ps budget, since the
+# capture clock counts early at SS while the budget counts from the mean register's late arrival, and the
+# pin's wire over the south-east partition takes 90 ps of it. The head register's outputs leave with time
+# to spare. A head register whose input misses and whose clock arrives no later than the mean therefore
+# takes its clock from one buffer after its leaf (about 20 ps), which keeps it within the port skew bound.
+set head_buffer_ps 25.0
+set head_late_limit [expr {27.0 * 1.05 - $head_buffer_ps}]
+set head_loads [dict create]
+foreach pin [get_pins {u_egress.head_data*/CLK}] {
+  set flop [file dirname [get_full_name $pin]]
+  if {[get_property [get_pins $flop/D] slack_max] >= 0.0} continue
+  if {[get_property [get_pins $flop/QN] slack_max] < $head_buffer_ps + 5.0} continue
+  if {[get_property $pin arrival_max_rise] - $register_mean > $head_late_limit} continue
+  set leaf [[[inst $flop] findITerm CLK] getNet]
+  dict lappend head_loads [$leaf getName] $flop/CLK
+}
+set head_delayed 0
+dict for {leaf pins} $head_loads {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -buffer_name eco_head_clock -net_name eco_head_clock
+  incr head_delayed [llength $pins]
+}
+puts "head register clock: $head_delayed registers on [dict size $head_loads] leaves delayed"
+
 # At FF the leaves of out_tvalid and prefetch_fill arrive about 33 ps after the port registers' mean. A
 # stronger leaf buffer takes 4 ps off at FF and 8 ps at SS, where those inputs from out_tready have little
 # to spare. Taking the leaves one level higher in the tree (30 ps earlier at SS) broke them by 98 ps.
