@@ -648,7 +648,7 @@ the resets run now covers it.
      - ``bypass`` is now an implicit one-bit net with the same function.
        Lint with every warning on reports it at its assignment, and
        elaboration with the default net type set to none fails with
-       ``bypass is not declared``. Fix: declare it again.
+       ``bypass is not declared``. Fixed: declared again (``aba969b``).
      - low
      - Lint of the egress, not part of any run.
    * - 46
@@ -658,8 +658,9 @@ the resets run now covers it.
        output is built like the passing bus's, from copies of a read pointer.
        Section RTL freeze still says that the egress drives ``out_tdata``
        through registered head selects, and that the top's RTL changed once
-       after the freeze. Fix: state the head register in both sections, and
-       add this change with its reason to the freeze record.
+       after the freeze. Fixed: both sections state the head register, and
+       the freeze record gives this change with its reason (``aba969b``,
+       ``5ce1ed2``).
      - low
      - This review.
 

@@ -59,6 +59,11 @@ r12-2               top    sign-off (w)  -33.9      -1,419        +4.9       56 
 r12-3               top    sign-off (w)  -76.0      -856          -2.5       53          n/a     r12-2 with the SRAM M7 pairs
 rel-1.1-2           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (z)
 rel-1.1-2           top    sign-off      -33.9      -1,419        +4.9       56          0       82,928, 64.8% (z)
+ir-pad30            top    IR (aa)       n/a        n/a           n/a        n/a         n/a     2.06% / 2.10% IR
+r13                 top    slack (ab)    -46.5      -5,904        +2.7       n/a         n/a     egress head register
+r13b                top    slack (ab)    -13.2      -765          +0.4       148         n/a     handshake pins centred
+r13c                top    slack (ab)    -12.4      -628          +9.9       148         n/a     port clocks measured
+r13d                top    slack (ab)    -12.1      -480          +0.6       148         n/a     head register clocks
 ==================  =====  ============  =========  ============  =========  ==========  ======  ==============================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -103,3 +108,11 @@ rel-1.1-2           top    sign-off      -33.9      -1,419        +4.9       56 
     at 651.4 mW (runs/ir-engine-03.rst).
 (z) one ``make signoff`` from a clean clone of ``5168ff3``, 78.8 minutes; the top failed the record of the figures
     that the ten prefetch registers moved; open: setup, IR and the 'tool:' DRC row (runs/release-1.1-2.rst).
+
+(aa) release 1.1's second build with bump pads of 30 um in place of 20 um; sign-off's ir check alone at 651.7 mW
+    (runs/ir-engine-05.rst).
+
+(ab) the egress head register (``b86ba1c``), then the handshake pins in the middle of the result row, the ECO
+    stage's port clock delays by measurement and the head register clocks; the flow and ECO stage on the release
+    build's partition, sign-off's parasitics and slack checks only, overflow of the first global route
+    (runs/setup-engine-06.rst).

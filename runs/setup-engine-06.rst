@@ -61,5 +61,35 @@ The capture clock counts early at SS (450.6 ps) while the port budget counts fro
 arrival (514.0 ps), so this input has about 255 ps, not 320, of which the pin's wire over the partition
 takes 90.
 
-Not checked here: the first global route of r13b ended 148 tracks over, at the ingress bay (274.7,
-173.3 um), where the first placement moved; the router ended clean.
+ECO stage
+---------
+
+``signoff run signoff/join_engine_eco.toml --only clocks`` on r13b failed port skew: 34.8 ps against
+32 ps at ``u_ingress_r.input_tuple[55]`` (0.5169 ns against a mean of 0.4821 ns, 109 of 2,600 port
+registers over). The ECO stage had delayed the r ingress's tuple registers by one buffer, since they ran
+35 ps early in release 1.1's first build; in this placement they were on time without it. The ECO stage
+now measures each group against the mean clock arrival of all registers and delays it only where it runs
+more than 25 ps early (r13c: the west stage's control registers at -45.2 ps are delayed, the tuple
+registers at +6.4 ps are not).
+
+A head register whose input from ``out_tready`` misses, whose clock arrives no later than the mean and
+whose outputs have 30 ps to spare now takes its clock from one buffer after its leaf (r13d: 41 registers
+on 7 leaves). The rest of the misses are head registers clocked after the mean, where the port skew bound
+leaves no room.
+
+================================  ============  ============
+figure (sign-off, SS and FF)      r13c          r13d
+================================  ============  ============
+setup WNS, func                   -12.4 ps      -12.1 ps
+endpoints that miss, func         156           116
+TNS, func                         -0.628 ns     -0.480 ns
+rst_n to pass_w_ready, capture    -6.2 ps       -0.2 ps
+hold WNS, every mode              +9.9 ps       +0.6 ps
+================================  ============  ============
+
+``rst_n`` to ``pass_w_ready`` in capture mode (a 384 ps bound over about 590 um, through the ECO stage's
+three repeaters) moves by a few ps with every route.
+
+Not checked here: the clocks check on r13c and r13d (the release run makes it), and the first global route
+of r13b, which ended 148 tracks over at the ingress bay (274.7, 173.3 um), where the first placement moved;
+the router ended clean.
