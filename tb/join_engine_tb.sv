@@ -2418,6 +2418,35 @@ module join_engine_tb;
     expect_read(ADDR_CNT_LATE, 32'(model.late_count), "late heads at the watermark");
   endtask
 
+  // LATE PAIR BEHIND A HELD HEAD
+  // The other stream's last tuple keeps its port from being quiet, so the held stream's first tuple waits for
+  // MERGE_WAIT while four late tuples and an on-time one queue up behind it. On release the merge takes the
+  // held tuple with the first late one, then the next two as a late pair, and the flags of the heads after
+  // that pair come from the fourth queue place against the watermark. The tuples are spread over the
+  // partitions, because a stall in the next cycle would compare the heads again from the first two places.
+  // The on-time tuple lies in the watermark's 2^28 block.
+  task automatic late_behind_held(bit held_stream, logic [31:0] mark, int payload_base);
+    key_source keys;
+    int late_before;
+    longint start;
+    keys = new(model.seed, payload_base);
+    config_idle(ADDR_MERGE_WAIT, 32'd32);
+    offer(!held_stream, make_tuple(keys.fresh(0), mark, 0, payload_base));
+    drain();
+    late_before = model.late_count;
+    start = cycle + 4;
+    offer(!held_stream, make_tuple(keys.fresh(1), mark + 32'h10, 0, payload_base + 1), start);
+    offer(held_stream, make_tuple(keys.fresh(0), mark + 32'h20, 0, payload_base + 2), start + 2);
+    for (int i = 0; i < 4; i++) begin
+      offer(held_stream, make_tuple(keys.fresh(2'(i + 1)), mark + 32'h18 + i, 0, payload_base + 3 + i), start + 2);
+    end
+    offer(held_stream, make_tuple(keys.fresh(1), mark + 32'h30, 0, payload_base + 7), start + 2);
+    drain();
+    if (model.late_count - late_before != 4) fail("model does not take the four tuples behind the held head as late");
+    expect_read(ADDR_CNT_LATE, 32'(model.late_count), $sformatf("late pair behind a held %s head", held_stream ? "S" : "R"));
+    config_idle(ADDR_MERGE_WAIT, 32'd4);
+  endtask
+
   // LONE-STREAM WAIT
   // S hands over one tuple, R one later tuple in the next cycle, and S a middle one d cycles after the first.
   // With d at MERGE_WAIT the S port was never quiet long enough, so the middle one is on time; three cycles
@@ -2533,6 +2562,10 @@ module join_engine_tb;
     late_heads(1, 32'h0001_1001, 32'h9100_0000);
     late_heads(1, 32'h0001_2000, 32'h9200_0000);
     late_heads(0, 32'h0001_3001, 32'h9300_0000);
+
+    // Late pair ahead of an on-time head, each stream
+    late_behind_held(0, 32'h0001_4000, 32'h9B00_0000);
+    late_behind_held(1, 32'h0001_5000, 32'h9C00_0000);
 
     // Lone-stream wait at and past each MERGE_WAIT bit
     for (int b = 0; b < 8; b++) begin
