@@ -2680,6 +2680,49 @@ module join_engine_tb;
     end
   endfunction
 
+  // STORES BEHIND A STOPPED OUTPUT
+  // Probes that make one result each are offered four cycles apart behind a stopped output, until the R port
+  // stays shut for 200 cycles. Results then reach the egress one at a time, and every store between the ports
+  // must still fill to its depth. The count taken and the cycles from out_tready to the next R handshake are
+  // figures of this RTL. An entry lost anywhere lowers the first, and a slower restart raises the second.
+  localparam int HELD_OFFERED = 330;
+  localparam int HELD_TAKEN = 311;
+  localparam int HELD_REOPEN = 15;
+
+  task automatic stopped_probes(logic [31:0] key, logic [31:0] ts, int payload_base);
+    int first;
+    int last;
+    int idle;
+    longint release_cycle;
+    ready_percent = 0;
+    core_cycles(4);
+    first = accepted[0];
+    for (int i = 0; i < HELD_OFFERED; i++) offer(0, make_tuple(key, ts + i, 0, payload_base + i), cycle + 4 + 4 * i);
+    last = accepted[0];
+    idle = 0;
+    while (idle < 200) begin
+      @(posedge clk);
+      if (accepted[0] != last) begin
+        last = accepted[0];
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    ready_percent = 100;
+    release_cycle = cycle;
+    while (accepted[0] == last && cycle - release_cycle < 200) @(posedge clk);
+    note($sformatf("egress: output stopped, %0d of %0d probes taken, R port open %0d cycles after the release",
+                   last - first, HELD_OFFERED, cycle - release_cycle));
+    if (last - first != HELD_TAKEN) begin
+      fail($sformatf("egress: %0d probes taken behind the stopped output, expected %0d", last - first, HELD_TAKEN));
+    end
+    if (cycle - release_cycle > HELD_REOPEN) begin
+      fail($sformatf("egress: R port open %0d cycles after the release, bound %0d", cycle - release_cycle, HELD_REOPEN));
+    end
+    drain();
+  endtask
+
   // While its buffer is empty the egress is a queue of three with no latency of its own, so with single stalls
   // far apart every result leaves by the bound above. A result that arrives while the last buffered one is
   // being read goes through the buffer and can leave a cycle past the bound, so the denser shapes are held to
@@ -2697,6 +2740,7 @@ module join_engine_tb;
     bit ready [$];
     bit plan [$];
     bit every;
+    logic [31:0] single;
 
     keys = new(model.seed, 32'hC000_0000);
     ts = 32'h0000_0100;
@@ -2751,6 +2795,12 @@ module join_engine_tb;
         end
       end
     end
+
+    // Stores behind a stopped output, one result a probe
+    single = keys.fresh(1);
+    offer(1, make_tuple(single, ts + 32'h7F0, 0, payload + 32'h7F0));
+    drain();
+    stopped_probes(single, ts + 32'h800, payload + 32'h800);
     check_counters("after the egress bursts");
   endtask
 
