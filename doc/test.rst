@@ -518,12 +518,84 @@ and fail it now:
      - ``result 596 differs``
 
 These lines are unchanged since before the head register, and the test fails the same way on the four
-mutants of the former egress and passes on it. Five hand mutants still pass every run. Four of them lower
-one of the ready thresholds by one, which leaves the buffer an entry short and changes no result, and no
-port figure states the engine's total capacity. The fifth drops the reset of ``result_ready``, whose
-stale value meets no result, since the egress merge shares the datapath reset.
+mutants of the former egress and passes on it.
+
+The test then stops the output and offers 330 R probes of one result each, four cycles apart, so that the
+results reach the egress one at a time. The engine must take exactly 311 before its R port stays shut for 200
+cycles, and the port must open again within 15 cycles of ``out_tready`` rising. Both figures were measured on
+this RTL (seeds 1 to 5 give the same) and must be measured again when a store's depth or the restart path
+changes. Offered back to back, the engine takes 316, since the merge and hash lanes then hold pairs. The bench
+reads nothing inside the design, because sign-off's bench must not, so the egress buffer's own fill is seen
+only through these port figures. The five hand mutants that passed every run before this check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mutant
+     - Effect
+     - Result
+   * - limit for a steady count (127) lowered by one
+     - the buffer stops at 127 when results arrive three or more cycles apart
+     - ``egress: 310 probes taken behind the stopped output, expected 311``
+   * - limit for a read alone (128) lowered by one
+     - a full buffer takes its next result one cycle late after its first read
+     - ``egress: R port open 16 cycles after the release, bound 15``
+   * - limit for a count step of one (126) lowered by one
+     - ready falls a cycle early at a count of 126
+     - not caught
+   * - limit for a count step of two (125) lowered by one
+     - ready falls a cycle early at a count of 125
+     - not caught
+   * - reset of ``result_ready`` lost
+     - none at any port
+     - equivalent
+
+The two that are not caught only delay the egress's intake near a full buffer. A model of the ready logic over
+4,000 random patterns of reads and arrivals shows each losing at most one entry of intake, and never the fill
+reached behind a stop. No result or output cycle changes, since at those counts at least 125 results wait in
+front of the delayed one. At the ports they show only as an input handshake a cycle later under sustained
+backpressure (in the half-ready phase of ``boundaries``), a timing that the specification leaves free, so we
+have no port check for them.
+
+``result_ready`` differs from the unmutated value only from a reset edge to the first edge after the reset.
+The egress merge takes the same ``dp_rst_n``, so its ``forward_active`` is low in exactly those cycles, and it
+offers a result (``result_valid``) only while forwarding. ``result_ready`` reaches nothing else, so the mutant
+is equivalent. In simulation, with the reset dropped and with the flop left without any reset, the value
+differed from an unmutated copy in 579 to 35,956 cycles of ``resets`` and ``bist_traffic``, never with
+``result_valid`` high, and every run's port handshakes were the same cycle for cycle.
 
 With the test in the list, sign-off's bench, coverage and mutants pass (run so-bcm2, against so-bcm before
 it): 17 of 17 bench items, lines 1,717 of 1,717 and branches 709 of 710, and 29 of 30 and 19 of 20 mutants
 caught in both runs. The draw is the same, and its two survivors lie outside the egress (``ts_merge`` and
 ``part_bist``). The twelve runs take 31.1 s in Verilator, against 30.0 s before.
+
+Sign-off mutant survivors
+=========================
+
+Run so-bcm2 left two survivors, one in ``ts_merge`` and one in ``part_bist``.
+
+Mutant 11 sets the bits 27:24 group of the compare tree to "less" in ``r_before_wm``, only for the fourth R
+queue place against the watermark. An R tuple at or after the watermark and in its 2^28 block is then flagged
+late. That flag is read only after the merge takes two late R heads, and only if the merge advances in the
+next cycle. In ``late_heads`` every such take was followed by a stall of partition 0, which compares the heads
+again from the first two places. The ``boundaries`` run now has ``late_behind_held`` for each stream: MERGE_WAIT
+holds one stream's first tuple while four late tuples and an on-time one queue behind it, spread over the
+partitions, and CNT_LATE and the watermark are checked against the model. On the mutant it fails with
+``watermark 00014020 after the drain, model 00014030: tuples left inside`` and ``late pair behind a held R
+head: read of 0x10c gave 0000004d, expected 0000004c``. The same change in ``s_before_wm`` fails the S case.
+
+Mutant 107 leaves ``queue_ren`` of ``u_partition_3.u_bist`` loaded while the sequencer is not running. It is
+equivalent. While draining or finished the address is 255, outside the queue RAMs' 64 rows, and while
+``start_q`` is low the sequencer is cleared from the second cycle on. The only changed cycle is therefore the
+first one after ``bist_start`` falls in mid-March, which gives one extra ``queue_bist_ren`` two cycles later.
+That signal reaches only the queue RAM wrappers, where ``bist_en`` (``start_q``) selects it, and ``start_q`` is
+low then. Every rise of a partition's ``bist_start`` comes after SETTLE, which waits until every partition's
+``bist_busy`` is low at the top's boundary registers, so ``start_q`` stays low for at least six cycles. At the
+partition's own pins a ``bist_start`` low for one or two cycles would let the extra read reach a queue RAM,
+with no compare. With the trst_n abort of ``bist_traffic`` moved from 1,500 to 1,701 cycles, the extra read
+comes with ``start_q`` low, and the run passes. A later sign-off run of the same draw marks the mutant
+equivalent by proof.
+
+With both checks in the list every run passes at seed 1 and simulates 199,867 cycles in all, 1.3% more than
+the 197,318 before. Verilator and sign-off were not run again.
