@@ -45,3 +45,13 @@ as before.
 
 Not run: ``make ir-figures`` and ``make ir-flat`` with the new feed points; both run again in the next
 release build.
+
+Trial: one VSS M7 strap over the ingress SRAM
+---------------------------------------------
+
+After release 1.1's third build (run rel-1.1-3, 2.10% at ``u_ingress_s.u_buffer_high``), a macro grid of
+its own gave that one SRAM a VSS M7 strap of 0.544 um with cuts from M5 to M8 (trial irt, the flow from its
+floorplan on the release build's partition). The first placement moved again. Global route ended 108
+tracks over, one of them on an M5 edge with no track left (tightest at 527.8, 184.7 um, beside the egress
+bay), and stopped the flow (GRT-0116), so the trial reached neither the router nor sign-off's IR check. It
+was not kept. The release build's 148 tracks had no such edge, and the flow routed it.
