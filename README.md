@@ -89,8 +89,9 @@ whole free area the same cells stood 100 to 200 um from their users (the plan's 
   and has no VSS M7 strap over it. Attempts: straps as dense as M8 and M9 allow, a checkerboard of bumps
   (kept), M7 straps every 5.4 um in six trials (none routed without more overflow), two M7 pairs with their
   cuts over each spine SRAM (runs/ir-engine-03.rst: SRAMs 1.93%, but setup -76.0 ps and hold broken, taken
-  out), and bump pads of 30 um in place of 20 um (runs/ir-engine-05.rst, kept: 2.36% / 2.32% to
-  2.06% / 2.10%). Both levels at 1.25x sum to 3.23% / 3.27% against 3% (`make ir-figures`, sign-off's
+  out), bump pads of 30 um in place of 20 um (runs/ir-engine-05.rst, kept: 2.36% / 2.32% to
+  2.06% / 2.10%), and one VSS M7 strap over that SRAM alone (global route then stopped, 108 tracks over, not
+  kept). Both levels at 1.25x sum to 3.23% / 3.27% against 3% (`make ir-figures`, sign-off's
   figures).
 - **DRC at the top** (runs/drc-engine-01.rst): 'M4 vertical width' (27,992 markers, all inside the partitions'
   outlines) stands in signoff/pending as a fault of the command: sign-off draws the SRAMs' pins when it
