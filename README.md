@@ -31,7 +31,7 @@ pending list.
 
 One full `.ci/run` in a clean clone of `9e38f5b` (this build's code with the bench's later checks and the
 pending list of run rel-1.1-3), with an empty HOME, beside the last minutes of a recording run and the hand-off views, passed all 25 steps in
-1,920 s (32 minutes, against an aim of 30). The commits after it change documents, run records, pictures and
+1,920 s (32 minutes, against an aim of 30). The commits after it change documents, the pending list's text, run records, pictures and
 the recorded figures only.
 
 | target | limit | measured | run |
