@@ -31,7 +31,8 @@ all: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
 # of modules that it keeps whole.
 $(BUILD)/stamps/%.synth.sha: FORCE
 	@mkdir -p $(@D)
-	@{ cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) $(DESIGN_JSON_$*) tools/synth.tcl constraints/$*/flow.sdc; \
+	@{ cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) tools/synth.tcl constraints/$*/flow.sdc; \
+	  $(PYTHON) scripts/file_list.py --synthesis $(DESIGN_JSON_$*); \
 	  echo "$(SYNTH_KEEP_MODULES_$*)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
