@@ -196,7 +196,6 @@ module egress (
       prefetch_fill <= '0;
       queue_head <= QUEUE'(1);
       queue_tail <= QUEUE'(1);
-      evt_out <= 1'b0;
     end else begin
       result_ready <= ready_next;
       input_valid <= accept;
@@ -208,9 +207,14 @@ module egress (
       prefetch_fill <= out_tready ? fill_if_taken : prefetch_fill_pushed;
       queue_head <= out_tready ? queue_head_if_taken : queue_head;
       queue_tail <= out_tready ? queue_tail_if_taken : queue_tail_if_held;
-
-      evt_out <= pop;
     end
+  end
+
+  // RESULT EVENT
+  // A result can leave at the first edge of a datapath reset, since out_tvalid falls only there, and the
+  // counters keep counting through it: the event follows the handshake in reset as well.
+  always_ff @(posedge clk) begin
+    evt_out <= pop;
   end
 
   // INVARIANTS
