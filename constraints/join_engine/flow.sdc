@@ -125,8 +125,7 @@ set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks clk] -to [g
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # TAP AND CORE
-# The BIST request enters mbist_ctrl through a synchronizer. One core period bounds it, and also test_mode,
-# which is left free here and is held for a whole scan session.
+# The BIST request enters mbist_ctrl through a synchronizer. One core period bounds it.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # The BIST result is captured behind its synchronized done bit and is steady while done is set.

@@ -55,8 +55,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SCAN
-# Eight chains between the top's own scan pins; each passes from the clk tree to the hclk tree once, through
-# a lockup latch.
+# Eight chains between the top's own scan pins. The stitch orders every clk flop ahead of every hclk flop,
+# so one chain passes from the clk tree to the hclk tree, through the one lockup latch.
 export SCAN_CLOCKS = clk hclk
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
