@@ -227,8 +227,9 @@ backpressure a word accepted on ``pass_w`` in cycle n is offered on
 ``pass_e`` in cycle n + 3, and one word a cycle passes. Backpressure from
 ``pass_e_ready`` reaches ``pass_w_ready`` one stage at a time. Every stage has
 two entries, so its ready leaves a register and no word is lost or doubled.
-The bus is reset by ``rst_n`` and keeps running during BIST. The words are
-not interpreted.
+``pass_e_valid`` and ``pass_e_data`` hold until the word is taken, as on the
+stream ports. The bus is reset by ``rst_n`` and keeps running during BIST.
+The words are not interpreted.
 
 Ordering and collisions
 =======================
@@ -265,7 +266,8 @@ Late tuples
 A tuple whose timestamp is strictly before the watermark when it reaches the
 head of its stream is late. No order can be kept for it, so it is merged at once,
 ahead of the other stream's head (R first if both heads are late), and its
-stream keeps its arrival order. It leaves the watermark unchanged, carries the
+stream keeps its arrival order. A late tuple is merged at once, also when the
+other stream is empty, and the lone-stream wait does not apply to it. It leaves the watermark unchanged, carries the
 current watermark, joins like any other tuple and is counted in
 ``CNT_LATE``. Its results come only from entries that still pass the expiry
 test.
@@ -330,8 +332,9 @@ Configuration under traffic
 ---------------------------
 
 A write to ``WINDOW``, ``BAND``, ``SEED`` or ``MERGE_WAIT`` is taken into the
-fabric shadow without wait states and sets ``STATUS.cfg_pending``. The
-written registers are then passed to the core as one transfer, and only they
+fabric shadow without wait states and sets ``STATUS.cfg_pending``.
+``STATUS.cfg_pending`` is set from the write's data phase on, so a read whose
+address phase is that data phase sees it. The written registers are then passed to the core as one transfer, and only they
 are applied. Writes that arrive while a transfer is open are collected and go
 in the next transfer, with the latest value of each register. After
 ``hresetn`` alone, for example, a write of ``BAND`` does not move the window
@@ -579,13 +582,16 @@ AHB-Lite behaviour
   configuration writes, complete without wait states. A read in the data
   phase of a write to the same register returns the new value.
 * A counter read (0x100 to 0x118) takes a snapshot of the counter in the core
-  through a handshake and inserts wait states until it returns, six or seven
-  ``hclk`` cycles. A counter read that follows another waits for the previous
+  through a handshake and inserts six or seven wait states (``hreadyout``
+  low) until it returns. A counter read that follows another waits for the previous
   handshake to return to idle, about 10 ``hclk`` cycles a read in all. Every
   counter is read at its own snapshot, so two counters read one after the
   other may be some cycles apart. The value returned is the exact count in
   the ``clk`` cycle of the snapshot, including a carry into bit 8 that the
-  counter itself takes only in the next cycle.
+  counter itself takes only in the next cycle. For a read that waits for no
+  earlier one, the snapshot counts every handshake at the ports up to the
+  first ``clk`` edge after the end of the read's first data-phase cycle, or
+  the second when the synchronizer resolves late, and none after it.
 * Every access is a 32-bit word access. Other sizes are treated as word
   accesses with OKAY, and ``haddr[1:0]`` is ignored.
 * Unmapped addresses read as 0 and ignore writes, with OKAY. Writes to
@@ -635,10 +641,12 @@ Resets at the ports
        in flight are lost, the windows are emptied and the watermark returns
        to 0. The input ports and ``out`` refuse transfers, while the passing
        bus, the counters, the used configuration and AHB reads keep working.
+       A configuration write during BIST is applied during the run.
 
 The control outputs after each reset alone, once it has ended and settled,
 are given below. "Low" means low until the logic behind the port is ready
-again, and "kept" means that the reset does not act on the output.
+again, and "kept" means that the reset does not act on the output. Cycles are
+counted in ``clk`` edges that see the new level of ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -649,9 +657,10 @@ again, and "kept" means that the reset does not act on the output.
      - ``hresetn`` alone
      - ``trst_n`` alone
    * - ``in_r_tready``, ``in_s_tready``
-     - low from the fourth cycle of the reset until 11 cycles after it ends
+     - low from the fourth cycle of the reset until 12 cycles after it ends
      - kept
-     - kept, or low until 11 cycles after BIST stops if it was running
+     - kept, or, if BIST was running, low until the 12th ``clk`` edge after
+       ``trst_n`` falls
    * - ``out_tvalid``
      - low from the fifth cycle of the reset until a new result
      - kept
@@ -827,7 +836,8 @@ A result with ``fail`` 1 names the first failing macro in
   the engine when it started are lost, and the windows restart empty.
 * Leaving RUNBIST, or ``trst_n``, stops the run and releases the SRAM
   multiplexers, and the datapath leaves reset. ``done`` then reads 0 at the
-  next RUNBIST, which starts a new run from the beginning.
+  next RUNBIST, which starts a new run from the beginning. Leaving RUNBIST
+  after ``done`` does not touch the datapath.
 * With ``rst_n`` held, BIST does not run and the result reads not done.
 * The macro numbers are those of the specification, section Memory BIST.
   When several macros fail first in the same cycle, the lowest number is
@@ -979,6 +989,7 @@ tuples lie between their load and the departure of their completion record.
 
 After reset the partition accepts a message in the first cycle after
 ``rst_n`` rises, and it needs ``rst_n`` low for 2 cycles. ``bist_done``
-rises when the March run ends (the specification, Memory BIST). After
+rises when the March run ends (the specification, Memory BIST), and is high
+2,566 cycles after ``bist_start`` was first high at the pins. After
 ``bist_start`` falls, ``bist_busy``, ``bist_done`` and ``bist_fail`` are low
 within 3 cycles.

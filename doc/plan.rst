@@ -265,10 +265,13 @@ until 3 cycles after ``rst_n`` rises at the pin. ``pass_w_ready`` is low
 while ``core_rst_west_n`` is low and one cycle longer, because the west
 stage's ready register is cleared by the reset and sets in the cycle after
 it: it rises 4 cycles after ``rst_n`` rises. ``pass_e_valid`` is low from the
-fourth cycle of the reset until a new word arrives. ``in_r_tready``, ``in_s_tready`` and
-``out_tvalid`` are low while ``dp_rst_n`` is low, that is from the fourth cycle
-of the reset until 11 cycles after ``rst_n`` rises at the pin (three stages to
-``core_rst_n`` and the 8-cycle hold). Every ready
+fourth cycle of the reset until a new word arrives. ``in_r_tready`` and
+``in_s_tready`` are low from the fourth cycle of the reset until 12 cycles
+after ``rst_n`` rises at the pin: three stages to ``core_rst_n``, the 8-cycle
+hold to ``dp_rst_n``, and the ingress ready register ``ready_q``, which is
+cleared with ``dp_rst_n`` and sets one cycle after it, as ``pass_w_ready``
+does. ``out_tvalid`` falls after the fifth edge of the reset and stays low
+until a new result. Every ready
 signal is the AND of a register and the registered reset, so no transfer is
 taken in the first cycle of a reset.
 
@@ -1320,18 +1323,17 @@ the power stays below that of the sustained workload.
      - egress, bits 63:0 upward
      -
 
-A partition's run is set by its 256-row SRAMs: 10 x 256 = 2,560 operations,
-and 2,565 cycles from ``bist_start`` to ``bist_done`` at its pins. The 64-row
+A partition's run is set by its 256-row SRAMs: 10 x 256 = 2,560 operations.
+``bist_done`` is high 2,566 cycles after ``bist_start`` was first high at its
+pins, counted as the interface counts the partition's latencies. The 64-row
 result-queue SRAMs run at addresses 0 to 63 of each element, which keeps
-their own march order, and the top's
-128-row SRAMs finish within partition 0's run. Four runs in sequence take
-4 x 2,565 = 10,260 cycles at the partitions' pins; the start and done
-handshakes across the boundary registers and the stage's end make each stage
-2,569 cycles, the final state adds one, and the start edge with the wait for
-the partitions to report idle adds two. A run therefore takes 10,279 cycles
-from the synchronized request to ``done``, and the request's synchronizer one
-or two more from Update-IR (BIST procedure, section Cycle count; an earlier
-figure of 10,246 here was an arithmetic slip). The top bench reports 10,423, with a resolution of about
+their own march order, and the top's 128-row SRAMs finish within partition
+0's run. With the start and done handshakes across the boundary registers and
+the stage's end, each of the four stages takes 2,569 cycles, the final state
+adds one, and the start edge with the wait for the partitions to report idle
+adds two. A run therefore takes 10,279 cycles from the synchronized request
+to ``done``, and the request's synchronizer one or two more from Update-IR
+(BIST procedure, section Cycle count). The top bench reports 10,423, with a resolution of about
 156 cycles because it polls the result every five ``tck`` periods, and
 ``done`` reaches ``tck`` through two more flops.
 That is under the 50,000 allowed with a factor of nearly five to spare.
@@ -1687,9 +1689,9 @@ runs (seeds 10 to 12).
        each of twelve cycles of a tuple's way through the partition, and one
        with nothing in flight and traffic at once after it
    * - ``bist``
-     - traffic and full windows, then March C- on all 20 macro models in
-       2,565 cycles (``part_bist_cycles`` counts the edge that takes
-       ``bist_start`` as well, 2,566), the result held for 20 cycles and
+     - traffic and full windows, then March C- on all 20 macro models with
+       ``bist_done`` 2,566 cycles after ``bist_start`` (``part_bist_cycles``),
+       the result held for 20 cycles and
        cleared within 4 after ``bist_start`` falls, a run aborted after 700
        cycles and a whole rerun, windows empty afterwards and traffic again
 
