@@ -421,8 +421,20 @@ detailed_placement
 check_placement
 
 # ROUTING
+# A call that ends with violations goes on from its own wires in the next one, up to three calls.
+proc route_to_clean {report} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report
+    set file [open $report]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+    puts "detailed route call $call: $violations violations"
+    if {$violations == 0} break
+  }
+}
+
 global_route -end_incremental -allow_congestion
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/route_drc.rpt
+route_to_clean $::env(ECO_DIR)/route_drc.rpt
 # DANGLING BUFFERS
 # The tree builder left a leaf buffer that drives nothing, whose net then has no parasitics. It goes once the
 # routing is done, since taking it out before routing turned the router's result at the port pins from clean
@@ -460,7 +472,7 @@ foreach candidate [$block getInsts] {
 }
 puts "removed [llength $dangling] buffers that drive nothing: $dangling"
 global_route -end_incremental -allow_congestion
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/route_drc_dangling.rpt
+route_to_clean $::env(ECO_DIR)/route_drc_dangling.rpt
 filler_placement [list {*}$::env(FILL_CELLS)]
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
