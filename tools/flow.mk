@@ -103,18 +103,57 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/routed.stamp
 endef
 
 # ROUTED RESULT
-# Router DRC violations, and routed slack that the pending list does not name, fail the check. The fault
-# run plants one short in a copy of the DRC report, reads an empty pending list, and must fail.
+# Router DRC violations and negative routed slack fail the check unless a pending row admits them. The rows
+# flow_route_drc_LEVEL, flow_route_setup_LEVEL and flow_route_hold_LEVEL begin with their figure, the most
+# violations ("5 router violations") or the worst slack ("-15.0 ps"), and a worse figure fails.
+ORFS_LOGS = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+ORFS_REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+ROUTE_LOG_FILE = $(call ORFS_LOGS,$(1))/5_2_route.log
+# $(1) level, and in place of the real files $(2) log, $(3) DRC report, $(4) pending list
+ROUTE_CHECK = ROUTE_LOG=$(or $(2),$(call ROUTE_LOG_FILE,$(1))) ROUTE_DRC=$(or $(3),$(call ORFS_REPORTS,$(1))/5_route_drc.rpt) \
+	ROUTE_PENDING=$(or $(4),signoff/pending) bash tools/route_check.sh $(1)
+
+# Each fault is planted in a copy of the routed log or DRC report and checked against the real pending list,
+# except the unlisted short, which reads an empty list. The check must fail on each for the planted reason.
+ROUTE_SLACK_LINE = { grep '\[INFO RCX-0911\]' $(call ROUTE_LOG_FILE,$(1)) || grep '\[INFO RCX-0910\]' $(call ROUTE_LOG_FILE,$(1)); } | tail -1
+# Planted slack of $(2) kind, at $(3) ps or 1 ps worse than its pending row, whichever is lower
+ROUTE_SLACK_FAULT = $(shell awk '$$1 == "flow_route_$(2)_$(1)" { figure = $$2 } \
+	END { worse = figure - 1; printf "%.3f", (worse < $(3) ? worse : $(3)) }' signoff/pending)
 define route_check_rule
 route-check-$(1): $(BUILD)/$(1)/routed.stamp
-	bash tools/route_check.sh $(1)
+	$(call ROUTE_CHECK,$(1))
 
 route-check-fault-$(1): $(BUILD)/$(1)/routed.stamp
-	@mkdir -p $(BUILD)/faults
-	printf 'violation type: Short\n\tsrcs: net:planted_a net:planted_b\n' > $(BUILD)/faults/$(1)_drc.rpt
-	: > $(BUILD)/faults/empty_pending
-	! ROUTE_DRC=$(BUILD)/faults/$(1)_drc.rpt ROUTE_PENDING=$(BUILD)/faults/empty_pending bash tools/route_check.sh $(1)
-	@echo "planted router DRC violation caught"
+	@mkdir -p $(BUILD)/faults/$(1)
+	sed '/RCX-091[01]/d' $(call ROUTE_LOG_FILE,$(1)) > $(BUILD)/faults/$(1)/no_slack.log
+	cp $(call ROUTE_LOG_FILE,$(1)) $(BUILD)/faults/$(1)/hold.log
+	$(call ROUTE_SLACK_LINE,$(1)) | sed 's/hold slack [^,]*/hold slack $$(call ROUTE_SLACK_FAULT,$(1),hold,-40)/' >> $(BUILD)/faults/$(1)/hold.log
+	cp $(call ROUTE_LOG_FILE,$(1)) $(BUILD)/faults/$(1)/setup.log
+	$(call ROUTE_SLACK_LINE,$(1)) | sed 's/setup slack [^,]*/setup slack $$(call ROUTE_SLACK_FAULT,$(1),setup,-1)/' >> $(BUILD)/faults/$(1)/setup.log
+	cp $(call ORFS_REPORTS,$(1))/5_route_drc.rpt $(BUILD)/faults/$(1)/many.rpt
+	awk 'BEGIN { for (n = 1; n <= 500; n++) printf "violation type: Short\n\tsrcs: net:planted_%d net:planted_%d\n", n, n }' \
+	  >> $(BUILD)/faults/$(1)/many.rpt
+	cp $(call ORFS_REPORTS,$(1))/5_route_drc.rpt $(BUILD)/faults/$(1)/short.rpt
+	printf 'violation type: Short\n\tsrcs: net:planted_a net:planted_b\n' >> $(BUILD)/faults/$(1)/short.rpt
+	: > $(BUILD)/faults/$(1)/empty_pending
+	grep -v '^flow_route_drc_$(1)[[:space:]]' signoff/pending > $(BUILD)/faults/$(1)/pending
+	echo 'flow_route_drc_$(1)  0 to 5 router violations' >> $(BUILD)/faults/$(1)/pending
+
+	! $(call ROUTE_CHECK,$(1),$(BUILD)/faults/$(1)/no_slack.log) > $(BUILD)/faults/$(1)/no_slack.txt
+	grep "FAIL $(1): no router slack line" $(BUILD)/faults/$(1)/no_slack.txt
+	! $(call ROUTE_CHECK,$(1),$(BUILD)/faults/$(1)/hold.log) > $(BUILD)/faults/$(1)/hold.txt
+	grep "FAIL $(1): hold slack $$(call ROUTE_SLACK_FAULT,$(1),hold,-40) ps" $(BUILD)/faults/$(1)/hold.txt
+	! $(call ROUTE_CHECK,$(1),$(BUILD)/faults/$(1)/setup.log) > $(BUILD)/faults/$(1)/setup.txt
+	grep "FAIL $(1): setup slack $$(call ROUTE_SLACK_FAULT,$(1),setup,-1) ps" $(BUILD)/faults/$(1)/setup.txt
+	! $(call ROUTE_CHECK,$(1),,$(BUILD)/faults/$(1)/many.rpt) > $(BUILD)/faults/$(1)/many.txt
+	grep "FAIL $(1): [0-9]* router DRC violations in $(BUILD)/faults/$(1)/many.rpt" $(BUILD)/faults/$(1)/many.txt
+	! $(call ROUTE_CHECK,$(1),,$(BUILD)/faults/$(1)/short.rpt,$(BUILD)/faults/$(1)/empty_pending) > $(BUILD)/faults/$(1)/short.txt
+	grep "FAIL $(1): [0-9]* router DRC violations.*not listed" $(BUILD)/faults/$(1)/short.txt
+	! $(call ROUTE_CHECK,$(1),,,$(BUILD)/faults/$(1)/pending) > $(BUILD)/faults/$(1)/row.txt
+	grep "FAIL $(1): flow_route_drc_$(1) .* does not begin with its figure" $(BUILD)/faults/$(1)/row.txt
+	! $(call ROUTE_CHECK,$(1),$(BUILD)/faults/$(1)/missing.log) > $(BUILD)/faults/$(1)/missing.txt
+	grep "FAIL $(1): .*missing.log is missing" $(BUILD)/faults/$(1)/missing.txt
+	@echo "planted route faults caught: no slack line, hold, setup, 500 violations, an unlisted short, an unreadable row, no log"
 endef
 
 # OWN CHECKS ON THE FLOW'S DATABASES
