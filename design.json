@@ -57,7 +57,7 @@
       "+test=bist_fault,latency +sram_fault=u_egress.g_macro[2] +fail_macro=86",
       "+test=bist_fault,pass +sram_fault=u_partition_0.g_lane[2].u_lane.u_ram_s +fail_macro=5",
       "+test=bist",
-      "+test=bist_traffic +bist_aborts",
+      "+test=bist_traffic",
       "+test=ahb",
       "+test=resets",
       "+test=late_wrap",

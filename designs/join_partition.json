@@ -45,10 +45,10 @@
       "+test=tick +seed=6",
       "+test=credits +seed=7",
       "+test=reset +seed=8",
-      "+test=bist +seed=9 +bist_aborts",
+      "+test=bist +seed=9",
       "+test=bist_walk +seed=10 +sram_fault=[0].u_lane.u_ram_r,[0].u_lane.u_ram_s,[1].u_lane.u_ram_r,[1].u_lane.u_ram_s,[2].u_lane.u_ram_r,[2].u_lane.u_ram_s,[3].u_lane.u_ram_r,[3].u_lane.u_ram_s,[4].u_lane.u_ram_r,[4].u_lane.u_ram_s",
       "+test=bist_walk +seed=11 +sram_fault=[5].u_lane.u_ram_r,[5].u_lane.u_ram_s,[6].u_lane.u_ram_r,[6].u_lane.u_ram_s,[7].u_lane.u_ram_r,[7].u_lane.u_ram_s,g_ram[0],g_ram[1],g_ram[2],g_ram[3]",
-      "+test=bist +seed=12 +sram_fault=g_lane[0].u_lane +fail_macro=0 +bist_aborts"
+      "+test=bist +seed=12 +sram_fault=g_lane[0].u_lane +fail_macro=0"
     ]
   },
   "spec": "doc/plan.rst",

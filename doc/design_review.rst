@@ -627,7 +627,7 @@ the resets run now covers it.
        register, so its clock runs and its data does not change. March reads
        reach ``push_data`` only through ``read_pending``.
      - none
-     - ``+test=bist``, ``+test=bist_traffic +bist_aborts`` and the egress
+     - ``+test=bist``, ``+test=bist_traffic`` and the egress
        fault item of the bench list, seeds 1 and 3.
    * - 44
      - ``scan_en`` high, for shift and in functional use.

@@ -1753,7 +1753,11 @@ Top bench
        held while RUNBIST stays current
    * - ``bist_traffic``
      - RUNBIST in mid-traffic, traffic after it, RUNBIST stopped by
-       ``trst_n``, RUNBIST with ``rst_n`` held
+       ``trst_n``, RUNBIST taken with results leaving in every cycle and
+       the port counters against the handshakes after it, RUNBIST stopped
+       by Update-IR and by a TAP reset through ``jtag_tms``, a whole run
+       after zero writes to the top rows of partition 1's window RAMs,
+       RUNBIST with ``rst_n`` held
    * - ``ahb``
      - reset values and read-back, other sizes, counters under traffic,
        writes under traffic, an access in the first cycle after ``hresetn``,

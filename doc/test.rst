@@ -231,18 +231,25 @@ March check
 
 Each model watches its port with ``sram_march_monitor``:
 
-* A March is recognized once up(w0) has written zeros to every row, each row once and with no other
-  operation between. Functional traffic does not write a whole array of zero words in a row. The rows
-  must have been written from row 0 upwards.
-* From then on every operation must be the next one of March C- as the BIST notes give it: read or
-  write, row, and the bit written to the whole word. A missing, extra or reordered element, a wrong row
-  order or a wrong background bit fails at its first operation. Read data is not judged, since that is
-  the comparators' work.
-* No operation may come in the 4 cycles after the last read of up(r0), the partition's drain and the
-  shorter of the two.
-* A March that stops early fails at the macro's next operation. Runs that abort BIST on purpose give
-  ``+bist_aborts``, and in them an operation 8 or more idle cycles after the last one is taken as the end
-  of an aborted run.
+* A March is recognized once up(w0) has written zeros to every row, each row once, in consecutive cycles
+  and with no other operation between. Functional traffic does not write a whole array of zero words in a
+  row. The rows must have been written from row 0 upwards. A zero write that does not follow the one
+  before it in the next cycle starts a new search, so zero writes ahead of the March, such as those of the
+  BIST registers' power-up state before the first reset, are not counted in it.
+* From then on every operation must be the next one of March C- as the BIST notes give it, in its own
+  cycle: read or write, row, and the bit written to the whole word. The top's RAMs and the window RAMs
+  take one operation a cycle. A result-queue RAM takes part in the partition's 256-address sequence at
+  addresses 0 to 63 only, so it is idle between its parts of the elements. A missing, extra or reordered
+  operation, a wrong row order or a wrong background bit fails at its first operation. Read data is not
+  judged, since that is the comparators' work.
+* No operation may come in the 4 cycles after the macro's last read of up(r0), the partition's drain and
+  the shorter of the two.
+* A March that stops is taken as aborted when the macro's next operation comes 6 or more cycles after its
+  last one, and no run option is needed. An operation off the sequence after a shorter gap fails. After an
+  abort the logic behind each macro stays in reset for longer than that. At the partition bench, which
+  releases ``rst_n`` 4 cycles after ``bist_start`` falls, the first access comes 8 cycles after the last
+  March operation. The top releases the partitions 2 cycles after the datapath's 8-cycle hold (BIST
+  notes, section During BIST).
 
 A failure is an ``$error`` with the macro's instance path, the operation seen and the one expected.
 
@@ -260,8 +267,8 @@ Faults
    * - one name, ``g_lane[6].u_lane.u_ram_s``
      - always, functional reads included
    * - a comma-separated list
-     - entry k during the k-th March of each model, from its first read to its last, none outside the
-       Marches; an empty entry gives a March without a fault
+     - entry k during the k-th March of each model, from its first read to its last or to the point where
+       it stops, none outside the Marches; an empty entry gives a March without a fault
 
 Runs
 ----
@@ -273,18 +280,38 @@ Runs
    * - Run
      - BIST checks
    * - partition ``bist``, seed 9
-     - March C- on good models, an abort after 700 cycles and a rerun (``+bist_aborts``)
+     - March C- on good models, the first after zero writes to rows 254 and 255 of every R window RAM
+       (sixteen tuples of zeros to bucket 127). An abort after 700 cycles and a rerun. Aborts after 100,
+       300, 1,500, 2,200 and 2,564 cycles (up(w0), element 1 with the queue RAMs active, element 3 with
+       them idle, element 4, the drain), each followed by traffic, and a whole run.
    * - partition ``bist_walk``, seeds 10 and 11
      - ten Marches each, with the stuck bit in another macro every time: lanes 0 to 4 (R, then S) in seed 10,
        lanes 5 to 7 and queue RAMs 0 to 3 in seed 11. Each March must report its macro's local number, so
        every comparator and every input of the first-failing-macro logic is seen to fail once.
    * - partition ``bist``, seed 12
-     - both windows of lane 0 stuck, the lower number reported, also after the abort (``+bist_aborts``)
+     - the same with both windows of lane 0 stuck, the lower number reported, also before each abort after
+       the first read
    * - top ``bist``, ``bist_fault``
      - RUNBIST with the March check on all 88 models; the fault runs stick egress RAM 2 (macro 86) and
        lane 2's S window of partition 0 (macro 5)
    * - top ``bist_traffic``
-     - RUNBIST in mid-traffic and one stopped by ``trst_n`` (``+bist_aborts``)
+     - RUNBIST in mid-traffic. RUNBIST stopped by ``trst_n`` in partition 0's element 3. RUNBIST taken with
+       results leaving in every cycle (below), stopped by Update-IR with the top's RAMs and partition 0 in
+       element 1. RUNBIST stopped by a TAP reset through ``jtag_tms`` late in partition 1's up(w0). A whole
+       run after zero writes to rows 254 and 255 of partition 1's R window RAMs (a seed that sends key 0 to
+       bucket 127 there, then sixteen R tuples of zeros). RUNBIST with ``rst_n`` held.
+
+Counters at the BIST start
+--------------------------
+
+The egress holds a burst of 128 results behind a stopped output, and ``out_tready`` rises at the edge that
+enters Update-IR with RUNBIST. Results then leave in every cycle until the datapath reset closes the output,
+20 of them with seeds 1 to 5, and the last leaves at the first edge of that reset. The bench checks that
+they left in consecutive cycles and that results still waited when the output closed. It reads
+``CNT_IN_R``, ``CNT_IN_S``, ``CNT_RESULTS`` and ``CNT_PASS`` before the release, with every port still,
+and again after the run has been stopped and a workload drained, with passing-bus words moving in between.
+Each counter must have risen by the handshakes that the bench counted at its port, and every counter is
+then compared whole, as after the other tests.
 
 Mutants
 -------
@@ -329,28 +356,53 @@ Checks seen to fail
      - partition mutant 32
      - ``$error`` on queue RAM 3, run fails
    * - operation order in elements 1 to 5
-     - top mutant 11; and partition ``bist`` without ``+bist_aborts``
-     - ``$error``; the abort is reported as ``write of 0s to row 0 in element 2 of March C-, expected
-       read of row 0`` on queue RAM 0
+     - top mutant 11
+     - ``$error``
    * - no operation in the drain
      - tests/faults/march_extra_element.patch, two elements added after up(r0) in the partition
      - ``$error``, ``read of row 0 in cycle 1 after the last read of March C-``
    * - every macro's mismatch reported
      - partition mutant 8
      - ``bist_walk`` seed 10 fails
+   * - operation in its own cycle
+     - the partition's sequencer held for one cycle at element 2, address 100 (a copy of ``part_bist``)
+     - ``$error``, ``read of row 100 in element 2 of March C-, 2 cycles after the operation before,
+       expected read of row 100 in cycle 1``
+   * - a stopped March taken as aborted
+     - a March check that fails every March that stops, in partition ``bist`` seed 9 and top
+       ``bist_traffic``
+     - ``$error`` at the first access after each abort, for example ``... in element 1 of March C-,
+       expected write of 1s to row 21`` on the window RAMs after the abort at 300 cycles, and ``write of 0s
+       to row 0 in element 1 of March C-, expected read of row 122`` on the top's RAMs after Update-IR
+   * - zero writes ahead of up(w0) not counted
+     - a search that keeps earlier zero writes in its run, in the same runs
+     - ``$error``, ``up(w0) wrote zeros to every row, but not in order from row 0 upwards`` on every R
+       window RAM that took the zero tuples
+   * - counters across the BIST start
+     - the egress's result event cleared in reset, so that the result taken at the first edge of the
+       datapath reset is not counted
+     - ``BIST start: CNT_RESULTS rose by 131 across RUNBIST, with 132 handshakes`` in ``bist_traffic``
+       (Verilator, seed 1), and the same shortfall of one with seeds 1 to 5 in the simulator
 
 What the checks leave open:
 
 * The top has one fault run for its own RAMs (egress RAM 2) and one for a partition's. A RUNBIST takes
   10,423 cycles, and a walk over the other seven RAMs would take the top bench past its time. A mismatch
   lost in one of those seven wrappers is therefore not seen by the top bench.
-* In runs with ``+bist_aborts`` a March that stops between elements passes the March check when the
-  macro's next operation comes 8 or more cycles later, which is the normal case for a queue RAM. A lost
-  element is still caught in those runs by the partition's own cycle count, and in the top by the runs
-  without the option.
+* Between its parts of elements 0 to 4 a queue RAM is idle for 192 to 768 cycles. A March that loses or
+  gains an element at such a point cannot be told there from one that was aborted, so the queue RAM takes
+  its next operation as the first after an abort. A sequencer that does so fails at the window RAMs, which
+  run without gaps, and the partition bench also checks the run's cycle count. A fault of the queue RAMs'
+  own path at such a point is left to their comparators.
+* A sequencer that stops for 6 or more cycles in mid-March and then goes on is taken as aborted. The
+  partition bench's cycle count sees it, and the top bench, which polls the result every 156 cycles, may
+  not.
 * A March cut short at the very end of a run, with no later operation, is not reported.
 * The netlist simulations use the same models and so run the March check, but they were not run again
   after it was added.
+* The partition bench's BIST runs pass in Verilator, as sign-off runs them. In the simulator ``run_bist``
+  sees ``bist_done`` one edge later, and every whole March fails with ``March C- took 2566 cycles, not
+  2565``.
 
 Ingress backlog runs
 ====================

@@ -15,11 +15,13 @@ module fakeregfile_64x64 (
   logic faulty;
 
   // FAULT INJECTION AND MARCH CHECK
-  // Every wrapper clocks both ports from one clock, so the check samples them on wclk.
+  // Every wrapper clocks both ports from one clock, so the check samples them on wclk. The macro serves
+  // only the partitions' result queues, whose BIST runs a sequence of 256 addresses.
   sram_march_monitor #(
     .ROWS         (64),
     .ADDRESS_BITS (6),
-    .WIDTH        (64)
+    .WIDTH        (64),
+    .SEQUENCE     (256)
   ) u_march_monitor (
     .clk           (wclk),
     .read          (ren_in),

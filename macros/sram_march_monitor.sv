@@ -3,8 +3,9 @@ module sram_march_monitor #(
   parameter int ROWS = 256,
   parameter int ADDRESS_BITS = 8,
   parameter int WIDTH = 128,
+  parameter int SEQUENCE = ROWS,      // addresses of the BIST sequence that drives the macro
   parameter int DRAIN = 4,            // cycles after the last read in which no operation may follow
-  parameter int ABORT_GAP = 8         // idle cycles ahead of an operation that may end an aborted run
+  parameter int ABORT_GAP = 6         // cycles from a stopped March's last operation to the next, at least
 ) (
   input  logic                    clk,
   input  logic                    read,
@@ -24,7 +25,6 @@ module sram_march_monitor #(
   logic [MAX_FAULTS-1:0] fault_match;
   int                    fault_entries;
   int                    marches;            // Marches begun, counted when up(w0) is complete
-  bit                    aborts_allowed;
 
   int                    cycle;
   int                    last_op_cycle;
@@ -32,6 +32,9 @@ module sram_march_monitor #(
   logic [ROWS-1:0]       zero_written;
   int                    run_length;
   bit                    run_in_order;
+  int                    run_start;
+  int                    run_last;
+  int                    march_start;        // cycle of the write of row 0 in up(w0)
   int                    element;
   int                    step;
   bit                    second_op;
@@ -76,21 +79,23 @@ module sram_march_monitor #(
     fault = (fault_entries == 1) && fault_match[0];
   end
 
-  function automatic logic fault_now(int begun, int in_march, int entries, logic [MAX_FAULTS-1:0] match);
+  function automatic logic fault_now(int begun, bit in_march, int entries, logic [MAX_FAULTS-1:0] match);
     if (entries == 1) begin
       return match[0];
     end
-    return (in_march == ELEMENTS) && (begun >= 1) && (begun <= entries) && match[begun - 1];
+    return in_march && (begun >= 1) && (begun <= entries) && match[begun - 1];
   endfunction
 
   // MARCH C- CHECK
-  // A March is recognized when up(w0) has written zeros to every row, each once and with no other
-  // operation between. From there every operation must be the next one of up(r0,w1), up(r1,w0),
-  // down(r0,w1), down(r1,w0) and up(r0): read or write, address, and the bit written to the whole word.
-  // Runs that abort BIST on purpose name +bist_aborts, and in them a March that stops and is followed,
-  // ABORT_GAP cycles or more later, by other operations passes.
+  // A March is recognized when up(w0) has written zeros to every row, each once, in consecutive cycles and
+  // with no other operation between. From there every operation must be the next one of up(r0,w1),
+  // up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), in its own cycle of the sequence: read or write,
+  // address, and the bit written to the whole word. A macro with fewer rows than the sequence takes the
+  // first ROWS addresses of an up element and the last ROWS of a down element, and idles for the rest.
+  // A March that stops was aborted if the macro's next operation comes ABORT_GAP or more cycles after its
+  // last one, since an abort holds the logic behind the macro in reset for longer. An operation off the
+  // sequence after a shorter gap is a fault of the March.
   initial begin
-    aborts_allowed = $test$plusargs("bist_aborts");
     marches = 0;
     cycle = 0;
     last_op_cycle = 0;
@@ -98,13 +103,20 @@ module sram_march_monitor #(
     zero_written = '0;
     run_length = 0;
     run_in_order = 1'b1;
+    run_start = 0;
+    run_last = 0;
+    march_start = 0;
     element = 1;
     step = 0;
     second_op = 1'b0;
   end
 
+  function automatic bit descending();
+    return (element == 3) || (element == 4);
+  endfunction
+
   function automatic int expected_address();
-    return ((element == 3) || (element == 4)) ? ROWS - 1 - step : step;
+    return descending() ? ROWS - 1 - step : step;
   endfunction
 
   function automatic bit expected_write();
@@ -113,6 +125,18 @@ module sram_march_monitor #(
 
   function automatic logic written_bit();
     return (element == 1) || (element == 3);
+  endfunction
+
+  // Cycle of the expected operation, from the start of up(w0)
+  function automatic int due_cycle();
+    int element_start;
+    int position;
+    element_start = (2 * element - 1) * SEQUENCE;
+    position = descending() ? SEQUENCE - ROWS + step : step;
+    if (element == 5) begin
+      return march_start + element_start + position;
+    end
+    return march_start + element_start + 2 * position + int'(second_op);
   endfunction
 
   function automatic string describe(bit is_write, int address, logic [WIDTH-1:0] data);
@@ -132,18 +156,22 @@ module sram_march_monitor #(
     run_in_order = 1'b1;
   endfunction
 
+  // A zero write that does not follow the previous one in the next cycle starts a new run, so that stray
+  // writes ahead of a run, such as those of power-up state, do not count towards it.
   function automatic void search(bit is_write, int address, logic [WIDTH-1:0] data);
     bit zero_write;
     zero_write = is_write && (data === '0);
-    if (!zero_write || zero_written[address]) begin
-      if (run_length != 0) begin
-        restart_search();
-      end
-      if (!zero_write) begin
-        return;
-      end
+    if ((run_length != 0) && (!zero_write || zero_written[address] || (cycle != run_last + 1))) begin
+      restart_search();
+    end
+    if (!zero_write) begin
+      return;
+    end
+    if (run_length == 0) begin
+      run_start = cycle;
     end
     zero_written[address] = 1'b1;
+    run_last = cycle;
     if (address != run_length) begin
       run_in_order = 1'b0;
     end
@@ -152,6 +180,7 @@ module sram_march_monitor #(
       marches++;
       if (run_in_order) begin
         phase = ELEMENTS;
+        march_start = run_start;
         element = 1;
         step = 0;
         second_op = 1'b0;
@@ -181,18 +210,24 @@ module sram_march_monitor #(
 
   function automatic void take(bit is_write, int address, logic [WIDTH-1:0] data);
     int gap;
+    int due;
     gap = cycle - last_op_cycle;
     last_op_cycle = cycle;
 
     if (phase == ELEMENTS) begin
-      if ((is_write == expected_write()) && (address == expected_address())
+      due = due_cycle();
+      if ((cycle == due) && (is_write == expected_write()) && (address == expected_address())
           && (!is_write || (data === {WIDTH{written_bit()}}))) begin
         advance();
         return;
       end
-      if (!aborts_allowed || (gap < ABORT_GAP)) begin
+      if ((gap < ABORT_GAP) && (cycle == due)) begin
         $error("%s: %s in element %0d of March C-, expected %s", where, describe(is_write, address, data), element,
                describe(expected_write(), expected_address(), {WIDTH{written_bit()}}));
+      end else if (gap < ABORT_GAP) begin
+        $error("%s: %s in element %0d of March C-, %0d cycles after the operation before, expected %s in cycle %0d",
+               where, describe(is_write, address, data), element, gap,
+               describe(expected_write(), expected_address(), {WIDTH{written_bit()}}), due - cycle + gap);
       end
       phase = SEARCH;
     end else if (phase == DRAINING) begin
@@ -213,7 +248,7 @@ module sram_march_monitor #(
     if (write === 1'b1) begin
       take(1'b1, int'(write_address), write_data);
     end
-    fault <= fault_now(marches, phase, fault_entries, fault_match);
+    fault <= fault_now(marches, (phase == ELEMENTS) && (cycle + 1 <= due_cycle()), fault_entries, fault_match);
   end
 
 endmodule

@@ -27,6 +27,7 @@ module join_engine_tb;
   localparam int AHB_WAIT_BOUND = 64;
   localparam int BIST_BOUND = 50000;
   localparam int PASS_LATENCY = 3;
+  localparam int TMS_ABORT_CYCLES = 2700;   // from RUNBIST to the TAP reset, which stops partition 1's up(w0)
 
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_INTSCAN = 4'h2;
@@ -1299,9 +1300,123 @@ module join_engine_tb;
     drain();
   endtask
 
+  // RESULTS AT THE BIST START
+  // A burst waits whole in the egress behind a stopped output, and the output is released as RUNBIST enters
+  // Update-IR. Results then leave in every cycle until the datapath reset closes the output, and the last one
+  // leaves at the reset's first edge. Every handshake, that one included, must be in the counters.
+  task automatic results_at_bist_start(logic [31:0] ts, int payload_base);
+    key_source keys;
+    logic [31:0] key [4];
+    logic [31:0] status;
+    logic [11:0] counter_address [4];
+    string counter_name [4];
+    logic [31:0] counter_before [4];
+    logic [31:0] counter_after;
+    longint bench_before [4];
+    longint bench_after [4];
+    bit error;
+    int first;
+    int waited;
+    int left;
+    bit tdo;
+
+    counter_address = '{ADDR_CNT_IN_R, ADDR_CNT_IN_S, ADDR_CNT_RESULTS, ADDR_CNT_PASS};
+    counter_name = '{"CNT_IN_R", "CNT_IN_S", "CNT_RESULTS", "CNT_PASS"};
+
+    keys = new(model.seed, 32'hD000_0000);
+    foreach (key[p]) begin
+      key[p] = keys.fresh(2'(p));
+      for (int i = 0; i < 16; i++) offer(1, make_tuple(key[p], ts + 16 * p + i, 0, payload_base + 16 * p + i));
+    end
+    drain();
+    ready_percent = 0;
+    result_burst(key, ts + 32'h100, payload_base + 32'h100);
+    core_cycles(600);
+    if (out_tvalid !== 1'b1) fail("BIST start: no result offered with a burst waiting");
+
+    // Counters with every port still
+    bench_before = '{accepted_total[0], accepted_total[1], results_total, pass_total};
+    foreach (counter_address[i]) begin
+      ahb_read(counter_address[i], counter_before[i], error);
+      if (error) fail($sformatf("BIST start: read of %s got ERROR", counter_name[i]));
+    end
+    pass_valid_percent = 60;
+
+    // RUNBIST shifted in, and out_tready high from the edge that enters Update-IR
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, IR_RUNBIST[i], tdo);
+    tap_step(1, 0, tdo);
+    first = observed.size();
+    out_excused = 1;
+    ready_percent = 100;
+    tap_step(0, 0, tdo);
+
+    waited = 0;
+    while (out_tvalid === 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    left = observed.size() - first;
+    note($sformatf("BIST start: %0d of %0d results left before the output closed", left, BURST_RESULTS));
+    if (left == 0 || left >= BURST_RESULTS) begin
+      fail($sformatf("BIST start: %0d results left before the output closed, expected 1 to %0d", left,
+                     BURST_RESULTS - 1));
+    end
+    for (int i = first + 1; i < observed.size(); i++) begin
+      if (observed[i].cycle != observed[i - 1].cycle + 1) begin
+        fail($sformatf("BIST start: result %0d left %0d cycles after the one before", i - first,
+                       observed[i].cycle - observed[i - 1].cycle));
+        break;
+      end
+    end
+    read_status(status);
+    if (status[2] !== 1'b1) fail("BIST start: STATUS.bist_running low after the output closed");
+
+    // Update-IR with IDCODE stops the run, with the top's RAMs and partition 0 in mid-March
+    core_cycles(60);
+    end_segment(0);
+    tap_instruction(IR_IDCODE);
+    core_cycles(20);
+    out_excused = 0;
+    read_status(status);
+    if (status[2] !== 1'b0) fail("STATUS.bist_running high after Update-IR with IDCODE");
+    traffic_burst(400, 32'h0003_0000, payload_base + 32'h400);
+
+    // Each counter's rise against the handshakes since the reading above, then every counter whole
+    pass_valid_percent = 0;
+    core_cycles(12);
+    bench_after = '{accepted_total[0], accepted_total[1], results_total, pass_total};
+    foreach (counter_address[i]) begin
+      ahb_read(counter_address[i], counter_after, error);
+      if (error) begin
+        fail($sformatf("BIST start: read of %s got ERROR", counter_name[i]));
+      end else if (counter_after - counter_before[i] !== 32'(bench_after[i] - bench_before[i])) begin
+        fail($sformatf("BIST start: %s rose by %0d across RUNBIST, with %0d handshakes", counter_name[i],
+                       counter_after - counter_before[i], bench_after[i] - bench_before[i]));
+      end
+    end
+    check_counters("after RUNBIST with results leaving");
+  endtask
+
+  // A seed that sends key 0 to bucket 127 of the partition, then sixteen R tuples of zeros, one for each
+  // slot of the bucket
+  task automatic zero_tuples_to_top_rows(logic [1:0] partition);
+    logic [31:0] seed;
+    seed = 32'h1;
+    while (key_bucket(32'h0, seed) != 7'd127 || key_partition(32'h0, seed) != partition) seed++;
+    config_idle(ADDR_SEED, seed);
+    for (int i = 0; i < 16; i++) offer(0, 128'h0);
+    drain();
+  endtask
+
   task automatic test_bist_traffic();
     workload load;
     logic [8:0] result;
+    logic [31:0] status;
     longint cycles_taken;
     logic [63:0] value;
 
@@ -1342,6 +1457,23 @@ module join_engine_tb;
     tap_reset();
     check_idcode("after trst_n stopped BIST");
     traffic_burst(800, 32'h0002_0000, 32'h3400_0000);
+
+    // RUNBIST taken with results leaving in every cycle, stopped by Update-IR, and the counters after it
+    results_at_bist_start(32'h0002_8000, 32'h3480_0000);
+
+    // RUNBIST stopped by a TAP reset through jtag_tms, late in partition 1's up(w0)
+    tap_instruction(IR_RUNBIST);
+    core_cycles(TMS_ABORT_CYCLES);
+    tap_reset();
+    core_cycles(20);
+    read_status(status);
+    if (status[2] !== 1'b0) fail("STATUS.bist_running high after a TAP reset through jtag_tms");
+    end_segment(0);
+    traffic_burst(400, 32'h0002_0000, 32'h34C0_0000);
+
+    // Zero writes to rows 254 and 255 of every R window macro of partition 1, the last operations on them
+    // ahead of the next March
+    zero_tuples_to_top_rows(2'd1);
 
     tap_instruction(IR_RUNBIST);
     tap_dr(9, 64'h0, value);

@@ -595,6 +595,7 @@ module join_partition_tb;
   // BIST
   localparam int BIST_RUN_CYCLES = 2565;    // bist_start high to bist_done high at the pins
   localparam int BIST_FIRST_READ = 256;     // operations of up(w0) before the first read
+  localparam int BIST_ABORTS [5] = '{100, 300, 1500, 2200, 2564};   // run cycles at which bist_start falls
 
   int expected_macro = -1;                  // from +fail_macro, for a run with +sram_fault
 
@@ -695,6 +696,12 @@ module join_partition_tb;
     end
     wait_drained();
 
+    // Zero writes to rows 254 and 255 of every R window macro, the last operations ahead of the first March
+    for (int i = 0; i < SLOTS; i++) begin
+      queue_tuple('0, 1'b0, 7'd127, '0);
+    end
+    wait_drained();
+
     // full run
     run_bist(0, cycles, finished);
     if (!finished) begin
@@ -710,6 +717,20 @@ module join_partition_tb;
     run_bist(0, cycles, finished);
     if (!finished) begin
       report_error("March C- run after an abort did not finish");
+    end
+
+    // Aborts in up(w0), in elements 1, 3 and 4, and in the drain, each followed by traffic, then a whole run
+    foreach (BIST_ABORTS[i]) begin
+      run_bist(BIST_ABORTS[i], cycles, finished);
+      if (finished) begin
+        report_error($sformatf("March C- run aborted after %0d cycles reported done", BIST_ABORTS[i]));
+      end
+      queue_traffic(20, 50, 4, 2, 0);
+      wait_drained();
+    end
+    run_bist(0, cycles, finished);
+    if (!finished) begin
+      report_error("March C- run after the aborts did not finish");
     end
 
     // windows restart empty
