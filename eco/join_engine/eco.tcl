@@ -96,6 +96,34 @@ if {[llength $test_mode_nets] == 1} {
   puts "test_mode: the reset selects' loads are on [llength $test_mode_nets] nets already, no repeaters added"
 }
 
+# HEAD REGISTERS TO DELAY
+# out_tready reaches the head register's 256 selects with about 255 ps of its 320 ps budget, since the
+# capture clock counts early at SS while the budget counts from the mean register's late arrival, and the
+# pin's wire over the south-east partition takes 90 ps of it. The head register's outputs leave with time
+# to spare. A head register whose input misses and whose clock arrives no later than the mean therefore
+# takes its clock from one buffer after its leaf (about 20 ps), which keeps it within the port skew bound.
+# They are chosen here, on the routed parasitics: the edits below leave some result outputs unrouted, and
+# their head registers' output slack then read up to 117 ps below sign-off's. Even routed, the router's
+# extraction reads these outputs' 200 um wires about 48 ps slower than sign-off's (out_tdata[38]: -58.2
+# against -10.0 ps), so the outputs' own slack is asked to cover the buffer less that gap.
+set head_buffer_ps 25.0
+set head_output_gap_ps 45.0
+set head_late_limit [expr {27.0 * 1.05 - $head_buffer_ps}]
+set head_loads [dict create]
+set head_mean 0.0
+set clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+foreach pin $clock_pins {
+  set head_mean [expr {$head_mean + [get_property $pin arrival_max_rise] / [llength $clock_pins]}]
+}
+foreach pin [get_pins {u_egress.head_data*/CLK}] {
+  set flop [file dirname [get_full_name $pin]]
+  if {[get_property [get_pins $flop/D] slack_max] >= 0.0} continue
+  if {[get_property [get_pins $flop/QN] slack_max] < $head_buffer_ps + 5.0 - $head_output_gap_ps} continue
+  if {[get_property $pin arrival_max_rise] - $head_mean > $head_late_limit} continue
+  set leaf [[[inst $flop] findITerm CLK] getNet]
+  dict lappend head_loads [$leaf getName] $flop/CLK
+}
+
 # PORT BUFFERS
 # An input that reaches logic with no buffer gets one in the spine below or above its pin (in release 1.0 two
 # tuple inputs, where the flow's hold cells took the buffer's place).
@@ -343,22 +371,6 @@ foreach net [lsort -unique $delayed_nets] {
 puts "port registers' clock: [llength [lsort -unique $delayed_nets]] branches delayed"
 
 # HEAD REGISTER CLOCK
-# out_tready reaches the head register's 256 selects with about 255 ps of its 320 ps budget, since the
-# capture clock counts early at SS while the budget counts from the mean register's late arrival, and the
-# pin's wire over the south-east partition takes 90 ps of it. The head register's outputs leave with time
-# to spare. A head register whose input misses and whose clock arrives no later than the mean therefore
-# takes its clock from one buffer after its leaf (about 20 ps), which keeps it within the port skew bound.
-set head_buffer_ps 25.0
-set head_late_limit [expr {27.0 * 1.05 - $head_buffer_ps}]
-set head_loads [dict create]
-foreach pin [get_pins {u_egress.head_data*/CLK}] {
-  set flop [file dirname [get_full_name $pin]]
-  if {[get_property [get_pins $flop/D] slack_max] >= 0.0} continue
-  if {[get_property [get_pins $flop/QN] slack_max] < $head_buffer_ps + 5.0} continue
-  if {[get_property $pin arrival_max_rise] - $register_mean > $head_late_limit} continue
-  set leaf [[[inst $flop] findITerm CLK] getNet]
-  dict lappend head_loads [$leaf getName] $flop/CLK
-}
 set head_delayed 0
 dict for {leaf pins} $head_loads {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -buffer_name eco_head_clock -net_name eco_head_clock
@@ -421,15 +433,64 @@ detailed_placement
 check_placement
 
 # ROUTING
-# A call that ends with violations goes on from its own wires in the next one, up to three calls.
+# Where a call ends with violations, the nets that they name and every net with a port pin within 10 um of
+# one lose their wires and are routed again from new guides, up to three calls. At a violation beside the
+# die's edge, M6 is closed for those calls in the strip of the pin row within 5 um of it. The tuple pins
+# stand every 0.256 um on M7, and nets that turned west on M6 in that strip, right under their pins, left a
+# short between two of them that further calls on the same wires did not clear.
 proc route_to_clean {report} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set closed {}
   for {set call 1} {$call <= 3} {incr call} {
     detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report
     set file [open $report]
-    set violations [regexp -all -line {^violation type} [read $file]]
+    set text [read $file]
     close $file
+    set violations [regexp -all -line {^violation type} $text]
     puts "detailed route call $call: $violations violations"
-    if {$violations == 0} break
+    if {$violations == 0 || $call == 3} break
+    set names {}
+    foreach name [regexp -all -inline {net:[^ \n]+} $text] {
+      lappend names [string range $name 4 end]
+    }
+    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      set x1 [um $x1]
+      set y1 [um $y1]
+      set x2 [um $x2]
+      set y2 [um $y2]
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getNet] eq "NULL"} continue
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          if {[$box xMax] >= $x1 - [um 10.0] && [$box xMin] <= $x2 + [um 10.0] \
+              && [$box yMax] >= $y1 - [um 10.0] && [$box yMin] <= $y2 + [um 10.0]} {
+            lappend names [[$bterm getNet] getName]
+          }
+        }
+      }
+      if {$y2 >= [$die yMax] - [um 1.2]} {
+        lappend closed [odb::dbObstruction_create $block $m6 [expr {$x1 - [um 5.0]}] [expr {[$die yMax] - [um 1.2]}] \
+          [expr {$x2 + [um 5.0]}] [$die yMax]]
+      } elseif {$y1 <= [$die yMin] + [um 1.2]} {
+        lappend closed [odb::dbObstruction_create $block $m6 [expr {$x1 - [um 5.0]}] [$die yMin] \
+          [expr {$x2 + [um 5.0]}] [expr {[$die yMin] + [um 1.2]}]]
+      }
+    }
+    set names [lsort -unique $names]
+    global_route -start_incremental -allow_congestion
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "detailed route call $call: wires of [llength $names] nets taken off, M6 closed in [llength $closed] pin strips"
+  }
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
   }
 }
 
