@@ -178,12 +178,26 @@ check-floorplan-$(1): $(BUILD)/$(1)/placed.stamp
 	! grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/$(1)/check_floorplan.txt
 	test $$$$(grep -c "FLOORPLAN CHECK PASS" $(BUILD)/$(1)/check_floorplan.txt) -eq 2
 
-check-flow-$(1): $(BUILD)/$(1)/placed.stamp
+$(BUILD)/$(1)/check_flow.tcl: $(BUILD)/$(1)/placed.stamp
 	printf 'source flow/common/corners.tcl\nread_db %s\nread_sdc %s\nsource $$(FLOW_HOME)/platforms/asap7/setRC.tcl\nestimate_parasitics -placement\nsource scripts/check_flow.tcl\n' \
-	  $(call ORFS_RESULTS,$(1))/3_place.odb $(call ORFS_RESULTS,$(1))/3_place.sdc > $(BUILD)/$(1)/check_flow.tcl
+	  $(call ORFS_RESULTS,$(1))/3_place.odb $(call ORFS_RESULTS,$(1))/3_place.sdc > $$@
+
+check-flow-$(1): $(BUILD)/$(1)/check_flow.tcl
 	CHECK_DIR=$(BUILD)/$(1) CHECK_LEVEL=$(1) CHECK_STAGE=place PROJECT_DIR=$(PROJECT_DIR) LIBS_SLOW="$(LIBS_SLOW_$(1))" LIBS_FAST="$(LIBS_FAST_$(1))" \
 	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_flow.tcl 2>&1 | grep -E "^(PASS|FAIL|FLOW)" | tee $(BUILD)/$(1)/check_flow.txt
 	grep -q "FLOW CHECK PASS" $(BUILD)/$(1)/check_flow.txt
+
+# The fault run reads a copy of the pending list whose placed-slack rows for the level admit 0.0 ps, so the
+# level's negative placed slack must fail against its row's figure.
+check-flow-fault-$(1): $(BUILD)/$(1)/check_flow.tcl
+	@mkdir -p $(BUILD)/faults/$(1)
+	sed -E 's/^(flow_place_[a-z]+_[a-z]+_$(1)[[:space:]]+)[-+]?[0-9.]+ ps/\10.0 ps/' signoff/pending > $(BUILD)/faults/$(1)/place_pending
+	CHECK_PENDING=$(BUILD)/faults/$(1)/place_pending CHECK_DIR=$(BUILD)/$(1) CHECK_LEVEL=$(1) CHECK_STAGE=place \
+	  PROJECT_DIR=$(PROJECT_DIR) LIBS_SLOW="$(LIBS_SLOW_$(1))" LIBS_FAST="$(LIBS_FAST_$(1))" \
+	  $(PNR_TOOL_EXE) -exit $(BUILD)/$(1)/check_flow.tcl > $(BUILD)/faults/$(1)/check_flow.log 2>&1 || true
+	grep -E "^FAIL flow_place_.*the row admits 0.0 ps" $(BUILD)/faults/$(1)/check_flow.log
+	grep -q "^FLOW CHECK FAIL" $(BUILD)/faults/$(1)/check_flow.log
+	@echo "planted placed-slack figure caught"
 endef
 
 # EQUIVALENCE
