@@ -55,6 +55,7 @@ step "flow to the routed top" make build/join_engine/final.def
 for level in join_partition join_engine; do
   step "$level floorplan check" make "check-floorplan-$level"
   step "$level flow check" make "check-flow-$level"
+  step "$level flow check on a planted fault" make "check-flow-fault-$level"
   step "$level placed DEF" make "build/$level/placed.def"
   step "$level early sign-off" signoff_early "$level"
   step "$level routed result" make "route-check-$level"
