@@ -64,6 +64,16 @@ r13                 top    slack (ab)    -46.5      -5,904        +2.7       n/a
 r13b                top    slack (ab)    -13.2      -765          +0.4       148         n/a     handshake pins centred
 r13c                top    slack (ab)    -12.4      -628          +9.9       148         n/a     port clocks measured
 r13d                top    slack (ab)    -12.1      -480          +0.6       148         n/a     head register clocks
+rel-1.1-3           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (ac)
+rel-1.1-3           top    sign-off      -12.1      -480          +0.6       148         0       SIGNOFF FAIL (ac)
+r14                 top    route (ad)    -64.1      -9,957        +5.6       98          3       result event register
+r14-skew            top    route (ad)    -64.1      -9,957        +5.6       98          3       tree's skew bounded, same
+r14a                top    slack (ae)    -51.4      -3,274        +1.6       98          0       ECO router clears the pins
+r14b                top    slack (ae)    -50.1      -3,162        +1.6       98          0       constraints read again
+r14c                top    slack (ae)    -51.7      -3,354        +1.5       98          0       head registers chosen first
+r14d                top    slack (ae)    -38.1      -3,108        +1.5       98          0       output gap allowed for
+rel-1.1-4           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (af)
+rel-1.1-4           top    sign-off      -38.1      -3,108        +1.5       98          0       84,050, port skew 51.1 ps (af)
 ==================  =====  ============  =========  ============  =========  ==========  ======  ==============================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -116,3 +126,15 @@ r13d                top    slack (ab)    -12.1      -480          +0.6       148
     stage's port clock delays by measurement and the head register clocks; the flow and ECO stage on the release
     build's partition, sign-off's parasitics and slack checks only, overflow of the first global route
     (runs/setup-engine-06.rst).
+
+(ac) one ``make signoff`` from a clean clone of ``edb7f0e``, 77.6 minutes; the top failed the record of the two
+    figures that the build moved; open: setup, IR and the 'tool:' DRC row (runs/release-1.1-3.rst).
+
+(ad) release 1.1's fourth build, the flow at ``71e39d3`` and after, router's extraction after its routed repair,
+    overflow of the first global route; r14-skew adds ``-may_skew 25`` to the tree builder (runs/release-1.1-4.rst).
+
+(ae) the ECO stage on r14, sign-off's parasitics and slack checks only (runs/release-1.1-4.rst).
+
+(af) one ``make signoff`` in a clone of ``ce1792e``, 77.6 minutes; the top failed clocks (port skew) and the
+    record of the two figures that the build moved; open: setup, IR and the 'tool:' DRC row
+    (runs/release-1.1-4.rst).
