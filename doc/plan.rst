@@ -1570,7 +1570,7 @@ routed worse (runs/place-partition-05.rst). Every later change to ``rtl/``
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
-The top's RTL changed twice after that freeze. The first change was for a
+The top's RTL changed three times after that freeze. The first change was for a
 failing test: the bench's backlog run lost port cycles in steady state while
 the ingress buffers held a backlog, since the read register added in
 ``c3a185f`` took one of the eight prefetch registers' places. The ingress now
@@ -1580,8 +1580,12 @@ sign-off's worst setup paths of release 1.1's second build, which ran from
 steered ``out_tdata``, so the input path, the copies' clock-to-output and the
 output path shared one period (runs/setup-engine-05.rst). The first prefetch
 register is now a head register that drives ``out_tdata`` with no logic
-after it (section Top units, runs/setup-engine-06.rst). The RTL is frozen
-again at the commit that made this change, named in the release record.
+after it (section Top units, runs/setup-engine-06.rst). The third was for a
+failing test: ``CNT_RESULTS`` missed the result taken at ``out`` at the first
+edge of the datapath reset that RUNBIST starts, since the egress's event
+register was cleared in reset at that edge. It now follows the handshake in
+reset too (runs/release-1.1-4.rst). The RTL is frozen again at the commit
+that made the last change, named in the release record.
 
 ECO stages
 ----------
@@ -1599,7 +1603,12 @@ passes, in the centre), buffers the partitions' scan outputs at their edge,
 removes the repeaters of any result output whose chain runs more than 40 um
 beyond both its source and its pin, delays the early port registers' clock
 branches by one buffer and gives the late egress leaves a stronger buffer, so
-that the port registers' clock arrivals lie within 32 ps of their mean. It
+that the port registers' clock arrivals lie within 32 ps of their mean. Head
+registers whose input from ``out_tready`` misses, chosen on the routed
+parasitics before any edit, take their clock one buffer later where the
+port skew bound allows. Where its router ends with violations, it routes the
+named nets and those of the port pins nearby again, with M6 closed in the pin
+row's strip at the die's edge. It
 cuts each chain of hold buffers after an input port back to the delay that
 hold at FF needs with 12 ps to spare, where the chain's setup slack is short,
 since the flow's hold repair, timed before routing, padded the passing bus's

@@ -13,10 +13,10 @@ runs/release-1.1-4.rst); its third, second and first builds, `edb7f0e` (run `rel
 `rel-1.1-2`) and `46bd866` (run `rel-1.1`), stay buildable, each with the ECO stage of its own commit. The top
 RTL takes apart the register loops that set release 1.0's setup miss: the order log's heads and counts are
 computed a cycle ahead, the timestamp merge's flags are registers, the ingress holds ten prefetch registers,
-and the egress drives `out_tdata` straight from a head register (RTL frozen again at `aba969b`, the plan's
-sections Top units and RTL freeze; review cases 36 to 46). The fourth build adds one change: the egress's
-result event register follows the handshake at `out` in reset too, so `CNT_RESULTS` counts a result taken at
-the first edge of the datapath reset that RUNBIST starts (`71e39d3`). The handshake pins stand under the
+and the egress drives `out_tdata` straight from a head register (the plan's sections Top units and RTL
+freeze; review cases 36 to 46). The fourth build adds one change: the egress's result event register follows
+the handshake at `out` in reset too, so `CNT_RESULTS` counts a result taken at the first edge of the datapath
+reset that RUNBIST starts (`71e39d3`, where the RTL is frozen again). The handshake pins stand under the
 egress control registers, the bumps land on 30 um pads, and the top's ECO stage trims the hold buffers after
 the input ports, delays a port register group's clock only where it runs early, gives the head registers
 whose `out_tready` input misses their clock one buffer later, and routes again around a violation at the pin
