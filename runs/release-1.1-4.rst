@@ -145,6 +145,12 @@ The top's two moved figures were renewed by one recording run on this build, ``-
     join_engine_eco,setup_slack_ns,-0.038062       join_engine_eco,wire_length_um,1.47831e+06
     join_engine_eco,hold_slack_ns,0.001539
 
+Views and pictures
+------------------
+
+``make views`` on this build wrote every hand-off view of both levels, each corner's Liberty in a session of its
+own, and its pin, chain-order and GDS checks passed. ``make pictures`` drew the layouts in runs/images/.
+
 Not checked
 -----------
 
