@@ -145,6 +145,17 @@ The top's two moved figures were renewed by one recording run on this build, ``-
     join_engine_eco,setup_slack_ns,-0.038062       join_engine_eco,wire_length_um,1.47831e+06
     join_engine_eco,hold_slack_ns,0.001539
 
+Port skew trial
+---------------
+
+After the run, one trial on the same build gave each late egress leaf's head registers (74 registers on 6
+leaves, those clocked more than 28 ps after the mean at the stage's own late arrivals) a new buffer driven
+from the net that feeds their leaf buffer. Sign-off's parasitics and slack checks (r14e): the head registers'
+latest clock fell from 51.1 to 37.6 ps after the reference register (sign-off's sinks; 32 registers still
+over 32 ps, against 91), and setup went from -38.1 ps / 3.11 ns (264 endpoints) to -40.7 ps / 4.84 ns (385),
+since the registers moved earlier now miss their input from ``out_tready``. Its clocks check was not run. The
+trial is not in the ECO stage: it leaves the port skew miss and costs setup.
+
 Views and pictures
 ------------------
 
@@ -156,4 +167,5 @@ Not checked
 
 * The top's whole sign-off run was not repeated after its records were renewed, so its verdict in this record
   stays FAIL.
-* No step of the ECO stage clocks a late port register earlier; the port skew miss is open.
+* No step of the ECO stage clocks a late port register earlier; the port skew miss is open, and the one trial
+  above left 32 head registers over the bound.

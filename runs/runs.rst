@@ -72,6 +72,7 @@ r14a                top    slack (ae)    -51.4      -3,274        +1.6       98 
 r14b                top    slack (ae)    -50.1      -3,162        +1.6       98          0       constraints read again
 r14c                top    slack (ae)    -51.7      -3,354        +1.5       98          0       head registers chosen first
 r14d                top    slack (ae)    -38.1      -3,108        +1.5       98          0       output gap allowed for
+r14e                top    slack (ae)    -40.7      -4,835        +1.5       98          0       late leaves split, not kept
 rel-1.1-4           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (af)
 rel-1.1-4           top    sign-off      -38.1      -3,108        +1.5       98          0       84,050, port skew 51.1 ps (af)
 ==================  =====  ============  =========  ============  =========  ==========  ======  ==============================

@@ -78,7 +78,9 @@ whole free area the same cells stood 100 to 200 um from their users (the plan's 
   -38.1 ps) and a bound on the tree's deliberate skew (the same tree; runs/release-1.1-4.rst).
 - **Top port skew** (51.1 ps at SS against 32 ps, 93 of 2,600 port registers over, all egress head
   registers; 24.7 ps in the third build). The ECO stage delays port registers that run early and has no step
-  that clocks late ones earlier; bounding the tree's deliberate skew left the tree as it was.
+  that clocks late ones earlier. Bounding the tree's deliberate skew left the tree as it was, and a trial
+  that fed the late leaves' head registers from a new buffer one level up left 32 of them over the bound
+  (37.6 ps) and setup at -40.7 ps (not kept; runs/release-1.1-4.rst).
 - **Throughput after an output stop.** The backlog run (review case 29, `make bench-backlog`, apart from
   sign-off's bench list) traced release 1.1's first build's steady-state losses (1.976 tuples a cycle) to
   the ingress read register, which took one of the eight prefetch registers that carry a run of one stream
