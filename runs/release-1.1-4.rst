@@ -162,6 +162,15 @@ Views and pictures
 ``make views`` on this build wrote every hand-off view of both levels, each corner's Liberty in a session of its
 own, and its pin, chain-order and GDS checks passed. ``make pictures`` drew the layouts in runs/images/.
 
+CI
+--
+
+One ``.ci/run`` in a clean clone of ``6f174b1`` with an empty HOME, after this run and beside the port skew
+trial's sign-off run: 27 of 27 steps passed in 2,512 s. Its flow checks read the placed setup at the pending
+list's figures, its routed-result check read the top's routed setup at -64.083 ps against the listed -64.1 ps,
+and its planted faults of both checks failed as they must. Sign-off's mutants of the top left survivor 107,
+which is equivalent.
+
 Not checked
 -----------
 

@@ -37,6 +37,12 @@ static IR drop (2.10%) and the 'M4 vertical width' class of sign-off's own fault
 were renewed after the run by a recording run with `--only routing,slack` on the same build; the top's whole
 run was not repeated, so its verdict in the record stays FAIL.
 
+One full `.ci/run` in a clean clone of `6f174b1` (this build's code, records and pending list), with an
+empty HOME and beside a trial sign-off run for part of its time, passed all 27 steps in 2,512 s (42 minutes,
+against an aim of 30); its routed-result check read the top's routed setup at -64.083 ps within the listed
+-64.1 ps, and sign-off's mutants of the top left one survivor, 107, which is equivalent (test notes). The
+commits after it change documents, the pending list's text, run records and pictures only.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput | 2.0 tuples a cycle | 2.000 on the workload; after a long output stop 2.000 once no result waits, 1.9996 from the release | rel-1.1-4 bench; `make bench-backlog` |
