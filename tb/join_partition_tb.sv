@@ -621,16 +621,13 @@ module join_partition_tb;
                              bist_busy, bist_done, bist_fail));
     end
 
-    // The count starts at the first edge that takes bist_start, so a run ends at BIST_RUN_CYCLES + 1. The
-    // outputs are read at the falling edge, after the rising edge's updates, since simulators differ on what
-    // a process sees in the time step of the edge itself.
+    // The count starts at the first edge that takes bist_start, so a run ends at BIST_RUN_CYCLES + 1.
     bist_start <= 1'b1;
     cycles = 0;
     finished = 1'b0;
     wrong = 1'b0;
     while (!finished) begin
       @(posedge clk);
-      @(negedge clk);
       cycles++;
       if (!wrong && bist_fail !== 1'b0 && (cycles <= BIST_FIRST_READ || expected_macro < 0)) begin
         report_error($sformatf("bist_fail high at cycle %0d of the run", cycles));

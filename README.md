@@ -159,6 +159,9 @@ whole free area the same cells stood 100 to 200 um from their users (the plan's 
   may miss. The power-up case itself (stray writes from the BIST registers' power-up state) was not
   reproduced in 18 random start states; zero writes by traffic stand in for it and give the same failure
   on the old check.
+- The partition bench's BIST runs pass in Verilator, as sign-off runs them, and fail in the simulator on
+  `March C- took 2566 cycles, not 2565`: the bench reads `bist_done` just after a clock edge, where the two
+  simulators differ by one edge. This was so before this build and stays a listed miss.
 - The routed-result check reads the router's last slack line: if a repair round printed none, it reads the
   round before. A DRC report cut short or left from an earlier run reads as its own count, and a listed
   figure passes whatever path sets it.
