@@ -398,11 +398,12 @@ What the checks leave open:
   partition bench's cycle count sees it, and the top bench, which polls the result every 156 cycles, may
   not.
 * A March cut short at the very end of a run, with no later operation, is not reported.
-* The netlist simulations use the same models and so run the March check, but they were not run again
-  after it was added.
-* The partition bench's BIST runs pass in Verilator, as sign-off runs them. In the simulator ``run_bist``
-  sees ``bist_done`` one edge later, and every whole March fails with ``March C- took 2566 cycles, not
-  2565``.
+* The netlist simulations use the same models and so run the March check. RUNBIST on the final netlists
+  passes with it (run rel-1.1-4).
+* The partition bench's BIST runs pass in Verilator, as sign-off runs them, and every whole March fails in
+  the simulator with ``March C- took 2566 cycles, not 2565``. Reading the outputs at the falling edge moved
+  both simulators by one edge and kept them one apart (Verilator then failed at 2564), so they differ where
+  the bench drives ``bist_start`` at the rising edge, not where it reads ``bist_done``.
 
 Ingress backlog runs
 ====================

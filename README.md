@@ -28,7 +28,8 @@ The flow gives the same layout from the same inputs, but the fourth build's netl
 third's only in that one register, placed and clocked differently, and its top came out worse than the
 third's: setup -38.1 ps in place of -12.1 ps, and port skew 51.1 ps against 32 ps, a check that the third
 build passed. The third build's layout is rebuilt by `edb7f0e` with that commit's ECO stage; the ECO stage
-here keeps every section it had and adds one.
+here keeps every section it had, chooses the head registers to delay before its edits, and routes again where
+its router ends with violations.
 
 Run `rel-1.1-4`, one `make signoff` in a clone of `ce1792e` (77.6 minutes), gave **SIGNOFF PASS for
 `join_partition_eco`** (30 passed) and SIGNOFF FAIL for `join_engine_eco`: 26 checks passed, clocks failed on
@@ -161,7 +162,9 @@ whole free area the same cells stood 100 to 200 um from their users (the plan's 
   on the old check.
 - The partition bench's BIST runs pass in Verilator, as sign-off runs them, and fail in the simulator on
   `March C- took 2566 cycles, not 2565`: the bench reads `bist_done` just after a clock edge, where the two
-  simulators differ by one edge. This was so before this build and stays a listed miss.
+  simulators differ by one edge. Reading at the falling edge kept them one edge apart (Verilator then failed
+  at 2564, in CI at `b3a8014`, reverted), so the difference lies where the bench drives `bist_start`. This
+  was so before this build and stays a listed miss.
 - The routed-result check reads the router's last slack line: if a repair round printed none, it reads the
   round before. A DRC report cut short or left from an earlier run reads as its own count, and a listed
   figure passes whatever path sets it.
