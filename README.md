@@ -42,7 +42,8 @@ One full `.ci/run` in a clean clone of `6f174b1` (this build's code, records and
 empty HOME and beside a trial sign-off run for part of its time, passed all 27 steps in 2,512 s (42 minutes,
 against an aim of 30); its routed-result check read the top's routed setup at -64.083 ps within the listed
 -64.1 ps, and sign-off's mutants of the top left one survivor, 107, which is equivalent (test notes). The
-commits after it change documents, the pending list's text, run records and pictures only.
+commits after it change documents, the pending list's text, run records and pictures only; a bench change
+among them (`b3a8014`) failed the partition's bench runs in a second CI run and was reverted.
 
 | target | limit | measured | run |
 |---|---|---|---|
