@@ -71,8 +71,8 @@ Run rel-1.1-4
 -------------
 
 One ``make signoff`` in a clone of ``ce1792e`` took 4,655 s (77.6 minutes). Its build folder held this
-build's flow results, made at the same inputs before, so the flows and the ECO stages ran again only where
-laypnr found its own earlier results.
+build's flow results, made from the same inputs before, so the flows were not made again; the top's ECO
+stage ran again on the same inputs, since its script's date had changed.
 
 ::
 
