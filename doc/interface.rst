@@ -992,4 +992,5 @@ After reset the partition accepts a message in the first cycle after
 rises when the March run ends (the specification, Memory BIST), and is high
 2,566 cycles after ``bist_start`` was first high at the pins. After
 ``bist_start`` falls, ``bist_busy``, ``bist_done`` and ``bist_fail`` are low
-within 3 cycles.
+within 3 cycles. ``bist_start`` stays low for at least 4 cycles before it
+rises again.

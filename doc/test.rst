@@ -246,7 +246,11 @@ Each model watches its port with ``sram_march_monitor``:
   the shorter of the two.
 * A March that stops is taken as aborted when the macro's next operation comes 6 or more cycles after its
   last one, and no run option is needed. An operation off the sequence after a shorter gap fails. After an
-  abort the logic behind each macro stays in reset for longer than that. At the partition bench, which
+  abort the logic behind each macro stays in reset for longer than that. This holds at the partition too,
+  since its ``bist_start`` stays low for at least 4 cycles before it rises again (Stream-join engine:
+  interface, section join_partition): with 4 cycles low, the new run's first operation comes 6 cycles after
+  the stopped March's last one. A shorter low is outside the interface, and the check may stop a
+  simulation of it. At the partition bench, which
   releases ``rst_n`` 4 cycles after ``bist_start`` falls, the first access comes 8 cycles after the last
   March operation. The top releases the partitions 2 cycles after the datapath's 8-cycle hold (BIST
   notes, section During BIST).

@@ -93,8 +93,9 @@ module sram_march_monitor #(
   // address, and the bit written to the whole word. A macro with fewer rows than the sequence takes the
   // first ROWS addresses of an up element and the last ROWS of a down element, and idles for the rest.
   // A March that stops was aborted if the macro's next operation comes ABORT_GAP or more cycles after its
-  // last one, since an abort holds the logic behind the macro in reset for longer. An operation off the
-  // sequence after a shorter gap is a fault of the March.
+  // last one, since an abort holds the logic behind the macro in reset for longer, and a partition's
+  // bist_start stays low for at least 4 cycles before a new run. An operation off the sequence after a
+  // shorter gap is a fault of the March.
   initial begin
     marches = 0;
     cycle = 0;
