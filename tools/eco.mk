@@ -63,9 +63,9 @@ $(BUILD)/join_engine_eco/final.gds: $(BUILD)/join_engine_eco/final.def $(PARTITI
 .PHONY: eco
 eco: $(BUILD)/join_engine_eco/final.gds $(PARTITION_ECO)/views/join_partition.lef
 
-# The ECO's netlist is proved against the RTL as the flow's is. The partition's ECO changes no cell or signal
-# wire, which sign-off's frozen check holds it to.
+# The ECO's netlist is proved against the RTL as it stands, with the changes after the freeze. The partition's
+# ECO changes no cell or signal wire, which sign-off's frozen check holds it to.
 .PHONY: equiv-join_engine_eco
-equiv-join_engine_eco: $(BUILD)/join_engine_eco/final.def
-	bash tools/equiv.sh join_engine_eco join_engine $(BUILD)/join_engine_eco/final.v $(BUILD)/join_engine/synth/files.f \
+equiv-join_engine_eco: $(BUILD)/join_engine_eco/final.def $(BUILD)/join_engine_rtl/synth/synth.v
+	bash tools/equiv.sh join_engine_eco join_engine $(BUILD)/join_engine_eco/final.v $(BUILD)/join_engine_rtl/synth/files.f \
 	  "$(EQUIV_LIBS_join_engine)" $(EQUIV_BOX_join_engine)

@@ -7,18 +7,21 @@ EQUIV_TOOL := eqcheck
 
 SYNTH_THREADS ?= 8
 SYNTH_KEEP_MODULES_join_engine := pass_stage ahb_regs jtag_tap ingress egress ts_merge counters cfg_sync
+SYNTH_KEEP_MODULES_join_engine_rtl := $(SYNTH_KEEP_MODULES_join_engine)
 FLOW_CORES ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
 
 # SYNTHESIS
+# The top's layout (join_engine) is synthesized from its frozen RTL, and join_engine_rtl from its RTL as it
+# stands, for the ECO's equivalence and sign-off.
 # $(1) level, $(2) top, $(3) blackboxes
 define synth_rule
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/stamps/$(1).synth.sha tools/synth.tcl
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/file_list.py $(DESIGN_JSON_$(1)) > $(BUILD)/$(1)/synth/files.f
+	$(SYNTH_FILES_$(1)) > $(BUILD)/$(1)/synth/files.f
 	cd $(PROJECT_DIR) && SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_$(1))" $(SYNTH_TOOL) tools/synth.tcl $(2) $(BUILD)/$(1)/synth \
-	  $(BUILD)/$(1)/synth/files.f constraints/$(1)/flow.sdc $(3) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  $(BUILD)/$(1)/synth/files.f $(SYNTH_SDC_$(1)) $(3) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|cells" $(BUILD)/$(1)/synth/synth.log | tail -5
 endef
