@@ -5,6 +5,23 @@ SHELL := /bin/bash
 
 DESIGN_JSON_join_partition := designs/join_partition.json
 DESIGN_JSON_join_engine := design.json
+DESIGN_JSON_join_engine_rtl := design.json
+
+# THE TOP'S FROZEN RTL
+# The top's layout is synthesized from its RTL as frozen: the RTL as it stands with the changes after the
+# freeze (eco/join_engine/after_freeze.patch) taken back. The top's ECO stage carries those changes into the
+# routed database, and join_engine_rtl, the RTL as it stands, is what its netlist is proved against. The
+# folder is written afresh each time; synthesis follows its content.
+LAYOUT_RTL := $(BUILD)/join_engine/frozen_rtl
+AFTER_FREEZE_PATCH := eco/join_engine/after_freeze.patch
+$(LAYOUT_RTL)/files.f: FORCE
+	@rm -rf $(LAYOUT_RTL) && mkdir -p $(LAYOUT_RTL)
+	@for file in $$($(PYTHON) scripts/file_list.py design.json); do \
+	  mkdir -p $(LAYOUT_RTL)/$$(dirname $$file) && cp $$file $(LAYOUT_RTL)/$$file || exit 1; \
+	done
+	@patch -R -p1 -s -f -F0 --no-backup-if-mismatch -d $(LAYOUT_RTL) < $(AFTER_FREEZE_PATCH) \
+	  || { echo "$(AFTER_FREEZE_PATCH) does not take back from the RTL as it stands"; exit 1; }
+	@$(PYTHON) scripts/file_list.py design.json | sed 's|^|$(LAYOUT_RTL)/|' > $@
 
 ROUTE_FILES := flow/common/route.mk tools/route_eco.tcl $(wildcard flow/common/*_cts.tcl)
 VIEW_FILES := flow/common/write_views.tcl flow/common/picture.tcl
@@ -29,9 +46,16 @@ all: $(BUILD)/join_partition/final.def $(BUILD)/join_engine/final.def
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Synthesis also hashes the list
 # of modules that it keeps whole.
+SYNTH_FILES_join_partition = $(PYTHON) scripts/file_list.py $(DESIGN_JSON_join_partition)
+SYNTH_FILES_join_engine = cat $(LAYOUT_RTL)/files.f
+SYNTH_FILES_join_engine_rtl = $(PYTHON) scripts/file_list.py $(DESIGN_JSON_join_engine_rtl)
+SYNTH_SDC_join_partition := constraints/join_partition/flow.sdc
+SYNTH_SDC_join_engine := constraints/join_engine/flow.sdc
+SYNTH_SDC_join_engine_rtl := constraints/join_engine/flow.sdc
+$(BUILD)/stamps/join_engine.synth.sha: $(LAYOUT_RTL)/files.f
 $(BUILD)/stamps/%.synth.sha: FORCE
 	@mkdir -p $(@D)
-	@{ cat $$($(PYTHON) scripts/file_list.py $(DESIGN_JSON_$*)) tools/synth.tcl constraints/$*/flow.sdc; \
+	@{ cat $$($(SYNTH_FILES_$*)) tools/synth.tcl $(SYNTH_SDC_$*); \
 	  $(PYTHON) scripts/file_list.py --synthesis $(DESIGN_JSON_$*); \
 	  echo "$(SYNTH_KEEP_MODULES_$*)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
@@ -51,6 +75,7 @@ $(BUILD)/stamps/%.route.sha: FORCE
 
 $(eval $(call synth_rule,join_partition,join_partition,))
 $(eval $(call synth_rule,join_engine,join_engine,join_partition))
+$(eval $(call synth_rule,join_engine_rtl,join_engine,join_partition))
 $(eval $(call flow_rule,join_partition))
 $(eval $(call flow_rule,join_engine))
 $(eval $(call export_rule,join_partition))
@@ -67,7 +92,7 @@ $(eval $(call equiv_rule,join_engine))
 # The top is placed against the partition's views.
 $(BUILD)/join_engine/placed.stamp: $(BUILD)/join_partition/views/join_partition.lef
 
-synth: $(BUILD)/join_partition/synth/synth.v $(BUILD)/join_engine/synth/synth.v
+synth: $(BUILD)/join_partition/synth/synth.v $(BUILD)/join_engine/synth/synth.v $(BUILD)/join_engine_rtl/synth/synth.v
 
 place: $(BUILD)/join_partition/placed.stamp $(BUILD)/join_engine/placed.stamp
 
@@ -148,7 +173,7 @@ signoff-join_engine: $(BUILD)/join_engine/final.def $(BUILD)/join_partition/view
 signoff-join_partition_eco: $(BUILD)/join_partition_eco/views/join_partition.lef
 	signoff run signoff/join_partition_eco.toml --out $(BUILD)/signoff/join_partition_eco
 
-signoff-join_engine_eco: $(BUILD)/join_engine_eco/final.gds
+signoff-join_engine_eco: $(BUILD)/join_engine_eco/final.gds $(BUILD)/join_engine_rtl/synth/synth.v
 	signoff run signoff/join_engine_eco.toml --out $(BUILD)/signoff/join_engine_eco
 
 project-checks: $(BUILD)/join_partition_eco/final.def $(BUILD)/join_engine_eco/final.def

@@ -1584,8 +1584,18 @@ after it (section Top units, runs/setup-engine-06.rst). The third was for a
 failing test: ``CNT_RESULTS`` missed the result taken at ``out`` at the first
 edge of the datapath reset that RUNBIST starts, since the egress's event
 register was cleared in reset at that edge. It now follows the handshake in
-reset too (runs/release-1.1-4.rst). The RTL is frozen again at the commit
-that made the last change, named in the release record.
+reset too.
+
+The top's layout is synthesized from its RTL as frozen at ``aba969b``, after
+the second change. A change after that freeze reaches the layout as a change
+of gates on the routed database, in the ECO stage, so that the layout keeps
+its placement and clock tree. Each such change stands in
+``eco/join_engine/after_freeze.patch``, which the build takes back from the
+RTL before it synthesizes the layout (the build stops if it does not take
+back), and in the ECO stage's section RTL changes after the freeze. The ECO's
+netlist is proved equal to the RTL as it stands, and sign-off judges it
+against synthesis of that RTL (``join_engine_rtl``). The third change is
+carried so.
 
 ECO stages
 ----------
@@ -1595,7 +1605,10 @@ by ``make eco``. The stages find every object by query, since only RTL names
 are stable across synthesis runs, and change no RTL. Release 1.0 and its ECOs
 stay buildable from commit ``03d29e9``.
 
-The top's stage (``eco/join_engine/eco.tcl``) buffers the test_mode wire
+The top's stage (``eco/join_engine/eco.tcl``) first carries the RTL changes
+after the freeze (section RTL freeze): the result event register's input, a
+three-input AND that held the datapath reset, becomes a two-input AND in the
+same place. It then buffers the test_mode wire
 where the flow left the four reset-select loads on one net and buffers any
 bare tuple input, gives the capture-mode reset its own paths to pass_w_ready
 and to the ingress (a copy of the configuration gate that the core reset
@@ -1619,7 +1632,8 @@ The port pins that release 1.0's ECO moved away from the M7 straps are now
 placed clear of them by the flow. Sign-off judges the stage with
 ``signoff/join_engine_eco.toml``, the top's limits and a ``[frozen]`` table
 against the flow's routed top: ports, logic (only buffers, sizes and one
-copied gate), pin order and outline are unchanged. The views and the
+copied gate, and the result event register's input as the RTL change after
+the freeze names it), pin order and outline are unchanged. The views and the
 project's checks read the ECO's top (runs/eco-engine-01.rst for release 1.0).
 
 The partition's stage (``eco/join_partition/eco.tcl``) removes the SRAM grid's

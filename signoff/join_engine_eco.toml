@@ -10,17 +10,22 @@ start = "build/join_engine"
 layout = "build/join_engine_eco"
 partition_views = "build/join_partition_eco/views"
 
+# The layout is built from the frozen RTL, and the ECO carries the changes after the freeze: its netlist is
+# judged against synthesis of the RTL as it stands.
 [files]
-synth = "$start/synth/synth.v"
+synth = "build/join_engine_rtl/synth/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # ECO
-# The flow's routed top is the start. The ECO adds buffers and one copy of a gate, resizes cells, removes
-# repeaters and builds the clock's branches anew where they were delayed.
+# The flow's routed top is the start. The ECO carries the RTL changes after the freeze, adds buffers and one
+# copy of a gate, resizes cells, removes repeaters and builds the clock's branches anew where they were
+# delayed. The one register whose logic changes is the one that the RTL change after the freeze names.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "logic", "pin_order", "outline"]
+except = ["u_egress.evt_out"]
+reason = "the RTL change after the freeze: the egress's result event register follows the handshake in reset as well, so its input gate loses the datapath reset (eco/join_engine/after_freeze.patch)"
 
 # MODES
 [[mode]]

@@ -72,6 +72,68 @@ proc repeater {cell pins x y name} {
   return [get_full_name $inst]
 }
 
+# RTL CHANGES AFTER THE FREEZE
+# The layout is synthesized from the RTL as frozen, and each change after the freeze (after_freeze.patch in
+# this folder) is carried into the routed database here as a change of gates, before any timing edit. The
+# ECO's netlist is proved equal to the RTL as it stands, and sign-off's frozen check names what each change
+# alters.
+proc source_through_buffers {net} {
+  set source [driver $net]
+  while {$source ne "" && [is_buffer $source]} {
+    set source [driver [[$source findITerm A] getNet]]
+  }
+  return $source
+}
+# Through inverters as well, for a register's QN
+proc register_through_inverters {net} {
+  set source [driver $net]
+  while {$source ne "" && ([is_buffer $source] || [string match "INV*" [[$source getMaster] getName]])} {
+    set source [driver [[$source findITerm A] getNet]]
+  }
+  return $source
+}
+set rtl_rerouted {}
+
+# Egress: the result event register follows the handshake in reset as well. Its D input comes from one
+# three-input AND of out_tvalid, out_tready and the datapath reset register's output. The reset input is
+# tied high by a new tie cell beside the gate, so that the gate, its other inputs and their wires stay as
+# routed: one of them is an out_tready branch that the egress queue's selects share. Only the reset net,
+# which loses this load, is routed again. The register keeps its name.
+set event_flop [inst {u_egress.evt_out$_SDFF_PP0_}]
+set event_gate [source_through_buffers [[$event_flop findITerm D] getNet]]
+if {$event_gate eq "" || ![string match "AND3x*" [[$event_gate getMaster] getName]]} {
+  error "eco: the result event register's D input does not come from a three-input AND"
+}
+set reset_terms {}
+foreach term [$event_gate getITerms] {
+  if {![$term isInputSignal]} continue
+  set source [register_through_inverters [$term getNet]]
+  if {$source ne "" && [string match {u_rst_ctrl.dp_rst_q*} [$source getName]]} {
+    lappend reset_terms $term
+  }
+}
+if {[llength $reset_terms] != 1} {
+  error "eco: [llength $reset_terms] inputs of [$event_gate getName] come from the datapath reset, expected one"
+}
+set reset_term [lindex $reset_terms 0]
+set reset_net [$reset_term getNet]
+set flavour [lindex [split [[$event_gate getMaster] getName] _] end]
+set event_tie [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_$flavour] eco_evt_out_tie]
+set tie_net [odb::dbNet_create $block eco_evt_out_high]
+[$event_tie findITerm H] connect $tie_net
+$reset_term disconnect
+$reset_term connect $tie_net
+lassign [$event_gate getLocation] gate_x gate_y
+$event_tie setOrient [$event_gate getOrient]
+$event_tie setLocation [expr {$gate_x + [[$event_gate getMaster] getWidth]}] $gate_y
+$event_tie setPlacementStatus PLACED
+puts "result event register: [$event_gate getName]/[[$reset_term getMTerm] getName] tied high, off the reset net [$reset_net getName]"
+lappend rtl_rerouted $reset_net
+
+foreach net [lsort -unique $rtl_rerouted] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 # TEST MODE REPEATERS
 # test_mode runs from the TAP at the east edge to both reset selects. The flow holds it constant by case
 # analysis, so repair left the 777 um wire without a buffer. A repeater in each column keeps its slew under
@@ -214,13 +276,6 @@ resize [$reset_output getName] BUFx4f_ASAP7_75t_SL
 # The core reset joins the configuration handshake in one gate of u_cfg_sync, which stands in the east stage with
 # the synchronizer, so the reset to the ingress ran east and back west. A copy of that gate in the centre now
 # drives the ingress side, and the original keeps its local load.
-proc source_through_buffers {net} {
-  set source [driver $net]
-  while {$source ne "" && [is_buffer $source]} {
-    set source [driver [[$source findITerm A] getNet]]
-  }
-  return $source
-}
 set centre_select [inst u_rst_ctrl.u_reset_mux.u_mux]
 set gates {}
 foreach candidate [$block getInsts] {
