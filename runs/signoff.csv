@@ -25,14 +25,14 @@ join_engine_eco,core_area_um2,76842.4
 join_engine_eco,die_area_um2,312493
 join_engine_eco,excepted_endpoints,4099
 join_engine_eco,exceptions,36
-join_engine_eco,hold_slack_ns,0.001539
+join_engine_eco,hold_slack_ns,0.000593
 join_engine_eco,max_delays_ns,36.64
 join_engine_eco,period_ns,0.64
 join_engine_eco,power_mw,651.412
-join_engine_eco,setup_slack_ns,-0.038062
+join_engine_eco,setup_slack_ns,-0.012143
 join_engine_eco,synth_cells,54326
 join_engine_eco,timed_endpoints,160865
-join_engine_eco,wire_length_um,1.47831e+06
+join_engine_eco,wire_length_um,1.44419e+06
 join_partition,bench_part_bist_cycles,2566
 join_partition,bench_part_done_cycles,7
 join_partition,bench_part_first_result_cycles,8
