@@ -75,6 +75,12 @@ r14d                top    slack (ae)    -38.1      -3,108        +1.5       98 
 r14e                top    slack (ae)    -40.7      -4,835        +1.5       98          0       late leaves split, not kept
 rel-1.1-4           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (af)
 rel-1.1-4           top    sign-off      -38.1      -3,108        +1.5       98          0       84,050, port skew 51.1 ps (af)
+r15                 top    route (ag)    -15.0      -1,187        +10.3      148         1       frozen RTL, third build again
+r15a                top    frozen (ah)   n/a        n/a           n/a        148         n/a     AND2 in place, renamed
+r15b                top    slack (ah)    -13.0      -583          n/a        148         0       AND2 in place
+r15c                top    slack (ah)    -12.1      -478          n/a        148         0       reset input tied high
+rel-1.1-5           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (ai)
+rel-1.1-5           top    sign-off      -12.1      -478          +9.9       148         0       SIGNOFF OPEN (ai)
 ==================  =====  ============  =========  ============  =========  ==========  ======  ==============================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -139,3 +145,12 @@ rel-1.1-4           top    sign-off      -38.1      -3,108        +1.5       98 
 (af) one ``make signoff`` in a clone of ``ce1792e``, 77.6 minutes; the top failed clocks (port skew) and the
     record of the two figures that the build moved; open: setup, IR and the 'tool:' DRC row
     (runs/release-1.1-4.rst).
+
+(ag) release 1.1's fifth build: the top's layout from its RTL as frozen at ``aba969b``, router's extraction
+    after its routed repair, overflow of the first global route, router violations (runs/release-1.1-5.rst).
+
+(ah) the ECO stage on r15 with the RTL change after the freeze, sign-off's frozen check (r15a) or parasitics and
+    slack checks (r15b, r15c) only (runs/release-1.1-5.rst).
+
+(ai) one ``make signoff`` at ``fa20d91``, 84.3 minutes; the partition passed; the top's open items are setup, IR
+    and the 'tool:' DRC row, and its clocks and record checks passed (runs/release-1.1-5.rst).
