@@ -403,7 +403,7 @@ What the checks leave open:
   not.
 * A March cut short at the very end of a run, with no later operation, is not reported.
 * The netlist simulations use the same models and so run the March check. RUNBIST on the final netlists
-  passes with it (run rel-1.1-4).
+  passes with it (run rel-1.1-5).
 * The partition bench's BIST runs pass in Verilator, as sign-off runs them, and every whole March fails in
   the simulator with ``March C- took 2566 cycles, not 2565``. Reading the outputs at the falling edge moved
   both simulators by one edge and kept them one apart (Verilator then failed at 2564), so they differ where
