@@ -135,6 +135,15 @@ SS, +9.9 ps at FF). ``ir-figures`` failed on the sum of sign-off's figures (3.23
 passed its flat solve (2.33% / 2.87%) and failed its top cells step (the ingress SRAM at 2.10% on VSS), and
 ``bench-backlog`` failed on its whole-measure rate (1.9996), each as listed.
 
+CI
+--
+
+One ``.ci/run`` in a clean clone of ``2e09400`` with an empty HOME, after this run and with no other run beside
+it: 27 of 27 steps passed in 2,694 s. It synthesized the top's layout from the frozen RTL and its routed-result
+check read the top's routed setup at -15.005 ps against the listed -15.01 ps; its flow checks read the
+placed setup at the pending list's figures, the planted faults of both checks failed as they must, and the
+ECO's netlist proved equal to the RTL as it stands.
+
 Not checked
 -----------
 
