@@ -14,9 +14,10 @@ least 4 cycles before it rises again, which the SRAM models' March check needs a
 The third build's layout again
 ------------------------------
 
-Synthesis of the frozen RTL gave the same netlist (one hash) whether it read the RTL of ``edb7f0e`` or the
-RTL of this build with the patch taken back, and the flow, which is deterministic, gave the third build's
-routed top again: the first global route ended 148 tracks over, the router left 1 violation, and its routed
+The frozen RTL is byte for byte the RTL of ``edb7f0e``, since the patch is that commit's difference to this
+build's RTL. Its synthesis gave one netlist (one hash) from the build folder's copy and from a checkout with
+the patch taken back in place, and the flow, which is deterministic, gave the third build's routed top
+again: the first global route ended 148 tracks over, the router left 1 violation, and its routed
 repair read
 
 ::
