@@ -11,8 +11,8 @@ design review is doc/design_review.rst.
 **Release 1.1, fifth build: the partition is signed off, the top is not.** The figures below come from run
 `rel-1.1-5`, one `make signoff` at commit `fa20d91` (runs/release-1.1-5.rst): SIGNOFF PASS for
 `join_partition_eco`, and SIGNOFF OPEN for `join_engine_eco`, whose open items are setup, static IR drop and
-one DRC class that is sign-off's fault ('tool:'). The commits after `fa20d91` change documents and run
-records only. One `.ci/run` in a clean clone of `2e09400` with an empty HOME passed all 27 steps in 2,694 s
+one DRC class that is sign-off's fault ('tool:'). The commits after `fa20d91` change documents, pictures, run
+records and the pending list's text only. One `.ci/run` in a clean clone of `2e09400` with an empty HOME passed all 27 steps in 2,694 s
 (45 minutes, against an aim of 30).
 
 The partition's RTL and layout are release 1.0's. The top's layout is synthesized from its RTL as frozen at
