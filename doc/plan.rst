@@ -1606,11 +1606,11 @@ are stable across synthesis runs, and change no RTL. Release 1.0 and its ECOs
 stay buildable from commit ``03d29e9``.
 
 The top's stage (``eco/join_engine/eco.tcl``) first carries the RTL changes
-after the freeze (section RTL freeze): the result event register's input, a
-three-input AND that held the datapath reset, becomes a two-input AND in the
-same place. It then buffers the test_mode wire
-where the flow left the four reset-select loads on one net and buffers any
-bare tuple input, gives the capture-mode reset its own paths to pass_w_ready
+after the freeze (section RTL freeze): the reset input of the three-input AND
+that feeds the result event register is tied high by a new tie cell beside it,
+so that the gate and its other wires stay as routed. It then buffers the
+test_mode wire where the flow left the four reset-select loads on one net and
+buffers any bare tuple input, gives the capture-mode reset its own paths to pass_w_ready
 and to the ingress (a copy of the configuration gate that the core reset
 passes, in the centre), buffers the partitions' scan outputs at their edge,
 removes the repeaters of any result output whose chain runs more than 40 um
@@ -1631,10 +1631,11 @@ routes its input net again alone and fills its place with plain fill cells.
 The port pins that release 1.0's ECO moved away from the M7 straps are now
 placed clear of them by the flow. Sign-off judges the stage with
 ``signoff/join_engine_eco.toml``, the top's limits and a ``[frozen]`` table
-against the flow's routed top: ports, logic (only buffers, sizes and one
-copied gate, and the result event register's input as the RTL change after
-the freeze names it), pin order and outline are unchanged. The views and the
-project's checks read the ECO's top (runs/eco-engine-01.rst for release 1.0).
+against the flow's routed top: ports, logic, pin order and outline are
+unchanged, but for buffers, sizes, one copied gate, and the result event
+register's input, where the new tie cell holds the AND's reset input high as
+the RTL change after the freeze names. The views and the project's checks
+read the ECO's top (runs/eco-engine-01.rst for release 1.0).
 
 The partition's stage (``eco/join_partition/eco.tcl``) removes the SRAM grid's
 supply vias whose M4 landing stands within 40 nm of a signal wire's end on the
