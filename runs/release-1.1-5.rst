@@ -49,7 +49,8 @@ gate routed its ``out_tready`` input again, a branch that the egress queue's sel
 reset net, which loses one of its 15 pins, and the tie cell's net are routed again. Its first form gave the
 tie cell and its net one name, which stopped sign-off's netlist reader; the net now has a name of its own.
 The ECO's netlist is proved equal to the RTL as it stands (``make equiv-join_engine_eco``: EQUIVALENT); the
-flow's netlist, without the ECO, did not prove against the same RTL (INCONCLUSIVE, exit 2).
+flow's netlist, without the ECO, did not prove against the same RTL (INCONCLUSIVE, exit 2), and proves equal
+to the frozen RTL (section On this build after the run).
 
 The rest of the stage did on this layout what it did in the third build: the west stage's control registers
 (-45.2 ps from the mean) got their clock one buffer later, the r ingress's tuple registers (+6.4 ps) did not,
@@ -145,9 +146,23 @@ check read the top's routed setup at -15.005 ps against the listed -15.01 ps; it
 placed setup at the pending list's figures, the planted faults of both checks failed as they must, and the
 ECO's netlist proved equal to the RTL as it stands.
 
+On this build after the run
+---------------------------
+
+Both on the run's build folder, with no file of the build changed but the one named below.
+
+* ``make equiv-join_engine`` (the flow's netlist against the frozen RTL): EQUIVALENT (exit 0) in 20 s. Its
+  first call in this folder compared the netlist with the RTL as it stands instead, since the folder's
+  synthesis file list was the one written when the frozen RTL was synthesized in a patched checkout, whose
+  paths name the checkout's own RTL; that call ended INCONCLUSIVE (exit 2) after 10 minutes, as in the ECO
+  trials above, and not with a counterexample, although the two differ at the result event register. The list
+  was then replaced by the frozen copy's (the synthesis stamp, a hash of the files' content, matched), and
+  the second call passed. A clean build writes that list from the frozen copy.
+* Sign-off's drc check alone on the ECO's top (run rel-1.1-5-drc, sign-off 1.6d, ``--only drc``, 37 minutes):
+  'M4 vertical width' is unchanged at 27,992 markers on the same 640 of 3,200 windows; the other three items
+  pass. The 'tool:' row stays.
+
 Not checked
 -----------
 
 * Why hold rose from +0.6 to +9.9 ps (above).
-* ``make equiv-join_engine`` (the flow's netlist against the frozen RTL) was not run; sign-off's equiv and rtl
-  checks judge the ECO's netlist, and ``make equiv-join_engine_eco`` proved it against the RTL as it stands.

@@ -81,6 +81,7 @@ r15b                top    slack (ah)    -13.0      -583          n/a        148
 r15c                top    slack (ah)    -12.1      -478          n/a        148         0       reset input tied high
 rel-1.1-5           part   sign-off      +18.5      0             +9.3       0           0       SIGNOFF PASS (ai)
 rel-1.1-5           top    sign-off      -12.1      -478          +9.9       148         0       SIGNOFF OPEN (ai)
+rel-1.1-5-drc       top    drc (aj)      n/a        n/a           n/a        n/a         n/a     deck: 27,992 M4.W.3 ('tool:')
 ==================  =====  ============  =========  ============  =========  ==========  ======  ==============================
 
 (a) after the clock tree and its timing repair, before global route.
@@ -154,3 +155,6 @@ rel-1.1-5           top    sign-off      -12.1      -478          +9.9       148
 
 (ai) one ``make signoff`` at ``fa20d91``, 84.3 minutes; the partition passed; the top's open items are setup, IR
     and the 'tool:' DRC row, and its clocks and record checks passed (runs/release-1.1-5.rst).
+
+(aj) sign-off's drc check alone on run rel-1.1-5's top, 37 minutes; the 'tool:' DRC row unchanged at 27,992
+    markers (runs/release-1.1-5.rst).

@@ -18,10 +18,10 @@ records and the pending list's text only. One `.ci/run` in a clean clone of `2e0
 The partition's RTL and layout are release 1.0's. The top's layout is synthesized from its RTL as frozen at
 `aba969b`; the one RTL change after that freeze (the egress's result event register follows the handshake
 in reset as well, so that `CNT_RESULTS` counts a result taken at the first edge of the datapath reset that
-RUNBIST starts) reaches the routed top as a change of gates in the top's ECO stage, and the ECO's netlist is
-proved equal to the RTL as it stands (the plan's sections RTL freeze and ECO stages). Each level's routed
-database passes a scripted ECO stage (`make eco`) and is judged as `join_partition_eco` and
-`join_engine_eco`.
+RUNBIST starts) reaches the routed top as a change of gates in the top's ECO stage; the plan's sections RTL
+freeze and ECO stages say how. The ECO's netlist is proved equal to the RTL as it stands, and the flow's
+netlist to the frozen RTL (`make equiv-join_engine` on run rel-1.1-5's build). Each level's routed database
+passes a scripted ECO stage (`make eco`) and is judged as `join_partition_eco` and `join_engine_eco`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,7 +60,8 @@ section Top logic regions).
   3.23% / 3.27% against 3% (`make ir-figures`). Attempts: runs/ir-engine-02.rst to ir-engine-05.rst.
 - **DRC at the top**: 'M4 vertical width' (27,992 markers, all inside the partitions' outlines) stands in
   signoff/pending as a fault of the command: sign-off draws the SRAMs' pins when it judges the partition, not
-  inside the partition's GDS at the top (runs/drc-engine-01.rst). The deck runs on a fifth of the windows at
+  inside the partition's GDS at the top (runs/drc-engine-01.rst). Sign-off 1.6d's drc check, run again alone
+  on this build (run rel-1.1-5-drc), gave the same count. The deck runs on a fifth of the windows at
   each level, so faults of that kind may stand in windows not drawn.
 - **Floorplan goal**: the first global route ends 148 tracks over (the goal is none) at the ingress bay and
   the centre, and the flow's router leaves 1 violation, which the ECO stage's router clears. Placed setup
